@@ -261,7 +261,8 @@ units, sign-extended to 44 bits. A muon at ``tm`` opens a gate from ``tm + gs``
 up to, but not including, ``tm + ge``. A positron hit ``t`` of channel ``c`` lies
 in the gate when ``tm + gs <= t < tm + ge`` (modular). Its bin is
 ``(t - tm - gs) >> bin_shift``. A hit whose bin is 2,048 or more is dropped and
-counted in ``BIN_OVERFLOW``.
+counted in ``BIN_OVERFLOW`` when it is classified, whatever the outcome of its
+event.
 
 The pile-up window is ``W = max(ge, ge - gs)``. An event is vetoed for pile-up
 when another muon of the same run lies less than ``W`` before or after its muon.
@@ -276,14 +277,16 @@ hits cannot all be stored in the ring is vetoed for ring overflow. Each decided
 event is counted once, in ``EVENTS_ACCEPTED`` or, in this order of priority, in
 ``EVENTS_PILEUP``, ``EVENTS_EOR`` or ``EVENTS_OVERFLOW``. Every hit of an accepted
 event whose bin is below 2,048 increments ``hist[c][bin]`` by one, saturating at
-2^32 - 1.
+2^32 - 1, and is counted in ``HITS_BINNED`` even when its bin is saturated. A
+configuration with ``W <= 0`` has no pile-up.
 
 7.2 Merge and decision
 ----------------------
 
 The gate unit merges the muon stream, keyed at ``tm + gs``, with the sorted
 positron stream by the node rule of section 6, so that a hit before its muon is
-seen in order when ``gs`` is negative. Muons enter through a 4-entry muon FIFO.
+seen in order when ``gs`` is negative. At equal keys the muon is merged first,
+so a hit at exactly ``tm + gs`` belongs to that muon's gate. Muons enter through a 4-entry muon FIFO.
 A merged muon opens a new pending event and is compared with the previous muon
 for pile-up, which marks both events. A merged positron hit is classified
 against the latest muon's gate and, when inside it, written to the ring under
