@@ -106,10 +106,12 @@ address    name                 access  reset         content
 0x0033     EVENTS_OVERFLOW      RO      0             events vetoed for ring overflow
 0x0034     BIN_OVERFLOW         RO      0             hits dropped with a bin of 2,048 or more
 0x0035     HITS_BINNED          RO      0             hits added to the histogram
-0x8000+    HIST                 RO      undefined     count of bin ``a[10:0]`` of positron channel ``a[12:11]`` (chip channel a[12:11] + 1), bits 14:13 ignored
+0x8000+    HIST                 RO      undefined     count of bin ``a[10:0]`` of positron channel ``a[12:11]`` (chip channel a[12:11] + 1), addresses 0x8000 to 0x9FFF
 =========  ===================  ======  ============  ===================================
 
-A CONTROL write with exactly one command bit set issues that command. A refused
+A CONTROL write with exactly one of bits 2:0 set issues that command, and bits
+31:3 are ignored. A run is held for at least 64 clk cycles after its start, so a
+stop that comes earlier takes effect at the 64th cycle. A refused
 histogram readout returns 0.
 
 3 TAP

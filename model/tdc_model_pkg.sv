@@ -203,7 +203,7 @@ package tdc_model_pkg;
       int unsigned value;
 
       value = 0;
-      if (address[15]) begin
+      if (address[15:13] == 3'b100) begin
         if (run_active) begin
           refused[REFUSED_READOUT] = 1'b1;
           return 0;
