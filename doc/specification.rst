@@ -172,8 +172,8 @@ all five FIFOs. It follows ``run_req`` from the register file through one
 two-flop synchronizer, so every channel starts and stops on the same adc_clk
 edge and every channel's sample index refers to the same instant. ``run_wr_en``
 is synchronized back into the clk domain as ``run_wr_ack``. A channel has seen
-its last sample once ``run_wr_ack`` has been low for two clk cycles and its
-FIFO is empty. Both the Gray write pointer and ``run_wr_ack`` pass through
+its last sample once ``run_wr_ack``, after it has been high in this run, has
+been low for two clk cycles and its FIFO is empty. Both the Gray write pointer and ``run_wr_ack`` pass through
 two-flop synchronizers from registers that changed no later than the adc_clk
 edge that ended the run, and the extra cycle covers a write pointer that settles
 one cycle after the acknowledge.
@@ -217,8 +217,9 @@ restoring divide, one bit a stage.
 ----------------------------
 
 A channel's watermark is ``(m - 1) << 8`` for the oldest sample index ``m`` that
-it may still turn into a hit, carried through the pipeline beside the samples,
-so no hit in flight is earlier than the watermark beside it. A channel that has
+it may still turn into a hit. It is kept as a sample index that steps as each
+sample leaves the last pipeline stage, so it always covers the samples still
+in flight. A channel that has
 seen its last sample (section 4.2) and has emptied its pipeline sets ``eor``.
 Its final watermark is then ``(N - 1) << 8``, where N is the number of samples
 in the run, which is the timestamp of the last sample ``T_last``.
