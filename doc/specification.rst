@@ -241,9 +241,10 @@ default) per positron channel, placed beside the channel, and a two-level tree
 of compare-and-select nodes in the hub. Each FIFO feeds a two-entry head buffer
 at its node, which covers the round trip of a pop.
 
-A node outputs the earlier of its two heads. When only one side holds a head, it
-outputs that head if it is not later than the other side's watermark, or if the
-other side is at ``eor``. Equal timestamps leave the lower channel first. A node
+A node outputs the earlier of its two heads, and of two equal heads the one of
+the lower channel. When only one side holds a head, it outputs that head if the
+other side is at ``eor``, or else if the head is earlier than the other side's
+watermark, or not later than it when the head is on the lower side. A node
 forwards as its own watermark the earlier of its held heads and incoming
 watermarks (``eor`` counting as later than any value), delayed by its own
 latency, and sets ``eor`` once both inputs are at ``eor`` and it holds nothing.
@@ -284,8 +285,8 @@ configuration with ``W <= 0`` has no pile-up.
 7.2 Merge and decision
 ----------------------
 
-The gate unit merges the muon stream, keyed at ``tm + gs``, with the sorted
-positron stream by the node rule of section 6, so that a hit before its muon is
+The gate unit merges the muon stream (the lower side), keyed at ``tm + gs``,
+with the sorted positron stream by the node rule of section 6, so that a hit before its muon is
 seen in order when ``gs`` is negative. At equal keys the muon is merged first,
 so a hit at exactly ``tm + gs`` belongs to that muon's gate. Muons enter through a 4-entry muon FIFO.
 A merged muon opens a new pending event and is compared with the previous muon
@@ -294,7 +295,11 @@ against the latest muon's gate and, when inside it, written to the ring under
 that muon's event.
 
 A pending event of muon ``tm`` is decided once the watermark at the output of
-the gate unit's own pipeline is not earlier than ``tm + gs + W``. By then every
+the gate unit's own pipeline is not earlier than ``tm + gs + W``. An event
+already marked for pile-up is decided at once, because its outcome can no
+longer change, and the hits that arrive for it are not written to the ring.
+This also keeps a burst of muons closer than ``W`` from filling the queue with
+events that wait on one another. By then every
 positron before ``tm + ge`` and every muon before ``tm + W`` has passed, whatever
 the sign of ``gs``. At the end of run that watermark counts as later than any
 hit. Decided events leave in order of their muons. The hits of an accepted event
