@@ -62,9 +62,11 @@ status[7]  lost, set when a hit is lost or an event overflows the ring, cleared 
 The SPI slave uses mode 0: ``spi_sclk`` idles low, both sides sample on the
 rising edge and change on the falling edge, most significant bit first. A frame
 starts at a fall of ``spi_cs_n`` and ends when it rises. The slave oversamples
-its three inputs in the clk domain through two-flop synchronizers, so each
-``spi_sclk`` level must last at least 40 ns. ``spi_miso`` is low outside the
-read data.
+its three inputs in the clk domain through two-flop synchronizers. Each
+``spi_sclk`` level must last at least 50 ns, and the first rise of ``spi_sclk``
+must follow the fall of ``spi_cs_n`` by at least 20 ns. ``spi_miso`` changes
+at most 37 ns after a fall of ``spi_sclk`` at the slow corner, so it is valid
+at the next rise. ``spi_miso`` is low outside the read data.
 
 ===========  ======  =====================================================
 frame        bits    content
@@ -158,7 +160,8 @@ MBIST_RUN during a run, its drain or a clear     refused, flagged in REFUSED and
 MBIST_RUN during a BIST                          refused, the running BIST continues
 SPI frame during rst_n                           ignored; a frame whose spi_cs_n fell before the release is ignored
 TAP reset during a BIST                          the BIST continues; its status is read again after the TAP reset
-rst_n during a BIST                              the BIST stops; done and fail are cleared
+rst_n during a BIST                              the BIST stops; done and fail are cleared; a request held across the reset is dropped
+readout and MBIST_RUN in one cycle               the readout is served and MBIST_RUN is refused
 two muons within the pile-up window              both events vetoed
 full sorter FIFO or muon FIFO                    the hit is dropped and counted in LOST
 full pending-event queue                         the merge waits; no hit is dropped unless a FIFO fills

@@ -92,7 +92,9 @@ tck        jtag_tck     100 ns     TAP
 The three clocks are asynchronous to one another. The SPI inputs are sampled in
 the clk domain through two-flop synchronizers. Every crossing between clocks
 uses a ``sync_cell`` (two flip-flops) or a Gray-coded FIFO pointer that passes
-through one.
+through one, with one exception: ``test_mode`` is a static level from the TAP
+that changes only while the core is idle or its clocks are stopped, and it
+enters the clk and adc_clk domains without a synchronizer.
 
 3.2 Resets
 ----------
@@ -423,16 +425,16 @@ readout reads one 32-bit bin through the tile's port.
 The following table lists when a request is refused. A refused request has no
 effect other than setting its bit in the ``REFUSED`` register.
 
-==================  ==================================================================
-request             refused while
-==================  ==================================================================
-configuration write ``run_busy``
-run start           ``run_busy``, ``clear_busy``, ``bist_active`` or ``hist_dirty``
-clear               ``run_busy``, ``clear_busy`` or ``bist_active``
-histogram readout   ``run_busy``, ``clear_busy`` or ``bist_active``
-MBIST_RUN           ``run_busy``, ``clear_busy`` or ``bist_active``
-several commands    always, when one CONTROL write sets more than one command bit
-==================  ==================================================================
+===================  ==================================================================
+request              refused while
+===================  ==================================================================
+configuration write  ``run_busy``
+run start            ``run_busy``, ``clear_busy``, ``bist_active`` or ``hist_dirty``
+clear                ``run_busy``, ``clear_busy`` or ``bist_active``
+histogram readout    ``run_busy``, ``clear_busy`` or ``bist_active``
+MBIST_RUN            ``run_busy``, ``clear_busy`` or ``bist_active``
+several commands     always, when one CONTROL write sets more than one command bit
+===================  ==================================================================
 
 10 Unit interfaces
 ==================
@@ -461,3 +463,409 @@ u_reset            reset_ctrl          all        reset synchronizers
 The SRAM wrappers are named ``u_mem<index>`` with the macro index of section
 7.3 and 7.4, wherever they sit in the hierarchy, and the macro inside each is
 ``u_macro``.
+
+11 Latencies and buffer depths
+==============================
+
+11.1 Latencies
+--------------
+
+Every stage carries its watermark through the same registers as its hits, so a
+watermark has the latency of a hit. The following table lists the latencies of
+the data path with every buffer empty and every output ready. A latency counts
+from the cycle in which a value is presented at the start of the path to the
+cycle in which it is presented at its end.
+
+=========================================  ===============  ====================================================
+path                                       latency          registers
+=========================================  ===============  ====================================================
+ADC pad to sample FIFO output              2 adc_clk        capture register, FIFO word with its write pointer
+                                           and 2 to 3 clk   two-flop pointer synchronizer, empty flag
+CFD channel, FIFO read to hit              15 clk           sample 1, shaper 4, crossing 1, divide 8, output 1
+sorter, CFD hit to sorter output           5 clk            input FIFO 1, leaf node 2, root node 2
+muon, CFD hit to merge output              4 clk            input register 1, muon FIFO 1, merge node 2
+positron, sorter output to merge output    2 clk            merge node 2
+merge output to ring write at the macro    3 clk            classification 1, bin 1, memory control 1
+event decision                             1 clk            decision register
+ring fetch to histogram input              4 clk            memory control 1, macro 1, output register 1,
+                                                            word buffer 1
+histogram input to read at the macro       2 to 3 clk       held request 1, issue slot 0 or 1, macro inputs 1
+histogram read to write-back               3 clk            cycles k to k + 3 of section 7.4
+=========================================  ===============  ====================================================
+
+The four shaper stages form the level above baseline, select the delayed level,
+form the attenuated level and form the difference. The divider resolves one
+quotient bit a stage. Every compare-and-select node, the gate unit's merge
+included, spends one cycle in its head buffer and one in its output register.
+
+11.2 Buffer depths
+------------------
+
+The following table lists the buffers of the data path and what happens when
+each is full.
+
+===================  ====================  ==================  ==============================================
+buffer               depth                 place               when full
+===================  ====================  ==================  ==============================================
+sample FIFO          8 samples             each adc_rx         never while its CFD channel runs
+sorter input FIFO    SORT_FIFO_DEPTH hits  its channel's band  the hit is dropped and counted in LOST of its channel
+head buffer          2 entries             each node input     the FIFO or node behind it is held
+muon FIFO            4 hits                gate unit           the muon is dropped and counted in LOST[0]
+pending-event queue  8 events              gate unit           the merge waits (section 7.2)
+pending-hit ring     4,096 entries         macros 8 and 9      the event is vetoed for ring overflow
+ring word buffer     2 words               gate unit           the ring fetch waits
+===================  ====================  ==================  ==============================================
+
+SORT_FIFO_DEPTH is 4 to 16 and 8 by default. The depth of the sorter input FIFO
+and of the muon FIFO includes their output register. The sample FIFO cannot
+fill because the CFD channel reads a sample in every clk cycle in which one is
+waiting, and clk is faster than adc_clk.
+
+12 Memories
+===========
+
+The ten macros are numbered as the following table shows. The index names the
+wrapper instance ``u_mem<index>`` and the fail bit ``fail[index]`` of
+MBIST_STATUS, which is bit 3 + index of that register.
+
+=====  ============  =========  ========================================================  ===========
+index  instance      tile       content                                                   orientation
+=====  ============  =========  ========================================================  ===========
+0      ``u_mem0``    tile 1     histogram of positron channel 0 (chip channel 1), bank 0  R0
+1      ``u_mem1``    tile 1     histogram of positron channel 0 (chip channel 1), bank 1  MX
+2      ``u_mem2``    tile 2     histogram of positron channel 1 (chip channel 2), bank 0  R0
+3      ``u_mem3``    tile 2     histogram of positron channel 1 (chip channel 2), bank 1  MX
+4      ``u_mem4``    tile 3     histogram of positron channel 2 (chip channel 3), bank 0  R0
+5      ``u_mem5``    tile 3     histogram of positron channel 2 (chip channel 3), bank 1  MX
+6      ``u_mem6``    tile 4     histogram of positron channel 3 (chip channel 4), bank 0  R0
+7      ``u_mem7``    tile 4     histogram of positron channel 3 (chip channel 4), bank 1  MX
+8      ``u_mem8``    ring tile  pending-hit ring, words with ``w[0] = 0``                 R0
+9      ``u_mem9``    ring tile  pending-hit ring, words with ``w[0] = 1``                 MX
+=====  ============  =========  ========================================================  ===========
+
+Every macro is an RM_IHPSG13_1P_512x64_c2_bm_bist inside the ``sram_512x64``
+wrapper. The wrapper registers ``A_DOUT`` in flip-flops with no logic in
+between, ties ``A_DLY`` to 1 and drives ``A_CLK`` and ``A_BIST_CLK`` from the
+same clk net. The bit mask of the BIST port is tied to all ones. The kit's
+Liberty has no timing arc on ``A_BIST_EN``, so its nets are bounded to half a
+clk period, which the fixed sequence of section 8.3 leaves to spare.
+
+13 Floorplan
+============
+
+13.1 Die and core
+-----------------
+
+The core is square. Its side follows from the scan-inserted standard-cell area
+``A_cells`` at the floorplan and the SRAM area ``A_sram`` = 10 x 150,102 um^2,
+taken from the macro's LEF size of 784.48 x 191.34 um::
+
+   S = sqrt((A_cells + A_sram) / 0.52 + 350^2)
+
+The 350^2 term is the keep-out, so the utilization of 52% is counted over the
+core less the keep-out, macros included. The side is rounded to the nearest
+30.24 um, the least common multiple of the 0.48 um site, the 3.78 um row and the
+0.42 um track pitch, so that rows, tracks and cell pins stay in step. This
+rounding moves the utilization by up to 0.75 percentage points either way. The
+core starts 393.12 um inside the die edge (70 um to the seal ring, 70 um of bond
+pad, the 180 um pad and a 70 um gap that holds the core ring, rounded up to the
+same step), so the die side is S + 786.24 um. ``A_cells`` is measured after the
+scan swap and fixed with the outline at RTL freeze. The measured side stands in
+the README's table of targets.
+
+The following table gives the outline at the planning estimate of
+``A_cells`` = 0.75 mm^2. It is an estimate, computed with the floorplan
+script's rules.
+
+==========================================  ======================================
+quantity                                    value at A_cells = 0.75 mm^2
+==========================================  ======================================
+side from the formula                       2,109.83 um
+core side S                                 2,116.80 um
+die side                                    2,903.04 um
+utilization over the core less keep-out     51.7%
+pad row on each edge                        2,263.04 um, room for 28 pads of 80 um
+==========================================  ======================================
+
+13.2 SRAM tiles and hub
+-----------------------
+
+The ten macros form five tiles of two. In every tile the even macro sits on
+top in R0 with its pins on its lower edge, and the odd macro sits below it in
+MX, so that both pin edges face a 100 um channel that holds the tile's
+pipeline. A tile is therefore 784.48 x 482.68 um. Three rows of tiles with
+40 um between them form a stack 1,528.04 um high, centred vertically in the
+core on a row boundary. Every macro has a halo of 40 um on its outer edges and
+of 10 um on its pin edge, which leaves 80 um of rows in each channel.
+
+The tiles stand in two columns on either side of a vertical hub, and every tile
+channel opens onto the hub. The hub is 200 um wide between the halos (280 um
+between the macro edges). Each column stands one band width B in from its core
+edge, with B = (S - 2 x 784.48 - 2 x 40 - 200) / 2 rounded to the site. The
+following table lists the slots, with rows counted from the south.
+
+======  ===  =============  ======
+column  row  content        macros
+======  ===  =============  ======
+west    3    tile 1         0, 1
+west    2    ring tile      8, 9
+west    1    tile 3         4, 5
+east    3    control block  none
+east    2    tile 2         2, 3
+east    1    tile 4         6, 7
+======  ===  =============  ======
+
+The following table gives the main boxes at the planning estimate
+(S = 2,116.80 um) in core coordinates. It is an estimate like the outline.
+
+=============  ===========================  ==============================================
+box            x (um)                       y (um)
+=============  ===========================  ==============================================
+west column    133.92 to 918.40             294.84 to 1,822.88
+hub            918.40 to 1,198.56           294.84 to 1,822.88
+east column    1,198.56 to 1,983.04         294.84 to 1,300.20
+control block  1,198.56 to 2,116.80         1,300.20 to 1,765.26
+keep-out       1,766.40 to 2,116.80         1,765.26 to 2,116.80
+tile rows      each column                  294.84 to 777.52, 817.52 to 1,300.20,
+                                            1,340.20 to 1,822.88
+=============  ===========================  ==============================================
+
+13.3 Bands and regions
+----------------------
+
+Samples enter on the west, north and south edges, become hits in bands beside
+their pads and meet in the hub. Units are held to regions by instance name, as
+the following table shows.
+
+=============  =====================================  ==================================================
+region         extent                                 units
+=============  =====================================  ==================================================
+west band      west of the west column, stack height  adc_rx 0, CFD channel 0
+north band     above the stack, west of the keep-out  adc_rx 1 and 2, CFD channels 1 and 2, sorter input
+                                                      FIFOs of positron channels 0 and 1
+south band     below the stack, full core width       adc_rx 3 and 4, CFD channels 3 and 4, sorter input
+                                                      FIFOs of positron channels 2 and 3
+hub            between the columns, stack height      sorter nodes with their head buffers, gate unit,
+                                                      histogram dispatcher, BIST controller
+tile channels  784.48 x 100 um each                   each histogram tile's pipeline with its two SRAM
+                                                      wrappers, and the two ring wrappers
+control block  east column row 3, under the keep-out  SPI slave, register file, TAP
+=============  =====================================  ==================================================
+
+The strip east of the east column carries no region. The sorter input FIFOs
+stay in the bands with their channels, so the hub holds the same logic at every
+FIFO depth. The hub has 200 x 1,528 um (0.31 mm^2) of rows. Routes between the
+bands and the hub run through the 40 um gaps between tile rows and through the
+bands, because Metal5 over the macros carries their supply stripes.
+
+13.4 Keep-out
+-------------
+
+A block of 350.40 x 351.54 um (350 um rounded up to whole sites and rows) in the
+north-east corner of the core holds no cells, no rows and no wires on Metal1 to
+Metal5. It is kept for the process monitor and temperature diode of the next
+revision. The grid straps on TopMetal1 and TopMetal2 cross it.
+
+13.5 Pads
+---------
+
+The pads are spread evenly along each edge in the order of the pad list. On
+the north edge the ADC pads are spread west of the keep-out and the four supply
+pads above it. Every supply pad keeps a gap to its neighbours that an I/O
+filler fills, because the kit's supply pads break its rules where they abut
+another pad. The following table lists each edge from its south or west end.
+
+=====  ======  ======  =====  ==========================================================================
+edge   signal  supply  total  order
+=====  ======  ======  =====  ==========================================================================
+west   11      4       15     IOVSS, adc0_data[0:4], VSS, adc_clk, VDD, adc0_data[5:9], IOVDD
+north  20      4       24     adc1_data[0:9], adc2_data[0:9], then above the keep-out IOVSS, VDD,
+                              VSS, IOVDD
+south  20      4       24     adc3_data[0:9], IOVSS, VSS, VDD, IOVDD, adc4_data[0:9]
+east   19      6       25     status[0], VSS, status[1:3], IOVSS, status[4:7], VDD, rst_n, clk, VSS,
+                              spi_sclk, spi_cs_n, spi_mosi, spi_miso, IOVDD, jtag_tck, jtag_tms,
+                              jtag_tdi, jtag_tdo, VDD, jtag_trst_n
+=====  ======  ======  =====  ==========================================================================
+
+14 Clocks and clock trees
+=========================
+
+The following table lists the clock trees.
+
+=======  ===================  ===================================  ========================================
+clock    entry                sinks                                rule
+=======  ===================  ===================================  ========================================
+clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins no later than the output
+                              ``A_BIST_CLK``, CFD clock gates      registers beside them
+adc_clk  adc_clk pad, middle  50 capture registers, FIFO write     balanced trunk to the west, north and
+         of the west edge     sides, run enable, reset release     south bands, capture registers within
+                                                                   300 ps of their mean
+tck      jtag_tck pad, east   TAP registers on both edges          local to the control block
+         edge
+=======  ===================  ===================================  ========================================
+
+The SRAM read leaves about 1 ns of the period (section 16.1), and a macro clock
+that arrives later than the clock of its output register takes from it. The
+macro clock pins may therefore be earlier than their output registers but never
+later. An early macro clock also eases the hold time into the macro inputs.
+
+One window against the adc_clk pin serves all 50 capture registers only if
+their clock latencies agree, so the tree holds them within 300 ps of their mean
+and the data delay of each pad is matched to that latency (section 16.2). The
+adc_clk pad is the 51st pad of the group. It sits in the middle of the west
+edge, which is the middle of the ADC pads that run along the north, west and
+south edges.
+
+The five CFD clock gates are latch-based cells in the clk tree, which
+``test_mode`` holds open. The TDO register of the TAP uses the falling edge of
+tck. In scan_shift and scan_capture the tester drives clk and adc_clk in phase
+at 25 MHz, so every path between the two trees, lockup latches included, is
+timed as an ordinary path and their latencies must agree to within the hold
+margin of those paths.
+
+15 Power grid
+=============
+
+The core grid is fed only from the five VDD and five VSS core pads. The
+following table lists its layers.
+
+====================  ===========================================  =======  ========================
+layer                 use                                          width    pitch or spacing
+====================  ===========================================  =======  ========================
+TopMetal1, TopMetal2  core ring, 6 um outside the core edge        10 um    5 um between the rings
+TopMetal1             vertical straps over the whole core          4 um     75.6 um, first at 20 um
+TopMetal2             horizontal straps over the whole core        4 um     75.6 um, first at 20 um
+Metal5                stripes over each macro, across its Metal4   3 um     24 um, first at 6 um
+                      VDD!, VDDARRAY! and VSS! pins
+Metal1                rails along the cell rows                    0.44 um  one row
+====================  ===========================================  =======  ========================
+
+Each core supply pad is joined to its own ring by one strap 20 um wide across
+the gap between the pads and the core, with an array of vias at each end. VDD
+straps run on TopMetal2. A VSS strap crosses the outer ring on the layer that
+the ring does not use on that side. The pad ring carries the core supplies
+through every pad cell, so only the supply pin of each core supply pad is shown
+to the grid generator. Signals route on Metal2 to Metal5, Metal1 holds the cell
+pins and rails, and TopMetal1 and TopMetal2 are left to the grid.
+
+16 Sizes and margins
+====================
+
+The full pulse rate is one pulse every 6 samples on every channel, which is
+16.7 million pulses per second per channel at 100 MS/s.
+
+16.1 Timing budgets
+-------------------
+
+The following table derives the main timing budgets from the periods, the
+uncertainties and the kit's slow-corner views, with the 5% derate.
+
+====================  ==========================================================================
+item                  derivation
+====================  ==========================================================================
+SRAM read             8.333 - 0.25 uncertainty - 6.67 x 1.05 (clock to ``A_DOUT``, derated)
+                      leaves 1.08 ns for the wire to the output register, its setup time and
+                      any lateness of the macro clock.
+SRAM input hold       The macro inputs need up to 1.05 ns of hold at the slow corner, so every
+                      functional and BIST input needs delay after its register. The BIST write
+                      data is formed from two nets and the BIST bit mask is tied, so few nets
+                      need that delay.
+sorter node           One 44-bit modular compare and one 46-bit select run from registered
+                      heads and watermarks into the output register within
+                      8.333 - 0.25 = 8.08 ns, less clock to output and setup.
+histogram increment   The 64-bit bank select, the 32-bit half select, the forwarding select
+                      and the 32-bit saturating increment run from the SRAM output register to
+                      the count register in cycle k + 2, within the same 8.08 ns.
+ADC capture           4.5 ns setup and 1.0 ns hold against the adc_clk pin leave a window
+                      for the data delay against the clock latency (section 16.2).
+MISO                  12 ns from the clk pad over two cycles is an output delay of
+                      2 x 8.333 - 12 = 4.666 ns. With the uncertainty 11.75 ns remain, of which
+                      the 16 mA pad takes 4.3 ns into 10 pF (4.5 ns derated) and the clk input
+                      pad 1.1 ns.
+status                One cycle with 1.0 ns for the board leaves 8.333 - 0.25 - 1.0 = 7.08 ns
+                      from the clk pad. The 16 mA pad and the clk input pad take 5.6 ns of it
+                      derated, so about 1.5 ns is left for the tree, the status register and
+                      its wire. A 4 mA pad (8.6 ns) cannot meet it.
+TAP inputs            TDI and TMS arrive 40 ns after the rising edge of tck and are taken at
+                      the next one, which leaves 100 - 40 - 3 = 57 ns.
+TDO                   TDO leaves on the falling edge at 50 ns and is due 35 ns before the next
+                      rising edge, which leaves 100 - 50 - 35 - 3 = 12 ns for the tck pad, tree,
+                      register and the 16 mA tristate pad (4.4 ns, 4.7 ns derated).
+static IR drop        2% at 1.25 times the workload power is 1.6% at the workload power,
+                      because static drop is linear in current. The chip is one level, so the
+                      whole budget is its own.
+====================  ==========================================================================
+
+16.2 ADC capture window
+-----------------------
+
+The ADCs launch their samples on adc_clk, and the samples are valid at the pads
+from 1.0 ns to 4.5 ns after the adc_clk edge at its pin. A capture register sees
+its clock after the adc_clk latency ``L`` and its data after the pad and wire
+delay ``D``. Setup and hold then require::
+
+   4.5 + D_max + t_setup <= 10.0 + L_min - 0.3
+   1.0 + D_min           >= L_max + 0.05 + t_hold
+
+so ``D - L`` must stay between ``t_hold - 0.95 ns`` and ``5.2 ns - t_setup``.
+The adc_clk pad and the data pads are the same cell, so ``D - L`` is the data
+wire less the clock tree. Where the tree is longer than the data wire by more
+than about 0.95 ns, delay is added on the data path for hold. Holding the 50
+capture registers within 300 ps of their mean lets one such rule serve all of
+them.
+
+16.3 Throughput
+---------------
+
+The dispatcher issues one hit every two cycles, so the histogram takes 60
+million hits per second at 120 MHz, or 1,000 hits in 2,000 cycles. Four positron
+channels at the full pulse rate deliver 4/6 hits per sample, 66.7 million per
+second, which is more than the histogram takes. The excess waits in the ring,
+and an event that finds the ring full is vetoed and counted in
+EVENTS_OVERFLOW. The sorter and the merge move one hit per cycle and do not
+limit the rate. Emptying a full ring takes 4,096 x 2 cycles, about 68 us.
+
+16.4 BIST and scan
+------------------
+
+The BIST runs March C- (10 operations per word) over 512 words with two
+backgrounds, one operation a cycle, which takes 2 x 10 x 512 = 10,240 cycles.
+Its sequencing adds 9 cycles (the start and four guard cycles on either side of
+the port switch), and the request takes 3 more to cross into clk. The TAP runs
+at 12 core cycles per tck period. Resetting it, loading MBIST_RUN and raising
+the request take 17 tck periods. MBIST_STATUS is loaded while the BIST runs,
+and reading it afterwards takes 21 tck periods with the status synchronizer.
+The whole test therefore takes about 38 x 12 + 3 + 10,249 = 10,708 core
+cycles, far under the limit of 50,000. The steps are given in the test
+description.
+
+About 8,000 flip-flops are planned on the chains (every clk and adc_clk
+flip-flop). Eight chains then hold about 1,000 each, and one load or unload of
+1,000 cycles at 25 MHz takes 40 us. The chains are stitched
+by placement, which keeps the stitch wire under 10% of the signal wire. The
+measured chain lengths stand in the README's table of targets.
+
+16.5 Most negative gate_start
+-----------------------------
+
+With a negative ``gs`` a positron is merged only once the muon stream's keyed
+watermark, ``tm + gs``, has passed it, so every positron waits ``|gs|`` in the
+sorter. A channel that pulses every ``P`` samples meanwhile delivers
+``|gs| / P`` more hits, and its sorter input FIFO with the two-entry head
+buffer at its node holds ``SORT_FIFO_DEPTH + 2`` of them. The most negative
+usable gate_start is therefore::
+
+   gs_min = -(SORT_FIFO_DEPTH + 2) x P samples
+
+At the full pulse rate (P = 6) and the default depth of 8 this is -60 samples,
+-600 ns or -15,360 timestamp units (GATE_START = 0xFFFFC400). At depth 4 it is
+-36 samples and at depth 16 it is -108 samples. Beyond it the sorter input
+FIFO fills, and further hits of that channel are dropped at its input and
+counted in the channel's LOST counter. The hits that pass are still emitted in
+time order, so none is mis-sorted. The bound leaves out the shared head
+buffers of the root node and of the merge, which add a little room.
+
+With a positive ``gs`` the muons wait in the same way, in the 4-entry muon FIFO
+and the merge's head buffer, which hold (4 + 2) x 6 = 36 samples (360 ns) at the
+full pulse rate on channel 0. Beyond that the muons are dropped and counted in
+LOST[0].

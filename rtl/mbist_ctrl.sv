@@ -94,12 +94,14 @@ module mbist_ctrl (
                         second       <= 1'b0;
                         address      <= 9'd0;
                         active       <= 1'b1;
-                        done         <= 1'b0;
                     end
                 end
 
+                // Done is cleared one cycle after active rises, for the same
+                // reason as at the end.
                 ENTER: begin
                     guard <= guard + 2'd1;
+                    done  <= 1'b0;
                     if (guard == 2'd3) begin
                         phase <= MARCH;
                     end
@@ -126,12 +128,17 @@ module mbist_ctrl (
                     end
                 end
 
+                // Done rises one cycle before active falls, so that the TAP,
+                // which samples both through separate synchronizers, never
+                // reads a finished BIST as one that never ran.
                 LEAVE: begin
                     guard <= guard + 2'd1;
+                    if (guard == 2'd2) begin
+                        done <= 1'b1;
+                    end
                     if (guard == 2'd3) begin
                         phase  <= IDLE;
                         active <= 1'b0;
-                        done   <= 1'b1;
                     end
                 end
 

@@ -148,6 +148,7 @@ module reg_file (
   logic       config_refuse;
   logic       readout_request;
   logic       readout_refuse;
+  logic       hist_waiting;
 
   assign control_write   = bus_wr & (bus_addr == ADDR_CONTROL);
   assign command         = bus_wdata[2:0];
@@ -174,22 +175,27 @@ module reg_file (
   logic mbist_accept;
   logic mbist_refuse;
 
-  sync_cell #(.RESET_VALUE(1'b0)) u_sync_mbist_req (
+  // The request synchronizer and the acknowledge reset to 1, so that a
+  // request still held by the TAP across a core reset is taken as already
+  // seen and dropped instead of starting a second BIST.
+  sync_cell #(.RESET_VALUE(1'b1)) u_sync_mbist_req (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (mbist_req_tck),
     .q     (mbist_req_sync)
   );
 
-  // An SPI command accepted in the same cycle wins, and the BIST request
-  // is refused as if it had come one cycle later.
+  // An SPI command or readout in the same cycle wins, and the BIST request
+  // is refused as if it had come one cycle later. A readout still waiting
+  // for its slot refuses it too, because its SRAM read would fall next to
+  // the rise of A_BIST_EN.
   assign mbist_request = mbist_req_sync & ~mbist_ack;
-  assign mbist_accept  = mbist_request & ~run_busy & ~clear_active & ~bist_active & ~start_accept & ~clear_accept;
+  assign mbist_accept  = mbist_request & ~run_busy & ~clear_active & ~bist_active & ~start_accept & ~clear_accept & ~readout_request & ~hist_waiting;
   assign mbist_refuse  = mbist_request & ~mbist_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_ack     <= 1'b0;
+      mbist_ack     <= 1'b1;
       mbist_start   <= 1'b0;
       mbist_refused <= 1'b0;
     end else begin
@@ -477,8 +483,6 @@ module reg_file (
   end
 
   // Histogram reads wait for the tile, every other read answers next cycle
-  logic hist_waiting;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_rvalid   <= 1'b0;

@@ -176,4 +176,11 @@ module spi_slave (
     end
   end
 
+  // Within a frame MISO holds for at least two cycles after a change, which
+  // the two-cycle output constraint on spi_miso relies on.
+  /* verilator lint_off SYNCASYNCNET */
+  miso_holds: assert property (@(posedge clk) disable iff (!rst_n)
+                               ($changed(miso) && !cs_n_sync) |=> $stable(miso));
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

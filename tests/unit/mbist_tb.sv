@@ -113,8 +113,9 @@ module mbist_tb;
             $error("BIST did not finish");
             errors++;
         end
+        @(negedge clk);
         if (active) begin
-            $error("active still high with done");
+            $error("active still high a cycle after done");
             errors++;
         end
     endtask
