@@ -3,9 +3,9 @@
 .. Findings of the plan reviews and their coverage
 .. ===========================================================================
 
-==========================
+===========================
 Aberdovey-TDC design review
-==========================
+===========================
 
 1 Scope
 =======

@@ -799,10 +799,10 @@ static IR drop        2% at 1.25 times the workload power is 1.6% at the workloa
 16.2 ADC capture window
 -----------------------
 
-The ADCs launch their samples on adc_clk, and the samples are valid at the pads
-from 1.0 ns to 4.5 ns after the adc_clk edge at its pin. A capture register sees
-its clock after the adc_clk latency ``L`` and its data after the pad and wire
-delay ``D``. Setup and hold then require::
+The ADCs launch their samples on adc_clk. A sample changes at the pads between
+1.0 ns and 4.5 ns after the adc_clk edge at its pin and is captured at the next
+edge. A capture register sees its clock after the adc_clk latency ``L`` and its
+data after the pad and wire delay ``D``. Setup and hold then require::
 
    4.5 + D_max + t_setup <= 10.0 + L_min - 0.3
    1.0 + D_min           >= L_max + 0.05 + t_hold
@@ -830,20 +830,20 @@ limit the rate. Emptying a full ring takes 4,096 x 2 cycles, about 68 us.
 
 The BIST runs March C- (10 operations per word) over 512 words with two
 backgrounds, one operation a cycle, which takes 2 x 10 x 512 = 10,240 cycles.
-Its sequencing adds 9 cycles (the start and four guard cycles on either side of
-the port switch), and the request takes 3 more to cross into clk. The TAP runs
-at 12 core cycles per tck period. Resetting it, loading MBIST_RUN and raising
-the request take 17 tck periods. MBIST_STATUS is loaded while the BIST runs,
-and reading it afterwards takes 21 tck periods with the status synchronizer.
-The whole test therefore takes about 38 x 12 + 3 + 10,249 = 10,708 core
-cycles, far under the limit of 50,000. The steps are given in the test
-description.
+Its sequencing adds 8 cycles before done rises (the start, the four guard
+cycles before the March and three of the four after it), and the request takes
+3 more to cross into clk. The TAP runs at 12 core cycles per tck period. Resetting it,
+loading MBIST_RUN and raising the request take 17 tck periods. MBIST_STATUS is
+loaded while the BIST runs, and reading it afterwards takes 21 tck periods with
+the status synchronizer. The whole test therefore takes about
+38 x 12 + 3 + 10,248 = 10,707 core cycles, far under the limit of 50,000. The
+steps are given in the test description.
 
 About 8,000 flip-flops are planned on the chains (every clk and adc_clk
 flip-flop). Eight chains then hold about 1,000 each, and one load or unload of
-1,000 cycles at 25 MHz takes 40 us. The chains are stitched
-by placement, which keeps the stitch wire under 10% of the signal wire. The
-measured chain lengths stand in the README's table of targets.
+1,000 cycles at 25 MHz takes 40 us. The chains are stitched by placement, which
+keeps the stitch wire under 10% of the signal wire. The measured chain lengths
+stand in the README's table of targets.
 
 16.5 Most negative gate_start
 -----------------------------

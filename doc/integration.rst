@@ -1,0 +1,221 @@
+.. ===========================================================================
+.. integration.rst
+.. Integration notes for boards and firmware
+.. ===========================================================================
+
+================================
+Aberdovey-TDC integration notes
+================================
+
+1 Design
+========
+
+Aberdovey-TDC takes samples from five external 10-bit ADCs at 100 MS/s, finds
+the time of every pulse with a digital constant-fraction discriminator, and
+histograms positron times against the muon that opened each event in 2,048
+bins of 32 bits for each of four positron channels. A host configures the chip
+and reads the histograms over SPI between runs. A tester reaches the memory
+BIST and the scan chains through an IEEE 1149.1 TAP.
+
+The function is given in the Aberdovey-TDC functional specification and the
+pins, registers and TAP in the Aberdovey-TDC interface specification. These
+notes give what a board and its firmware must do to use the chip.
+
+2 Supplies and pads
+===================
+
+The chip has 88 pads: 70 signal pads, five VDD and five VSS core supply pads,
+and four IOVDD and four IOVSS I/O supply pads. The core supply is 1.2 V and
+the I/O supply 3.3 V nominal. The chip is timed at the corners of the kit's
+views, from 1.08 V and 125 C to 1.32 V and -40 C on the core, with the I/O
+supply from 3.0 V to 3.6 V. Every supply pad must be connected. The core grid
+is fed only from the ten core supply pads, and the I/O supply pads power the
+pad ring.
+
+The following table lists the pad cells and what the board must provide.
+
+===========================  ======================  ===================================================
+pins                         pad cell                board
+===========================  ======================  ===================================================
+every input                  sg13g2_IOPadIn          driven at all times, edges of about 1 ns
+spi_miso, status[7:0]        sg13g2_IOPadOut16mA     load up to 10 pF
+jtag_tdo                     sg13g2_IOPadTriOut16mA  load up to 10 pF, high impedance outside Shift-IR
+                                                     and Shift-DR
+===========================  ======================  ===================================================
+
+The pads have no pull resistors, so no input may float. The data pads of an
+ADC that is not fitted must be tied. A board that samples ``jtag_tdo`` outside
+the shift states needs its own pull resistor.
+
+The outputs are timed against the clock that launches them. ``spi_miso``
+changes at most 37 ns after a fall of ``spi_sclk``, as the interface
+specification gives with the rest of the SPI timing. The status pins change
+within one clk cycle of their clk edge and are stable 1 ns before the next,
+and the board reads them as levels. ``jtag_tdo`` changes on the falling edge
+of ``jtag_tck`` and is valid 35 ns before the next rising edge at 10 MHz.
+
+3 Clocks
+========
+
+The following table lists the clock pins.
+
+===========  ========================  ============  ========================================================
+pin          place                     frequency     requirement
+===========  ========================  ============  ========================================================
+clk          east edge                 120 MHz       runs whenever the chip is used, and faster than adc_clk
+adc_clk      middle of the west edge   100 MHz       forwarded with the ADC data, runs through every run and
+                                                     its drain
+jtag_tck     east edge                 up to 10 MHz  runs while the TAP is out of reset
+spi_sclk     east edge                 up to 10 MHz  each level at least 50 ns, first rise at least 20 ns
+                                                     after the fall of spi_cs_n
+===========  ========================  ============  ========================================================
+
+The three clocks are asynchronous to one another. All five ADCs use the one
+forwarded clock. Each must change its data at the chip's pads no earlier than
+1.0 ns and no later than 4.5 ns after the rising edge of ``adc_clk`` at the
+chip's pin, and the chip captures it on the next rising edge. The board must
+therefore match the ADC clocks and the data traces of all 50 data pins to that
+window.
+
+4 Power-up and reset
+====================
+
+The chip has two resets. ``rst_n`` resets the clk and adc_clk logic, and
+``jtag_trst_n`` resets the TAP alone. Neither resets the other's logic, so a
+TAP reset during a run, a clear or a BIST leaves it running. The following
+table gives the sequence at power-up.
+
+====  ============================================================================================
+step  action
+====  ============================================================================================
+1     Hold ``rst_n`` and ``jtag_trst_n`` low while the supplies ramp and until clk and adc_clk run.
+2     Keep both low for at least 20 ns (``rst_n``) and 100 ns (``jtag_trst_n``).
+3     Release ``rst_n``. The clk side leaves reset on the second rising clk edge and the ADC side
+      on the second rising adc_clk edge.
+4     Start the first SPI frame with a fall of ``spi_cs_n`` after the third rising clk edge. A
+      frame that was already running when ``rst_n`` rose is ignored until ``spi_cs_n`` rises.
+5     Clear the histogram before the first run (section 5). STATUS reads 0x00000040 after reset,
+      and a run start is refused while ``hist_dirty`` is set.
+====  ============================================================================================
+
+``jtag_trst_n`` must stay low whenever the TAP is unused. The instruction
+register powers up at random, and a TAP left out of reset can come up in
+SCAN_MODE, which hands the status pins to the scan chains and bypasses the
+reset synchronizers. To use the TAP, run ``jtag_tck`` and release
+``jtag_trst_n``. The TAP leaves reset on the second rising edge of ``jtag_tck``
+and takes its first TMS value on the third.
+
+A later ``rst_n`` stops a run, a clear or a BIST at once. The histogram is then
+undefined and ``hist_dirty`` is set again.
+
+5 Run sequence
+==============
+
+A measurement is a sequence of SPI accesses, as the following table shows.
+CONTROL is at address 0x0001, and each command is one CONTROL write with one
+bit set.
+
+==========  ====================================================  ==============================================
+step        SPI access                                            wait for
+==========  ====================================================  ==============================================
+clear       CONTROL = 0x4                                         ``clear_busy`` low on status[2], after 512
+                                                                  clk cycles and more
+configure   GATE_START, GATE_END, BIN_SHIFT, CFD_SHAPE,           none
+            THRESHOLD[0:4], BASELINE[0:4]
+start       CONTROL = 0x1                                         ``run_active`` high on status[0]
+stop        CONTROL = 0x2                                         ``run_busy`` low on status[1]
+read back   counters at 0x0020 to 0x0035, bins at                 none
+            0x8000 + 2,048 x c + bin for positron channel c
+check       REFUSED at 0x0003 reads 0, and ones written back      none
+            clear it
+==========  ====================================================  ==============================================
+
+Configuration writes are refused while ``run_busy`` is set, which includes the
+drain after a stop. A run start clears the CFD channels, the sorter, the gate
+unit and the sample indices but neither the counters nor the histogram, so
+runs without a clear between them add up.
+
+The drain after a stop ends when every stage is empty. It is short unless the
+ring holds a backlog, which the histogram works off at one hit every two
+cycles, so a full ring of 4,096 entries takes about 68 us. Each bin is read by
+one 64-bit SPI frame, so a readout of all 8,192 bins at 10 MHz takes at least
+52 ms.
+
+A refused request sets its bit in REFUSED and has no other effect, and
+status[6] shows whether any bit is set. Firmware should therefore check
+REFUSED after each sequence. The requests that can meet and their outcomes are
+listed in the interface specification, section 4.
+
+6 Limits of use
+===============
+
+The full pulse rate is one pulse every 6 samples on every channel. The
+following table lists what happens when a limit is exceeded and where it is
+counted. Each counter is one of the registers of the interface specification,
+and status[7] shows that a hit or an event was lost.
+
+=============================================  ============================================  ===================
+condition                                      outcome                                       counted in
+=============================================  ============================================  ===================
+adc_clk stops in a run or its drain            the drain cannot end and ``run_busy`` stays   none
+                                               set until ``rst_n``
+adc_clk faster than clk                        the sample FIFOs overflow and samples are     none
+                                               lost without notice
+gate_start below -(SORT_FIFO_DEPTH + 2) x 6    positron hits are dropped at the sorter       LOST[1:4]
+samples at the full pulse rate                 input, and the hits that pass stay in order
+gate_start above (4 + 2) x 6 samples at the    muons are dropped at the muon FIFO            LOST[0]
+full pulse rate on channel 0
+more than eight events pending at once         the merge waits, and hits are lost only if    LOST[1:4]
+                                               the sorter input FIFOs fill
+accepted hits above 60 million per second      the backlog fills the ring, and the event     EVENTS_OVERFLOW
+for longer than the ring holds                 that finds it full is vetoed
+two muons closer than the pile-up window       both events are vetoed                        EVENTS_PILEUP
+gate still open at the stop                    the event is vetoed                           EVENTS_EOR
+bin of 2,048 or more                           the hit is dropped                            BIN_OVERFLOW
+a bin reaches 2^32 - 1                         the bin saturates                             HITS_BINNED counts on
+=============================================  ============================================  ===================
+
+At the default SORT_FIFO_DEPTH of 8 the lower gate_start limit is -60 samples
+(-600 ns). At lower pulse rates the limits scale with the pulse interval. A
+muon that is dropped opens no event and takes no part in the pile-up rule, so
+a run with LOST[0] above zero may contain accepted events that the dropped
+muon would have vetoed.
+
+7 Test access
+=============
+
+The TAP gives a board three functions besides IDCODE and BYPASS: SCAN_MODE,
+MBIST_RUN and MBIST_STATUS. Their procedures and timing are in the
+Aberdovey-TDC test description. A board can run the memory BIST with the TAP
+pins alone while clk runs and the chip is idle. It takes about 10,700 clk
+cycles (90 us), and its result also shows on status[4] (done) and status[5]
+(fail). The BIST leaves March backgrounds in the memories, so a clear must
+follow it before the next run. Scan needs a tester on the ADC and status pads
+and is not used on a board.
+
+8 Hand-off views
+================
+
+The following table lists the views that are handed to chip integration.
+
+========  ==================================================  ===============================================
+view      content                                             one per
+========  ==================================================  ===============================================
+GDS       layout with pad ring, seal ring and metal fill      chip
+LEF       outline, pad pins and obstructions                  chip
+Liberty   timing model of the chip                            corner: slow_1p08V_125C, typ_1p20V_25C,
+                                                              fast_1p32V_m40C
+netlist   final Verilog netlist with pads, macros, scan       chip
+          chains and lockup latches
+SPEF      extracted parasitics of the final layout            corner: maximum, nominal and minimum RC
+SDC       constraints                                         mode: func, mbist, scan_shift, scan_capture
+pad list  edge, position, instance, cell and signal of each   chip
+          pad
+========  ==================================================  ===============================================
+
+``make views`` builds the views from the routed design. ``make signoff``
+rebuilds every stage from a clean checkout to the GDS, runs the sign-off
+command and the project's own checks, and leaves the views of that run. Views
+for a release are taken from one such run, so that they agree with the GDS and
+its sign-off report. Timing is signed off in every mode at the slow and fast
+corners.
