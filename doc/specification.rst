@@ -64,7 +64,10 @@ A stream offers a hit with ``valid`` and, where it can be held back, moves it
 when ``valid`` and ``ready`` are both high in one cycle. While ``valid`` is
 high, ``eor`` is low and ``wm`` is not later than ``ts``. Once ``eor`` is set it
 stays set until the next run start, and ``wm`` then keeps the last value that
-the stream published.
+the stream published. At a run start every stage restarts its watermark at the
+value that a CFD channel publishes for sample index 0, 0xFFF_FFFF_FF00, and
+the gate unit's muon key stream at that value less 2^31, because a muon key can
+lie up to 2^31 units before its muon.
 
 2.3 Ring entry
 --------------
@@ -308,6 +311,10 @@ hit. Decided events leave in order of their muons. The hits of an accepted event
 are read from the ring and handed to the histogram; the hits of a vetoed event
 are skipped.
 
+The latest muon is forgotten once the merged watermark passes its decision
+time, so that no stored time is compared with one more than 2^43 units away
+during a long run.
+
 The pending-event queue holds eight events. While it is full the merge waits,
 which holds back the sorter; hits are then held in the sorter FIFOs and are
 lost only if those fill.
@@ -319,7 +326,9 @@ The ring holds 4,096 entries in two 512 x 64 SRAMs (macros 8 and 9), ring word
 ``w`` in macro ``8 + w[0]`` at word address ``w[9:1]``. Entries are written one
 at a time with the SRAM bit mask. Writes take priority over reads. An event
 whose next entry finds the ring full is vetoed for ring overflow and writes no
-further entries.
+further entries. When the latest event is vetoed, for overflow or pile-up, its
+entries are discarded at once by moving the write pointer back to its first
+entry, so the next event finds the room free.
 
 7.4 Histogram
 -------------

@@ -3,7 +3,9 @@
 // Hit classification, pending events and decisions
 // ============================================================================
 
-module gate_events (
+module gate_events #(
+    parameter logic [43:0] START_WM = 44'hFFF_FFFF_FF00
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        run_start,
@@ -26,6 +28,8 @@ module gate_events (
     output logic [12:0] write_entry,
     input  logic [12:0] write_pointer,
     input  logic        ring_full,
+    output logic        rewind_valid,
+    output logic [12:0] rewind_pointer,
 
     output logic        release_valid,
     output logic        release_accept,
@@ -77,6 +81,7 @@ module gate_events (
     logic [43:0] sum_high;
     logic        in_gate;
     logic        pile;
+    logic        latest_passed;
 
     assign transfer = merge_valid & merge_ready;
     assign is_muon = !merge_side;
@@ -93,6 +98,11 @@ module gate_events (
     assign in_gate = latest_valid & !sum_low[43] & sum_high[43];
     assign pile = latest_valid & earlier(key, latest_decide);
 
+    // The latest muon is dropped once the watermark passes its decision
+    // time, when no later item can meet it. Kept longer, its modular
+    // compares would turn over after 2^43 units (343 s).
+    assign latest_passed = !earlier(merge_wm, latest_decide);
+
     always_ff @(posedge clk) begin
         if (transfer & is_muon) begin
             latest_key <= key;
@@ -108,6 +118,8 @@ module gate_events (
             latest_valid <= 1'b0;
         end else if (transfer & is_muon) begin
             latest_valid <= 1'b1;
+        end else if (latest_passed) begin
+            latest_valid <= 1'b0;
         end
     end
 
@@ -131,7 +143,7 @@ module gate_events (
         end else if (run_start) begin
             stage2_valid <= 1'b0;
             stage2_eor <= 1'b0;
-            stage2_wm <= merge_wm;
+            stage2_wm <= START_WM;
         end else begin
             stage2_valid <= transfer;
             stage2_eor <= merge_eor;
@@ -172,7 +184,7 @@ module gate_events (
         end else if (run_start) begin
             stage3_valid <= 1'b0;
             stage3_eor <= 1'b0;
-            stage3_wm <= stage2_wm;
+            stage3_wm <= START_WM;
             bin_overflow <= 1'b0;
         end else begin
             stage3_valid <= stage2_valid;
@@ -192,10 +204,12 @@ module gate_events (
     // Ring write and event push
     // ------------------------------------------------------------------------
 
-    logic push;
-    logic want_write;
-    logic mark_overflow;
-    logic latest_vetoed;
+    logic        push;
+    logic        want_write;
+    logic        mark_overflow;
+    logic        latest_vetoed;
+    logic [12:0] latest_start;
+    logic [12:0] push_start;
 
     // Entries of an event that is already vetoed are not written
     assign push = stage3_valid & stage3_muon;
@@ -203,6 +217,20 @@ module gate_events (
     assign write_valid = want_write & !ring_full;
     assign mark_overflow = want_write & ring_full;
     assign write_entry = stage3_value[12:0];
+
+    // When the latest event is vetoed, for overflow or by a muon that piles
+    // it up, the write pointer goes back to its first entry. Its entries
+    // would otherwise hold the ring until its release, which waits for the
+    // decision step and an idle reader, and could veto the next event too.
+    assign push_start = stage3_flag ? latest_start : write_pointer;
+    assign rewind_valid = mark_overflow | (push & stage3_flag);
+    assign rewind_pointer = latest_start;
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            latest_start <= push_start;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -261,7 +289,7 @@ module gate_events (
             end
             if (push && push_slot == 4'(slot)) begin
                 next_decide[slot] = stage3_value;
-                next_start[slot] = write_pointer;
+                next_start[slot] = push_start;
                 next_pile[slot] = stage3_flag;
                 next_overflow[slot] = 1'b0;
             end

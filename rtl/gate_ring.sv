@@ -14,6 +14,8 @@ module gate_ring (
     input  logic [12:0] write_entry,
     output logic [12:0] write_pointer,
     output logic        ring_full,
+    input  logic        rewind_valid,
+    input  logic [12:0] rewind_pointer,
 
     input  logic        release_valid,
     input  logic        release_accept,
@@ -91,7 +93,9 @@ module gate_ring (
             fetch_pointer <= '0;
             fetch_end <= '0;
         end else begin
-            if (write_valid) begin
+            if (rewind_valid) begin
+                write_pointer <= rewind_pointer;
+            end else if (write_valid) begin
                 write_pointer <= write_pointer + 13'd1;
             end
             if (release_valid) begin
@@ -321,6 +325,8 @@ module gate_ring (
                 else $error("gate_ring: write into a full ring");
             assert (!(release_valid && !reader_idle))
                 else $error("gate_ring: release while a fetch is open");
+            assert (!rewind_valid || (write_pointer - rewind_pointer) <= (write_pointer - fetch_end))
+                else $error("gate_ring: rewind into entries already released");
             assert (!(arrive && word_valid[1] && !word_done))
                 else $error("gate_ring: word buffer overrun");
             for (int lane = 0; lane < 4; lane++) begin

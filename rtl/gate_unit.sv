@@ -53,6 +53,11 @@ module gate_unit (
     output logic [1:0]  bist_fail
 );
 
+    // A channel restarts its watermark at (0 - 1) << 8. Muon keys may lie up
+    // to 2^31 units before their muon, so the key streams restart 2^31 lower.
+    localparam logic [43:0] START_WM = 44'hFFF_FFFF_FF00;
+    localparam logic [43:0] KEY_START_WM = START_WM - 44'h0_8000_0000;
+
     // -----------------------------------------------------------------------
     // Gate length
     // ------------------------------------------------------------------------
@@ -89,7 +94,7 @@ module gate_unit (
         end else if (run_start) begin
             muon_in_valid <= 1'b0;
             muon_in_eor <= 1'b0;
-            muon_in_wm <= muon_wm;
+            muon_in_wm <= START_WM;
         end else begin
             muon_in_valid <= muon_valid;
             muon_in_eor <= muon_eor;
@@ -112,7 +117,7 @@ module gate_unit (
     logic        key_eor;
     logic        key_ready;
 
-    sort_fifo #(.DEPTH(4)) u_muon_fifo (
+    sort_fifo #(.DEPTH(4), .START_WM(KEY_START_WM)) u_muon_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
         .run_start (run_start),
@@ -139,7 +144,7 @@ module gate_unit (
     logic        merge_eor;
     logic        merge_ready;
 
-    sort_node #(.WIDTH0(44), .WIDTH1(46)) u_merge (
+    sort_node #(.WIDTH0(44), .WIDTH1(46), .START_WM(KEY_START_WM)) u_merge (
         .clk       (clk),
         .rst_n     (rst_n),
         .run_start (run_start),
@@ -169,6 +174,8 @@ module gate_unit (
     logic [12:0] write_entry;
     logic [12:0] write_pointer;
     logic        ring_full;
+    logic        rewind_valid;
+    logic [12:0] rewind_pointer;
     logic        release_valid;
     logic        release_accept;
     logic [12:0] release_end;
@@ -176,7 +183,7 @@ module gate_unit (
     logic        ring_empty;
     logic        events_idle;
 
-    gate_events u_events (
+    gate_events #(.START_WM(KEY_START_WM)) u_events (
         .clk            (clk),
         .rst_n          (rst_n),
         .run_start      (run_start),
@@ -196,6 +203,8 @@ module gate_unit (
         .write_entry    (write_entry),
         .write_pointer  (write_pointer),
         .ring_full      (ring_full),
+        .rewind_valid   (rewind_valid),
+        .rewind_pointer (rewind_pointer),
         .release_valid  (release_valid),
         .release_accept (release_accept),
         .release_end    (release_end),
@@ -222,6 +231,8 @@ module gate_unit (
         .write_entry      (write_entry),
         .write_pointer    (write_pointer),
         .ring_full        (ring_full),
+        .rewind_valid     (rewind_valid),
+        .rewind_pointer   (rewind_pointer),
         .release_valid    (release_valid),
         .release_accept   (release_accept),
         .release_end      (release_end),

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module sort_fifo #(
-    parameter int DEPTH = 8
+    parameter int          DEPTH = 8,
+    parameter logic [43:0] START_WM = 44'hFFF_FFFF_FF00
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -121,7 +122,9 @@ module sort_fifo #(
     // ------------------------------------------------------------------------
 
     // While a hit is held its timestamp is the watermark, because hits of
-    // one channel arrive in time order.
+    // one channel arrive in time order. In the run_start cycle the input
+    // still shows the previous run's watermark, so the restart value of a
+    // channel is loaded instead.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
@@ -131,7 +134,7 @@ module sort_fifo #(
             in_lost <= 1'b0;
         end else if (run_start) begin
             out_valid <= 1'b0;
-            out_wm <= in_wm;
+            out_wm <= START_WM;
             out_eor <= 1'b0;
             in_lost <= 1'b0;
         end else begin

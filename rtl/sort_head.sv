@@ -4,7 +4,8 @@
 // ============================================================================
 
 module sort_head #(
-    parameter int WIDTH = 44
+    parameter int          WIDTH = 44,
+    parameter logic [43:0] START_WM = 44'hFFF_FFFF_FF00
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -57,7 +58,7 @@ module sort_head #(
             second_valid <= 1'b0;
             in_ready <= 1'b1;
             side_eor <= 1'b0;
-            side_wm <= in_wm;
+            side_wm <= START_WM;
         end else begin
             head_valid <= head_valid_next;
             second_valid <= second_valid_next;

@@ -6,8 +6,9 @@
 // Bits 43:0 of the data are the key. Side 0 wins a tie, and WIDTH1 must not
 // be less than WIDTH0 because side 0 data is zero-extended at the output.
 module sort_node #(
-    parameter int WIDTH0 = 44,
-    parameter int WIDTH1 = 44
+    parameter int          WIDTH0 = 44,
+    parameter int          WIDTH1 = 44,
+    parameter logic [43:0] START_WM = 44'hFFF_FFFF_FF00
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -53,7 +54,7 @@ module sort_node #(
     // Head buffers
     // ------------------------------------------------------------------------
 
-    sort_head #(.WIDTH(WIDTH0)) u_head0 (
+    sort_head #(.WIDTH(WIDTH0), .START_WM(START_WM)) u_head0 (
         .clk        (clk),
         .rst_n      (rst_n),
         .run_start  (run_start),
@@ -69,7 +70,7 @@ module sort_node #(
         .pop        (pop0)
     );
 
-    sort_head #(.WIDTH(WIDTH1)) u_head1 (
+    sort_head #(.WIDTH(WIDTH1), .START_WM(START_WM)) u_head1 (
         .clk        (clk),
         .rst_n      (rst_n),
         .run_start  (run_start),
@@ -152,7 +153,7 @@ module sort_node #(
         end else if (run_start) begin
             out_valid <= 1'b0;
             out_side <= 1'b0;
-            out_wm <= '0;
+            out_wm <= START_WM;
             out_eor <= 1'b0;
         end else begin
             out_valid <= pop0 | pop1 | hold;

@@ -6,6 +6,8 @@
 module gate_tb;
 
     localparam longint STEP = 213;
+    localparam longint SKIP_STEP = longint'(1) << 38;
+    localparam longint LEAD_IN = 6000;
     localparam int ACCEPTED = 0;
     localparam int PILEUP = 1;
     localparam int LATE = 2;
@@ -95,6 +97,8 @@ module gate_tb;
     longint      positron_time [$];
     int          positron_channel [$];
     longint      last_time;
+    longint      skip_from;
+    longint      skip_to;
     longint      muon_lag;
     longint      positron_lag;
     int          hist_percent;
@@ -162,6 +166,8 @@ module gate_tb;
         muon_lag = 0;
         positron_lag = 0;
         hist_percent = 50;
+        skip_from = 0;
+        skip_to = 0;
     endfunction
 
     // -----------------------------------------------------------------------
@@ -334,13 +340,20 @@ module gate_tb;
             longint muon_now;
             longint positron_now;
 
-            now = now + STEP;
+            // Time between skip_from and skip_to passes 2^38 units a cycle,
+            // so that a gap of 2^44 units takes 64 cycles.
+            if (now >= skip_from && now < skip_to) begin
+                now = (skip_to - now > SKIP_STEP) ? now + SKIP_STEP : skip_to;
+            end else begin
+                now = now + STEP;
+            end
             muon_now = now - muon_lag;
             positron_now = now - positron_lag;
 
             // muon stream, no back-pressure
             if (muon_index < muon_time.size() && muon_time[muon_index] <= muon_now) begin
                 muon_valid = 1'b1;
+                muon_eor = 1'b0;
                 muon_ts = base + 44'(muon_time[muon_index]);
                 muon_wm = base + 44'(muon_time[muon_index]);
                 lost_delay[0] = muon_index;
@@ -356,6 +369,7 @@ module gate_tb;
             // positron stream, held until taken
             if (positron_index < positron_time.size() && positron_time[positron_index] <= positron_now) begin
                 pos_valid = 1'b1;
+                pos_eor = 1'b0;
                 pos_ts = base + 44'(positron_time[positron_index]);
                 pos_ch = 2'(positron_channel[positron_index]);
                 pos_wm = base + 44'(positron_time[positron_index]);
@@ -406,11 +420,14 @@ module gate_tb;
         lost_delay[2] = -1;
         muon_index = 0;
         positron_index = 0;
-        now = -6000;
+        now = -LEAD_IN;
         repeat (3) @(posedge clk);
 
+        // The streams keep the last run's watermarks and eor through the
+        // run_start cycle and restart in the next one, as the channels do.
         @(negedge clk);
         run_start = 1'b1;
+        @(posedge clk);
         running = 1'b1;
         @(negedge clk);
         run_start = 1'b0;
@@ -607,6 +624,43 @@ module gate_tb;
         hist_percent = 100;
         run_case("ring overflow", 44'd0, 1'b0);
 
+        // the event after an overflowed one, its muon exactly W later
+        clear_run();
+        start_value = 0;
+        end_value = 4200 * STEP;
+        shift_value = 9;
+        add_muon(10000);
+        add_muon(10000 + end_value);
+        for (int index = 0; index < 4200; index++) begin
+            add_positron(10000 + STEP * longint'(index), index % 4);
+        end
+        add_positron(10000 + end_value, 0);
+        add_positron(10000 + end_value + 5000, 1);
+        last_time = 10000 + 3 * end_value;
+        hist_percent = 100;
+        run_case("event after an overflow", 44'd0, 1'b0);
+
+        // A piled-up event holds 1,500 entries while the reader is slow on
+        // the 2,500 before it. The next event needs that room at once.
+        clear_run();
+        start_value = 0;
+        end_value = 2600 * STEP;
+        shift_value = 9;
+        add_muon(10000);
+        add_muon(10000 + end_value);
+        add_muon(10000 + 2 * end_value - 1);
+        add_muon(10000 + 3 * end_value - 1);
+        for (int index = 0; index < 2500; index++) begin
+            add_positron(10000 + STEP * longint'(index), index % 4);
+        end
+        for (int index = 0; index < 1500; index++) begin
+            add_positron(10000 + end_value + STEP * longint'(index), index % 4);
+            add_positron(10000 + 3 * end_value - 1 + STEP * longint'(index), (index + 1) % 4);
+        end
+        last_time = 10000 + 5 * end_value;
+        hist_percent = 15;
+        run_case("room of a piled-up event", 44'd0, 1'b0);
+
         // a burst of muons one a cycle, with no positrons, fills the event queue
         clear_run();
         start_value = -2000;
@@ -639,6 +693,56 @@ module gate_tb;
             $error("muon FIFO overflow: the last muon of the burst was not lost");
             errors++;
         end
+
+        // a muon and hits in the first cycles of a run after one that
+        // ended at 2^42
+        clear_run();
+        start_value = -3000;
+        end_value = 20000;
+        shift_value = 4;
+        add_muon(20000);
+        random_positrons(0, 60000, 500);
+        last_time = 60000;
+        run_case("run ending at 2^42", 44'h400_0000_0000, 1'b0);
+        clear_run();
+        start_value = 0;
+        end_value = 20000;
+        shift_value = 4;
+        add_muon(STEP - LEAD_IN);
+        add_positron(STEP - LEAD_IN, 1);
+        add_positron(2 * STEP - LEAD_IN, 2);
+        random_positrons(0, 60000, 500);
+        last_time = 60000;
+        run_case("hits from the cycle after run_start", 44'(LEAD_IN - STEP), 1'b0);
+
+        // muons 2^43 + 100,000 units apart, one hit in each gate
+        clear_run();
+        start_value = 0;
+        end_value = 30000;
+        shift_value = 5;
+        add_muon(20000);
+        add_muon(20000 + (longint'(1) << 43) + 100000);
+        add_positron(25000, 0);
+        add_positron(20000 + (longint'(1) << 43) + 107000, 2);
+        skip_from = 200000;
+        skip_to = (longint'(1) << 43) - 200000;
+        last_time = (longint'(1) << 43) + 400000;
+        run_case("muons 2^43 apart", 44'd0, 1'b0);
+
+        // a hit 2^44 + 5,000 units after the last muon, then a new muon
+        clear_run();
+        start_value = 0;
+        end_value = 30000;
+        shift_value = 5;
+        add_muon(20000);
+        add_positron(25000, 0);
+        add_positron(20000 + (longint'(1) << 44) + 5000, 3);
+        add_muon(20000 + (longint'(1) << 44) + 100000);
+        add_positron(20000 + (longint'(1) << 44) + 107000, 2);
+        skip_from = 200000;
+        skip_to = (longint'(1) << 44) - 200000;
+        last_time = (longint'(1) << 44) + 400000;
+        run_case("hit 2^44 after a muon", 44'd0, 1'b0);
 
         // random configurations
         for (int round = 0; round < 4; round++) begin

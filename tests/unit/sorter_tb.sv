@@ -7,6 +7,7 @@ module sorter_tb;
 
     localparam int DEPTH = 8;
     localparam logic [43:0] SAMPLE_STEP = 44'd213;
+    localparam logic [43:0] START_WM = 44'hFFF_FFFF_FF00;
 
     logic             clk;
     logic             rst_n;
@@ -54,6 +55,7 @@ module sorter_tb;
     logic [43:0] lag [4];
     bit          finish [4];
     bit          whole_samples;
+    bit          hand_driven;
     int unsigned ready_percent;
     logic [43:0] time_base;
     logic [43:0] last_ts [4];
@@ -73,7 +75,7 @@ module sorter_tb;
     bit          previous_valid;
     logic [43:0] previous_ts;
     logic [1:0]  previous_ch;
-    logic [43:0] previous_wm;
+    logic [43:0] promised_wm;
     bit          counting;
     int          window_hits;
     int          window_cycles;
@@ -96,6 +98,7 @@ module sorter_tb;
             last_ts[channel] = '0;
         end
         whole_samples = 1'b0;
+        hand_driven = 1'b0;
         ready_percent = 100;
         time_base = '0;
         counting = 1'b0;
@@ -133,8 +136,8 @@ module sorter_tb;
                     end
                     void'(expected[out_ch].pop_front());
                 end
-                if (earlier(out_ts, previous_wm)) begin
-                    $error("hit %0h earlier than the last watermark %0h", out_ts, previous_wm);
+                if (earlier(out_ts, promised_wm)) begin
+                    $error("hit %0h earlier than the watermark %0h given before it", out_ts, promised_wm);
                     errors++;
                 end
                 if (previous_valid) begin
@@ -147,7 +150,10 @@ module sorter_tb;
                 previous_ts = out_ts;
                 previous_ch = out_ch;
             end
-            previous_wm = out_wm;
+            // the latest watermark given so far binds every later hit
+            if (earlier(promised_wm, out_wm)) begin
+                promised_wm = out_wm;
+            end
             if (counting) begin
                 window_cycles++;
             end
@@ -172,7 +178,7 @@ module sorter_tb;
 
     task automatic drive_inputs();
         time_base = time_base + SAMPLE_STEP;
-        for (int channel = 0; channel < 4; channel++) begin
+        for (int channel = 0; channel < 4 && !hand_driven; channel++) begin
             logic [43:0] wm;
             logic [43:0] ts;
             wm = time_base - lag[channel];
@@ -237,13 +243,14 @@ module sorter_tb;
         lost = 0;
         received = 0;
         previous_valid = 1'b0;
-        previous_wm = base - 44'd100000;
         @(negedge clk);
         run_start = 1'b1;
         @(negedge clk);
         run_start = 1'b0;
-        // the old run's watermarks take a few cycles to leave the tree
+        // The bases of these runs are not where a sample index restarts, so
+        // the first watermarks of the run are not held against its hits.
         repeat (12) @(posedge clk);
+        promised_wm = base - 44'd100000;
     endtask
 
     task automatic end_run(input string name);
@@ -275,6 +282,71 @@ module sorter_tb;
             errors++;
         end
         $display("%s: offered %0d, received %0d, lost %0d", name, offered, received, lost);
+    endtask
+
+    // Every channel still shows the old run's final watermark and eor in the
+    // cycle of run_start and publishes (0 - 1) << 8 from the next cycle, as a
+    // CFD channel does. Hits come one to four cycles after run_start.
+    task automatic early_hits_run(input string name);
+        int order [4];
+
+        quiet();
+        repeat (4) @(posedge clk);
+        for (int channel = 0; channel < 4; channel++) begin
+            last_valid[channel] = 1'b0;
+            offered_valid[channel][0] = 1'b0;
+            offered_valid[channel][1] = 1'b0;
+            expected[channel].delete();
+        end
+        offered = 0;
+        lost = 0;
+        received = 0;
+        previous_valid = 1'b0;
+        order = '{2, 0, 3, 1};
+
+        @(negedge clk);
+        hand_driven = 1'b1;
+        run_start = 1'b1;
+        promised_wm = START_WM;
+
+        // one hit a cycle, each earlier than the one before
+        for (int index = 0; index < 4; index++) begin
+            int channel;
+            logic [43:0] ts;
+            @(negedge clk);
+            if (index == 0) begin
+                run_start = 1'b0;
+                in_eor = '0;
+                for (int other = 0; other < 4; other++) begin
+                    in_wm[other] = START_WM;
+                end
+            end
+            in_valid = '0;
+            for (int other = 0; other < 4; other++) begin
+                offered_valid[other][0] = 1'b0;
+            end
+            channel = order[index];
+            ts = 44'h400 - 44'(index) * 44'h100;
+            in_valid[channel] = 1'b1;
+            in_ts[channel] = ts;
+            in_wm[channel] = ts;
+            offered_valid[channel][0] = 1'b1;
+            offered_ts[channel][0] = ts;
+            offered++;
+        end
+        @(negedge clk);
+        in_valid = '0;
+        for (int channel = 0; channel < 4; channel++) begin
+            offered_valid[channel][0] = 1'b0;
+            in_wm[channel] = 44'h800;
+        end
+        repeat (20) @(negedge clk);
+        time_base = 44'h800;
+        for (int channel = 0; channel < 4; channel++) begin
+            lag[channel] = '0;
+        end
+        hand_driven = 1'b0;
+        end_run(name);
     endtask
 
     task automatic measure(input string name, input int cycles, output real per_cycle);
@@ -361,6 +433,18 @@ module sorter_tb;
             repeat (1000) @(posedge clk);
             end_run($sformatf("random round %0d", round));
         end
+
+        // a run start after a run whose last watermark was 2^42
+        for (int channel = 0; channel < 4; channel++) begin
+            lag[channel] = '0;
+        end
+        start_run(44'h400_0000_0000);
+        for (int channel = 0; channel < 4; channel++) begin
+            rate[channel] = 20;
+        end
+        repeat (200) @(posedge clk);
+        end_run("run ending at 2^42");
+        early_hits_run("hits just after run_start");
 
         if (errors == 0) begin
             $display("SORTER PASS");
