@@ -1,0 +1,106 @@
+# =============================================================================
+# settings.tcl
+# Physical flow settings by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
+
+set design_name         aberdovey
+set thread_count        4
+set signal_layers       {Metal2 Metal5}
+set dont_use_cells      {sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
+                         sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllrq_1}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Core side from the scan-inserted cell area. Once the area after the scan
+# swap is measured, it is written here and the outline is frozen with it.
+set target_utilization  0.52
+set core_cell_area      {}
+set keepout_side        350.0
+
+# Pad ring from the die edge inwards. The bond pad and seal ring depths are
+# the kit's, and the gap from the pads to the core holds the core ring.
+set seal_ring_offset    70.0
+set bond_pad_depth      70.0
+set pad_to_core         70.0
+set pad_site            sg13g2_ioSite
+set corner_site         sg13g2_cornerSite
+set corner_cell         sg13g2_Corner
+set pad_fillers         {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# SRAM tiles. The halo on the pin edge is kept narrow because the tile's
+# pipeline sits in the channel between the two macros of a tile.
+set sram_master         RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_count          10
+set macro_halo          40.0
+set channel_height      100.0
+set channel_halo        10.0
+set west_band_width     190.0
+
+# Unnamed logic follows the regions of its loads or drivers over nets of up to
+# this many pins
+set open_region         hub
+set fallback_region     control
+set region_net_limit    12
+set region_passes       60
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set ring_width          10.0
+set ring_spacing        5.0
+set ring_offset         6.0
+set rail_width          0.44
+set strap_width         4.0
+set strap_pitch         75.6
+set strap_offset        20.0
+set sram_stripe_width   3.0
+set sram_stripe_pitch   24.0
+set sram_stripe_offset  6.0
+set feed_width          20.0
+set feed_via_name       TopVia2EWNS
+set feed_via_pitch      1.96
+set feed_via_margin     1.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_clocks         {clk adc_clk}
+set scan_excluded       {u_tap}
+set scan_master         sg13g2_sdfrbpq_1
+set lockup_master       sg13g2_dllrq_1
+set tie_high_master     sg13g2_tiehi
+set chain_count         8
+set chain_tolerance     0.01
+set stitch_column       20.0
+
+# Scan-in pads of chains 0 to 7, and the scan enable
+set scan_in_pads        {g_pad_adc0_data[0].u_pad g_pad_adc0_data[1].u_pad
+                         g_pad_adc1_data[0].u_pad g_pad_adc1_data[1].u_pad
+                         g_pad_adc1_data[2].u_pad g_pad_adc3_data[0].u_pad
+                         g_pad_adc3_data[1].u_pad g_pad_adc3_data[2].u_pad}
+set scan_enable_prefix  u_scan_en
+set scan_out_prefix     g_scan_out
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set placement_density   0.62
+set hub_density_limit   0.60
+
+# -----------------------------------------------------------------------------
+# Global route estimate
+# -----------------------------------------------------------------------------
+
+# Global route capacity held back per layer, heavier on the crowded lower
+# layers to keep the detailed router quick
+set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
