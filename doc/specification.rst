@@ -132,9 +132,9 @@ jtag_trst_n   100 ns               one tck period
 ============  ===================  ===========================================
 
 After ``rst_n`` rises, the clk domain accepts SPI traffic from the third clk
-edge on. A frame is started only by a fall of ``spi_cs_n`` seen after reset,
-so a frame that was already running while reset was released is ignored until
-``spi_cs_n`` returns high. The board must hold ``jtag_trst_n`` low together
+edge on. A frame is started only by a fall of ``spi_cs_n`` after that edge, so
+a frame that was already running while reset was released, or that starts
+earlier, is ignored until ``spi_cs_n`` returns high. The board must hold ``jtag_trst_n`` low together
 with ``rst_n`` at power-up and whenever the TAP is unused, because the pads
 have no pull resistors and the instruction register powers up at random.
 
@@ -444,6 +444,11 @@ histogram readout    ``run_busy``, ``clear_busy`` or ``bist_active``
 MBIST_RUN            ``run_busy``, ``clear_busy`` or ``bist_active``
 several commands     always, when one CONTROL write sets more than one command bit
 ===================  ==================================================================
+
+A write frame lasts at least 5.6 us and a clear 4.3 us, so through the SPI
+slave a run start or a second clear cannot arrive while a clear is still
+writing. Their refusal during a clear is kept so that the rule holds whatever
+the frame rate.
 
 10 Unit interfaces
 ==================
