@@ -1,0 +1,89 @@
+# =============================================================================
+# tools.mk
+# Tool commands behind the synthesis, simulation and proof targets
+# =============================================================================
+
+SYNTH_TOOL   := gatesyn
+SIM_TOOL     := poppy
+EQUIV_TOOL   := eqcheck
+LAYOUT_TOOL  := laypnr
+
+PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS    := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(PDK_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(PDK_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# $(call synthesize,TOP,DEPTH,OUT,SDC,FILES)
+define synthesize
+mkdir -p $(3)
+$(SYNTH_TOOL) --run-record $(3)/run.json tools/synth.tcl \
+    top=$(1) depth=$(2) out=$(3) sdc=$(4) $(5) > $(3)/synth.log 2>&1 \
+    || { tail -20 $(3)/synth.log; exit 1; }
+grep -E 'FLOW-040|PROOF-001' $(3)/synth.log | tee $(3)/notes.txt
+endef
+
+# -----------------------------------------------------------------------------
+# Lint
+# -----------------------------------------------------------------------------
+
+# Library cells get bodies without delays from their Liberty. The clock gate
+# and the SRAM, which have none there, get their port lists alone.
+# $(call lint_rtl,TOP,OUT,FILES)
+define lint_rtl
+mkdir -p $(2)
+$(SYNTH_TOOL) models $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(2)/cells.v > $(2)/models.log 2>&1
+printf '%s\n' 'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);' 'endmodule' > $(2)/boxes.v
+sed -n '/^module RM_IHPSG13_1P_512x64_c2_bm_bist/,/A_BIST_BM;$$/p' \
+    $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v >> $(2)/boxes.v
+echo endmodule >> $(2)/boxes.v
+$(SYNTH_TOOL) lint --top $(1) --rules chip --portable --empty-blackboxes \
+    --ours $(2)/cells.v --ours $(2)/boxes.v $(3) > $(2)/lint.log 2>&1 \
+    || { cat $(2)/lint.log; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Unit tests
+# -----------------------------------------------------------------------------
+
+# Each tests/unit/NAME.f lists the sources of one testbench whose top is NAME.
+# $(call unit_test,LIST,OUT)
+define unit_test
+mkdir -p $(2)
+$(SIM_TOOL) sim -f $(1) --top $(basename $(notdir $(1))) --seed 1 > $(2)/$(basename $(notdir $(1))).log 2>&1
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The checker refuses inputs reached through a link and inputs in its own
+# folder, so it runs in the real folder with its inputs one level below.
+# The netlist's copy has the scan enable of every scan flop and the scan
+# input of every status mux tied low, as the RTL has them, so that the scan
+# stitch is held out of the comparison.
+# $(call equivalence,TOP,SIZING,NETLIST,STAGES,OUT,FILES), SIZING being the
+# configuration that synthesis wrote, or empty
+define equivalence
+rm -rf $(5) && mkdir -p $(5)/in
+perl -0pe 's/(sg13g2_sdf\w+\s+\S+\s*\([^;]*?\.SCE\s*\()[^)]*\)/$${1}1\x27b0)/g; \
+    s/(sg13g2_mux2_1\s+\\g_scan_out\[\d+\]\.u_scan_mux\.u_cell\s*\([^;]*?\.A1\s*\()[^)]*\)/$${1}1\x27b0)/g' \
+    $(3) > $(5)/in/netlist.v
+rm -rf $(5)/in/stages && cp -r $(4) $(5)/in/stages
+$(if $(2),cp $(2) $(5)/in/sizing.sv)
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+    $(if $(2),--config sizing) --findings $(5)/in/reference.findings \
+    -o $(5)/in/reference.v $(6) $(if $(2),$(5)/in/sizing.sv) > $(5)/reference.log 2>&1 \
+    || { tail -20 $(5)/reference.log; exit 1; }
+sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
+    -e '/^#/d' tools/equivalence.yaml > $(5)/job.yaml
+cd $$(realpath $(5)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+    status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
