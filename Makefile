@@ -4,7 +4,7 @@
 # =============================================================================
 
 TOP             := aberdovey
-SORT_FIFO_DEPTH ?= 8
+SORT_FIFO_DEPTH ?= 4
 BUILD           := build
 STAMPS          ?= $(BUILD)/stamps
 SIGNOFF_CONFIG  := signoff/aberdovey.toml

@@ -175,8 +175,8 @@ bin of 2,048 or more                           the hit is dropped               
 a bin reaches 2^32 - 1                         the bin saturates                             HITS_BINNED counts on
 =============================================  ============================================  ===================
 
-At the default SORT_FIFO_DEPTH of 8 the lower gate_start limit is -60 samples
-(-600 ns). At lower pulse rates the limits scale with the pulse interval. A
+At the chosen SORT_FIFO_DEPTH of 4 the lower gate_start limit is -36 samples
+(-360 ns). At lower pulse rates the limits scale with the pulse interval. A
 muon that is dropped opens no event and takes no part in the pile-up rule, so
 a run with LOST[0] above zero may contain accepted events that the dropped
 muon would have vetoed.

@@ -241,8 +241,8 @@ The clock of each CFD channel is gated off while no run is active or draining.
 6 Merge sorter
 ==============
 
-The sorter holds one input FIFO of ``SORT_FIFO_DEPTH`` hits (4 to 16, 8 by
-default) per positron channel, placed beside the channel, and a two-level tree
+The sorter holds one input FIFO of ``SORT_FIFO_DEPTH`` hits (4 to 16, set to
+4) per positron channel, placed beside the channel, and a two-level tree
 of compare-and-select nodes in the hub. Each FIFO feeds a two-entry head buffer
 at its node, which covers the round trip of a pop.
 
@@ -530,7 +530,8 @@ pending-hit ring     4,096 entries         macros 8 and 9      the event is veto
 ring word buffer     2 words               gate unit           the ring fetch waits
 ===================  ====================  ==================  ==============================================
 
-SORT_FIFO_DEPTH is 4 to 16 and 8 by default. The depth of the sorter input FIFO
+SORT_FIFO_DEPTH may be 4 to 16 and is set to 4, the depth that brings the
+synthesized cell count nearest the planned size (section 16). The depth of the sorter input FIFO
 and of the muon FIFO includes their output register. The sample FIFO cannot
 fill because the CFD channel reads a sample in every clk cycle in which one is
 waiting, and clk is faster than adc_clk.
@@ -871,9 +872,9 @@ usable gate_start is therefore::
 
    gs_min = -(SORT_FIFO_DEPTH + 2) x P samples
 
-At the full pulse rate (P = 6) and the default depth of 8 this is -60 samples,
--600 ns or -15,360 timestamp units (GATE_START = 0xFFFFC400). At depth 4 it is
--36 samples and at depth 16 it is -108 samples. Beyond it the sorter input
+At the full pulse rate (P = 6) and the chosen depth of 4 this is -36 samples,
+-360 ns or -9,216 timestamp units (GATE_START = 0xFFFFDC00). At depth 8 it
+would be -60 samples and at depth 16 -108 samples. Beyond it the sorter input
 FIFO fills, and further hits of that channel are dropped at its input and
 counted in the channel's LOST counter. The hits that pass are still emitted in
 time order, so none is mis-sorted. The bound leaves out the shared head
@@ -883,3 +884,29 @@ With a positive ``gs`` the muons wait in the same way, in the 4-entry muon FIFO
 and the merge's head buffer, which hold (4 + 2) x 6 = 36 samples (360 ns) at the
 full pulse rate on channel 0. Beyond that the muons are dropped and counted in
 LOST[0].
+
+16.6 Cell count and FIFO depth
+------------------------------
+
+The plan estimated 31,000 standard cells. The first synthesis of the full RTL
+at the slow corner, with registers kept, gave the counts below, which include
+the 88 pads and 10 macros. They come from the synthesis runs S1 to S3 of the
+run table.
+
+=====================  ==========  ============  =========  ====================
+SORT_FIFO_DEPTH        cells       w/o buffers   registers  standard-cell area
+=====================  ==========  ============  =========  ====================
+4                      44,949      42,498        9,959      804,276 um^2
+8                      47,947      45,175        10,675     860,854 um^2
+16                     54,400      50,593        12,095     974,801 um^2
+=====================  ==========  ============  =========  ====================
+
+Depth 4 is the nearest to the plan and is used. The design stays about 37%
+over the estimate at every accepted depth. The excess lies in the merge sorter
+(about 8,300 cells at depth 4 against 4,800 planned, because each node holds
+two-entry head buffers of 46-bit hits and 44-bit watermarks on both inputs), the
+gate unit (about 9,200 against 2,500, mostly the 8-entry event queue of 59-bit
+records, the watermark pipeline and the ring reader) and the register file
+(about 4,000 against the 3,000 planned with the SPI slave, because of sixteen
+32-bit saturating counters). None of this logic is redundant, so the count is
+reported as it is and nothing was removed to meet the estimate.

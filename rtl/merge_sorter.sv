@@ -4,7 +4,7 @@
 // ============================================================================
 
 module merge_sorter #(
-    parameter int SORT_FIFO_DEPTH = 8
+    parameter int SORT_FIFO_DEPTH = 4
 ) (
     input  logic             clk,
     input  logic             rst_n,
