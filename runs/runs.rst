@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+===========================
+Aberdovey-TDC run table
+===========================
+
+Every run that decided something is listed below, failed ones too. Slacks are
+at the slow corner (setup) and the fast corner (hold) with the constraints of
+the func mode, 5% derates and the required uncertainty. A dash means that the
+stage did not produce the figure. Each run with a record has its own file in
+this folder.
+
+=====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
+run    stage reached          WNS (ns)    TNS (ns)  hold (ns)  overflow  DRC       depth  cells           record
+=====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
+S1     synthesis              +0.11 est.  -         -          -         -         4      44,949          ``s1_first_synthesis.rst``
+S2     synthesis              +0.24 est.  -         -          -         -         8      47,947          ``s1_first_synthesis.rst``
+S3     synthesis              +0.31 est.  -         -          -         -         16     54,400          ``s1_first_synthesis.rst``
+P1     global route           +0.172      0.000     -          4         -         8      52,608          ``p1_first_placement.rst``
+=====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
+
+The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
+of P1 is after detailed placement; global route read +0.707 ns. Cells count
+every instance but fill and taps, pads and macros included.
