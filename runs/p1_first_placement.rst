@@ -12,21 +12,21 @@ power grid, global placement, scan stitch and detailed placement. The floorplan
 gave a core of 2,237.76 um (the formula gives 2,227.7 um before rounding to the
 30.24 um step) and a die of 3,024 x 3,024 um.
 
-==========================================  ===================
-figure                                      P1
-==========================================  ===================
-utilization over the core less the keep-out 52.6 %
-hub density                                 44.4 %
-tile channel density                        43 to 44 %
-ring tile density                           60.9 %
-slow-corner WNS after detailed placement    +0.172 ns
-slow-corner WNS at global route             +0.707 ns
-global-route overflow                       4 tracks on 4 gcell edges
-chains                                      8 of 1,324 to 1,325
-lockup latches                              89
-stitch wire over placed wirelength          7.0 %
-run time, floorplan to detailed placement   38 s at 4 threads
-==========================================  ===================
+=============================================  ===========================
+figure                                         P1
+=============================================  ===========================
+utilization over the core less the keep-out    52.6 %
+hub density                                    44.4 %
+tile channel density                           43 to 44 %
+ring tile density                              60.9 %
+slow-corner WNS after detailed placement       +0.172 ns
+slow-corner WNS at global route                +0.707 ns
+global-route overflow                          4 tracks on 4 gcell edges
+chains                                         8 of 1,324 to 1,325
+lockup latches                                 89
+stitch wire over placed wirelength             7.0 %
+run time, floorplan to detailed placement      38 s at 4 threads
+=============================================  ===========================
 
 Two ideas were judged at placement. Assigning unnamed logic cells to the region
 of their nearest named neighbours by majority pulled CFD channel 0's logic into
