@@ -75,49 +75,124 @@ proc centre {inst} {
 }
 
 # -----------------------------------------------------------------------------
-# Synchronizer first stages
+# Synchronizer pairs
 # -----------------------------------------------------------------------------
 
-# A first stage takes its data from another clock or from a pad and feeds
-# only the second stage. No chain may end on one.
-set first_stages [dict create]
+# A synchronizer's first stage may feed only its own second stage, on the
+# scan path too, so each pair is stitched as one unit: first stage, then
+# second stage, in one clock and with no lockup latch between them. A first
+# stage is known by its name or by its data, which comes from another clock
+# or from a pad while its output feeds one flip-flop of its own clock.
+set first_stage_pattern {*.stage_q\[0\]*}
+
+# Driver of a net through buffers and inverters
+proc source_cell {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master_name [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Loads of a net through buffers and inverters
+proc load_pins {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend found [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+set second_of   [dict create]
+set first_of    [dict create]
+set named_pairs 0
 foreach inst $scan_cells {
   set data_net [[$inst findITerm D] getNet]
   set out_net  [[$inst findITerm Q] getNet]
-  if {$data_net eq "NULL" || $out_net eq "NULL"} {
+  set domain   [dict get $cell_domain $inst]
+  set named    [string match $first_stage_pattern [plain_name [$inst getName]]]
+
+  set foreign 0
+  if {$data_net ne "NULL"} {
+    set driver [source_cell $data_net]
+    if {$driver ne ""} {
+      set master [$driver getMaster]
+      if {[$master isPad]} {
+        set foreign 1
+      } elseif {[dict exists $cell_domain $driver]} {
+        set foreign [expr {[dict get $cell_domain $driver] ne $domain}]
+      } elseif {[$master isCore] && [$master isSequential]} {
+        set foreign 1
+      }
+    }
+  }
+  if {!$named && !$foreign} {
     continue
   }
-  set foreign 0
-  foreach iterm [$data_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[[$driver getMaster] isPad]} {
-      set foreign 1
-    } elseif {[dict exists $cell_domain $driver] && [dict get $cell_domain $driver] ne [dict get $cell_domain $inst]} {
-      set foreign 1
-    } elseif {![dict exists $cell_domain $driver] && [[$driver getMaster] isSequential]} {
-      set foreign 1
-    }
-  }
+
   set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  if {$out_net ne "NULL"} {
+    set loads [load_pins $out_net]
+  }
+  set stages {}
+  foreach load $loads {
+    lassign $load next pin
+    if {$pin eq "D" && [dict exists $cell_domain $next] && [dict get $cell_domain $next] eq $domain} {
+      lappend stages $next
     }
   }
-  if {$foreign && [llength $loads] == 1} {
-    set load [lindex $loads 0]
-    set next [$load getInst]
-    if {[[$load getMTerm] getName] eq "D" && [dict exists $cell_domain $next] && \
-        [dict get $cell_domain $next] eq [dict get $cell_domain $inst]} {
-      dict set first_stages $inst 1
+  if {[llength $stages] == 1 && ($named || [llength $loads] == 1)} {
+    set next [lindex $stages 0]
+    set taken 0
+    foreach cell [list $inst $next] {
+      if {[dict exists $first_of $cell] || [dict exists $second_of $cell]} {
+        set taken 1
+      }
     }
+    if {$taken || $next eq $inst} {
+      flow_fail "[$inst getName] and [$next getName] belong to more than one synchronizer"
+    }
+    dict set second_of $inst $next
+    dict set first_of $next $inst
+    incr named_pairs $named
+  } elseif {$named} {
+    flow_fail "synchronizer first stage [$inst getName] feeds no single second stage of its clock"
   }
 }
 
-puts "SCAN: [dict size $first_stages] synchronizer first stages kept from the chain ends"
+puts [format "SCAN: %d synchronizer pairs stitched as units, %d by name and %d by their data alone" \
+        [dict size $second_of] $named_pairs [expr {[dict size $second_of] - $named_pairs}]]
 
 # -----------------------------------------------------------------------------
 # Chain ends
@@ -154,10 +229,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
 # Stripes of equal count from south to north go to the chains whose scan-in
 # pads lie in the same order. Each stripe is walked in columns from the end
 # nearest its scan-in pad, up and down in turn, and inside a column the cells
-# of the clock just walked come first, to keep lockup latches few.
+# of the clock just walked come first, to keep lockup latches few. A
+# synchronizer pair moves as one unit at the midpoint of its two stages.
 set by_height {}
 foreach inst $scan_cells {
-  lappend by_height [list $inst {*}[centre $inst]]
+  if {[dict exists $first_of $inst]} {
+    continue
+  }
+  if {[dict exists $second_of $inst]} {
+    set unit [list $inst [dict get $second_of $inst]]
+  } else {
+    set unit [list $inst]
+  }
+  set x 0
+  set y 0
+  foreach cell $unit {
+    lassign [centre $cell] cell_x cell_y
+    incr x $cell_x
+    incr y $cell_y
+  }
+  lappend by_height [list $unit [expr {$x / [llength $unit]}] [expr {$y / [llength $unit]}]]
 }
 set by_height [lsort -integer -index 2 $by_height]
 
@@ -168,14 +259,22 @@ for {set index 0} {$index < $chain_count} {incr index} {
 set pad_order [lsort -integer -index 1 $pad_order]
 set pad_order [lsort -integer -index 2 $pad_order]
 
+# Each stripe ends at its share of all cells, or one cell past it where a
+# pair would otherwise be split.
 set column_width [to_dbu $stitch_column]
-set total [llength $by_height]
+set total [llength $scan_cells]
 set chains [dict create]
-set start 0
+set next_unit 0
+set counted 0
 for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
-  set size [expr {$total / $chain_count + ($stripe < $total % $chain_count ? 1 : 0)}]
-  set members [lrange $by_height $start [expr {$start + $size - 1}]]
-  incr start $size
+  set target [expr {($stripe + 1) * $total / $chain_count}]
+  set members {}
+  while {$next_unit < [llength $by_height] && $counted < $target} {
+    set member [lindex $by_height $next_unit]
+    lappend members $member
+    incr counted [llength [lindex $member 0]]
+    incr next_unit
+  }
   lassign [lindex $pad_order $stripe] chain pad_x pad_y
 
   set xs [lmap member $members {lindex $member 1}]
@@ -196,17 +295,18 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
   set upward 1
   set domain [lindex $scan_clocks 0]
   foreach column $column_keys {
-    set cells [lsort -integer -index 2 [dict get $columns $column]]
+    set units [lsort -integer -index 2 [dict get $columns $column]]
     if {!$upward} {
-      set cells [lreverse $cells]
+      set units [lreverse $units]
     }
     set same {}
     set other {}
-    foreach member $cells {
-      if {[dict get $cell_domain [lindex $member 0]] eq $domain} {
-        lappend same [lindex $member 0]
+    foreach member $units {
+      set unit [lindex $member 0]
+      if {[dict get $cell_domain [lindex $unit 0]] eq $domain} {
+        lappend same {*}$unit
       } else {
-        lappend other [lindex $member 0]
+        lappend other {*}$unit
       }
     }
     lappend order {*}$same {*}$other
@@ -215,19 +315,10 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
     }
     set upward [expr {!$upward}]
   }
-
-  # Move the last cell that is no first stage to the end of the chain
-  if {[dict exists $first_stages [lindex $order end]]} {
-    for {set position [expr {[llength $order] - 2}]} {$position >= 0} {incr position -1} {
-      if {![dict exists $first_stages [lindex $order $position]]} {
-        set moved [lindex $order $position]
-        set order [lreplace $order $position $position]
-        lappend order $moved
-        break
-      }
-    }
-  }
   dict set chains $chain $order
+}
+if {$next_unit != [llength $by_height]} {
+  flow_fail "[expr {[llength $by_height] - $next_unit}] scan units fell outside the stripes"
 }
 
 # -----------------------------------------------------------------------------
@@ -275,6 +366,9 @@ dict for {chain order} $chains {
   for {set position 1} {$position < [llength $order]} {incr position} {
     set previous [lindex $order [expr {$position - 1}]]
     set current  [lindex $order $position]
+    if {[dict exists $second_of $previous] && [dict get $second_of $previous] ne $current} {
+      flow_fail "synchronizer first stage [$previous getName] is not followed by its second stage"
+    }
     if {[dict get $cell_domain $previous] ne [dict get $cell_domain $current]} {
       set link [add_lockup $chain $position $previous]
       incr lockup_count
@@ -297,6 +391,9 @@ dict for {chain order} $chains {
       odb::dbInst_destroy [[lindex $remaining 0] getInst]
       odb::dbNet_destroy $tie_net
     }
+  }
+  if {[dict exists $second_of [lindex $order end]]} {
+    flow_fail "chain $chain ends on synchronizer first stage [[lindex $order end] getName]"
   }
   $mux_input connect [output_net [lindex $order end] Q]
   set stitch_length [expr {$stitch_length + [distance [lindex $order end] $mux]}]

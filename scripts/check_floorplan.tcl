@@ -430,7 +430,6 @@ for {set chain 0} {$chain < [llength $scan_in_pads]} {incr chain} {
   set length 0
   set previous_root {}
   set latched 0
-  set last {}
   set ended {}
   for {set step 0} {$step < 100000} {incr step} {
     set next {}
@@ -462,25 +461,10 @@ for {set chain 0} {$chain < [llength $scan_in_pads]} {incr chain} {
       set latched 0
       dict incr scan_flops $inst
       incr length
-      set last $inst
     }
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
       break
-    }
-  }
-  # A synchronizer's first stage takes data from another clock or a pad and
-  # feeds only the second stage, and no chain may end on one.
-  if {$last ne ""} {
-    set data_driver [net_driver [[$last findITerm D] getNet]]
-    set out_loads   [loads_of [[$last findITerm Q] getNet]]
-    set functional  [lsearch -all -inline -not -regexp [lmap load $out_loads {[$load getMTerm] getName}] {^(SCD|A1)$}]
-    if {$data_driver ne "" && [llength $functional] == 1 && [lindex $functional 0] eq "D"} {
-      set source [$data_driver getInst]
-      if {[[$source getMaster] isPad] || ([string match sg13g2_*df* [[$source getMaster] getName]] && \
-          [clock_root [$source findITerm CLK]] ne [clock_root [$last findITerm CLK]])} {
-        lappend chain_faults "chain $chain ends on the first stage [plain_name [$last getName]]"
-      }
     }
   }
   if {![string match "$scan_out_prefix\\\[$chain\\\].*" $ended]} {
@@ -509,6 +493,121 @@ result "scan coverage" [expr {$unvisited == 0 && $repeated == 0}] \
   "$unvisited scan flip-flops on no chain, $repeated on more than one"
 result "scan balance" [expr {$spread <= $required_balance}] \
   [format "lengths %d to %d, %.2f%% apart" $shortest $longest [expr {100.0 * $spread}]]
+
+# -----------------------------------------------------------------------------
+# Synchronizers
+# -----------------------------------------------------------------------------
+
+# A synchronizer's first stage may feed only its own second stage: its D pin,
+# and its SCD pin where the chain runs through the pair. A first stage is
+# known by its name, or by its data, which comes from a pad or from a
+# flip-flop of another clock while its functional output feeds one flip-flop
+# of its own clock. A chain that ends on a first stage shows here as a load
+# on the scan-out mux.
+set first_stage_pattern {*.stage_q\[0\]*}
+
+# Driver of a net through buffers and inverters
+proc source_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc is_flop {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+set second_by_prefix [dict create]
+foreach inst $cells {
+  set name [plain_name [$inst getName]]
+  set cut [string first {stage_q[1]} $name]
+  if {$cut >= 0 && [is_flop $inst]} {
+    dict set second_by_prefix [string range $name 0 [expr {$cut - 1}]] $inst
+  }
+}
+
+set sync_stages [dict create]
+set sync_faults {}
+set by_name 0
+foreach inst $cells {
+  if {![is_flop $inst]} {
+    continue
+  }
+  set name    [plain_name [$inst getName]]
+  set out_net [[$inst findITerm Q] getNet]
+  set loads   {}
+  if {$out_net ne "NULL"} {
+    set loads [loads_of $out_net]
+  }
+  set second {}
+  if {[string match $first_stage_pattern $name]} {
+    set prefix [string range $name 0 [expr {[string first {stage_q[0]} $name] - 1}]]
+    if {![dict exists $second_by_prefix $prefix]} {
+      lappend sync_faults "$name has no second stage"
+      continue
+    }
+    set second [dict get $second_by_prefix $prefix]
+    incr by_name
+  } else {
+    set source [source_of [[$inst findITerm D] getNet]]
+    if {$source eq ""} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {![[$source getMaster] isPad] && !([is_flop $source] && [clock_root [$source findITerm CLK]] ne $root)} {
+      continue
+    }
+    set functional {}
+    foreach load $loads {
+      set pin [[$load getMTerm] getName]
+      set load_inst [$load getInst]
+      if {$pin eq "SCD" || ($pin eq "D" && [[$load_inst getMaster] getName] eq $lockup_master) || \
+          ($pin eq "A1" && [string match "$scan_out_prefix\\\[*" [plain_name [$load_inst getName]]])} {
+        continue
+      }
+      lappend functional $load
+    }
+    if {[llength $functional] != 1} {
+      continue
+    }
+    set load_inst [[lindex $functional 0] getInst]
+    if {[[[lindex $functional 0] getMTerm] getName] ne "D" || ![is_flop $load_inst] || \
+        [clock_root [$load_inst findITerm CLK]] ne $root} {
+      continue
+    }
+    set second $load_inst
+  }
+  dict set sync_stages $inst $second
+
+  set feeds_second 0
+  set others {}
+  foreach load $loads {
+    set pin [[$load getMTerm] getName]
+    if {[$load getInst] eq $second && $pin eq "D"} {
+      set feeds_second 1
+    } elseif {[$load getInst] ne $second || $pin ne "SCD"} {
+      lappend others "[plain_name [[$load getInst] getName]]/$pin"
+    }
+  }
+  if {!$feeds_second} {
+    lappend sync_faults "$name does not feed [plain_name [$second getName]]/D"
+  }
+  if {[llength $others] > 0} {
+    lappend sync_faults "$name feeds [join $others {, }]"
+  }
+}
+result "synchronizer stages" [expr {[dict size $sync_stages] > 0 && [llength $sync_faults] == 0}] \
+  "[dict size $sync_stages] first stages, $by_name by name, faults [llength $sync_faults] [lrange $sync_faults 0 2]"
 
 # -----------------------------------------------------------------------------
 # Routing layers
