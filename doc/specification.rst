@@ -333,8 +333,10 @@ entry, so the next event finds the room free.
 7.4 Histogram
 -------------
 
-The dispatcher takes at most one hit every two cycles, on alternate cycles, and
-sends it to the tile of its channel. A tile holds two banks; the bank is
+The dispatcher holds up to two hits and issues at most one every two cycles,
+on a fixed parity of issue slots, to the tile of its channel. A hit that
+arrives in a slot cycle with nothing waiting is issued in that cycle, so a
+short gap in the ring reader's output costs no slot. A tile holds two banks; the bank is
 ``bin[0]``, the word address ``bin[10:2]`` and the 32-bit half ``bin[1]``. A
 read is issued in cycle k, the word is registered at the macro at the end of
 cycle k+1, incremented in cycle k+2 and written back in cycle k+3. Because

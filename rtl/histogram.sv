@@ -44,50 +44,86 @@ module histogram (
     // Dispatcher
     // ------------------------------------------------------------------------
 
-    // One request is held at a time and leaves only in an issue slot, every
-    // second cycle. Every tile therefore reads in one parity of cycles and
-    // writes in the other.
+    // Requests leave only in an issue slot, every second cycle, so that every
+    // tile reads in one parity of cycles and writes in the other. The ring
+    // reader pauses for a few cycles at event boundaries. To keep a pause from
+    // costing a slot, a hit that finds nothing waiting in a slot cycle is
+    // issued at once, and a second entry fills between slots.
     logic        slot;
-    logic        held_valid;
-    logic        held_lookup;
-    logic [3:0]  held_tile;
-    logic [10:0] held_bin;
-    logic        issue;
+    logic        head_valid;
+    logic        head_lookup;
+    logic [1:0]  head_ch;
+    logic [10:0] head_bin;
+    logic        tail_valid;
+    logic [1:0]  tail_ch;
+    logic [10:0] tail_bin;
     logic        take_hit;
+    logic        head_leaves;
+    logic        hit_to_head;
+    logic        hit_to_tail;
+    logic        issue;
+    logic        issue_lookup;
+    logic [1:0]  issue_ch;
+    logic [10:0] issue_bin;
 
-    assign issue     = held_valid && slot;
-    assign hit_ready = (!held_valid || issue) && !clear_busy;
+    assign hit_ready = (!tail_valid || slot) && !clear_busy;
     assign take_hit  = hit_valid && hit_ready;
+
+    // Entry moves
+    assign head_leaves = slot && head_valid;
+    assign hit_to_head = take_hit && (head_valid ? head_leaves && !tail_valid : !slot);
+    assign hit_to_tail = take_hit && head_valid && !hit_to_head;
+
+    // Request to the tiles
+    assign issue        = slot && (head_valid || take_hit);
+    assign issue_lookup = head_valid && head_lookup;
+    assign issue_ch     = head_valid ? head_ch : hit_ch;
+    assign issue_bin    = head_valid ? head_bin : hit_bin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot        <= 1'b0;
-            held_valid  <= 1'b0;
-            held_lookup <= 1'b0;
-            held_tile   <= 4'b0000;
+            head_valid  <= 1'b0;
+            head_lookup <= 1'b0;
+            head_ch     <= 2'd0;
+            tail_valid  <= 1'b0;
+            tail_ch     <= 2'd0;
         end else begin
             slot <= ~slot;
             assert (!rd_req || !(busy || hit_valid || clear_busy));
             assert (!clear_start || !busy);
+            assert (!tail_valid || head_valid);
             if (rd_req) begin
-                held_valid  <= 1'b1;
-                held_lookup <= 1'b1;
-                held_tile   <= 4'b0001 << rd_ch;
-            end else if (take_hit) begin
-                held_valid  <= 1'b1;
-                held_lookup <= 1'b0;
-                held_tile   <= 4'b0001 << hit_ch;
-            end else if (issue) begin
-                held_valid  <= 1'b0;
+                head_valid  <= 1'b1;
+                head_lookup <= 1'b1;
+                head_ch     <= rd_ch;
+            end else begin
+                head_valid <= (head_valid && !head_leaves) || tail_valid || hit_to_head;
+                tail_valid <= (tail_valid && !head_leaves) || hit_to_tail;
+                if (head_leaves && tail_valid) begin
+                    head_lookup <= 1'b0;
+                    head_ch     <= tail_ch;
+                end else if (hit_to_head) begin
+                    head_lookup <= 1'b0;
+                    head_ch     <= hit_ch;
+                end
+                if (hit_to_tail) begin
+                    tail_ch <= hit_ch;
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (rd_req) begin
-            held_bin <= rd_bin;
-        end else if (take_hit) begin
-            held_bin <= hit_bin;
+            head_bin <= rd_bin;
+        end else if (head_leaves && tail_valid) begin
+            head_bin <= tail_bin;
+        end else if (hit_to_head) begin
+            head_bin <= hit_bin;
+        end
+        if (hit_to_tail) begin
+            tail_bin <= hit_bin;
         end
     end
 
@@ -144,9 +180,9 @@ module histogram (
             .rst_n            (rst_n),
             .test_mode        (test_mode),
             .scan_shift       (scan_shift),
-            .issue_hit        (issue && !held_lookup && held_tile[tile]),
-            .issue_lookup     (issue && held_lookup && held_tile[tile]),
-            .issue_bin        (held_bin),
+            .issue_hit        (issue && !issue_lookup && issue_ch == 2'(tile)),
+            .issue_lookup     (issue && issue_lookup && issue_ch == 2'(tile)),
+            .issue_bin        (issue_bin),
             .clear_write      (clear_write),
             .clear_addr       (clear_addr),
             .count            (tile_count[tile]),
@@ -195,6 +231,6 @@ module histogram (
         end
     end
 
-    assign busy = held_valid || |tile_busy || hit_binned;
+    assign busy = head_valid || |tile_busy || hit_binned;
 
 endmodule

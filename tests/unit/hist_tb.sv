@@ -83,8 +83,24 @@ module hist_tb;
     int          slowest_read;
     longint      cycle;
 
+    // An issue is internal, so it is seen as hit_binned five cycles later,
+    // after the access, load, update and write stages and the pulse register.
+    localparam int ISSUE_TO_BINNED = 5;
+
+    bit          trace_on;
+    bit          trace_slot     [$];
+    bit          trace_offered  [$];
+    bit          trace_accepted [$];
+    bit          trace_binned   [$];
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        if (trace_on) begin
+            trace_slot.push_back(u_dut.slot);
+            trace_offered.push_back(hit_valid);
+            trace_accepted.push_back(hit_valid && hit_ready);
+            trace_binned.push_back(hit_binned);
+        end
         if (hit_binned) begin
             binned <= binned + 1;
         end
@@ -237,6 +253,103 @@ module hist_tb;
         end
     endtask
 
+    // Pauses of one to four cycles follow half of the hits, and half of the
+    // pauses are stretched so that the next hit is offered in an issue slot,
+    // as the ring reader does at an event boundary.
+    task automatic paced_hits(input int count);
+        logic [1:0]  channel;
+        logic [10:0] bin;
+        int          gap;
+        channel = 2'd0;
+        bin     = 11'd0;
+        for (int index = 0; index < count; index++) begin
+            if ($urandom_range(0, 3) != 0) begin
+                channel = 2'($urandom);
+                bin     = 11'($urandom);
+            end
+            send_hit(channel, bin);
+            if ($urandom_range(0, 1) == 0) begin
+                gap = $urandom_range(1, 4);
+                repeat (gap) @(negedge clk);
+                if ($urandom_range(0, 1) == 0 && !u_dut.slot) begin
+                    @(negedge clk);
+                end
+            end
+        end
+    endtask
+
+    // Every slot in which a hit is offered or already accepted must issue one
+    task automatic check_slots(input int count);
+        int pending;
+        int waiting;
+        int issued;
+        int lost;
+        int direct;
+        bit issued_now;
+        pending = 0;
+        waiting = 0;
+        issued  = 0;
+        lost    = 0;
+        direct  = 0;
+        for (int index = 0; index < trace_slot.size(); index++) begin
+            issued_now = index + ISSUE_TO_BINNED < trace_binned.size()
+                      && trace_binned[index + ISSUE_TO_BINNED];
+            if (issued_now && !trace_slot[index]) begin
+                $error("paced cycle %0d: hit issued outside a slot", index);
+                errors++;
+            end
+            if (trace_slot[index] && (pending > 0 || trace_offered[index])) begin
+                waiting++;
+                if (pending == 0) begin
+                    direct++;
+                end
+                if (!issued_now) begin
+                    lost++;
+                    if (lost <= 5) begin
+                        $error("paced cycle %0d: slot lost with %0d hits waiting", index,
+                               pending + int'(trace_offered[index]));
+                    end
+                end
+            end
+            if (issued_now) begin
+                issued++;
+            end
+            pending = pending + int'(trace_accepted[index]) - int'(issued_now);
+            if (pending < 0) begin
+                $error("paced cycle %0d: more hits issued than accepted", index);
+                errors++;
+                pending = 0;
+            end
+        end
+        $display("paced: %0d hits, %0d slots with a hit waiting, %0d issued, %0d lost, %0d offered to an empty dispatcher",
+                 count, waiting, issued, lost, direct);
+        if (lost != 0 || issued != waiting) begin
+            $error("paced: %0d of %0d slots with a hit waiting were lost", lost, waiting);
+            errors++;
+        end
+        if (issued != count) begin
+            $error("paced: %0d hits sent, %0d issued", count, issued);
+            errors++;
+        end
+        if (direct == 0) begin
+            $error("paced: no hit was offered to an empty dispatcher in a slot");
+            errors++;
+        end
+    endtask
+
+    task automatic paced_run(input int count);
+        wait_idle();
+        trace_slot.delete();
+        trace_offered.delete();
+        trace_accepted.delete();
+        trace_binned.delete();
+        trace_on = 1'b1;
+        paced_hits(count);
+        wait_idle();
+        trace_on = 1'b0;
+        check_slots(count);
+    endtask
+
     task automatic throughput();
         longint started;
         longint length;
@@ -287,6 +400,7 @@ module hist_tb;
         binned         = 0;
         slowest_read   = 0;
         cycle          = 0;
+        trace_on       = 1'b0;
         rst_n          = 1'b0;
         hit_valid      = 1'b0;
         hit_ch         = 2'd0;
@@ -309,6 +423,7 @@ module hist_tb;
             check_bin(2'd0, 11'd0);
             check_bin(2'd3, 11'd2047);
             throughput();
+            paced_run(4000);
             random_hits(hits);
             wait_idle();
             check_all();
