@@ -87,3 +87,24 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# -----------------------------------------------------------------------------
+# Own chip checks
+# -----------------------------------------------------------------------------
+
+# Four-state reset check of the RTL or a netlist.
+# $(call reset_check,SOURCES,LOG)
+define reset_check
+mkdir -p $(dir $(2))
+tclsh scripts/reset_check.tcl $(2) $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 \
+    -f tests/reset/reset_x_tb.f $(1) --top reset_x_tb --seed 1 +sram_init_x
+endef
+
+# Scan shift through every chain of a stitched netlist.
+# $(call scan_check,NETLIST,STITCH_LOG,OUT)
+define scan_check
+mkdir -p $(3)
+tclsh scripts/scan_chains.tcl $(2) $(3)/chains.f
+tclsh scripts/scan_check.tcl $(3)/scan.log $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 \
+    -f tests/scan/scan_shift_tb.f -f $(3)/chains.f $(1) --top scan_shift_tb --seed 1
+endef
