@@ -17,7 +17,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views early \
-        floorplan-check signoff signoff-design ci clean
+        floorplan-check reset-check reset-check-final scan-check signoff signoff-design ci clean
 
 all: gds
 
@@ -169,12 +169,30 @@ early: $(if $(FLOW_PLACED_DEF),place,synth) views
 signoff-design:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci/signoff
 
-# The sign-off command, then the project's own checks (scan shift, reset,
-# floorplan), which flow/flow.mk lists in FLOW_SIGNOFF_SCRIPTS
+# -----------------------------------------------------------------------------
+# Own chip checks
+# -----------------------------------------------------------------------------
+
+# The four-state reset check on the RTL, the synthesized netlist and the final
+# netlist; the scan shift through every chain of the final netlist
+FINAL_NETLIST ?= $(FLOW_OUT)/final.v
+STITCH_LOG    ?= $(FLOW_OUT)/place.log
+
+reset-check: synth
+	$(call reset_check,$(RTL_FILES),$(BUILD)/reset/rtl.log)
+	$(call reset_check,$(SYNTH_NETLIST),$(BUILD)/reset/synth.log)
+
+reset-check-final: route
+	$(call reset_check,$(FINAL_NETLIST),$(BUILD)/reset/final.log)
+
+scan-check: route
+	$(call scan_check,$(FINAL_NETLIST),$(STITCH_LOG),$(BUILD)/scan)
+
+# The sign-off command, then the project's own checks
 signoff: gds views
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
-	@test -n "$(FLOW_SIGNOFF_SCRIPTS)" || { echo "signoff: flow/flow.mk gives no FLOW_SIGNOFF_SCRIPTS"; exit 1; }
-	$(FLOW_SIGNOFF_SCRIPTS)
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	    $(MAKE) --no-print-directory reset-check reset-check-final scan-check floorplan-check \
+	    && exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
