@@ -58,7 +58,7 @@
       "+test=mbist_fault +fault_mem=3",
       "+test=reset_core",
       "+test=reset_tap",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=clear_busy",
       "+test=tap"
     ]

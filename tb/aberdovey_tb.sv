@@ -96,6 +96,7 @@ module aberdovey_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_period = period_ns;
     period_ps  = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    spi.miso_settle = 2.0 * period_ns;
     forever begin
       #(real'(period_ps / 2) / 1000.0);
       clk = 1'b1;
@@ -347,6 +348,12 @@ module aberdovey_tb;
     model.configure(gate_start, gate_end, bin_shift, cfd_delay, cfd_atten, baseline, threshold);
   endtask
 
+  // Configuration readback
+  task automatic check_configuration(input string where);
+    foreach (chip_config[address])
+      expect_register(address, chip_config[address], $sformatf("%s: register 0x%04h", where, address));
+  endtask
+
   // The same level on every channel, with the baseline register set to it
   function automatic void set_channels(input int level, input int limit, input int noise);
     for (int channel = 0; channel < 5; channel++) begin
@@ -367,13 +374,10 @@ module aberdovey_tb;
     forget_configuration();
   endfunction
 
-  // Both resets low at power-up. jtag_trst_n stays low in runs that leave the
-  // TAP unused, as the board must hold it.
+  // Both resets are held until 201 ns. jtag_trst_n stays low in runs that
+  // leave the TAP unused, as the board must hold it.
   task automatic power_up(input bit use_tap);
-    #1.0;
-    rst_n       = 1'b0;
-    jtag_trst_n = 1'b0;
-    #200.0;
+    #150.5;
     check_pins("during the power-up reset", 8'h00);
     rst_n = 1'b1;
     if (use_tap)
@@ -414,6 +418,11 @@ module aberdovey_tb;
                                 input int lead = 50, input int tail = 25);
     check(run_first + at > adc.index + 1, $sformatf("pulse at run sample %0d lies in the past", at));
     adc.pulse(channel, run_first + at, height, lead, tail);
+  endfunction
+
+  function automatic void wide_pulse(input int channel, input longint at, input int height);
+    check(run_first + at > adc.index + 1, $sformatf("pulse at run sample %0d lies in the past", at));
+    adc.wide_pulse(channel, run_first + at, height);
   endfunction
 
   // Pulses every period samples, with random heights and shapes
@@ -788,6 +797,42 @@ module aberdovey_tb;
   // basic
   // ===========================================================================
 
+  task automatic shape_run(input int delay, input int limits [5]);
+    baseline   = '{100, 140, 90, 120, 60};
+    threshold  = limits;
+    cfd_delay  = delay;
+    cfd_atten  = 8;
+    gate_start = 0;
+    gate_end   = 250 * 256;
+    bin_shift  = 5;
+    for (int channel = 0; channel < 5; channel++) begin
+      adc.level[channel] = baseline[channel];
+      adc.noise[channel] = 0;
+    end
+    configure();
+    check_configuration($sformatf("delay %0d", delay));
+
+    start_run();
+    for (int event_index = 0; event_index < 3; event_index++) begin
+      longint muon;
+
+      muon = 60 + 400 * event_index;
+      wide_pulse(0, muon, 400);
+      for (int channel = 1; channel <= 4; channel++) begin
+        wide_pulse(channel, muon + 20 * channel + 7 * event_index, 240 + 40 * channel);
+        pulse(channel, muon + 120 + 20 * channel, threshold[channel] + 4, 30, 30);
+        pulse(channel, muon + 200 + 10 * channel, threshold[channel] - 4, 30, 30);
+      end
+    end
+
+    // the muon channel's small pulses come after the last gate
+    pulse(0, 1300, threshold[0] + 4, 30, 30);
+    pulse(0, 1400, threshold[0] - 4, 30, 30);
+    stop_run_at(1500);
+    note($sformatf("delay %0d: model has hits %0d %0d %0d %0d %0d", delay, model.hits[0],
+                   model.hits[1], model.hits[2], model.hits[3], model.hits[4]));
+  endtask
+
   task automatic test_basic();
     power_up(1'b0);
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -862,12 +907,42 @@ module aberdovey_tb;
     pulse(4, 2160 + 2047, 400);
     stop_run_at(4360);
 
+    // CFD delays of 4 and 6. The thresholds have bit 3 clear in the first run
+    // and set in the second, and small pulses peak 4 above or 4 below them,
+    // so that bit decides on every channel whether they arm it.
+    shape_run(4, '{82, 100, 113, 67, 133});
+    shape_run(6, '{90, 108, 121, 75, 141});
+
     check_counters("basic");
     check_histogram("basic", 24, 8);
 
     // every start put one hit in bin 16 of each channel
     for (int channel = 0; channel < 4; channel++)
       check_value($sformatf("basic: model bin 16 of channel %0d", channel), model.hist[channel][16], 4);
+
+    // Bins of one timestamp unit, so that a fraction one unit off in a muon
+    // or a positron moves its bin
+    clear_histogram();
+    set_channels(100, 70, 0);
+    cfd_delay  = 2;
+    gate_start = 0;
+    gate_end   = 2047;
+    bin_shift  = 0;
+    configure();
+    start_run();
+    for (int event_index = 0; event_index < 6; event_index++) begin
+      longint muon;
+
+      muon = 60 + 100 * event_index;
+      pulse(0, muon, 200 + 40 * event_index, 40 + 4 * event_index, 15 + event_index);
+      for (int channel = 1; channel <= 4; channel++)
+        pulse(channel, muon + 2 * channel - 1 - event_index % 2, 150 + 60 * channel + 10 * event_index,
+              40 + 5 * channel, 10 + 4 * channel);
+    end
+    stop_run_at(800);
+    check_counters("fine bins");
+    check_histogram("fine bins", 24, 4);
+
     expect_refused(32'h0, "basic");
 
     // a stop while idle is ignored, a stop and start together are refused
@@ -952,6 +1027,23 @@ module aberdovey_tb;
     end
     pulse(2, 4200 + 1000, 400);
     stop_run_at(5320);
+
+    // gate_start at the sorter's bound of -36 samples with every positron
+    // channel at the full rate. Each positron waits 36 samples for the muon
+    // keys, which fills its sorter input FIFO and head buffer, and every one
+    // must reach its bin.
+    gate_start = -36 * 256;
+    gate_end   = 100 * 256;
+    bin_shift  = 6;
+    configure();
+    start_run();
+    for (int muon = 100; muon < 1400; muon += 150)
+      pulse(0, muon, 400);
+    for (int channel = 1; channel <= 4; channel++)
+      train(channel, 40 + channel, 1400, 6);
+    stop_run_at(1520);
+    reg_read(REG_HITS_BINNED, value);
+    check_value("gate_start at the sorter bound: HITS_BINNED", value, model.hits_binned);
 
     check_counters("gates");
     check_histogram("gates", 28, 8);
@@ -1057,6 +1149,57 @@ module aberdovey_tb;
     check(busy_at(issue), "STATUS read in the drain");
     check_value("STATUS in the drain", value & 32'h7, 32'h2);
     wait_drain("second run");
+
+    // Third run with gs = -360 ns and a last gate that closes 10 samples
+    // before the stop. The positrons of the last 36 samples wait for the muon
+    // keys until the muon stream ends, so the positron side ends after the
+    // muon side, and the last gate must still get them.
+    gate_start = -36 * 256;
+    gate_end   = 20 * 256;
+    bin_shift  = 5;
+    configure();
+    start_run();
+    for (int muon = 200; muon <= 600; muon += 200) begin
+      pulse(0, muon, 400);
+      gate_hits(muon, '{-30, -5, 5, 15});
+    end
+    gate_hits(600, '{2, 9, 12, -12});
+    stop_run_at(630);
+    reg_read(REG_EVENTS_ACCEPTED, value);
+    check_value("third run: EVENTS_ACCEPTED", value, model.events_accepted);
+    reg_read(REG_HITS_BINNED, value);
+    check_value("third run: HITS_BINNED", value, model.hits_binned);
+
+    // Fourth run: a 24 us gate with a pulse every 4 samples on each positron
+    // channel gives the ring reader about 40 us of work once its event is
+    // decided. Meanwhile seven muons that pile up and an eighth one a gate
+    // later fill the pending-event queue, and the eighth gate is still open
+    // at the stop. A run start in the drain must be refused.
+    gate_start = 0;
+    gate_end   = 2400 * 256;
+    bin_shift  = 9;
+    configure();
+    start_run();
+    pulse(0, 40, 400);
+    for (int channel = 1; channel <= 4; channel++)
+      train(channel, 30 + channel, 2420, 4);
+    for (int muon = 2450; muon < 2450 + 7 * 6; muon += 6)
+      pulse(0, muon, 400);
+    last_muon = 2450 + 6 * 6 + 2410;
+    pulse(0, last_muon, 400);
+    stop_run_at(last_muon + 100, 1'b0);
+    reg_write(REG_CONTROL, RUN_START);
+    issue = spi.write_issue_time;
+    check(busy_at(issue), "run start issued in the drain");
+    check(status[PIN_RUN_ACTIVE] === 1'b0, "no run from a start in the drain");
+    wait_drain("fourth run");
+    expect_refused(REFUSE_RUN_START, "run start in the drain");
+    reg_read(REG_EVENTS_PILEUP, value);
+    check_value("fourth run: EVENTS_PILEUP", value, model.events_pileup);
+    reg_read(REG_EVENTS_EOR, value);
+    check_value("fourth run: EVENTS_EOR", value, model.events_eor);
+    reg_read(REG_EVENTS_ACCEPTED, value);
+    check_value("fourth run: EVENTS_ACCEPTED", value, model.events_accepted);
 
     check_counters("drain");
     check_histogram("drain", 24, 8);
@@ -1290,13 +1433,9 @@ module aberdovey_tb;
   // reset_both
   // ===========================================================================
 
-  task automatic test_reset_both();
-    // no reset at power-up, then both resets together at their minimum length
-    repeat (60)
-      @(posedge clk);
-    #2.0;
-    rst_n       = 1'b0;
-    jtag_trst_n = 1'b0;
+  // Releases rst_n 20 ns and jtag_trst_n 100 ns after the call, with both
+  // low. At power-up the run may ask the simulator for a random start state.
+  task automatic both_resets(input string where);
     #20.0;
     rst_n = 1'b1;
     #80.0;
@@ -1304,14 +1443,29 @@ module aberdovey_tb;
     core_reset_done();
     repeat (3)
       @(posedge clk);
-    check_pins("after both resets", 8'h00);
-    expect_idcode_after_reset("both resets");
-    expect_register(REG_ID, ID_VALUE, "ID after both resets");
-    expect_register(REG_STATUS, STATUS_RESET, "STATUS after both resets");
-    expect_register(REG_GATE_END, GATE_END_RESET, "GATE_END after both resets");
-    expect_register(REG_CFD_SHAPE, 32'h82, "CFD_SHAPE after both resets");
-    expect_register(REG_THRESHOLD + 16'd2, 32'h3FF, "THRESHOLD[2] after both resets");
-    expect_register(REG_HITS_BINNED, 32'h0, "HITS_BINNED after both resets");
+    check_pins({"after ", where}, 8'h00);
+    expect_idcode_after_reset(where);
+    expect_register(REG_ID, ID_VALUE, {"ID after ", where});
+    expect_register(REG_STATUS, STATUS_RESET, {"STATUS after ", where});
+    expect_register(REG_GATE_END, GATE_END_RESET, {"GATE_END after ", where});
+    expect_register(REG_CFD_SHAPE, 32'h82, {"CFD_SHAPE after ", where});
+    expect_register(REG_THRESHOLD + 16'd2, 32'h3FF, {"THRESHOLD[2] after ", where});
+    expect_register(REG_HITS_BINNED, 32'h0, {"HITS_BINNED after ", where});
+  endtask
+
+  task automatic test_reset_both();
+    both_resets("both power-up resets");
+
+    // both again with a register written, a run done and BYPASS loaded
+    clear_histogram();
+    exact_run("run before both resets");
+    reg_write(REG_GATE_END, 32'h0001_0000);
+    jtag.load(IR_BYPASS);
+    @(posedge clk);
+    #2.0;
+    rst_n       = 1'b0;
+    jtag_trst_n = 1'b0;
+    both_resets("both resets in operation");
 
     // rst_n in each of 12 clk cycles around the end of a write frame
     for (int offset = 0; offset < 12; offset++) begin
@@ -1407,6 +1561,39 @@ module aberdovey_tb;
     expect_register(REG_HITS + 16'd0, 32'h0, "HITS[0] after the clear");
 
     exact_run("run after the clear");
+
+    // SCAN_MODE with scan_en (adc0_data[9]) low is scan capture, in which the
+    // functional paths work on. A filled and an empty bin of one bank and
+    // half are read, so a read that left the SRAM disabled would show.
+    check(adc.data[0][9] === 1'b0, "adc0_data[9] low for scan capture");
+    jtag.load(IR_SCAN_MODE);
+    repeat (4)
+      @(posedge clk);
+    check_pins("scan capture", 8'h00);
+    filled_channel.delete();
+    filled_bin.delete();
+    for (int channel = 0; channel < 4; channel++)
+      for (int bin = 0; bin < 2048; bin++)
+        if (model.hist[channel][bin] != 0 && model.hist[channel][bin ^ 4] == 0) begin
+          filled_channel.push_back(channel);
+          filled_bin.push_back(bin);
+        end
+    check(filled_bin.size() >= 2, "filled bins for scan capture");
+    for (int index = 0; index < 2 && index < filled_bin.size(); index++) begin
+      int channel;
+      int bin;
+
+      channel = filled_channel[index];
+      bin     = filled_bin[index];
+      read_bin(channel, bin, value);
+      check_value($sformatf("scan capture: hist[%0d][%0d]", channel, bin), value, model.hist[channel][bin]);
+      read_bin(channel, bin ^ 4, value);
+      check_value($sformatf("scan capture: hist[%0d][%0d]", channel, bin ^ 4), value, 0);
+    end
+    jtag.load(IR_BYPASS);
+    repeat (4)
+      @(posedge clk);
+    check_pins("after scan capture", 8'h00);
     expect_refused(32'h0, "clear_busy");
   endtask
 
@@ -1502,6 +1689,21 @@ module aberdovey_tb;
     forget_configuration();
     void'($value$plusargs("test=%s", test_name));
     note({"test ", test_name});
+
+    // Power-up reset. Both resets start high and fall before the first edge
+    // of any clock, because RTL assertions judge the state at every edge
+    // while rst_n is high. A synchronized reset whose synchronizer starts at
+    // 0 shows no falling edge then, and the CFD channels, whose gated clock
+    // is off, clear only on one. rst_n is therefore released once both
+    // synchronizers have passed the release, and lowered again.
+    #0.5;
+    rst_n       = 1'b0;
+    jtag_trst_n = 1'b0;
+    #20.0;
+    rst_n = 1'b1;
+    #30.0;
+    rst_n = 1'b0;
+
     case (test_name)
       "workload":    test_workload();
       "basic":       test_basic();

@@ -94,6 +94,14 @@ interface adc_source (
     add(channel, at + 2, height * tail / 100);
   endfunction
 
+  // Six-sample pulse for delays of 4 to 6
+  function automatic void wide_pulse(input int channel, input longint at, input int height);
+    int shape [6] = '{15, 50, 100, 70, 35, 10};
+
+    for (int step = 0; step < 6; step++)
+      add(channel, at + step, height * shape[step] / 100);
+  endfunction
+
   function automatic void sample_at(input longint at, output int sample [CHANNELS]);
     for (int channel = 0; channel < CHANNELS; channel++)
       sample[channel] = int'(trace[at][channel]);

@@ -16,9 +16,18 @@ interface spi_master (
   logic     cs_n = 1'b1;
   logic     mosi = 1'b0;
 
-  // 10 MHz, and a gap between frames
-  realtime  half_period = 50.0;
+  // SCLK levels, the lead from the fall of spi_cs_n to the first rise, and
+  // the gap between frames
+  realtime  sclk_high   = 50.0;
+  realtime  sclk_low    = 50.0;
+  realtime  select_lead = 50.0;
   realtime  frame_gap   = 200.0;
+
+  // The output constraint on spi_miso is a two-cycle path, which holds only
+  // while MISO is stable for two clk periods before every rise that samples
+  // it. The bench sets the length from its clk period.
+  realtime  miso_settle      = 16.666;
+  realtime  miso_change_time = 0.0;
 
   // Times of the rising edges at which the chip issues a read or a write
   realtime  read_issue_time  = 0.0;
@@ -29,6 +38,22 @@ interface spi_master (
   bit       busy        = 1'b0;
   int       miso_errors = 0;
   int       overlaps    = 0;
+
+  // Edges, because a plain level list on this port was never triggered in
+  // simulation
+  always @(posedge miso or negedge miso)
+    miso_change_time = $realtime;
+
+  // Read data sampled at an SCLK rise
+  function automatic bit sample_miso();
+    realtime stable;
+
+    stable = $realtime - miso_change_time;
+    if (stable < miso_settle)
+      $error("spi_miso changed %0.3f ns before the SCLK rise that samples it, under %0.3f ns",
+             stable, miso_settle);
+    return miso;
+  endfunction
 
   // ===========================================================================
   // Frame
@@ -53,17 +78,17 @@ interface spi_master (
     select();
     for (int index = 0; index < length; index++) begin
       mosi = bits[63 - index];
-      #(half_period);
+      #(index == 0 ? select_lead : sclk_low);
       sclk = 1'b1;
       if (read && index == 23)
         read_issue_time = $realtime;
       if (!read && index == 55)
         write_issue_time = $realtime;
       if (read && index >= 32)
-        rdata[63 - index] = miso;
+        rdata[63 - index] = sample_miso();
       else if (miso !== 1'b0)
         miso_errors++;
-      #(half_period);
+      #(sclk_high);
       sclk = 1'b0;
       if (abort)
         break;
@@ -80,7 +105,7 @@ interface spi_master (
   endtask
 
   task automatic deselect();
-    #(half_period);
+    #(sclk_low);
     mosi  = 1'b0;
     cs_n  = 1'b1;
     abort = 1'b0;
@@ -92,11 +117,11 @@ interface spi_master (
   task automatic shift(input bit [63:0] bits, input int length);
     for (int index = 0; index < length; index++) begin
       mosi = bits[length - 1 - index];
-      #(half_period);
+      #(sclk_low);
       sclk = 1'b1;
       if (miso !== 1'b0)
         miso_errors++;
-      #(half_period);
+      #(sclk_high);
       sclk = 1'b0;
     end
   endtask
