@@ -167,7 +167,7 @@ early: $(if $(FLOW_PLACED_DEF),place,synth) views
 	$(SIGNOFF) --early $(EARLY_DATABASE) --out $(BUILD)/early
 
 signoff-design:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci/signoff
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
 
 # -----------------------------------------------------------------------------
 # Own chip checks
