@@ -108,3 +108,10 @@ tclsh scripts/scan_chains.tcl $(2) $(3)/chains.f
 tclsh scripts/scan_check.tcl $(3)/scan.log $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 \
     -f tests/scan/scan_shift_tb.f -f $(3)/chains.f $(1) --top scan_shift_tb --seed 1
 endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# Options and command names of the layout tool, read by the flow's stages
+PNR_HOOK := tools/laypnr_hooks.tcl
