@@ -1,6 +1,6 @@
 # =============================================================================
 # flow.mk
-# Floorplan and placement stages of the physical flow
+# Stages of the physical flow and the hand-off views
 # =============================================================================
 
 FLOW_DIR     := flow
@@ -13,6 +13,9 @@ FLOW_SDC     ?= $(or $(SYNTH_SDC),build/synth/aberdovey.sdc)
 PNR          ?= $(LAYOUT_TOOL) -exit
 VIEWER       ?= openroad -exit -no_init
 
+# Options and command names of the layout tool itself, kept with the tools
+PNR_HOOK     ?=
+
 FLOW_COMMON  := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl
 
 # -----------------------------------------------------------------------------
@@ -21,6 +24,10 @@ FLOW_COMMON  := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl
 
 FLOW_FLOORPLAN_OUTPUTS := $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/pdn.def
 FLOW_PLACE_OUTPUTS     := $(FLOW_OUT)/place.odb $(FLOW_OUT)/place.def $(FLOW_OUT)/place.v
+FLOW_CTS_OUTPUTS       := $(FLOW_OUT)/cts.odb $(FLOW_OUT)/cts.def
+FLOW_ROUTE_OUTPUTS     := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v \
+                          $(FLOW_OUT)/final_slow.spef $(FLOW_OUT)/final_fast.spef
+FLOW_GDS_OUTPUTS       := $(FLOW_OUT)/final.gds
 FLOW_PLACED_NETLIST    := $(FLOW_OUT)/place.v
 FLOW_PLACED_DEF        := $(FLOW_OUT)/place.def
 FLOW_CHECK_COMMAND      = CHECK_DEF=$(FLOW_PLACED_DEF) $(VIEWER) scripts/check_floorplan.tcl \
@@ -37,7 +44,7 @@ FLOW_CHECK_COMMAND      = CHECK_DEF=$(FLOW_PLACED_DEF) $(VIEWER) scripts/check_f
 # $(call flow_stamp,STAMP,INPUTS)
 define flow_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo 'PNR=$(PNR)'; } > $(1).new
+@{ sha256sum $(2) $(PNR_HOOK); echo 'PNR=$(PNR)'; } > $(1).new
 @cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1)
 endef
 
@@ -45,6 +52,7 @@ endef
 define flow_run
 @echo "flow: $(1)"
 @FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+    FLOW_MODES=$(FLOW_MODE_DIR) FLOW_HOOK=$(PNR_HOOK) \
     $(PNR) $(FLOW_DIR)/$(2).tcl > $(FLOW_OUT)/$(1).log 2>&1 \
     || { tail -30 $(FLOW_OUT)/$(1).log; exit 1; }
 @grep -h '^[A-Z]*: ' $(FLOW_OUT)/$(1).log | grep -v '^FLOW-ERROR' || true
@@ -108,3 +116,145 @@ flow-picture: $(FLOW_OUT)/place.odb
 
 flow-congestion: $(FLOW_OUT)/place.odb
 	$(call flow_run,congestion,congestion)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+
+# Each mode's constraints with their pieces in place of the source lines
+# $(call flow_mode_sdc,MODE,OUTPUT)
+define flow_mode_sdc
+awk -v folder=constraints ' \
+    /^source \$$constraints\// { \
+        count = split($$2, part, "/"); path = folder "/" part[count]; lines = 0; \
+        while ((status = (getline line < path)) > 0) { print line; lines++ } \
+        if (status < 0 || lines == 0) { print "cannot read " path > "/dev/stderr"; exit 1 } \
+        close(path); next } \
+    { print }' constraints/$(1).sdc > $(2)
+endef
+
+# The later stages time the test modes beside the functional one
+FLOW_TEST_MODES := scan_shift scan_capture
+FLOW_MODE_DIR   := $(FLOW_OUT)/modes
+FLOW_MODE_SDCS  := $(foreach mode,$(FLOW_TEST_MODES),$(FLOW_MODE_DIR)/$(mode).sdc)
+FLOW_REPORT     := $(FLOW_DIR)/report.tcl $(FLOW_MODE_SDCS)
+
+$(FLOW_OUT)/modes.sha: flow-force
+	$(call flow_stamp,$@,$(wildcard constraints/*.sdc))
+
+$(FLOW_MODE_DIR)/%.sdc: $(FLOW_OUT)/modes.sha
+	@mkdir -p $(FLOW_MODE_DIR)
+	@$(call flow_mode_sdc,$*,$@)
+
+$(FLOW_OUT)/cts.sha: $(FLOW_OUT)/place.odb $(FLOW_MODE_SDCS) flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/cts.tcl)
+
+$(FLOW_OUT)/route.sha: $(FLOW_OUT)/cts.odb flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/route.tcl)
+
+$(FLOW_OUT)/eco.sha: $(FLOW_OUT)/route.odb flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_OUT)/finish.sha: $(FLOW_OUT)/eco.odb flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/finish.tcl)
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.sha
+	$(call flow_run,cts,cts)
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.sha
+	$(call flow_run,route,route)
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.sha
+	$(call flow_run,eco,eco)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.sha
+	$(call flow_run,finish,finish)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The kit's scripts run in KLayout with the kit's technology loaded
+KLAYOUT      ?= klayout
+KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS  := $(KIT_KLAYOUT)/tech/scripts
+KLAYOUT_KIT  := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
+
+$(FLOW_OUT)/gds.sha: $(FLOW_OUT)/final.odb flow-force
+	$(call flow_stamp,$@,$(FLOW_OUT)/final.def $(FLOW_DIR)/gds.py)
+
+# Seal ring, merge and metal fill, each of which must leave its file
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha
+	@echo "flow: gds"
+	@rm -f $(FLOW_OUT)/sealring.gds $(FLOW_OUT)/merged.gds $@
+	@size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(FLOW_OUT)/final.def); \
+	{ $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
+	      -rd output=$(abspath $(FLOW_OUT))/sealring.gds \
+	  && test -s $(FLOW_OUT)/sealring.gds \
+	  && $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(FLOW_OUT)/final.def \
+	      -rd seal_file=$(FLOW_OUT)/sealring.gds -rd output=$(FLOW_OUT)/merged.gds \
+	  && test -s $(FLOW_OUT)/merged.gds \
+	  && $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	      -rd output_file=$(abspath $@) $(abspath $(FLOW_OUT))/merged.gds \
+	  && test -s $@; } > $(FLOW_OUT)/gds.log 2>&1 || { tail -30 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
+	@grep -h '^GDS: ' $(FLOW_OUT)/gds.log || true
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+FLOW_VIEWS   := $(FLOW_OUT)/views
+FLOW_MODES   := func mbist scan_shift scan_capture
+FLOW_CORNERS := slow fast
+
+# $(call flow_view,CORNER)
+define flow_view
+@FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) VIEW_CORNER=$(1) \
+    VIEW_DIR=$(FLOW_VIEWS) $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/$(1).log 2>&1 \
+    || { tail -30 $(FLOW_VIEWS)/$(1).log; exit 1; }
+endef
+
+design_name := aberdovey
+
+flow-views: $(FLOW_OUT)/final.gds
+	@echo "flow: views"
+	@mkdir -p $(FLOW_VIEWS)
+	$(foreach corner,$(FLOW_CORNERS),$(call flow_view,$(corner))
+	)
+	@$(foreach mode,$(FLOW_MODES),$(call flow_mode_sdc,$(mode),$(FLOW_VIEWS)/$(design_name)_$(mode).sdc) &&) true
+	@cp $(FLOW_OUT)/final.gds $(FLOW_VIEWS)/$(design_name).gds
+	@cp $(FLOW_OUT)/final.v $(FLOW_VIEWS)/$(design_name).v
+	@$(foreach corner,$(FLOW_CORNERS),cp $(FLOW_OUT)/final_$(corner).spef $(FLOW_VIEWS)/$(design_name)_$(corner).spef &&) true
+	@ls $(FLOW_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Stage targets
+# -----------------------------------------------------------------------------
+
+.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-views flow-route-picture
+
+flow-cts: $(FLOW_OUT)/cts.odb
+
+flow-route: $(FLOW_OUT)/final.odb
+
+flow-eco: $(FLOW_OUT)/eco.odb
+
+flow-finish: $(FLOW_OUT)/final.odb
+
+flow-gds: $(FLOW_OUT)/final.gds
+
+ifndef TOP
+.PHONY: cts route eco finish gds views
+cts: flow-cts
+route: flow-route
+eco: flow-eco
+finish: flow-finish
+gds: flow-gds
+views: flow-views
+endif
+
+flow-route-picture: $(FLOW_OUT)/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_OUT)/final.def LAYOUT_PNG=$(FLOW_OUT)/final.png \
+	    $(VIEWER) scripts/layout_picture.tcl > $(FLOW_OUT)/final_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/final_picture.log; exit 1; }
+	@test -s $(FLOW_OUT)/final.png
