@@ -188,9 +188,5 @@ reason = "lockup latches where a scan chain passes between clk and adc_clk"
 # end of each pad's feed strap (layer, x and y in um).
 [power]
 workload    = "test=workload"
-sources.VDD = [["TopMetal2", 2737.5, 1321.0], ["TopMetal2", 2737.5, 2561.0],
-               ["TopMetal2", 2439.0, 2737.5], ["TopMetal2", 1562.0,  286.5],
-               ["TopMetal2",  286.5, 1671.0]]
-sources.VSS = [["TopMetal2", 2719.0,  463.0], ["TopMetal2", 2719.0, 1607.0],
-               ["TopMetal1", 2545.0, 2719.0], ["TopMetal1", 1462.0,  305.0],
-               ["TopMetal2",  305.0, 1346.0]]
+sources.VDD = [["TopMetal2", 2706.5, 1309.0], ["TopMetal2", 2706.5, 2533.0], ["TopMetal2", 2409.0, 2706.5], ["TopMetal2", 1546.0, 286.5], ["TopMetal2", 286.5, 1654.0]]
+sources.VSS = [["TopMetal2", 2688.0, 461.0], ["TopMetal2", 2688.0, 1591.0], ["TopMetal1", 2515.0, 2688.0], ["TopMetal1", 1448.0, 305.0], ["TopMetal2", 305.0, 1333.0]]
