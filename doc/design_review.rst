@@ -26,27 +26,27 @@ The following table lists the findings of the first review.
 =====  ========  ====================================================  ========================================================  =====================================  ===========
 id     severity  failing case                                          fix                                                       covered by                             status
 =====  ========  ====================================================  ========================================================  =====================================  ===========
-DR-1   high      a run stopped with a gate open leaves its event       the stop is a drain with an end-of-run flag, open events  bench ``drain``                        see 3
+DR-1   high      a run stopped with a gate open leaves its event       the stop is a drain with an end-of-run flag, open events  bench ``drain``                        passes, B1
                  undecided and the next run bins against the old muon  are vetoed and counted, run_busy holds until every stage
                                                                        is empty, requests are refused meanwhile
-DR-2   high      a negative gate_start drops every hit before its      muons are merged at tm + gs, and two gates that overlap   bench ``gates``                        see 3
+DR-2   high      a negative gate_start drops every hit before its      muons are merged at tm + gs, and two gates that overlap   bench ``gates``                        passes, B1
                  muon, and a positive one lets one hit belong to two   veto both events
                  events
-DR-3   high      the SRAM tiles did not fit their slots and faced the  floorplan redrawn from the LEF size with 40 um halos,     floorplan check script, global route   see 3
+DR-3   high      the SRAM tiles did not fit their slots and faced the  floorplan redrawn from the LEF size with 40 um halos,     floorplan check script, global route   open, R1
                  hub with pinless edges                                two columns either side of a hub
-DR-4   medium    five run-enable synchronizers start channels on       one adc_clk run-enable register drives all five FIFO      bench ``basic``, crossings list        see 3
+DR-4   medium    five run-enable synchronizers start channels on       one adc_clk run-enable register drives all five FIFO      bench ``basic``, crossings list        passes, B1
                  different edges                                       write enables
-DR-5   medium    watermarks overtake hits still in the sorter FIFOs    each stage passes the lesser of its oldest hit and its    bench ``drain``, RTL assertion in the  see 3
+DR-5   medium    watermarks overtake hits still in the sorter FIFOs    each stage passes the lesser of its oldest hit and its    bench ``drain``, RTL assertion in the  passes, B1
                                                                        delayed incoming watermark                                gate unit
-DR-6   medium    bins of 2,048 and above wrap into low bins            such hits are dropped and counted                         bench ``basic``                        see 3
-DR-7   medium    the TAP can power up in SCAN_MODE                     the board holds jtag_trst_n low with rst_n                bench ``reset_core``, four-state       see 3
+DR-6   medium    bins of 2,048 and above wrap into low bins            such hits are dropped and counted                         bench ``basic``                        passes, B1
+DR-7   medium    the TAP can power up in SCAN_MODE                     the board holds jtag_trst_n low with rst_n                bench ``reset_core``, four-state       passes, R1
                                                                                                                                  reset simulation
-DR-8   medium    a BIST during a run corrupts the histogram and the    BIST only while idle, runs and clears refused during      bench ``mbist``                        see 3
+DR-8   medium    a BIST during a run corrupts the histogram and the    BIST only while idle, runs and clears refused during      bench ``mbist``                        passes, B1
                  macro idle rule                                       BIST, A_BIST_EN sequenced and bounded, clear required
                                                                        after BIST
-DR-9   medium    the hub overfills at larger FIFO depths               sorter input FIFOs sit in the bands with their CFD        placement run, hub density from the    see 3
+DR-9   medium    the hub overfills at larger FIFO depths               sorter input FIFOs sit in the bands with their CFD        placement run, hub density from the    passes, R1
                                                                        channels                                                  floorplan check script
-DR-10  medium    MISO and TDO miss their budgets with 4 mA pads        16 mA output pads on spi_miso and jtag_tdo                sign-off timing at the slow corner     see 3
+DR-10  medium    MISO and TDO miss their budgets with 4 mA pads        16 mA output pads on spi_miso and jtag_tdo                sign-off timing at the slow corner     passes, R1
 =====  ========  ====================================================  ========================================================  =====================================  ===========
 
 The following table lists the cases of the second reading. Each held for the
@@ -55,22 +55,25 @@ plan as it stood.
 =====  ========  ====================================================  ========================================================  =====================================  ===========
 id     severity  failing case                                          fix                                                       covered by                             status
 =====  ========  ====================================================  ========================================================  =====================================  ===========
-DR-11  high      gs = +2 us, ge = +10 us, muons at 0 and 9 us: the     pile-up on raw muon times with the window W = max(ge, ge  bench ``gates``                        see 3
+DR-11  high      gs = +2 us, ge = +10 us, muons at 0 and 9 us: the     pile-up on raw muon times with the window W = max(ge, ge  bench ``gates``                        passes, B1
                  plan's window ge - gs = 8 us accepts both events and  - gs), and an event is decided only once the merged
                  bins the second muon's hits against the first         watermark passes tm + gs + W
-DR-12  high      gs = -200 ns at a stop: the muon stream's final       the end of run is a flag that follows the last hit, and   bench ``drain``                        see 3
+DR-12  high      gs = -200 ns at a stop: the muon stream's final       the end of run is a flag that follows the last hit, and   bench ``drain``                        passes, B1
                  watermark counts as 200 ns early, a late positron is  an empty stream with the flag counts as later than any
                  never emitted and the drain hangs                     hit in every merge
-DR-13  medium    at a stop a CFD finds its FIFO empty while two or     the write enable is synchronized back, and a channel      bench ``drain``, second run counts     see 3
+DR-13  medium    at a stop a CFD finds its FIFO empty while two or     the write enable is synchronized back, and a channel      bench ``drain``, second run counts     passes, B1
                  three samples are still crossing, and they shift the  ends only after the acknowledge is low and its FIFO is
                  next run by 10 ns each                                empty; run_busy covers every pipeline
-DR-14  medium    a run start sent right after a clear arrives while    clear_busy refuses run start, readout, clear and          bench ``clear_busy``                   see 3
+DR-14  medium    a run start sent right after a clear arrives while    clear_busy refuses run start, readout, clear and          bench ``clear_busy``                   passes, B1
                  the clear is still writing the banks                  MBIST_RUN
 =====  ========  ====================================================  ========================================================  =====================================  ===========
 
 3 Status
 ========
 
-The coverage runs are listed in the README's table of targets with the run or
-commit that made each result. A finding whose covering run has not passed on
-the current design is listed there as open.
+The status column names the run whose result it gives: B1 is the bench run
+of the records in the run table and R1 the first full pass to GDS. DR-3 stays
+open because global routing in R1 still ended with overflow in the tile
+channels and the hub, although the floorplan check passes. DR-14's run start
+during a clear cannot reach the chip through the SPI slave, since a write
+frame outlasts a clear; the bench shows the readout and MBIST_RUN refused.

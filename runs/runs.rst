@@ -20,8 +20,10 @@ S1     synthesis              +0.11 est.  -         -          -         -      
 S2     synthesis              +0.24 est.  -         -          -         -         8      47,947          ``s1_first_synthesis.rst``
 S3     synthesis              +0.31 est.  -         -          -         -         16     54,400          ``s1_first_synthesis.rst``
 P1     global route           +0.172      0.000     -          4         -         8      52,608          ``p1_first_placement.rst``
+R1     GDS, sign-off          +0.121      0.000     +0.101     122       38        4      53,780          ``r1_first_full_pass.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
 of P1 is after detailed placement; global route read +0.707 ns. Cells count
-every instance but fill and taps, pads and macros included.
+every instance but fill and taps, pads and macros included. The DRC column
+of R1 gives the router's own markers; the deck's count is in its record.
