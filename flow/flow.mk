@@ -207,24 +207,21 @@ FLOW_VIEWS   := $(FLOW_OUT)/views
 FLOW_MODES   := func mbist scan_shift scan_capture
 FLOW_CORNERS := slow fast
 
-# $(call flow_view,CORNER)
-define flow_view
-@FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) VIEW_CORNER=$(1) \
-    VIEW_DIR=$(FLOW_VIEWS) $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/$(1).log 2>&1 \
-    || { tail -30 $(FLOW_VIEWS)/$(1).log; exit 1; }
-endef
-
 design_name := aberdovey
 
+# One session a corner, so that each timing view holds its own corner alone
 flow-views: $(FLOW_OUT)/final.gds
 	@echo "flow: views"
 	@mkdir -p $(FLOW_VIEWS)
-	$(foreach corner,$(FLOW_CORNERS),$(call flow_view,$(corner))
-	)
+	@for corner in $(FLOW_CORNERS); do \
+	    FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) VIEW_CORNER=$$corner \
+	        VIEW_DIR=$(FLOW_VIEWS) $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/$$corner.log 2>&1 \
+	        || { tail -30 $(FLOW_VIEWS)/$$corner.log; exit 1; }; \
+	    cp $(FLOW_OUT)/final_$$corner.spef $(FLOW_VIEWS)/$(design_name)_$$corner.spef; \
+	done
 	@$(foreach mode,$(FLOW_MODES),$(call flow_mode_sdc,$(mode),$(FLOW_VIEWS)/$(design_name)_$(mode).sdc) &&) true
 	@cp $(FLOW_OUT)/final.gds $(FLOW_VIEWS)/$(design_name).gds
 	@cp $(FLOW_OUT)/final.v $(FLOW_VIEWS)/$(design_name).v
-	@$(foreach corner,$(FLOW_CORNERS),cp $(FLOW_OUT)/final_$(corner).spef $(FLOW_VIEWS)/$(design_name)_$(corner).spef &&) true
 	@ls $(FLOW_VIEWS)
 
 # -----------------------------------------------------------------------------
