@@ -17,7 +17,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views early \
-        floorplan-check reset-check reset-check-final scan-check signoff signoff-design ci clean
+        floorplan-check reset-check reset-check-final scan-check signoff-views signoff signoff-design ci clean
 
 all: gds
 
@@ -155,7 +155,7 @@ eqcheck-run:
 # configuration's platform)
 VIEWS := $(BUILD)/views
 
-views:
+signoff-views:
 	mkdir -p $(VIEWS)
 	cp $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(VIEWS)/pad_cells.lef
 	cp $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(VIEWS)/bond_pads.lef
@@ -163,11 +163,16 @@ views:
 # Constraints and taps on the placed DEF, else on the synthesized netlist
 EARLY_DATABASE ?= $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 
-early: $(if $(FLOW_PLACED_DEF),place,synth) views
+early: $(if $(FLOW_PLACED_DEF),place,synth) signoff-views
 	$(SIGNOFF) --early $(EARLY_DATABASE) --out $(BUILD)/early
 
 signoff-design:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
+
+# The hand-off views: GDS, LEF, Liberty and SPEF per corner, the final
+# netlist and the SDC of each mode
+views: gds
+	$(MAKE) --no-print-directory flow-views
 
 # -----------------------------------------------------------------------------
 # Own chip checks
@@ -189,7 +194,7 @@ scan-check: route
 	$(call scan_check,$(FINAL_NETLIST),$(STITCH_LOG),$(BUILD)/scan)
 
 # The sign-off command, then the project's own checks
-signoff: gds views
+signoff: gds signoff-views
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory reset-check reset-check-final scan-check floorplan-check \
 	    && exit $$status
