@@ -9,8 +9,8 @@ Run R1: first full pass and sign-off
 
 The RTL of commit 9ed6daf, with the sorter FIFO depth of 4, was synthesized
 and taken through the flow of commit 0ce44e2 to the GDS with seal ring and
-fill, at 4 threads in 11.5 minutes. The sign-off command then ran whole on
-that GDS, DEF and netlist, with the power sources moved to the supply pads of
+fill, at 4 threads in 11.5 minutes. The whole sign-off command was then
+started on that GDS, DEF and netlist, with the power sources moved to the supply pads of
 the 2,993.76 um die, and the project's own checks ran on the final netlist.
 
 1 Flow figures
@@ -55,6 +55,13 @@ The following lines are excerpts of the sign-off report::
 Every mode meets setup and hold at every corner with the extracted
 parasitics, so the timing closure of the plan holds on the first full pass.
 The failing items stand in ``signoff/pending`` with their figures.
+
+The run had not finished when the session's work landed, 48 minutes after
+its start: DRC and LVS were still running, and equiv, rtl, power, ir, goals
+and record had not reported. Those checks are unchecked on this GDS, and no
+verdict line was reached. The layout tool also gave +0.279 ns and -0.893 ns
+of setup slack from the same inputs in two other runs at 4 threads, so R1's
+margin is not yet shown to repeat.
 
 3 Diagnosis and next steps
 ==========================
