@@ -174,7 +174,7 @@ foreach inst $sram_insts {
     flow_fail "no tree net near the output registers of [$inst getName] has room for a clock tap"
   }
   set pins [lmap pin $sram_clock_pins {$inst findITerm $pin}]
-  set tap_net [add_buffer $tap_master [plain_name [$inst getName]]_clock_tap $source $pins \
+  set tap_net [add_buffer $tap_master [added_name [$inst getName] clock_tap] $source $pins \
     {*}[driver_site $source]]
   $tap_net setSigType CLOCK
 }
@@ -206,8 +206,8 @@ foreach inst [$block getInsts] {
   set count 0
   for {set first $cluster_size} {$first < [llength $sorted]} {incr first $cluster_size} {
     set group [lrange $sorted $first [expr {$first + $cluster_size - 1}]]
-    set tie [odb::dbInst_create $block [$inst getMaster] [plain_name [$inst getName]]_[incr count]]
-    set tie_net [odb::dbNet_create $block [plain_name [$inst getName]]_${count}_net]
+    set tie [odb::dbInst_create $block [$inst getMaster] [added_name [$inst getName] [incr count]]]
+    set tie_net [odb::dbNet_create $block [added_name [$inst getName] ${count}_net]]
     [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
     foreach iterm $group {
       $iterm disconnect
@@ -230,7 +230,7 @@ foreach mux [get_cells $scan_out_prefix*] {
   foreach iterm $loads {
     $iterm disconnect
   }
-  add_buffer $pad_buffer [plain_name [$inst getName]]_pad_buffer $net $loads {*}[$inst getLocation]
+  add_buffer $pad_buffer [added_name [$inst getName] pad_buffer] $net $loads {*}[$inst getLocation]
 }
 
 global_connect

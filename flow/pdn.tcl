@@ -131,12 +131,61 @@ proc other_shapes {net layer} {
   return $shapes
 }
 
-proc place_vias {swire rect} {
+# Cuts of the feed via and of the grid's own vias on the same cut layer
+foreach box [$feed_via getBoxes] {
+  if {[[$box getTechLayer] getType] eq "CUT"} {
+    set feed_cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set cut_layer [$box getTechLayer]
+  }
+}
+
+proc net_cuts {net} {
+  set cuts {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach cut [$box getViaBoxes] {
+        if {[$cut getTechLayer] eq $::cut_layer} {
+          lappend cuts [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]]
+        }
+      }
+    }
+  }
+  return $cuts
+}
+
+# A feed via is left out where the grid already has a cut within the cut
+# spacing, as where a core strap meets the ring under the feed strap
+proc cut_crowded {x y} {
+  set spacing [$::cut_layer getSpacing]
+  lassign $::feed_cut cx0 cy0 cx1 cy1
+  set area [list [expr {$x + $cx0 - $spacing}] [expr {$y + $cy0 - $spacing}] \
+                 [expr {$x + $cx1 + $spacing}] [expr {$y + $cy1 + $spacing}]]
+  foreach cut $::grid_cuts {
+    if {[overlap $area $cut] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Via arrays of one strap share a grid from its corner, so that where the
+# pin band and the ring overlap no two cuts land half on top of each other
+proc place_vias {swire rect origin} {
   set pitch  [::to_dbu $::feed_via_pitch]
   set margin [::to_dbu $::feed_via_margin]
   lassign $rect x0 y0 x1 y1
-  for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
-    for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+  lassign $origin ox oy
+  set first_x [expr {$ox + $pitch * int(ceil(double($x0 + $margin - $ox) / $pitch))}]
+  set first_y [expr {$oy + $pitch * int(ceil(double($y0 + $margin - $oy) / $pitch))}]
+  for {set x $first_x} {$x <= $x1 - $margin} {incr x $pitch} {
+    for {set y $first_y} {$y <= $y1 - $margin} {incr y $pitch} {
+      if {[dict exists $::placed_vias $x,$y] || [cut_crowded $x $y]} {
+        continue
+      }
+      dict set ::placed_vias $x,$y 1
       odb::dbSBox_create $swire $::feed_via $x $y STRIPE
     }
   }
@@ -196,6 +245,7 @@ proc feed_strap {inst pin_name} {
   # Slide along the pad until no shape of the other supply is in the way
   set width   [::to_dbu $::feed_width]
   set blocked [other_shapes $net $layer]
+  set clearance [::to_dbu $::feed_clearance]
   set strap {}
   set step    [::to_dbu 1.0]
   set centre  [expr {$along_low + ($pin_left + $pin_right) / 2}]
@@ -209,8 +259,14 @@ proc feed_strap {inst pin_name} {
         set rect [list [lindex $across 0] $low [lindex $across 1] [expr {$low + $width}]]
       }
       set clear 1
+      lassign $rect x0 y0 x1 y1
+      if {$vertical} {
+        set keep_off [list [expr {$x0 - $clearance}] $y0 [expr {$x1 + $clearance}] $y1]
+      } else {
+        set keep_off [list $x0 [expr {$y0 - $clearance}] $x1 [expr {$y1 + $clearance}]]
+      }
       foreach shape $blocked {
-        if {[overlap $rect $shape] ne ""} {
+        if {[overlap $keep_off $shape] ne ""} {
           set clear 0
           break
         }
@@ -229,6 +285,10 @@ proc feed_strap {inst pin_name} {
   }
 
   set swire [odb::dbSWire_create $net ROUTED]
+  set ::placed_vias [dict create]
+  set ::grid_cuts [net_cuts $net]
+  set origin [list [expr {[lindex $strap 0] + [::to_dbu $::feed_via_margin]}] \
+                   [expr {[lindex $strap 1] + [::to_dbu $::feed_via_margin]}]]
   odb::dbSBox_create $swire $layer {*}$strap STRIPE
   if {$pin_layer ne $layer} {
     switch $side {
@@ -237,12 +297,12 @@ proc feed_strap {inst pin_name} {
       west  {set pin_rect [list [expr {[$box xMax] - $depth + $pin_low}] [lindex $strap 1] [expr {[$box xMax] - $depth + $pin_high}] [lindex $strap 3]]}
       east  {set pin_rect [list [expr {[$box xMin] + $depth - $pin_high}] [lindex $strap 1] [expr {[$box xMin] + $depth - $pin_low}] [lindex $strap 3]]}
     }
-    place_vias $swire $pin_rect
+    place_vias $swire $pin_rect $origin
   }
   if {$ring_layer ne $layer} {
-    place_vias $swire [overlap $strap [lrange $ring 1 end]]
+    place_vias $swire [overlap $strap [lrange $ring 1 end]] $origin
   }
-  return "$side [$layer getName] [::to_um [expr {[lindex $strap 2] - [lindex $strap 0]}]] x [::to_um [expr {[lindex $strap 3] - [lindex $strap 1]}]] um"
+  return "$side [$layer getName] [::to_um [expr {[lindex $strap 2] - [lindex $strap 0]}]] x [::to_um [expr {[lindex $strap 3] - [lindex $strap 1]}]] um at [lmap value $strap {::to_um $value}]"
 }
 
 foreach inst [$block getInsts] {
@@ -250,6 +310,46 @@ foreach inst [$block getInsts] {
   if {[dict exists $feed_pins $master_name]} {
     puts "PDN: feed [$inst getName] [feed_strap $inst [dict get $feed_pins $master_name]]"
   }
+}
+
+# -----------------------------------------------------------------------------
+# I/O supply ports
+# -----------------------------------------------------------------------------
+
+# The I/O supplies run only inside the pad ring, joined by abutment, so their
+# chip ports sit on the bond pins of their own pads, as the signal ports do.
+set io_supply_pads [dict create sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS]
+set bond_depth [::to_dbu 3.0]
+set bond_inset [::to_dbu 5.0]
+set port_layer [$tech findLayer [lindex $signal_layers end]]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $io_supply_pads $master_name]} {
+    continue
+  }
+  set net [$block findNet [dict get $io_supply_pads $master_name]]
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+  }
+  set box [$inst getBBox]
+  set core $core_box
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$y1 <= [$core yMin]} {
+    set rect [list [expr {$x0 + $bond_inset}] $y0 [expr {$x1 - $bond_inset}] [expr {$y0 + $bond_depth}]]
+  } elseif {$y0 >= [$core yMax]} {
+    set rect [list [expr {$x0 + $bond_inset}] [expr {$y1 - $bond_depth}] [expr {$x1 - $bond_inset}] $y1]
+  } elseif {$x1 <= [$core xMin]} {
+    set rect [list $x0 [expr {$y0 + $bond_inset}] [expr {$x0 + $bond_depth}] [expr {$y1 - $bond_inset}]]
+  } else {
+    set rect [list [expr {$x1 - $bond_depth}] [expr {$y0 + $bond_inset}] $x1 [expr {$y1 - $bond_inset}]]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer {*}$rect
+  $bpin setPlacementStatus FIRM
+  puts "PDN: port [$net getName] on [$inst getName] at [lmap value $rect {::to_um $value}] um"
 }
 
 # -----------------------------------------------------------------------------

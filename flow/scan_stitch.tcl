@@ -63,7 +63,7 @@ proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "[plain_name [$inst getName]]_$pin"]
+    set net [odb::dbNet_create $::block [added_name [$inst getName] $pin]]
     $iterm connect $net
   }
   return $net

@@ -69,6 +69,9 @@ set feed_via_name       TopVia2EWNS
 set feed_via_pitch      1.96
 set feed_via_margin     1.0
 
+# Wide top metal runs over 50 um need 5 um to the other supply
+set feed_clearance      5.0
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

@@ -86,6 +86,13 @@ proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
 
+# Names of added cells and nets. Brackets and dots would read as bus bits
+# and hierarchy in the written netlist and parasitics, where the names that
+# synthesis gave carry them escaped, so they become underscores.
+proc added_name {name suffix} {
+  return "[string map {\\ {} [ _ ] _ . _} $name]_$suffix"
+}
+
 proc find_instance {name} {
   set found [$::block findInst $name]
   if {$found eq "NULL"} {

@@ -189,4 +189,4 @@ reason = "lockup latches where a scan chain passes between clk and adc_clk"
 [power]
 workload    = "test=workload"
 sources.VDD = [["TopMetal2", 2706.5, 1309.0], ["TopMetal2", 2706.5, 2533.0], ["TopMetal2", 2409.0, 2706.5], ["TopMetal2", 1546.0, 286.5], ["TopMetal2", 286.5, 1654.0]]
-sources.VSS = [["TopMetal2", 2688.0, 461.0], ["TopMetal2", 2688.0, 1591.0], ["TopMetal1", 2515.0, 2688.0], ["TopMetal1", 1448.0, 305.0], ["TopMetal2", 305.0, 1333.0]]
+sources.VSS = [["TopMetal2", 2688.0, 468.0], ["TopMetal2", 2688.0, 1602.0], ["TopMetal1", 2515.0, 2688.0], ["TopMetal1", 1448.0, 305.0], ["TopMetal2", 305.0, 1333.0]]
