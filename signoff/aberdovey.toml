@@ -166,11 +166,12 @@ reason = "the TAP reset passes its own synchronizer in every mode"
 # -----------------------------------------------------------------------------
 
 # Scan flip-flops, lockup latches and the stitch are added after synthesis.
-# With the scan enable held at 0 the scan flops behave as the RTL. The status
+# With the scan enable held at 0 the scan flops behave as the RTL. It is held
+# at the scan enable gate's pad input, since only input pins can be held. The status
 # pins carry the chain outputs in SCAN_MODE, so they are left out of the
 # comparison, and the status registers behind them are compared instead.
 [[inserted]]
-hold   = { "u_scan_en.u_cell/X" = 0 }
+hold   = { "u_scan_en.u_cell/B" = 0 }
 ports  = ["adc0_data*", "adc1_data*", "adc3_data*", "status*"]
 stage  = "layout"
 reason = "scan flops, lockup latches and chain wiring are added after synthesis"
