@@ -75,6 +75,10 @@ module aberdovey_tb;
   localparam int        MBIST_CYCLE_LIMIT   = 50000;
   localparam int        DRAIN_CYCLE_LIMIT   = 20000;
 
+  // Scan
+  localparam int        SCAN_FLUSH_CYCLES   = 1400;
+  localparam int        SCAN_CHECKED_CYCLES = 64;
+
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
@@ -105,10 +109,13 @@ module aberdovey_tb;
     end
   end
 
-  // Offsets keep the three clocks apart at time zero
+  // Offsets keep the three clocks apart at time zero. The drain test slows
+  // adc_clk for one of its runs.
+  realtime adc_half_period = 5.0;
+
   initial begin
     #3.1;
-    forever #5.0 adc_clk = ~adc_clk;
+    forever #(adc_half_period) adc_clk = ~adc_clk;
   end
 
   initial begin
@@ -118,6 +125,27 @@ module aberdovey_tb;
 
   always @(posedge clk)
     core_cycles++;
+
+  // Scan tester
+  // In the scan modes the tester drives clk and adc_clk in phase from one
+  // 40 ns clock, together with scan enable and the scan inputs on the ADC
+  // pads. It takes the pins over while tester_on is set.
+  localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime SCAN_STROBE = 10.0;
+
+  bit         tester_on       = 1'b0;
+  logic       tester_clk      = 1'b0;
+  logic [9:0] tester_data [5] = '{default: '0};
+  wire        clk_pin;
+  wire        adc_clk_pin;
+  wire  [9:0] adc_pin [5];
+
+  assign clk_pin     = tester_on ? tester_clk : clk;
+  assign adc_clk_pin = tester_on ? tester_clk : adc_clk;
+
+  for (genvar channel = 0; channel < 5; channel++) begin : g_adc_pin
+    assign adc_pin[channel] = tester_on ? tester_data[channel] : adc.data[channel];
+  end
 
   // ===========================================================================
   // Chip and board
@@ -135,13 +163,13 @@ module aberdovey_tb;
   adc_source  adc  (.adc_clk (adc_clk));
 
   aberdovey dut (
-    .adc0_data   (adc.data[0]),
-    .adc1_data   (adc.data[1]),
-    .adc2_data   (adc.data[2]),
-    .adc3_data   (adc.data[3]),
-    .adc4_data   (adc.data[4]),
-    .adc_clk     (adc_clk),
-    .clk         (clk),
+    .adc0_data   (adc_pin[0]),
+    .adc1_data   (adc_pin[1]),
+    .adc2_data   (adc_pin[2]),
+    .adc3_data   (adc_pin[3]),
+    .adc4_data   (adc_pin[4]),
+    .adc_clk     (adc_clk_pin),
+    .clk         (clk_pin),
     .rst_n       (rst_n),
     .spi_sclk    (spi.sclk),
     .spi_cs_n    (spi.cs_n),
@@ -175,21 +203,27 @@ module aberdovey_tb;
   realtime bist_rise_time    = 0.0;
   realtime bist_fall_time    = 0.0;
 
-  always @(posedge status[PIN_RUN_ACTIVE]) begin
+  // The monitors follow the pins from 2 ns after both power-up resets fall,
+  // because before that a random start state drives them and their settling
+  // at time zero is an edge of its own. They pause while SCAN_MODE gives the
+  // pins to the scan chains.
+  bit      pins_functional   = 1'b0;
+
+  always @(posedge status[PIN_RUN_ACTIVE]) if (pins_functional) begin
     @(posedge adc_clk);
     #0.1;
     active_rise_index = adc.index;
     active_rises++;
   end
 
-  always @(negedge status[PIN_RUN_ACTIVE]) begin
+  always @(negedge status[PIN_RUN_ACTIVE]) if (pins_functional) begin
     @(posedge adc_clk);
     #0.1;
     active_fall_index = adc.index;
     active_falls++;
   end
 
-  always @(negedge status[PIN_RUN_BUSY]) begin
+  always @(negedge status[PIN_RUN_BUSY]) if (pins_functional) begin
     busy_fall_time = $realtime;
     if (stop_issue_time > 0.0)
       $display("%t  run_busy falls %0d cycles after the stop", $realtime,
@@ -197,18 +231,18 @@ module aberdovey_tb;
     stop_issue_time = 0.0;
   end
 
-  always @(posedge status[PIN_CLEAR_BUSY])
+  always @(posedge status[PIN_CLEAR_BUSY]) if (pins_functional)
     clear_rise_time = $realtime;
 
-  always @(negedge status[PIN_CLEAR_BUSY])
+  always @(negedge status[PIN_CLEAR_BUSY]) if (pins_functional)
     clear_fall_time = $realtime;
 
-  always @(posedge status[PIN_BIST_ACTIVE]) begin
+  always @(posedge status[PIN_BIST_ACTIVE]) if (pins_functional) begin
     bist_rise_time = $realtime;
     bist_rises++;
   end
 
-  always @(negedge status[PIN_BIST_ACTIVE])
+  always @(negedge status[PIN_BIST_ACTIVE]) if (pins_functional)
     bist_fall_time = $realtime;
 
   // ===========================================================================
@@ -493,7 +527,8 @@ module aberdovey_tb;
     model.stop_run();
   endtask
 
-  task automatic stop_run(input bit drain = 1'b1);
+  // A last run sample of -1 takes it from the fall of run_active
+  task automatic stop_run(input bit drain = 1'b1, input longint last = -1);
     int falls;
 
     falls = active_falls;
@@ -503,17 +538,48 @@ module aberdovey_tb;
       @(posedge adc_clk);
     #1.0;
     check(active_falls != falls, "run stop accepted");
-    run_last = active_fall_index - 1;
+    run_last = (last < 0) ? active_fall_index - 1 : run_first + last;
     feed_model();
     if (drain)
       wait_drain("stop");
   endtask
 
-  // A write frame lasts 5.6 us, so it starts 555 samples before its issue
+  // A write frame takes 5.55 us from its call to the SCLK rise of its last
+  // bit, 555 samples at 100 MS/s
+  function automatic realtime write_issue_delay();
+    return spi.select_lead + 55.0 * (spi.sclk_low + spi.sclk_high);
+  endfunction
+
   task automatic stop_run_at(input longint at, input bit drain = 1'b1);
-    check(adc.index <= run_first + at - 555, $sformatf("stop at run sample %0d sent late", at));
-    wait_sample(at - 555);
+    longint lead;
+
+    lead = longint'($rtoi(write_issue_delay() / (2.0 * adc_half_period)));
+    check(adc.index <= run_first + at - lead, $sformatf("stop at run sample %0d sent late", at));
+    wait_sample(at - lead);
     stop_run(drain);
+  endtask
+
+  // Issues the stop 20 ns after the adc_clk edge that starts sample at - 1,
+  // so that at is the last sample of the run. This needs an ADC period far
+  // longer than the stop's own path. The stop takes effect two or three clk
+  // cycles after its issue, the run-enable synchronizer takes it on the next
+  // two adc_clk edges, and run_wr_en falls on the third, whose FIFO write is
+  // the last and holds the sample that the first of them started.
+  task automatic stop_run_exact(input longint at);
+    realtime period;
+    longint  edges;
+    longint  started;
+
+    period = 2.0 * adc_half_period;
+    edges  = longint'($rtoi((write_issue_delay() - 20.0) / period)) + 1;
+    check(adc.index < run_first + at - 1 - edges, $sformatf("stop at run sample %0d sent late", at));
+    do begin
+      @(posedge adc_clk);
+      #0.1;
+      started = adc.index - run_first;
+    end while (started < at - 1 - edges);
+    #((at - 1 - started) * period + 20.0 - 0.1 - write_issue_delay());
+    stop_run(1'b1, at);
   endtask
 
   // ===========================================================================
@@ -635,6 +701,64 @@ module aberdovey_tb;
     while (!value[0] && $realtime < deadline)
       read_mbist_status(value);
     check(value[0], {where, ": BIST done"});
+  endtask
+
+  // ===========================================================================
+  // Scan
+  // ===========================================================================
+
+  task automatic load_scan_mode();
+    pins_functional = 1'b0;
+    jtag.load(IR_SCAN_MODE);
+    repeat (4)
+      @(posedge clk);
+  endtask
+
+  // The tester takes clk and adc_clk while both are low, so that no pin sees
+  // an extra edge, and holds them low with every ADC pad at 0.
+  task automatic tester_take();
+    tester_data = '{default: '0};
+    do
+      @(negedge clk);
+    while (adc_clk !== 1'b0);
+    tester_clk = 1'b0;
+    tester_on  = 1'b1;
+  endtask
+
+  task automatic tester_release();
+    tester_data = '{default: '0};
+    do
+      @(negedge clk);
+    while (adc_clk !== 1'b0);
+    tester_on = 1'b0;
+  endtask
+
+  // With SCAN_MODE loaded, shifts zeros into all eight chains for more
+  // cycles than the longest chain holds (1,237 flip-flops in the routed
+  // layout), after which every chain output on the status pins must be 0.
+  // In RTL the scan inputs of the output muxes are tied low, so the same
+  // check holds there. Scan enable is adc0_data[9] and the scan inputs are
+  // adc0_data[1:0], adc1_data[2:0] and adc3_data[2:0], all held at 0 here.
+  // The clocks stay stopped afterwards until tester_release().
+  task automatic scan_flush(input string where);
+    int strobes_high;
+
+    tester_take();
+    tester_data[0][9] = 1'b1;
+    strobes_high = 0;
+    for (int cycle = 0; cycle < SCAN_FLUSH_CYCLES; cycle++) begin
+      tester_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      tester_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0 - SCAN_STROBE);
+      if (cycle >= SCAN_FLUSH_CYCLES - SCAN_CHECKED_CYCLES && status !== 8'h00)
+        strobes_high++;
+      #(SCAN_STROBE);
+    end
+    tester_data[0][9] = 1'b0;
+    check(strobes_high == 0,
+          $sformatf("%s: status pins 0 after %0d shifts of zeros, %0d of the last %0d strobes not (%b)",
+                    where, SCAN_FLUSH_CYCLES, strobes_high, SCAN_CHECKED_CYCLES, status));
   endtask
 
   // ===========================================================================
@@ -1201,6 +1325,60 @@ module aberdovey_tb;
     reg_read(REG_EVENTS_ACCEPTED, value);
     check_value("fourth run: EVENTS_ACCEPTED", value, model.events_accepted);
 
+    // Fifth run: the stop comes while the last hits are still inside the CFD
+    // channels. A stop sent for sample 700 ends the run at sample 704 or
+    // 705, after the stop's path through the SPI slave and the run-enable
+    // synchronizer. With gs = 4 and ge = 12 samples the muon's gate closes
+    // before the last sample but its decision point lies beyond it, so the
+    // event is decided only by the end of run, and the hits that cross in
+    // samples 698 to 703 are still in the divide when the FIFOs run empty.
+    gate_start = 4 * 256;
+    gate_end   = 12 * 256;
+    bin_shift  = 4;
+    configure();
+    start_run();
+    pulse(0, 690, 400);
+    pulse(1, 696, 400);
+    pulse(2, 698, 400);
+    pulse(3, 700, 400);
+    pulse(4, 701, 400);
+    stop_run_at(700);
+    reg_read(REG_EVENTS_ACCEPTED, value);
+    check_value("fifth run: EVENTS_ACCEPTED", value, model.events_accepted);
+    reg_read(REG_HITS_BINNED, value);
+    check_value("fifth run: HITS_BINNED", value, model.hits_binned);
+
+    // Sixth run, with the ADCs at 5 MS/s. A sample then takes 24 clk cycles,
+    // so when the last one reaches the CFD shaper the samples before it have
+    // long left the divide. The muon crosses in the last sample of the run
+    // and its gate closes within it. The positrons before it, inside a
+    // gate_start of -36 samples, wait in the sorter for its key, so an end
+    // of run on the muon stream before the muon has left channel 0 would let
+    // them pass unbinned. The second pulse of channel 3 crosses one sample
+    // after the last and must not count.
+    adc_half_period = 100.0;
+    gate_start      = -36 * 256;
+    gate_end        = 16;
+    bin_shift       = 4;
+    configure();
+    start_run();
+    pulse(0, 200 - 2, 400);
+    pulse(1, 200 - 20, 400);
+    pulse(2, 200 - 10, 400);
+    pulse(3, 200 - 5, 400);
+    pulse(3, 200 - 1, 400);
+    pulse(4, 200 - 2, 400);
+    stop_run_exact(200);
+    reg_read(REG_HITS + 16'd3, value);
+    check_value("sixth run: HITS[3] without the pulse after the last sample", value, model.hits[3]);
+    reg_read(REG_HITS, value);
+    check_value("sixth run: muon in the last sample", value, model.hits[0]);
+    reg_read(REG_EVENTS_ACCEPTED, value);
+    check_value("sixth run: EVENTS_ACCEPTED", value, model.events_accepted);
+    reg_read(REG_HITS_BINNED, value);
+    check_value("sixth run: HITS_BINNED", value, model.hits_binned);
+    adc_half_period = 5.0;
+
     check_counters("drain");
     check_histogram("drain", 24, 8);
     expect_refused(32'h0, "drain");
@@ -1388,16 +1566,22 @@ module aberdovey_tb;
 
     power_up(1'b1);
 
-    // SCAN_MODE, then a TAP reset returns the functional status
+    // SCAN_MODE takes the status pins, and a TAP reset and rst_n return the
+    // functional status
     reg_write(REG_CONTROL, RUN_START);
     check_pins("refused run start", 8'h40);
-    jtag.load(IR_SCAN_MODE);
-    repeat (4)
-      @(posedge clk);
-    check(status !== 8'h40, $sformatf("SCAN_MODE takes the status pins (%b)", status));
+    load_scan_mode();
+    scan_flush("SCAN_MODE");
     pulse_tap_reset();
     expect_idcode_after_reset("TAP reset in SCAN_MODE");
-    check_pins("after a TAP reset in SCAN_MODE", 8'h40);
+    tester_release();
+    pulse_reset();
+    repeat (4)
+      @(posedge clk);
+    pins_functional = 1'b1;
+    check_pins("rst_n after a TAP reset in SCAN_MODE", 8'h00);
+    reg_write(REG_CONTROL, RUN_START);
+    check_pins("refused run start after SCAN_MODE", 8'h40);
     expect_refused(REFUSE_RUN_START, "run start before a clear");
 
     // TAP reset in a run
@@ -1564,12 +1748,11 @@ module aberdovey_tb;
 
     // SCAN_MODE with scan_en (adc0_data[9]) low is scan capture, in which the
     // functional paths work on. A filled and an empty bin of one bank and
-    // half are read, so a read that left the SRAM disabled would show.
+    // half are read, so a read that left the SRAM disabled would show. The
+    // status pins then carry the last flip-flop of each chain, whose value
+    // only the stitch decides, so they are not checked.
     check(adc.data[0][9] === 1'b0, "adc0_data[9] low for scan capture");
-    jtag.load(IR_SCAN_MODE);
-    repeat (4)
-      @(posedge clk);
-    check_pins("scan capture", 8'h00);
+    load_scan_mode();
     filled_channel.delete();
     filled_bin.delete();
     for (int channel = 0; channel < 4; channel++)
@@ -1593,6 +1776,7 @@ module aberdovey_tb;
     jtag.load(IR_BYPASS);
     repeat (4)
       @(posedge clk);
+    pins_functional = 1'b1;
     check_pins("after scan capture", 8'h00);
     expect_refused(32'h0, "clear_busy");
   endtask
@@ -1643,19 +1827,24 @@ module aberdovey_tb;
     check_value("MBIST_STATUS register length", out[16:13], pattern[3:0]);
 
     // SCAN_MODE takes the status pins until another instruction is loaded
+    // and rst_n is applied
     reg_write(REG_CONTROL, RUN_START);
     check_pins("refused run start", 8'h40);
-    jtag.scan_ir(IR_SCAN_MODE, captured);
-    repeat (4)
-      @(posedge clk);
-    check(status !== 8'h40, $sformatf("SCAN_MODE takes the status pins (%b)", status));
+    load_scan_mode();
+    scan_flush("SCAN_MODE");
     jtag.scan_dr(8, pattern, out);
     check_value("SCAN_MODE selects BYPASS", out[7:0], {pattern[6:0], 1'b0});
     jtag.scan_ir(IR_BYPASS, captured);
+    tester_release();
+    pulse_reset();
     repeat (4)
       @(posedge clk);
-    check_pins("status after SCAN_MODE", 8'h40);
+    pins_functional = 1'b1;
+    check_pins("rst_n after SCAN_MODE", 8'h00);
     expect_register(REG_ID, ID_VALUE, "ID after SCAN_MODE");
+    expect_register(REG_STATUS, STATUS_RESET, "STATUS after SCAN_MODE");
+    reg_write(REG_CONTROL, RUN_START);
+    check_pins("refused run start after SCAN_MODE", 8'h40);
     expect_refused(REFUSE_RUN_START, "run start before a clear");
   endtask
 
@@ -1699,7 +1888,9 @@ module aberdovey_tb;
     #0.5;
     rst_n       = 1'b0;
     jtag_trst_n = 1'b0;
-    #20.0;
+    #2.0;
+    pins_functional = 1'b1;
+    #18.0;
     rst_n = 1'b1;
     #30.0;
     rst_n = 1'b0;
