@@ -203,8 +203,26 @@ foreach inst [$block getInsts] {
     list $iterm [expr {$y / $band}] $x
   }]
   set sorted [lmap site [lsort -integer -index 1 [lsort -integer -index 2 $sites]] {lindex $site 0}]
+
+  # The tie itself keeps the group of pins nearest to it and stays where it
+  # is, because its region would pull it back from anywhere else.
+  lassign [$inst getLocation] tie_x tie_y
+  set kept 0
+  set nearest {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $cluster_size} {
+    lassign [centre_of [lrange $sorted $first [expr {$first + $cluster_size - 1}]]] x y
+    set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set kept $first
+    }
+  }
+
   set count 0
-  for {set first $cluster_size} {$first < [llength $sorted]} {incr first $cluster_size} {
+  for {set first 0} {$first < [llength $sorted]} {incr first $cluster_size} {
+    if {$first == $kept} {
+      continue
+    }
     set group [lrange $sorted $first [expr {$first + $cluster_size - 1}]]
     set tie [odb::dbInst_create $block [$inst getMaster] [added_name [$inst getName] [incr count]]]
     set tie_net [odb::dbNet_create $block [added_name [$inst getName] ${count}_net]]
@@ -216,7 +234,6 @@ foreach inst [$block getInsts] {
     $tie setLocation {*}[centre_of $group]
     $tie setPlacementStatus PLACED
   }
-  $inst setLocation {*}[centre_of [lrange $sorted 0 [expr {$cluster_size - 1}]]]
   puts "CTS: tie [$inst getName] split into [expr {$count + 1}] ties"
 }
 
@@ -286,21 +303,20 @@ estimate_parasitics -placement
 report_clock_figures tree
 report_corner_slack tree
 
-repair_design
+puts "CTS: [unfenced {repair_design}] cells joined the region around them"
 repair_timing -setup
 # Hold into the SRAMs needs margin, because the macro pins ask up to 1 ns of
 # hold at the slow corner and read it more harshly at sign-off.
 set hold_margin 0.1
-repair_timing -hold -hold_margin $hold_margin
+puts "CTS: [unfenced {repair_timing -hold -hold_margin $hold_margin}] cells joined the region around them"
 
 # Hold cells in front of the SRAM pins leave slow edges. The second round of
 # design repair that mends them also strings buffers along the reset nets,
 # which the setup repair after it takes out again.
-repair_design
+puts "CTS: [unfenced {repair_design}] cells joined the region around them"
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+puts "CTS: [unfenced {repair_timing -hold -hold_margin $hold_margin}] cells joined the region around them"
 
-puts "CTS: [adopt_region_cells] cells joined the region around them"
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal: $message"

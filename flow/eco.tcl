@@ -42,6 +42,7 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 
 remove_fillers
+apply_route_adjustments
 global_route -start_incremental
 
 # The setup margin covers the small difference from the sign-off extraction.
@@ -50,14 +51,13 @@ global_route -start_incremental
 # which the setup repair after it takes out again.
 set setup_margin 0.05
 set hold_margin  0.1
-repair_design
+puts "ECO: [unfenced {repair_design}] cells joined the region around them"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_design
+puts "ECO: [unfenced {repair_timing -hold -hold_margin $hold_margin}] cells joined the region around them"
+puts "ECO: [unfenced {repair_design}] cells joined the region around them"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+puts "ECO: [unfenced {repair_timing -hold -hold_margin $hold_margin}] cells joined the region around them"
 
-puts "ECO: [adopt_region_cells] cells joined the region around them"
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal after the repair: $message"

@@ -50,4 +50,11 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
   -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Limits of every mode at the slow corner, where slews are longest
+foreach scene [sta::scenes] {
+  if {[string match *slow [$scene name]]} {
+    puts "FINAL: slew, capacitance and fanout in [$scene name]"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes [$scene name]
+  }
+}

@@ -16,7 +16,8 @@ VIEWER       ?= openroad -exit -no_init
 # Options and command names of the layout tool itself, kept with the tools
 PNR_HOOK     ?=
 
-FLOW_COMMON  := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings.tcl
+FLOW_COMMON   := $(FLOW_DIR)/setup.tcl
+FLOW_SETTINGS := $(FLOW_DIR)/settings.tcl
 
 # -----------------------------------------------------------------------------
 # Stage outputs for the top Makefile
@@ -38,15 +39,38 @@ FLOW_CHECK_COMMAND      = CHECK_DEF=$(FLOW_PLACED_DEF) $(VIEWER) scripts/check_f
 # Content stamps
 # -----------------------------------------------------------------------------
 
-# A stamp holds the checksums of a stage's inputs and settings. It is
-# rewritten only when they change, so a stage reruns on a change of content
-# and never on a file date alone.
-# $(call flow_stamp,STAMP,INPUTS)
+# A stamp holds the checksums of a stage's inputs and of the sections of the
+# settings that it reads. It is rewritten only when they change, so a stage
+# reruns on a change of content and never on a file date alone.
+# $(call flow_stamp,STAMP,INPUTS,SECTIONS), SECTIONS being titles of
+# settings.tcl separated by '|'
 define flow_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2) $(PNR_HOOK); echo 'PNR=$(PNR)'; } > $(1).new
+@$(if $(3),sections=$$($(call flow_sections,$(3))) &&) \
+ { sha256sum $(2) $(PNR_HOOK); echo 'PNR=$(PNR)'; \
+   $(if $(3),printf '%s\n' "$$sections" | sha256sum | sed 's/-$$/settings: $(3)/';) } > $(1).new
 @cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1)
 endef
+
+# The named sections of the settings, each from its ruled title to the next
+# $(call flow_sections,SECTIONS)
+define flow_sections
+awk -v wanted='$(1)' ' \
+    BEGIN { count = split(wanted, names, "|"); for (i = 1; i <= count; i++) keep[names[i]] = 1 } \
+    /^# -+$$/ { if ((getline line) > 0 && line ~ /^# [A-Z]/) { title = substr(line, 3); getline; found[title] = 1; next } } \
+    title in keep { print } \
+    END { for (name in keep) if (!(name in found)) { print "no section " name > "/dev/stderr"; exit 1 } }' \
+    $(FLOW_SETTINGS)
+endef
+
+# Sections read by each stage
+FLOW_FLOORPLAN_SETTINGS := Setup|Floorplan|Scan
+FLOW_SCAN_SETTINGS      := Setup|Scan
+FLOW_PDN_SETTINGS       := Setup|Power grid
+FLOW_PLACE_SETTINGS     := Setup|Scan|Placement
+FLOW_CTS_SETTINGS       := Setup|Floorplan|Scan
+FLOW_ROUTE_SETTINGS     := Setup|Routing
+FLOW_FINISH_SETTINGS    := Setup
 
 # $(call flow_run,STAGE,SCRIPT)
 define flow_run
@@ -63,16 +87,16 @@ endef
 flow-force:
 
 $(FLOW_OUT)/floorplan.sha: flow-force
-	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pads.csv)
+	$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pads.csv,$(FLOW_FLOORPLAN_SETTINGS))
 
 $(FLOW_OUT)/scan.sha: $(FLOW_OUT)/floorplan.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.tcl,$(FLOW_SCAN_SETTINGS))
 
 $(FLOW_OUT)/pdn.sha: $(FLOW_OUT)/scan.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl,$(FLOW_PDN_SETTINGS))
 
 $(FLOW_OUT)/place.sha: $(FLOW_OUT)/pdn.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl,$(FLOW_PLACE_SETTINGS))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -147,16 +171,16 @@ $(FLOW_MODE_DIR)/%.sdc: $(FLOW_OUT)/modes.sha
 	@$(call flow_mode_sdc,$*,$@)
 
 $(FLOW_OUT)/cts.sha: $(FLOW_OUT)/place.odb $(FLOW_MODE_SDCS) flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/cts.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/cts.tcl,$(FLOW_CTS_SETTINGS))
 
 $(FLOW_OUT)/route.sha: $(FLOW_OUT)/cts.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/route.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/route.tcl,$(FLOW_ROUTE_SETTINGS))
 
 $(FLOW_OUT)/eco.sha: $(FLOW_OUT)/route.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/eco.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/eco.tcl,$(FLOW_ROUTE_SETTINGS))
 
 $(FLOW_OUT)/finish.sha: $(FLOW_OUT)/eco.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/finish.tcl)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_REPORT) $(FLOW_DIR)/finish.tcl,$(FLOW_FINISH_SETTINGS))
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.sha
 	$(call flow_run,cts,cts)

@@ -29,8 +29,7 @@ global_connect
 set_dont_touch [get_cells $scan_out_prefix*]
 
 estimate_parasitics -placement
-repair_design
-puts "PLACE: [adopt_region_cells] cells joined the region around them"
+puts "PLACE: [unfenced {repair_design}] cells joined the region around them"
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -16,43 +16,6 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
 }
 
 # -----------------------------------------------------------------------------
-# Region fences
-# -----------------------------------------------------------------------------
-
-# The tree builder and antenna repair place each new cell legally at once,
-# and a fenced region is closed to cells outside its group, so their cells
-# land outside the bands and tiles, up to a millimetre from their loads. The
-# groups are emptied while they work and filled again afterwards, with the
-# new cells joining the region where they stand. Timing repair is left
-# fenced, because the cells that it moves would be pulled back afterwards.
-proc open_regions {} {
-  set saved {}
-  foreach region [$::block getRegions] {
-    foreach group [$region getGroups] {
-      set members [$group getInsts]
-      lappend saved [list $group [lmap inst $members {$inst getName}]]
-      foreach inst $members {
-        $group removeInst $inst
-      }
-    }
-  }
-  return $saved
-}
-
-proc close_regions {saved} {
-  foreach entry $saved {
-    lassign $entry group names
-    foreach name $names {
-      set inst [$::block findInst $name]
-      if {$inst ne "NULL"} {
-        $group addInst $inst
-      }
-    }
-  }
-  return [adopt_region_cells]
-}
-
-# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
@@ -76,6 +39,17 @@ proc add_modes {{stem {}}} {
         set parasitics [list -spef ${mode}_$corner]
       }
       define_scene ${mode}_$corner -mode $mode -liberty [set ::liberty_$corner] {*}$parasitics
+    }
+  }
+
+  # Every mode holds the scan enable by case analysis, and repair sees no
+  # slew on a constant net, where sign-off still judges it. The tester
+  # switches the enable between shift and capture, so the shift mode lets it
+  # switch, and its whole fan-out is repaired and timed there.
+  set_mode scan_shift
+  foreach iterm [[scan_enable_net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      unset_case_analysis [get_pins [$iterm getName]]
     }
   }
   set_mode func
@@ -128,17 +102,6 @@ proc read_corner_spef {stem} {
 }
 
 # -----------------------------------------------------------------------------
-# Router violations
-# -----------------------------------------------------------------------------
-
-proc violation_count {report} {
-  set handle [open $report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
-# -----------------------------------------------------------------------------
 # Slack by corner
 # -----------------------------------------------------------------------------
 
@@ -174,7 +137,8 @@ proc capture_clock_pins {} {
   return $pins
 }
 
-# Registers that take the read data of one SRAM macro
+# Registers that take the read data of one SRAM macro, by name, so that
+# equal arrivals are taken in the same order in every run
 proc output_register_clock_pins {macro} {
   set pins {}
   set macro_name [get_full_name $macro]
@@ -183,9 +147,10 @@ proc output_register_clock_pins {macro} {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    lappend pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    dict set pins [get_full_name $clock_pin] $clock_pin
   }
-  return [lsort -unique $pins]
+  return [lmap name [lsort [dict keys $pins]] {dict get $pins $name}]
 }
 
 # -----------------------------------------------------------------------------

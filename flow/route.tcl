@@ -13,13 +13,22 @@ add_modes
 # Global route
 # -----------------------------------------------------------------------------
 
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 
 # Without -allow_congestion the stage stops where demand exceeds the tracks
-# themselves. Demand over the adjusted capacity alone is only reported.
-global_route -congestion_report_file $out_dir/route_congestion.rpt -verbose
+# themselves. Demand over the adjusted capacity alone is only reported, in
+# a file that the router writes only then, and stops the stage here.
+set congestion_report $out_dir/route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+  set overflow_edges [violation_count $congestion_report]
+}
+puts "ROUTE: $overflow_edges gcell edges over capacity"
+if {$overflow_edges > 0} {
+  flow_fail "global route leaves overflow on $overflow_edges gcell edges, see $congestion_report"
+}
 
 # Setup reads pessimistic on global routes, so timing is only reported here
 # and repaired once the routed wires are extracted.

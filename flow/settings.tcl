@@ -12,6 +12,7 @@ set thread_count        4
 set signal_layers       {Metal2 Metal5}
 set dont_use_cells      {sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
                          sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllrq_1}
+set sram_master         RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -36,7 +37,6 @@ set pad_fillers         {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
 
 # SRAM tiles. The halo on the pin edge is kept narrow because the tile's
 # pipeline sits in the channel between the two macros of a tile.
-set sram_master         RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_count          10
 set macro_halo          40.0
 set channel_height      100.0
@@ -61,6 +61,14 @@ set rail_width          0.44
 set strap_width         4.0
 set strap_pitch         75.6
 set strap_offset        20.0
+
+# Via stacks from the rails up to the straps are at most four cuts wide. A
+# stack as wide as the strap closed nine Metal2 and Metal4 tracks at every
+# row beneath it, two thirds of the vertical tracks of each strap column.
+# Four cuts a layer carry 1.6 mA by the kit's limit, far more than one rail
+# segment between two straps draws.
+set rail_via_columns    4
+
 set sram_stripe_width   3.0
 set sram_stripe_pitch   24.0
 set sram_stripe_offset  6.0
@@ -101,9 +109,12 @@ set placement_density   0.62
 set hub_density_limit   0.60
 
 # -----------------------------------------------------------------------------
-# Global route estimate
+# Routing
 # -----------------------------------------------------------------------------
 
-# Global route capacity held back per layer, heavier on the crowded lower
-# layers to keep the detailed router quick
-set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global route capacity held back per layer for the detailed router, most
+# on the lower layers where cell and SRAM pins are reached. The first full
+# run's detailed route cleared 83 tracks of Metal2 overflow in the hub in
+# five passes without a marker, so Metal2 keeps less than the 0.65 it had.
+# Metal4 carries no pins and needs less than Metal3.
+set route_adjustments   {Metal2 0.55 Metal3 0.5 Metal4 0.10 Metal5 0.15}

@@ -109,6 +109,20 @@ proc to_um {dbu_value} {
   return [expr {double($dbu_value) / $::dbu}]
 }
 
+proc apply_route_adjustments {} {
+  dict for {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Entries of a router or congestion report
+proc violation_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
 proc flow_fail {message} {
   puts "FLOW-ERROR: $message"
   exit 1
@@ -188,4 +202,46 @@ proc adopt_region_cells {} {
     }
   }
   return $adopted
+}
+
+# The tree builder and the repairs place each new cell legally at once, and
+# a fenced region is closed to cells outside its group, so their cells land
+# outside the bands and tiles, up to a millimetre from their loads. Hold and
+# slew cells for the SRAM pins then crowd the mouths of the tile channels.
+# The groups are taken down while these steps work and built again
+# afterwards, with the new cells joining the region where they stand. A
+# region whose group is only emptied stays closed to every cell, its own
+# members too.
+proc open_regions {} {
+  set saved {}
+  foreach region [$::block getRegions] {
+    foreach group [$region getGroups] {
+      lappend saved [list [$region getName] [$group getName] [lmap inst [$group getInsts] {$inst getName}]]
+      odb::dbGroup_destroy $group
+    }
+  }
+  return $saved
+}
+
+proc close_regions {saved} {
+  foreach entry $saved {
+    lassign $entry region_name group_name names
+    set group [odb::dbGroup_create [$::block findRegion $region_name] $group_name]
+    foreach name $names {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+  return [adopt_region_cells]
+}
+
+# A step run with the fences taken down. Setup repair is never run so,
+# because it moves cells, and those that left their region would be pulled
+# back into it afterwards.
+proc unfenced {script} {
+  set saved [open_regions]
+  uplevel 1 $script
+  return [close_regions $saved]
 }
