@@ -167,7 +167,11 @@ Each ``adc_rx`` unit registers its ten data pins on the rising edge of
 ``adc_clk`` and writes the registered sample into an 8-entry asynchronous FIFO
 while the common write enable is high. The FIFO pointers are Gray-coded and
 cross through ``sync_cell`` instances. The core reads at 120 MHz and the ADC
-writes at 100 MHz, so the FIFO never fills while its CFD channel runs.
+writes at 100 MHz, so the FIFO never fills while its CFD channel runs. The
+ADCs may also be run slower than 100 MHz, for example to look at a sample
+stream at leisure. Every sample is still taken, because the CFD channel and
+the FIFO never wait on one another, and timestamps then count samples of the
+slower clock.
 
 4.2 Run enable
 --------------

@@ -80,3 +80,42 @@ chain ends hold the functional values can meet by chance.
 The own checks passed on the final netlist: the scan shift through all eight
 chains (1,236 to 1,237 flip-flops), the four-state reset check and the
 floorplan check.
+
+4 Checks completed after landing
+================================
+
+DRC and LVS were run again on the same GDS with ``--only decks``, and the
+equivalence checks with ``--only equiv,rtl``, once the hold of the scan
+enable named an input pin that the comparison can hold.
+
+=======  ===========================  =========================================
+check    result                       cause
+=======  ===========================  =========================================
+lvs      24 of 25 items pass          only the stale pending row failed
+equiv    6 of 6 pass                  final netlist against the synthesis
+rtl      6 of 6 pass                  final netlist against the RTL
+drc      3 of 13 items pass           density, and two supply feed faults
+power    could not run                parasitics named 29 nets unlike the DEF
+=======  ===========================  =========================================
+
+The DRC run took 110 minutes, 93 of them in one single-threaded set of the
+kit's extra rules. Its failures are the following::
+
+   fail rule/AFil.g: Min. global Activ density [%]: 35.00
+   fail rule/GFil.g: Min. global GatPoly density [%]: 15.00
+   fail rule/M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00
+   fail rule/TM2.b: 2 of 'Min. TopMetal2 space or notch: 2.0 um' at (2619.14, 452.96), (2619.14, 1586.96)
+   fail rule/TV2.b: 34 of 'Min. TopVia2 space: 1.06 um' at (370.02, 1662.07) ...
+
+The kit's fill had been run without its Activ and GatPoly part, which left
+Activ at 30.1% and GatPoly at 12.3% of the die. Its metal fill keeps 2 um
+between 1 um squares, which left the 800 um windows over the hub at 19.8% to
+24% on Metal2 to Metal5: the SRAM areas in those windows hold 26% to 48%,
+the routed hub 7% to 13% of drawn metal and 4% to 10% of fill. The TopMetal2
+and TopVia2 faults are the router's own markers at the west VDD feed and the
+two east VSS feeds, where the feed's vias fell half over the grid's own and
+the straps slid to within 0.08 um of VDD straps.
+
+The power run stopped because cells and nets added by the flow carried
+unescaped brackets in their names, which the written netlist and the
+extraction read differently.
