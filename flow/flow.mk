@@ -205,23 +205,50 @@ KIT_SCRIPTS  := $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT  := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
 
 $(FLOW_OUT)/gds.sha: $(FLOW_OUT)/final.odb flow-force
-	$(call flow_stamp,$@,$(FLOW_OUT)/final.def $(FLOW_DIR)/gds.py)
+	$(call flow_stamp,$@,$(FLOW_OUT)/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/activ_fill.py \
+	    $(FLOW_DIR)/metal_fill.py $(FLOW_DIR)/fill_merge.py)
 
-# Seal ring, merge and metal fill, each of which must leave its file
+# Fill runs in parallel parts that each write their own file: the kit's
+# Activ and GatPoly fill on a cut-down copy, the kit's top metal fill, and
+# the dense fill of Metal1 to Metal5, one job a layer
+FILL_METALS := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_DIR    := $(FLOW_OUT)/fill
+
+# Seal ring, merge and fill, each of which must leave its file
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha
 	@echo "flow: gds"
-	@rm -f $(FLOW_OUT)/sealring.gds $(FLOW_OUT)/merged.gds $@
+	@rm -rf $(FLOW_OUT)/sealring.gds $(FLOW_OUT)/merged.gds $(FILL_DIR) $@
+	@mkdir -p $(FILL_DIR)
 	@size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(FLOW_OUT)/final.def); \
 	{ $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
 	      -rd output=$(abspath $(FLOW_OUT))/sealring.gds \
 	  && test -s $(FLOW_OUT)/sealring.gds \
 	  && $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(FLOW_OUT)/final.def \
 	      -rd seal_file=$(FLOW_OUT)/sealring.gds -rd output=$(FLOW_OUT)/merged.gds \
-	  && test -s $(FLOW_OUT)/merged.gds \
-	  && $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	      -rd output_file=$(abspath $@) $(abspath $(FLOW_OUT))/merged.gds \
-	  && test -s $@; } > $(FLOW_OUT)/gds.log 2>&1 || { tail -30 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
-	@grep -h '^GDS: ' $(FLOW_OUT)/gds.log || true
+	  && test -s $(FLOW_OUT)/merged.gds; } > $(FLOW_OUT)/gds.log 2>&1 \
+	  || { tail -30 $(FLOW_OUT)/gds.log; exit 1; }
+	@{ $(KLAYOUT) -zz -r $(FLOW_DIR)/activ_fill.py -rd input_file=$(FLOW_OUT)/merged.gds \
+	      -rd output_file=$(FILL_DIR)/front.gds \
+	  && $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd no_topmetal \
+	      -rd output_file=$(abspath $(FILL_DIR))/front_fill.gds $(abspath $(FILL_DIR))/front.gds; \
+	  } > $(FILL_DIR)/front.log 2>&1 & \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	    -rd output_file=$(abspath $(FILL_DIR))/top_metal_fill.gds $(abspath $(FLOW_OUT))/merged.gds \
+	    > $(FILL_DIR)/top_metal.log 2>&1 & \
+	for layer in $(FILL_METALS); do \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/metal_fill.py -rd layer=$$layer -rd input_file=$(FLOW_OUT)/merged.gds \
+	      -rd output_file=$(FILL_DIR)/$$layer.gds > $(FILL_DIR)/$$layer.log 2>&1 & \
+	done; \
+	wait; \
+	cat $(FILL_DIR)/*.log >> $(FLOW_OUT)/gds.log; \
+	for part in front_fill top_metal_fill $(FILL_METALS); do \
+	  test -s $(FILL_DIR)/$$part.gds || { echo "fill: $$part.gds was not written"; tail -20 $(FLOW_OUT)/gds.log; exit 1; }; \
+	done
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/fill_merge.py -rd input_file=$(FLOW_OUT)/merged.gds \
+	    -rd fill_files="$(foreach part,front_fill top_metal_fill $(FILL_METALS),$(FILL_DIR)/$(part).gds)" \
+	    -rd output_file=$@ >> $(FLOW_OUT)/gds.log 2>&1 && test -s $@ \
+	  || { tail -30 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
+	@grep -h -E '^(GDS|FILL): ' $(FLOW_OUT)/gds.log || true
 
 # -----------------------------------------------------------------------------
 # Hand-off views
