@@ -30,6 +30,10 @@ The pins, the SPI protocol, the registers and the TAP are given in the
 interface specification. This document gives the function
 behind them.
 
+The RTL is frozen. Any change to it now needs a reason from a report, a
+review finding or a failing test, and the outline of section 13.1 is fixed
+with it.
+
 2 Data formats
 ==============
 
@@ -595,18 +599,19 @@ scan swap and fixed with the outline at RTL freeze. The measured side stands in
 the README's table of targets.
 
 The following table gives the outline at the planning estimate of
-``A_cells`` = 0.75 mm^2. It is an estimate, computed with the floorplan
-script's rules.
+``A_cells`` = 0.75 mm^2 and the outline fixed at RTL freeze, where
+``A_cells`` is the area that the scan swap measured in run R2.
 
-==========================================  ======================================
-quantity                                    value at A_cells = 0.75 mm^2
-==========================================  ======================================
-side from the formula                       2,109.83 um
-core side S                                 2,116.80 um
-die side                                    2,903.04 um
-utilization over the core less keep-out     51.7%
-pad row on each edge                        2,263.04 um, room for 28 pads of 80 um
-==========================================  ======================================
+==========================================  ======================  ======================
+quantity                                    estimate                frozen, run R2
+==========================================  ======================  ======================
+``A_cells``                                 750,000 um^2            948,946 um^2
+side from the formula                       2,109.83 um             2,198.63 um
+core side S                                 2,116.80 um             2,207.52 um
+die side                                    2,903.04 um             2,993.76 um
+utilization over the core less keep-out     51.7%                   51.6%
+pad row on each edge                        2,263.04 um, 28 pads    2,353.76 um, 29 pads
+==========================================  ======================  ======================
 
 13.2 SRAM tiles and hub
 -----------------------
