@@ -15,6 +15,7 @@ set required_keepout     350.0
 set required_halo        40.0
 set required_chains      8
 set required_balance     0.01
+set required_stitch      0.10
 set required_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 set failures 0
@@ -417,9 +418,50 @@ dict for {inst visits} $scan_flops {
 result "scan enable" [expr {$enable_net ne "" && $enable_faults == 0}] \
   "[dict size $scan_flops] scan flip-flops, $enable_faults not on the $scan_enable_prefix net"
 
+# Stitch wire, as the distance from each chain net's driver to the next scan
+# input, against the half-perimeter length of every signal net
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return [lindex [$net getITerms] 0]
+}
+
+proc pin_distance {from to} {
+  lassign [pin_centre $from] x0 y0
+  lassign [pin_centre $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+set signal_length 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] > 1} {
+    set signal_length [expr {$signal_length + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+}
+
 set lengths {}
 set chain_faults {}
 set lockups 0
+set stitch_length 0
 for {set chain 0} {$chain < [llength $scan_in_pads]} {incr chain} {
   set pad [$block findInst [string map {[ \\[ ] \\]} [lindex $scan_in_pads $chain]]]
   if {$pad eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
@@ -448,6 +490,7 @@ for {set chain 0} {$chain < [llength $scan_in_pads]} {incr chain} {
     if {$ended ne "" || [llength $next] != 1} {
       break
     }
+    set stitch_length [expr {$stitch_length + [pin_distance [net_driver $net] [lindex $next 0]]}]
     set inst [[lindex $next 0] getInst]
     if {[[$inst getMaster] getName] eq $lockup_master} {
       set latched 1
@@ -493,6 +536,10 @@ result "scan coverage" [expr {$unvisited == 0 && $repeated == 0}] \
   "$unvisited scan flip-flops on no chain, $repeated on more than one"
 result "scan balance" [expr {$spread <= $required_balance}] \
   [format "lengths %d to %d, %.2f%% apart" $shortest $longest [expr {100.0 * $spread}]]
+set stitch_share [expr {$signal_length > 0 ? double($stitch_length) / $signal_length : 1.0}]
+result "scan stitch wire" [expr {$stitch_share < $required_stitch}] \
+  [format "%.0f um, %.1f%% of %.0f um of signal nets, limit %.0f%%" [um $stitch_length] \
+     [expr {100.0 * $stitch_share}] [um $signal_length] [expr {100.0 * $required_stitch}]]
 
 # -----------------------------------------------------------------------------
 # Synchronizers
