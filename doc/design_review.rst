@@ -32,7 +32,7 @@ DR-1   high      a run stopped with a gate open leaves its event       the stop 
 DR-2   high      a negative gate_start drops every hit before its      muons are merged at tm + gs, and two gates that overlap   bench ``gates``                        passes, B1
                  muon, and a positive one lets one hit belong to two   veto both events
                  events
-DR-3   high      the SRAM tiles did not fit their slots and faced the  floorplan redrawn from the LEF size with 40 um halos,     floorplan check script, global route   open, R1
+DR-3   high      the SRAM tiles did not fit their slots and faced the  floorplan redrawn from the LEF size with 40 um halos,     floorplan check script, global route   passes, R2
                  hub with pinless edges                                two columns either side of a hub
 DR-4   medium    five run-enable synchronizers start channels on       one adc_clk run-enable register drives all five FIFO      bench ``basic``, crossings list        passes, B1
                  different edges                                       write enables
@@ -72,8 +72,8 @@ DR-14  medium    a run start sent right after a clear arrives while    clear_bus
 ========
 
 The status column names the run whose result it gives: B1 is the bench run
-of the records in the run table and R1 the first full pass to GDS. DR-3 stays
-open because global routing in R1 still ended with overflow in the tile
-channels and the hub, although the floorplan check passes. DR-14's run start
+of the records in the run table, R1 the first full pass to GDS and R2 the
+full pass from the frozen RTL. DR-3 passes in R2, where global routing ends
+without overflow, but with no margin at the mouth of the tile 2 channel. DR-14's run start
 during a clear cannot reach the chip through the SPI slave, since a write
 frame outlasts a clear; the bench shows the readout and MBIST_RUN refused.

@@ -21,9 +21,17 @@ S2     synthesis              +0.24 est.  -         -          -         -      
 S3     synthesis              +0.31 est.  -         -          -         -         16     54,400          ``s1_first_synthesis.rst``
 P1     global route           +0.172      0.000     -          4         -         8      52,608          ``p1_first_placement.rst``
 R1     GDS, sign-off          +0.121      0.000     +0.101     122       38        4      53,780          ``r1_first_full_pass.rst``
+B2     bench, gate level      -           -         -          -         -         4      -               ``b2_bench.rst``
+T2     GDS, partial sign-off  +0.329      0.000     +0.108     0         0         4      54,714          ``t2_overflow.rst``
+R2     GDS, sign-off          +0.329      0.000     +0.108     0         0         4      54,714          ``r2_frozen_rtl.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
 of P1 is after detailed placement; global route read +0.707 ns. Cells count
 every instance but fill and taps, pads and macros included. The DRC column
-of R1 gives the router's own markers; the deck's count is in its record.
+of R1 and T2 gives the router's own markers; the deck's count is in the
+record. R2 rebuilt T2's layout from a clean checkout, and its synthesized
+netlist and final DEF are byte-identical to T2's.
+
+``signoff.csv`` holds the sign-off figures of run R2. It is written by the
+sign-off command's ``--record`` option and is not edited by hand.
