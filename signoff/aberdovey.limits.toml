@@ -126,3 +126,17 @@ max    = 2000
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 49999
+
+# Outline fixed at RTL freeze. The scan-inserted standard-cell area at the
+# floorplan, 948,946 um2, and the ten SRAMs at 52% utilization of the core
+# less the keep-out give a core side of 2,207.52 um on the 30.24 um step and
+# a die side of 2,993.76 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 8962000
+max    = 8963200
+
+[[goal]]
+figure = "core_area_um2"
+min    = 4872600
+max    = 4873700
