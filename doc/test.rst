@@ -10,31 +10,42 @@ Aberdovey-TDC test description
 1 Design for test
 =================
 
-Aberdovey-TDC is tested through its IEEE 1149.1 TAP. The TAP starts a March C-
-memory BIST on all ten SRAMs and reads its result, and it puts the chip into
-scan mode, in which eight scan chains load and unload through ADC and status
-pads. The TAP's own registers are not on the chains and are tested through its
-pins with IDCODE and BYPASS. A four-state simulation checks that reset leaves
-no control signal unknown.
+Aberdovey-TDC is tested through an IEEE 1149.1 test access port (TAP). The TAP
+starts a March C- memory BIST on all ten SRAMs and reads its result, and its
+SCAN_MODE instruction puts the chip into test mode, in which eight scan chains
+load through ADC data pads and unload through the status pads. Every clk and
+adc_clk flip-flop is on a chain. The 79 tck flip-flops of the TAP and its reset
+synchronizer are not, and they are tested through the TAP pins with IDCODE,
+BYPASS and the register lengths.
 
-The TAP runs at up to 10 MHz. TDI and TMS must be valid 40 ns after the rising
-edge of ``jtag_tck`` at the latest, and TDO changes on the falling edge and is
-valid 35 ns before the next rising edge. ``jtag_trst_n`` must be high for every
-test here, and the board or tester holds it low otherwise.
+The figures in this document come from run R2, the full pass from the frozen
+RTL. Chain lengths, lockup latches and the BIST duration were measured on its
+final netlist.
 
 2 Test access port
 ==================
 
-2.1 Instructions
+2.1 Pins and timing
+-------------------
+
+The TAP runs from ``jtag_tck`` at up to 10 MHz. TDI and TMS are sampled on the
+rising edge and must be valid 40 ns after the previous rising edge at the
+latest. TDO changes on the falling edge, is valid 35 ns before the next rising
+edge, and is driven only in Shift-IR and Shift-DR. ``jtag_trst_n`` resets the
+TAP asynchronously and is released through a two-flop synchronizer on tck, so
+the TAP leaves reset on the second rising edge of ``jtag_tck`` after
+``jtag_trst_n`` rises. It must be low for at least 100 ns, and it must be high
+for every test in this document.
+
+2.2 Instructions
 ----------------
 
-The instruction register is 4 bits wide. It captures 0b0101 in Capture-IR and
-selects IDCODE at reset, and every code that is not listed selects BYPASS. The
-following table lists the instructions as the interface specification defines
-them, with the register that each places between TDI and TDO.
+The instruction register is 4 bits wide. It captures 0b0101 in Capture-IR,
+selects IDCODE in Test-Logic-Reset, and takes a new instruction at Update-IR.
+Every code that the following table does not list selects BYPASS, as 0xF does.
 
 ============  ======  ==============  ======  ===============================================
-instruction   code    data register   length  action
+instruction   opcode  data register   length  action
 ============  ======  ==============  ======  ===============================================
 IDCODE        0x1     IDCODE          32      captures 0x1AB0D001
 SCAN_MODE     0x2     BYPASS          1       ``test_mode`` is high while it is current
@@ -43,20 +54,40 @@ MBIST_STATUS  0x4     MBIST_STATUS    13      captures the BIST status at Captur
 BYPASS        0xF     BYPASS          1       none
 ============  ======  ==============  ======  ===============================================
 
-Every register shifts its bit 0 out first. The following table lists the bits
-of MBIST_STATUS.
+``test_mode`` rises at the Update-IR that loads SCAN_MODE and falls at the next
+Update-IR or in Test-Logic-Reset. BYPASS captures 0. Every data register
+shifts its bit 0 out first, and TDI enters at its most significant bit.
 
-=======  =================================================================
-bits     content
-=======  =================================================================
-0        done, the last accepted BIST has finished
-1        active, a BIST is running
-2        refused, the last request was refused
-12:3     fail[9:0], bit 3 + i set when macro i failed in the last BIST
-=======  =================================================================
+2.3 Data registers
+------------------
 
-2.2 Scans
----------
+The following table gives the fields of IDCODE.
+
+=======  =============  =======
+bits     field          value
+=======  =============  =======
+31:28    version        0x1
+27:12    part number    0xAB0D
+11:1     manufacturer   0x000
+0        fixed          1
+=======  =============  =======
+
+The manufacturer field is zero, so the code names no JEDEC manufacturer. The
+following table gives the bits of MBIST_STATUS. Each bit passes through a
+two-flop synchronizer on tck, so the captured state can be up to two tck
+periods old.
+
+=======  ==========  =====================================================
+bits     name        content
+=======  ==========  =====================================================
+0        done        the last accepted BIST has finished
+1        active      a BIST is running
+2        refused     the last MBIST_RUN was refused
+12:3     fail[9:0]   bit 3 + i is set when macro i failed in the last BIST
+=======  ==========  =====================================================
+
+2.4 Operation lengths
+---------------------
 
 The following table gives the length of each TAP operation in ``jtag_tck``
 periods, starting and ending in Run-Test/Idle.
@@ -83,24 +114,54 @@ in progress. The procedure is as follows.
 
 1. Reset the TAP and move it to Run-Test/Idle.
 2. Load MBIST_RUN. The request is raised on the next rising edge of
-   ``jtag_tck`` in Run-Test/Idle and crosses into the clk domain.
-3. Load MBIST_STATUS while the BIST runs.
-4. Wait at least 10,260 clk cycles in Run-Test/Idle, or read MBIST_STATUS
-   repeatedly, until done is 1 and active is 0. Done rises one cycle before
-   active falls, so a read between the two shows both set.
-5. Read MBIST_STATUS. A pass reads 0x0001. The refused bit shows a request
-   that came while the chip was busy, and REFUSED bit 4 is then set as well.
+   ``jtag_tck`` and crosses into the clk domain, where the BIST starts about
+   three clk cycles later.
+3. Load MBIST_STATUS.
+4. Read MBIST_STATUS until done is 1 and active is 0, or wait at least
+   10,260 clk cycles in Run-Test/Idle and read it once. Done rises one cycle
+   before active falls, so a read between the two shows both set.
+5. A pass reads 0x0001. A set fail bit names the failing macro (section 3.2).
+   A set refused bit (0x0005) shows a request that came while the chip was
+   busy, and REFUSED bit 4 of the register file is then set as well.
 6. Clear the histogram before the next run, because the macros hold a March
    background and ``hist_dirty`` is set.
 
-3.2 Cycle budget
-----------------
+The fail bits are cleared when a BIST starts and by ``rst_n``. A TAP reset
+during a BIST leaves it running, and MBIST_STATUS is then read again after
+the reset.
+
+3.2 Fail bits
+-------------
+
+Each SRAM wrapper compares its registered output word with the expected word
+in the cycle after the read and keeps a sticky fail bit. The following table
+maps the fail bits of MBIST_STATUS to the macros.
+
+===  ====  ==================================================  =========  ============================
+bit  fail  wrapper instance                                    tile       content
+===  ====  ==================================================  =========  ============================
+3    0     ``u_hist.g_tile[0].u_tile.g_bank[0].g_mem.u_mem0``  tile 1     positron channel 0, bank 0
+4    1     ``u_hist.g_tile[0].u_tile.g_bank[1].g_mem.u_mem1``  tile 1     positron channel 0, bank 1
+5    2     ``u_hist.g_tile[1].u_tile.g_bank[0].g_mem.u_mem2``  tile 2     positron channel 1, bank 0
+6    3     ``u_hist.g_tile[1].u_tile.g_bank[1].g_mem.u_mem3``  tile 2     positron channel 1, bank 1
+7    4     ``u_hist.g_tile[2].u_tile.g_bank[0].g_mem.u_mem4``  tile 3     positron channel 2, bank 0
+8    5     ``u_hist.g_tile[2].u_tile.g_bank[1].g_mem.u_mem5``  tile 3     positron channel 2, bank 1
+9    6     ``u_hist.g_tile[3].u_tile.g_bank[0].g_mem.u_mem6``  tile 4     positron channel 3, bank 0
+10   7     ``u_hist.g_tile[3].u_tile.g_bank[1].g_mem.u_mem7``  tile 4     positron channel 3, bank 1
+11   8     ``u_gate.u_ring.u_mem8``                            ring tile  pending-hit ring, even words
+12   9     ``u_gate.u_ring.u_mem9``                            ring tile  pending-hit ring, odd words
+===  ====  ==================================================  =========  ============================
+
+Positron channel c is chip channel c + 1, and the macro inside each wrapper
+is ``u_macro``. A finished BIST with macro 3 failing reads 0x0041. Status pin
+status[5] shows the OR of the ten fail bits in functional mode.
+
+3.3 Duration
+------------
 
 The following table gives the time of each step in core cycles, at 12 core
-cycles per ``jtag_tck`` period. The load of MBIST_STATUS takes 10 periods
-while the BIST runs and adds nothing to the total. The whole test must stay
-under 50,000 core cycles, and its measured length stands in the README's table
-of targets.
+cycles per ``jtag_tck`` period, for a single read of MBIST_STATUS after the
+BIST. The load of MBIST_STATUS falls inside the BIST and adds nothing.
 
 =================================================  ===========  ===========
 step                                               tck          core cycles
@@ -111,90 +172,127 @@ raise the request                                  1            12
 request into clk and BIST start                                 3
 March C-, 2 backgrounds x 10 operations x 512                   10,240
 BIST sequencing, start and guard cycles to done                 8
-load MBIST_STATUS during the BIST                  0            0
 status into tck                                    3            36
 read MBIST_STATUS                                  18           216
 total                                              38           10,707
 =================================================  ===========  ===========
 
-3.3 Failing macro
------------------
+The gate-level run mbist of run R2 measured 10,596 core cycles on the final
+netlist, the same from all four start states, from the start of the
+MBIST_RUN instruction scan to the end of the MBIST_STATUS read that showed
+done. It reads MBIST_STATUS repeatedly and leaves out the TAP reset. The
+limit is 50,000 cycles.
 
-Each SRAM wrapper compares its registered output word with the expected word
-and keeps a sticky fail bit. The fail bit of macro i is MBIST_STATUS bit 3 + i,
-and the macro index is the one of the table in the functional specification,
-section 12 (Memories). For example, 0x0009 names macro 0, bank 0 of positron
-channel 0 in tile 1, and 0x1001 names macro 9 of the pending-hit ring. Status
-pin status[5] shows the OR of the ten fail bits. The fail bits are cleared when
-a BIST starts and by ``rst_n``.
+The gate-level run mbist_fault of run R2 made one cell of macro 3 (bit 17 of
+word 300) stuck at 1. MBIST_STATUS then showed fail bit 3 alone, with done
+set, on the synthesized and the final netlist from all four start states.
 
 4 Scan
 ======
 
-4.1 Procedure
+4.1 Test mode
 -------------
 
-Every clk and adc_clk flip-flop is a scan flip-flop on one of eight chains,
-whose lengths differ by at most 1%. A lockup latch follows the last flip-flop of
-a clock domain wherever a chain passes to the other domain, and adds no shift
-cycle. In test mode the clock gates are open, ``rst_n`` drives every clk and
-adc_clk reset directly, the SRAM BIST port is off, and every SRAM enable is
-held low while scan enable is high. The procedure is as follows.
+SCAN_MODE sets ``test_mode``. In test mode the CFD clock gates are open,
+``rst_n`` drives every clk and adc_clk reset directly instead of through the
+reset synchronizers, the SRAM BIST enable is held at 0, and every SRAM enable
+is held low while scan enable is high. Scan enable enters on ``adc0_data[9]``,
+the scan inputs on other ADC data pads, and the scan outputs replace the
+functional values on status[7:0]. The other ADC data pads keep feeding their
+capture registers, so the tester drives them as the patterns give.
 
-1. Power up with ``rst_n`` and ``jtag_trst_n`` low, then release
-   ``jtag_trst_n`` with ``jtag_tck`` running at 10 MHz.
-2. Load SCAN_MODE. ``test_mode`` is high from Update-IR. Keep TMS low so that
-   the TAP stays in Run-Test/Idle, and keep ``jtag_trst_n`` high.
-3. Hold ``rst_n`` high while shifting. A low ``rst_n`` clears every scan
-   flip-flop at once.
-4. Shift with scan enable (``adc0_data[9]``) high. Drive the eight scan-in pads
-   and pulse clk and adc_clk together at 25 MHz. Chain i appears on status[i],
-   and a chain of L flip-flops is loaded in L cycles.
-5. Capture with scan enable low and one pulse of clk and adc_clk together.
-6. Unload each pattern while the next one is loaded.
-7. Leave test mode by resetting the TAP or loading another instruction, and
-   then apply ``rst_n``. The SRAMs may have been written in capture cycles, so
-   a clear must precede the next run.
-
-The tester drives clk and adc_clk in phase with a period of 40 ns. It changes
-the scan inputs and scan enable between 1 ns and 10 ns after a rising edge, and
-it strobes the scan outputs 10 ns before the next rising edge.
+Every clk and adc_clk flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1`` or
+``_2``), 9,892 in run R2. A lockup latch (``sg13g2_dllrq_1``) follows the last
+flip-flop of a clock domain wherever a chain passes to the other domain. It is
+transparent while the clock of that flip-flop is low, so it adds no shift
+cycle.
 
 4.2 Chains
 ----------
 
-The chains are stitched by placement, in stripes from south to north that go
-to their scan-in pads in the same order. The following table lists the chains.
-Lengths count flip-flops.
+The chains are stitched by placement in horizontal stripes from south to
+north, which go to the scan-in pads in the same order. The following table
+lists the chains of run R2. Lengths count flip-flops and equal the number of
+shift cycles from scan-in to scan-out. The flip-flops per clock and the
+lockup latches were counted by tracing each chain through the final netlist,
+and they agree with the stitch report (9,892 flip-flops, 95 lockup latches).
 
-=====  ================  ==============  ========================
-chain  scan-in pad       scan-out pad    length
-=====  ================  ==============  ========================
-0      adc0_data[0]      status[0]       see the README's table
-1      adc0_data[1]      status[1]       see the README's table
-2      adc1_data[0]      status[2]       see the README's table
-3      adc1_data[1]      status[3]       see the README's table
-4      adc1_data[2]      status[4]       see the README's table
-5      adc3_data[0]      status[5]       see the README's table
-6      adc3_data[1]      status[6]       see the README's table
-7      adc3_data[2]      status[7]       see the README's table
-=====  ================  ==============  ========================
+=====  ============  ============  ======  =========  =============  ==============
+chain  scan-in pad   scan-out pad  length  clk flops  adc_clk flops  lockup latches
+=====  ============  ============  ======  =========  =============  ==============
+0      adc0_data[0]  status[0]     1,237   1,237      0              0
+1      adc0_data[1]  status[1]     1,236   1,209      27             8
+2      adc1_data[0]  status[2]     1,237   1,163      74             3
+3      adc1_data[1]  status[3]     1,236   1,111      125            17
+4      adc1_data[2]  status[4]     1,237   1,145      92             34
+5      adc3_data[0]  status[5]     1,236   1,084      152            22
+6      adc3_data[1]  status[6]     1,237   1,174      63             9
+7      adc3_data[2]  status[7]     1,236   1,234      2              2
+=====  ============  ============  ======  =========  =============  ==============
 
-Scan enable enters on ``adc0_data[9]``. The other ADC data pads feed their
-capture registers in capture cycles, so the tester drives them as the patterns
-give.
+Chain 0 holds clk flip-flops only. Every other chain passes between clk and
+adc_clk, once for each lockup latch. The clk flip-flops include those behind
+the five CFD clock gates. The lengths differ by 0.08%.
 
-4.3 Shift test
---------------
+4.3 Tester timing
+-----------------
+
+The tester drives clk and adc_clk in phase from one 25 MHz clock, so the
+paths between the two domains, lockup latches included, are timed as
+ordinary paths. ``jtag_tck`` keeps its 100 ns period and holds SCAN_MODE. The
+following table gives the tester budgets of the scan_shift and scan_capture
+modes.
+
+================================  ============================================
+item                              budget
+================================  ============================================
+clk and adc_clk                   40 ns period, in phase, edges of 1 ns
+setup uncertainty                 1.2 ns on clk and adc_clk, 3.0 ns on tck
+hold uncertainty                  0.05 ns
+scan inputs and scan enable       change 1 ns to 10 ns after the rising edge
+                                  of adc_clk at its pin
+scan outputs (status[7:0])        valid 10 ns before the next rising edge of
+                                  clk, held until that edge
+load on each output               10 pF
+================================  ============================================
+
+In run R2 the sign-off timing of both scan modes met these budgets, with a
+worst setup slack of +2.638 ns at the slow corner and a worst hold slack of
++0.108 ns at the fast corner.
+
+4.4 Procedure
+-------------
+
+The procedure is as follows.
+
+1. Power up with ``rst_n`` and ``jtag_trst_n`` low, then release
+   ``jtag_trst_n`` with ``jtag_tck`` running at 10 MHz.
+2. Load SCAN_MODE. Keep TMS low afterwards so that the TAP stays in
+   Run-Test/Idle, and keep ``jtag_trst_n`` high.
+3. Hold ``rst_n`` high while shifting, because a low ``rst_n`` clears every
+   scan flip-flop at once in test mode.
+4. Shift with scan enable high, driving the eight scan-in pads and pulsing
+   clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
+   and 1,237 cycles load every chain of run R2.
+5. Capture with scan enable low and one pulse of clk and adc_clk together.
+6. Unload each pattern while the next one is loaded.
+7. Leave test mode by resetting the TAP or loading another instruction, and
+   then apply ``rst_n``. The SRAMs may have been written in capture cycles,
+   so a clear must precede the next run.
+
+4.5 Shift check
+---------------
 
 A scan shift simulation of the final netlist checks every chain. It loads
 SCAN_MODE through the TAP and drives clk and adc_clk from one 25 MHz clock.
-Four patterns (zeros, ones, alternating bits and pseudo-random bits that differ
-between chains) are each shifted for as many cycles as the longest chain plus
-16, through all eight chains at once. The length of a chain is measured as the
-delay of the first one that leaves it, and every later bit must be the bit sent
-that many cycles earlier. The measured lengths must equal the lengths of the
-stitch report, so a cut chain, two crossed chains or a wrong length fails.
+Four patterns (zeros, ones, alternating bits and pseudo-random bits that
+differ between chains) are each shifted through all eight chains at once for
+as many cycles as the longest chain plus 16. The length of a chain is
+measured as the delay of the first bit that leaves it, and every later bit
+must be the bit sent that many cycles earlier. The measured lengths must
+equal the lengths of the stitch report, so a cut chain, two crossed chains or
+a wrong length fails. In run R2 every chain was measured at its stitched
+length with no mismatch.
 
 5 Four-state reset check
 ========================
@@ -220,4 +318,19 @@ simulation. Each pin must hold its reset value for 5 us from three clk cycles
 after each release. Data registers may stay unknown, because no control
 decision reads them before they are written. They are the ADC capture
 registers, the FIFO storage, the SRAM output registers, the histogram count
-registers and the timestamps held in the pipeline.
+registers and the timestamps held in the pipeline. In run R2 the check passed
+on the RTL, the synthesized netlist and the final netlist.
+
+6 Not checked
+=============
+
+The following items were not checked in run R2.
+
+- No ATPG pattern set exists, so no stuck-at or transition fault coverage is
+  known. The chains were shifted on the final netlist, and capture was timed
+  but not simulated with patterns.
+- The BIST detects the faults of March C- with two data backgrounds. It was
+  run on the simulation model of the macro, not on the macro's own circuit.
+- When ``rst_n`` stops a BIST, the SRAM model warns that ``A_BIST_EN`` falls
+  next to an access, which the macro does not allow. The words under test
+  are then undefined, and no test shows what else such a stop disturbs.
