@@ -19,18 +19,95 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
-notes give what a board and its firmware must do to use the chip.
+notes give what a board and its firmware must do to use the chip. Figures
+come from run R2, the full pass from the frozen RTL, which is not signed off
+(section 9).
 
 2 Supplies and pads
 ===================
 
-The chip has 88 pads: 70 signal pads, five VDD and five VSS core supply pads,
-and four IOVDD and four IOVSS I/O supply pads. The core supply is 1.2 V and
-the I/O supply 3.3 V nominal. The chip is timed at the corners of the kit's
-views, from 1.08 V and 125 C to 1.32 V and -40 C on the core, with the I/O
-supply from 3.0 V to 3.6 V. Every supply pad must be connected. The core grid
-is fed only from the ten core supply pads, and the I/O supply pads power the
-pad ring.
+2.1 Supplies
+------------
+
+The core supply VDD is 1.2 V and the I/O supply IOVDD 3.3 V nominal. The chip
+is timed at three corners of the kit's views, as the following table shows.
+
+==========  =========  ======  ===========  =========================
+corner      VDD        IOVDD   temperature  use
+==========  =========  ======  ===========  =========================
+slow        1.08 V     3.0 V   125 C        timing
+typical     1.20 V     3.3 V   25 C         timing, power, clock slew
+fast        1.32 V     3.6 V   -40 C        timing
+==========  =========  ======  ===========  =========================
+
+Every supply pad must be connected. The core grid is fed only from the five
+VDD and five VSS pads, and the four IOVDD and four IOVSS pads power the pad
+ring. The timing corners apply the corner voltage at every cell, so the
+static drop of section 2.3 comes on top of the supply tolerance.
+
+2.2 Power
+---------
+
+The power check of run R2 took the activity of the sustained workload, in
+which every channel runs at the full pulse rate of one pulse every 6 samples
+for 558 us, and gave 58.4 mW at the typical corner in the func mode. The
+following table breaks the figure down.
+
+============================  ==========
+part                          power
+============================  ==========
+clock network                 16.53 mW
+sequential cells              39.32 mW
+combinational cells           1.88 mW
+SRAM macros                   0.60 mW
+pad cells                     0.07 mW
+total                         58.40 mW
+of which leakage              0.02 mW
+============================  ==========
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+2.3 Static IR drop
+------------------
+
+The static drop is limited to 2% of the supply at 1.25 times the workload
+power, which is 1.6% at the workload power because the drop is linear in
+current. The following table gives the drop of run R2 at the workload power,
+with ideal supplies at the five feed straps of each rail.
+
+=====  ==============  ===================  ==========================
+rail   worst drop      at 1.25 x workload   worst point (um)
+=====  ==============  ===================  ==========================
+VDD    8.44 mV, 0.70%  10.6 mV, 0.88%       (989.3, 941.5)
+VSS    8.51 mV, 0.71%  10.6 mV, 0.89%       (1005.9, 1988.5)
+=====  ==============  ===================  ==========================
+
+The current of the pads themselves is left out, and IOVDD and IOVSS were not
+analysed because they feed no core cell. The drop in the package and the
+board adds to these figures.
+
+2.4 Pad ring
+------------
+
+The die is 2,993.76 um square with 88 pads, 70 signal pads and 18 supply pads.
+The following table lists each edge from its south or west end. The pad list
+among the hand-off views gives the position and instance of each pad.
+
+=====  =====  ========================================================================
+edge   pads   order
+=====  =====  ========================================================================
+west   15     IOVSS, adc0_data[0:4], VSS, adc_clk, VDD, adc0_data[5:9], IOVDD
+north  24     adc1_data[0:9], adc2_data[0:9], then above the keep-out IOVSS, VDD,
+              VSS, IOVDD
+south  24     adc3_data[0:9], IOVSS, VSS, VDD, IOVDD, adc4_data[0:9]
+east   25     status[0], VSS, status[1:3], IOVSS, status[4:7], VDD, rst_n, clk, VSS,
+              spi_sclk, spi_cs_n, spi_mosi, spi_miso, IOVDD, jtag_tck, jtag_tms,
+              jtag_tdi, jtag_tdo, VDD, jtag_trst_n
+=====  =====  ========================================================================
+
+2.5 Pad cells and board loads
+-----------------------------
 
 The following table lists the pad cells and what the board must provide.
 
@@ -39,7 +116,7 @@ pins                         pad cell                board
 ===========================  ======================  ===================================================
 every input                  sg13g2_IOPadIn          driven at all times, edges of about 1 ns
 spi_miso, status[7:0]        sg13g2_IOPadOut16mA     load up to 10 pF
-jtag_tdo                     sg13g2_IOPadTriOut16mA  load up to 10 pF, high impedance outside Shift-IR
+jtag_tdo                     sg13g2_IOPadTriOut16mA  load up to 9.7 pF, high impedance outside Shift-IR
                                                      and Shift-DR
 ===========================  ======================  ===================================================
 
@@ -47,12 +124,38 @@ The pads have no pull resistors, so no input may float. The data pads of an
 ADC that is not fitted must be tied. A board that samples ``jtag_tdo`` outside
 the shift states needs its own pull resistor.
 
-The outputs are timed against the clock that launches them. ``spi_miso``
-changes at most 37 ns after a fall of ``spi_sclk``, as the interface
-specification gives with the rest of the SPI timing. The status pins change
-within one clk cycle of their clk edge and are stable 1 ns before the next,
-and the board reads them as levels. ``jtag_tdo`` changes on the falling edge
-of ``jtag_tck`` and is valid 35 ns before the next rising edge at 10 MHz.
+The delay tables of ``sg13g2_IOPadTriOut16mA`` end at 10 pF, as do those of
+every tri-state and bidirectional pad of the kit, and its own pad pin adds
+0.25 pF at the slow corner. The total external load on ``jtag_tdo`` (trace,
+connectors, the receiver's input and any pull resistor) must therefore stay
+at or below 9.7 pF, which keeps the pad within its tables at every corner.
+For example, a receiver of 5 pF leaves 4.7 pF for the trace and connectors.
+The run record on the TDO pad load against the kit's I/O library lists the
+pads and corners behind this rule.
+
+2.6 Output timing
+-----------------
+
+The outputs are timed against the clock that launches them. The following
+table gives the budget of each output and its worst slack at the slow corner
+in run R2, with the 10 pF board load on every output.
+
+===========  ======================================================  =============
+output       budget                                                  slack
+===========  ======================================================  =============
+spi_miso     valid 12 ns after the clk edge at its pad, over two      +4.098 ns
+             clk cycles
+status[7:0]  settled within one clk period of the clk edge at its     +0.227 ns
+             pad
+jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.724 ns
+             35 ns before the next rising edge at 10 MHz
+===========  ======================================================  =============
+
+The interface specification gives the resulting ``spi_miso`` timing against
+``spi_sclk``. The board reads the status pins as levels through its own
+synchronizers. ``jtag_tdo`` was timed with the 10 pF board load, which puts
+its pad 0.25 pF beyond the end of its tables. A load within the 9.7 pF of
+section 2.5 only shortens the pad delay.
 
 3 Clocks
 ========
@@ -82,14 +185,24 @@ window.
 
 The chip has two resets. ``rst_n`` resets the clk and adc_clk logic, and
 ``jtag_trst_n`` resets the TAP alone. Neither resets the other's logic, so a
-TAP reset during a run, a clear or a BIST leaves it running. The following
-table gives the sequence at power-up.
+TAP reset during a run, a clear or a BIST leaves it running. Both assert
+asynchronously, and the following table gives the minimum low time of each,
+which the functional specification derives in section 3.2.
+
+============  ================
+reset         minimum low time
+============  ================
+rst_n         20 ns
+jtag_trst_n   100 ns
+============  ================
+
+The following table gives the sequence at power-up.
 
 ====  ============================================================================================
 step  action
 ====  ============================================================================================
 1     Hold ``rst_n`` and ``jtag_trst_n`` low while the supplies ramp and until clk and adc_clk run.
-2     Keep both low for at least 20 ns (``rst_n``) and 100 ns (``jtag_trst_n``).
+2     Keep both low for at least their minimum low times.
 3     Release ``rst_n``. The clk side leaves reset on the second rising clk edge and the ADC side
       on the second rising adc_clk edge.
 4     Start the first SPI frame with a fall of ``spi_cs_n`` after the third rising clk edge. A
@@ -98,12 +211,12 @@ step  action
       and a run start is refused while ``hist_dirty`` is set.
 ====  ============================================================================================
 
-``jtag_trst_n`` must stay low whenever the TAP is unused. The instruction
-register powers up at random, and a TAP left out of reset can come up in
-SCAN_MODE, which hands the status pins to the scan chains and bypasses the
-reset synchronizers. To use the TAP, run ``jtag_tck`` and release
-``jtag_trst_n``. The TAP leaves reset on the second rising edge of ``jtag_tck``
-and takes its first TMS value on the third.
+``jtag_trst_n`` must stay low whenever the TAP is unused. The pads have no
+pull resistors, and a TAP left out of reset can come up in SCAN_MODE, which
+hands the status pins to the scan chains and bypasses the reset
+synchronizers. To use the TAP, run ``jtag_tck`` and release ``jtag_trst_n``.
+The TAP leaves reset on the second rising edge of ``jtag_tck`` and takes its
+first TMS value on the third.
 
 A later ``rst_n`` stops a run, a clear or a BIST at once. The histogram is then
 undefined and ``hist_dirty`` is set again.
@@ -187,35 +300,60 @@ muon would have vetoed.
 The TAP gives a board three functions besides IDCODE and BYPASS: SCAN_MODE,
 MBIST_RUN and MBIST_STATUS. Their procedures and timing are in the
 Aberdovey-TDC test description. A board can run the memory BIST with the TAP
-pins alone while clk runs and the chip is idle. It takes about 10,700 clk
-cycles (90 us), and its result also shows on status[4] (done) and status[5]
-(fail). The BIST leaves March backgrounds in the memories, so a clear must
-follow it before the next run. Scan needs a tester on the ADC and status pads
-and is not used on a board.
+pins alone while clk runs and the chip is idle. It takes about 90 us (test
+description, section 3.3), and its result also shows on status[4] (done) and
+status[5] (fail). The BIST leaves March backgrounds in the memories, so a
+clear must follow it before the next run. Scan needs a tester on the ADC and
+status pads and is not used on a board.
 
 8 Hand-off views
 ================
 
 The following table lists the views that are handed to chip integration.
+``make views`` builds them from the routed design, and the views of a
+release are taken from one ``make signoff`` run, so that they agree with its
+GDS and its sign-off report. The file column is completed from the release
+run.
 
-========  ==================================================  ===============================================
-view      content                                             one per
-========  ==================================================  ===============================================
-GDS       layout with pad ring, seal ring and metal fill      chip
-LEF       outline, pad pins and obstructions                  chip
-Liberty   timing model of the chip                            corner: slow_1p08V_125C, typ_1p20V_25C,
-                                                              fast_1p32V_m40C
-netlist   final Verilog netlist with pads, macros, scan       chip
-          chains and lockup latches
-SPEF      extracted parasitics of the final layout            corner: maximum, nominal and minimum RC
-SDC       constraints                                         mode: func, mbist, scan_shift, scan_capture
-pad list  edge, position, instance, cell and signal of each   chip
-          pad
-========  ==================================================  ===============================================
+=========================  ==========================================================  ==================================  ====
+view                       content                                                     one per                             file
+=========================  ==========================================================  ==================================  ====
+GDS                        full layout with pad ring, seal ring and metal, Activ and   chip
+                           GatPoly fill
+LEF                        abstract with the die outline, pad pins and obstructions    chip
+Liberty                    timing model of the chip at its pins                        corner: slow_1p08V_125C,
+                                                                                       typ_1p20V_25C, fast_1p32V_m40C
+netlist                    final Verilog netlist with pads, macros, scan chains and    chip
+                           lockup latches, without fill and tap cells
+netlist with fill          the same with fill and tap cells                            chip
+netlist with power pins    the same with the supply connections of every cell          chip
+SPEF                       extracted parasitics of the final layout                    corner: slow (maximum RC),
+                                                                                       typical (nominal RC), fast
+                                                                                       (minimum RC)
+SDC                        constraints of one mode                                     mode: func, mbist, scan_shift,
+                                                                                       scan_capture
+pad list                   edge, position, instance, cell and signal of each pad       chip
+=========================  ==========================================================  ==================================  ====
 
-``make views`` builds the views from the routed design. ``make signoff``
-rebuilds every stage from a clean checkout to the GDS, runs the sign-off
-command and the project's own checks, and leaves the views of that run. Views
-for a release are taken from one such run, so that they agree with the GDS and
-its sign-off report. Timing is signed off in every mode at the slow and fast
-corners.
+9 Not checked
+=============
+
+Run R2 ended SIGNOFF OPEN, and the chip is not signed off. The following
+items are open or were not checked.
+
+- The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
+  the 10 pF board load of the requirements (section 2.5), which leaves the
+  electrical check open in every mode and corner.
+- The slew at the pad pins that face the board is not judged, and the pad
+  delays beyond 10 pF are not given by the kit.
+- The inputs of the output pads were not checked for antenna rules, because
+  the kit's LEF gives no gate area for them.
+- DRC and LVS treat the SRAM macros, the pad cells and the pad fillers as the
+  kit's black boxes and do not check inside them.
+- The static drop leaves out the pads' own current. IOVDD and IOVSS, the
+  dynamic drop and electromigration were not analysed, and the power drawn
+  from IOVDD by the outputs was not given apart.
+- The power figure leaves out glitch power and was computed at the typical
+  corner only.
+- The SRAM's fast view is characterized at -55 C, not at the -40 C of the
+  other fast views.

@@ -121,7 +121,7 @@ The limit of 10 pF per output stands, and no cell of the kit meets it on a
 tri-state pin. The board must keep the load on ``jtag_tdo``, that is the
 trace, connectors, the receiver's input and any pull resistor, at or below
 9.7 pF, so that the pad with its own 0.25 pF stays within its tables at
-every corner. The integration notes state this rule.
+every corner. The integration notes state this rule in section 2.5.
 
 Not checked: the pad's delay beyond 10 pF, which the kit does not give,
 and the slew at the pad pins that face the board, which the sign-off
