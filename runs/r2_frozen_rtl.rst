@@ -11,7 +11,7 @@ Run R2: full pass from the frozen RTL
 build folder: synthesis of the frozen RTL, the flow to the GDS with seal
 ring and fill, the whole sign-off command with ``--record``, and the
 project's own checks on the final netlist. The flow took 6 minutes to the
-routed database at 4 threads and 17 minutes more for the GDS.
+routed database at 4 threads and 13 minutes more for the GDS.
 
 1 Flow figures
 ==============
