@@ -34,8 +34,8 @@ latest. TDO changes on the falling edge, is valid 35 ns before the next rising
 edge, and is driven only in Shift-IR and Shift-DR. ``jtag_trst_n`` resets the
 TAP asynchronously and is released through a two-flop synchronizer on tck, so
 the TAP leaves reset on the second rising edge of ``jtag_tck`` after
-``jtag_trst_n`` rises. It must be low for at least 100 ns, and it must be high
-for every test in this document.
+``jtag_trst_n`` rises. It must be low for at least 100 ns, and high while the
+TAP is used.
 
 2.2 Instructions
 ----------------
@@ -121,7 +121,7 @@ in progress. The procedure is as follows.
    10,260 clk cycles in Run-Test/Idle and read it once. Done rises one cycle
    before active falls, so a read between the two shows both set.
 5. A pass reads 0x0001. A set fail bit names the failing macro (section 3.2).
-   A set refused bit (0x0005) shows a request that came while the chip was
+   A set refused bit (bit 2) shows a request that came while the chip was
    busy, and REFUSED bit 4 of the register file is then set as well.
 6. Clear the histogram before the next run, because the macros hold a March
    background and ``hist_dirty`` is set.
