@@ -81,9 +81,9 @@ its tables at 10 pF, and the pin adds 0.16 to 0.39 pF. The push-pull
 ``sg13g2_IOPadOut16mA`` of ``spi_miso`` and ``status[7:0]`` is characterized
 to 15 pF, but it cannot release the line and is therefore no fix for TDO.
 The kit's ``max_capacitance`` attribute of these pins lies between 0.37 and
-10.08 pF and is below 10 pF for every tri-state pad at the slow corner; the
-sign-off command replaces it with the table range for pins that face the
-board.
+10.08 pF, and at the slow corners it is below 10 pF for every cell. For pins
+that face the board the sign-off command holds the load to the table range
+instead, as its report notes.
 
 2 Timing of TDO
 ===============
@@ -93,10 +93,11 @@ delay was read 0.25 pF beyond the end of the tables. The worst path runs
 from the TDO enable register, which switches on the falling edge of tck,
 through the pad into the 35 ns output delay::
 
-   52.0562 ^ u_tap.tdo_en$_DFF_NN0_/CLK (sg13g2_dfrbpq_1)
-   52.5513 ^ u_tap.tdo_en$_DFF_NN0_/Q (sg13g2_dfrbpq_1)
-   57.2764 ^ u_pad_jtag_tdo/pad (sg13g2_IOPadTriOut16mA)   10250.5000 fF
-    4.7236   slack (MET)
+   Fanout       Cap      Slew     Delay      Time   Description
+                       0.0188    0.0004   52.0562 ^ u_tap.tdo_en$_DFF_NN0_/CLK (sg13g2_dfrbpq_1)
+        1   53.9049    0.3435    0.4951   52.5513 ^ u_tap.tdo_en$_DFF_NN0_/Q (sg13g2_dfrbpq_1)
+        1 10250.5000    3.8312    4.7251   57.2764 ^ u_pad_jtag_tdo/pad (sg13g2_IOPadTriOut16mA)
+                                           4.7236   slack (MET)
 
 The following table gives the slack of ``jtag_tdo`` in run R2. The figures
 are the same in all four modes.
@@ -118,10 +119,10 @@ slacks.
 
 The capacitance items stay open, with their figure in ``signoff/pending``.
 The limit of 10 pF per output stands, and no cell of the kit meets it on a
-tri-state pin. The board must keep the load on ``jtag_tdo``, that is the
-trace, connectors, the receiver's input and any pull resistor, at or below
-9.7 pF, so that the pad with its own 0.25 pF stays within its tables at
-every corner. The integration notes state this rule in section 2.5.
+tri-state pin. The board must keep the load on ``jtag_tdo`` (trace,
+connectors, the receiver's input and any pull resistor) at or below 9.7 pF,
+so that the pad with its own 0.25 pF stays within its tables at every
+corner. The integration notes state this rule in section 2.5.
 
 Not checked: the pad's delay beyond 10 pF, which the kit does not give,
 and the slew at the pad pins that face the board, which the sign-off
