@@ -48,10 +48,14 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R2 took the activity of the sustained workload, in
-which every channel runs at the full pulse rate of one pulse every 6 samples
-for 558 us, and gave 58.4 mW at the typical corner in the func mode. The
-following table breaks the figure down.
+The power check of run R2 gave 58.4 mW at the typical corner in the func
+mode, as the average over the bench's whole workload run of 558 us. About
+150 us of that run carry pulse trains on the four positron channels at the
+full rate of one pulse every 6 samples, with a muon every 203 samples. The
+rest is configuration, clearing, readout over SPI and the drains, during
+which the CFD clocks are gated off. The power at the sustained full rate is
+therefore higher than this figure and was not measured. The following table
+breaks the figure down.
 
 ============================  ==========
 part                          power
@@ -83,7 +87,9 @@ VDD    8.44 mV, 0.70%  10.6 mV, 0.88%       (989.3, 941.5)
 VSS    8.51 mV, 0.71%  10.6 mV, 0.89%       (1005.9, 1988.5)
 =====  ==============  ===================  ==========================
 
-The current of the pads themselves is left out, and IOVDD and IOVSS were not
+For the same reason the 1.6% limit holds for a sustained power of up to
+2.25 times the figure of section 2.2 (about 131 mW). The
+current of the pads themselves is left out, and IOVDD and IOVSS were not
 analysed because they feed no core cell. The drop in the package and the
 board adds to these figures.
 
@@ -353,7 +359,9 @@ items are open or were not checked.
 - The static drop leaves out the pads' own current. IOVDD and IOVSS, the
   dynamic drop and electromigration were not analysed, and the power drawn
   from IOVDD by the outputs was not given apart.
-- The power figure leaves out glitch power and was computed at the typical
-  corner only.
+- The power figure averages a bench run that is mostly idle or in SPI
+  readout, so the power and the static drop at the sustained full rate were
+  not measured. It also leaves out glitch power and was computed at the
+  typical corner only.
 - The SRAM's fast view is characterized at -55 C, not at the -40 C of the
   other fast views.
