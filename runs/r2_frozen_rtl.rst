@@ -57,8 +57,9 @@ The following lines are excerpts of the sign-off report::
    SIGNOFF OPEN aberdovey (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_jtag_tdo/pad 1.025e+04 fF (at most 1e+04)
 
-The power check's instance table sums to 58.4 mW for the sustained workload
-with every channel at full pulse rate. The static IR drop, fed only at the
+The power check's instance table sums to 58.4 mW for the bench's workload
+run, averaged over its 558 us, of which about 150 us carry full-rate pulse
+trains on the four positron channels. The static IR drop, fed only at the
 ten core supply pads' feed straps, is 8.44 mV on VDD and 8.51 mV on VSS,
 0.70% and 0.71% of the supply against 1.6%.
 
