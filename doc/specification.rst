@@ -808,10 +808,12 @@ MISO                  12 ns from the clk pad over two cycles is an output delay 
                       2 x 8.333 - 12 = 4.666 ns. With the uncertainty 11.75 ns remain, of which
                       the 16 mA pad takes 4.3 ns into 10 pF (4.5 ns derated) and the clk input
                       pad 1.1 ns.
-status                One cycle with 1.0 ns for the board leaves 8.333 - 0.25 - 1.0 = 7.08 ns
-                      from the clk pad. The 16 mA pad and the clk input pad take 5.6 ns of it
-                      derated, so about 1.5 ns is left for the tree, the status register and
-                      its wire. A 4 mA pad (8.6 ns) cannot meet it.
+status                The board reads the status bits as levels through synchronizers of its
+                      own, so no board time is reserved and each bit must settle within
+                      8.333 - 0.25 = 8.08 ns of the clk pad edge. The 16 mA pad and the clk
+                      input pad take 5.6 ns of it derated, so about 2.5 ns is left for the
+                      tree, the status register and its wire. A 4 mA pad (8.6 ns) cannot
+                      meet it. A board that samples the status bits on clk has no margin.
 TAP inputs            TDI and TMS arrive 40 ns after the rising edge of tck and are taken at
                       the next one, which leaves 100 - 40 - 3 = 57 ns.
 TDO                   TDO leaves on the falling edge at 50 ns and is due 35 ns before the next
