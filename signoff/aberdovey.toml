@@ -189,5 +189,10 @@ reason = "lockup latches where a scan chain passes between clk and adc_clk"
 # end of each pad's feed strap (layer, x and y in um).
 [power]
 workload    = "test=workload"
+# Power and drop are judged over the saturated window of the workload run,
+# where every positron channel pulses at the full rate and muon gates tile
+# the time, not over its configuration and readout.
+from_ns     = "saturated_from_ns"
+to_ns       = "saturated_to_ns"
 sources.VDD = [["TopMetal2", 2706.5, 1309.0], ["TopMetal2", 2706.5, 2533.0], ["TopMetal2", 2409.0, 2706.5], ["TopMetal2", 1546.0, 286.5], ["TopMetal2", 286.5, 1654.0]]
 sources.VSS = [["TopMetal2", 2688.0, 468.0], ["TopMetal2", 2688.0, 1602.0], ["TopMetal1", 2515.0, 2688.0], ["TopMetal1", 1448.0, 305.0], ["TopMetal2", 305.0, 1333.0]]
