@@ -17,7 +17,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views early \
-        floorplan-check reset-check reset-check-final scan-check signoff-views signoff signoff-design ci clean
+        floorplan-check reset-check reset-check-final scan-check final-check signoff-views signoff signoff-design ci clean
 
 all: gds
 
@@ -193,10 +193,31 @@ reset-check-final: route
 scan-check: route
 	$(call scan_check,$(FINAL_NETLIST),$(STITCH_LOG),$(BUILD)/scan)
 
-# The sign-off command, then the project's own checks
+# Utilization, routed stitch wire and the clock trees of the final DEF, with
+# the layout in one session and each corner's timing in one of its own
+FINAL_CHECK := $(BUILD)/final-check
+
+final-check: route
+	@mkdir -p $(FINAL_CHECK)
+	@rm -f $(FINAL_CHECK)/*.log
+	@failed=0; \
+	for part in layout slow fast; do \
+	    CHECK_PART=$$part CHECK_DEF=$(FLOW_OUT)/final.def CHECK_SDC=$(SYNTH_SDC) \
+	        CHECK_SPEF=$(FLOW_OUT)/final_$$part.spef \
+	        $(VIEWER) scripts/check_final.tcl > $(FINAL_CHECK)/$$part.log 2>&1; \
+	    grep -E '^(PASS|FAIL|INFO|CHECK)' $(FINAL_CHECK)/$$part.log; \
+	    grep -q '^CHECK PASSED' $(FINAL_CHECK)/$$part.log \
+	        || { failed=1; echo "final-check: $$part did not pass ($(FINAL_CHECK)/$$part.log)"; \
+	             grep -q '^CHECK' $(FINAL_CHECK)/$$part.log || tail -3 $(FINAL_CHECK)/$$part.log; }; \
+	done; \
+	test $$failed -eq 0
+
+# The sign-off command, then every one of the project's own checks, so that
+# one failure does not hide the others
 signoff: gds signoff-views
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
-	    $(MAKE) --no-print-directory reset-check reset-check-final scan-check floorplan-check \
+	    $(MAKE) --no-print-directory --keep-going \
+	        reset-check reset-check-final scan-check floorplan-check final-check \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
