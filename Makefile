@@ -181,7 +181,7 @@ views: gds
 # The four-state reset check on the RTL, the synthesized netlist and the final
 # netlist; the scan shift through every chain of the final netlist
 FINAL_NETLIST ?= $(FLOW_OUT)/final.v
-STITCH_LOG    ?= $(FLOW_OUT)/place.log
+STITCH_LOG    ?= $(FLOW_OUT)/global.log
 
 reset-check: synth
 	$(call reset_check,$(RTL_FILES),$(BUILD)/reset/rtl.log)

@@ -10,8 +10,10 @@ source $constraints/clocks_scan.sdc
 # SCAN_MODE is the current instruction, so test_mode is high, the reset
 # bypasses and clock gates are open and status carries scan_out.
 set_case_analysis 1 [get_pins {u_tap.test_mode_q*/Q}]
-# The tester holds scan_en low on adc0_data[9] for the capture pulse.
-set_case_analysis 0 [get_pins {u_scan_en.u_cell/X}]
+# The scan enable is left free here. The tester lowers it on adc0_data[9]
+# within the budget of the other ADC pads before the capture pulse, so its
+# paths through the enable tree to every scan flip-flop and SRAM enable gate
+# are timed in this mode.
 
 source $constraints/board.sdc
 source $constraints/io_scan.sdc

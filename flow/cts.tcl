@@ -255,41 +255,6 @@ puts "CTS: [close_regions $saved_regions] cells joined the region around them"
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# Scan enable
-# -----------------------------------------------------------------------------
-
-proc tree_figures {net depth} {
-  set sinks 0
-  set buffers 0
-  set widest 0
-  set deepest $depth
-  set loads 0
-  foreach iterm [loads_of $net] {
-    incr loads
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      incr buffers
-      lassign [tree_figures [[$inst findITerm X] getNet] [expr {$depth + 1}]] \
-        sub_sinks sub_buffers sub_widest sub_deepest
-      incr sinks $sub_sinks
-      incr buffers $sub_buffers
-      set widest [expr {max($widest, $sub_widest)}]
-      set deepest [expr {max($deepest, $sub_deepest)}]
-    } else {
-      incr sinks
-    }
-  }
-  return [list $sinks $buffers [expr {max($widest, $loads)}] $deepest]
-}
-
-# Placement repair has already buffered the scan enable by the fanout limit
-lassign [tree_figures [scan_enable_net] 0] sinks buffers widest deepest
-puts "CTS: scan enable tree, $sinks pins, $buffers buffers, fanout at most $widest, $deepest levels"
-if {$widest > $cluster_size} {
-  flow_fail "the scan enable tree has a fanout of $widest"
-}
-
-# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
@@ -337,5 +302,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
   -fields {slew capacitance fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_scan_enable_tree cts
 
 write_stage cts

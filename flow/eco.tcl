@@ -139,6 +139,7 @@ write_stage eco
 extract_corners eco
 report_corner_slack eco
 report_clock_figures eco
+report_scan_enable_tree eco
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \

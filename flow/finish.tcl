@@ -46,6 +46,7 @@ puts "FINAL: $cell_count cells, $fill_count fill cells"
 report_design_area
 report_corner_slack final
 report_clock_figures final
+report_scan_enable_tree final
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \

@@ -64,13 +64,15 @@ awk -v wanted='$(1)' ' \
 endef
 
 # Sections read by each stage
-FLOW_FLOORPLAN_SETTINGS := Setup|Floorplan|Scan
-FLOW_SCAN_SETTINGS      := Setup|Scan
-FLOW_PDN_SETTINGS       := Setup|Power grid
-FLOW_PLACE_SETTINGS     := Setup|Scan|Placement
-FLOW_CTS_SETTINGS       := Setup|Floorplan|Scan
-FLOW_ROUTE_SETTINGS     := Setup|Routing
-FLOW_FINISH_SETTINGS    := Setup
+FLOW_FLOORPLAN_SETTINGS   := Setup|Floorplan|Scan
+FLOW_SCAN_SETTINGS        := Setup|Scan
+FLOW_PDN_SETTINGS         := Setup|Power grid
+FLOW_GLOBAL_SETTINGS      := Setup|Scan|Placement
+FLOW_SCAN_ENABLE_SETTINGS := Setup|Scan|Scan enable
+FLOW_PLACE_SETTINGS       := Setup|Scan|Placement
+FLOW_CTS_SETTINGS         := Setup|Floorplan|Scan|Scan enable
+FLOW_ROUTE_SETTINGS       := Setup|Scan|Scan enable|Routing
+FLOW_FINISH_SETTINGS      := Setup|Scan|Scan enable
 
 # $(call flow_run,STAGE,SCRIPT)
 define flow_run
@@ -95,8 +97,14 @@ $(FLOW_OUT)/scan.sha: $(FLOW_OUT)/floorplan.odb flow-force
 $(FLOW_OUT)/pdn.sha: $(FLOW_OUT)/scan.odb flow-force
 	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl,$(FLOW_PDN_SETTINGS))
 
-$(FLOW_OUT)/place.sha: $(FLOW_OUT)/pdn.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl,$(FLOW_PLACE_SETTINGS))
+$(FLOW_OUT)/global.sha: $(FLOW_OUT)/pdn.odb flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/global.tcl $(FLOW_DIR)/scan_stitch.tcl,$(FLOW_GLOBAL_SETTINGS))
+
+$(FLOW_OUT)/scan_enable.sha: $(FLOW_OUT)/global.odb flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/scan_enable.tcl,$(FLOW_SCAN_ENABLE_SETTINGS))
+
+$(FLOW_OUT)/place.sha: $(FLOW_OUT)/scan_enable.odb flow-force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl,$(FLOW_PLACE_SETTINGS))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -110,6 +118,12 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.sha
 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.sha
 	$(call flow_run,pdn,pdn)
+
+$(FLOW_OUT)/global.odb: $(FLOW_OUT)/global.sha
+	$(call flow_run,global,global)
+
+$(FLOW_OUT)/scan_enable.odb: $(FLOW_OUT)/scan_enable.sha
+	$(call flow_run,scan_enable,scan_enable)
 
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.sha
 	$(call flow_run,place,place)

@@ -41,17 +41,6 @@ proc add_modes {{stem {}}} {
       define_scene ${mode}_$corner -mode $mode -liberty [set ::liberty_$corner] {*}$parasitics
     }
   }
-
-  # Every mode holds the scan enable by case analysis, and repair sees no
-  # slew on a constant net, where sign-off still judges it. The tester
-  # switches the enable between shift and capture, so the shift mode lets it
-  # switch, and its whole fan-out is repaired and timed there.
-  set_mode scan_shift
-  foreach iterm [[scan_enable_net] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      unset_case_analysis [get_pins [$iterm getName]]
-    }
-  }
   set_mode func
   set ::modes_added 1
 }
@@ -205,5 +194,136 @@ proc report_clock_figures {stage} {
       append line [format "  %+.3f" [expr {[get_property $macro_pin $property] - $earliest}]]
     }
     puts "$line ns against the earliest (late, early)"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+
+# Pins below the scan enable gate, each with the number of tree buffers above
+# it. A buffer, inverter or delay cell on the tree that the tree stage did
+# not add, or a tree net or buffer without dont_touch, stops the flow,
+# because repair has then rebuilt part of the tree.
+proc scan_enable_sinks {} {
+  set sinks {}
+  set buffers 0
+  set widest 0
+  set pending [list [list [scan_enable_net] 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    if {![$net isDoNotTouch]} {
+      flow_fail "scan enable net [$net getName] has lost its dont_touch"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_antennanp $master]} {
+        continue
+      }
+      incr loads
+      if {[string match $::scan_enable_name* [$inst getName]]} {
+        if {![$inst isDoNotTouch]} {
+          flow_fail "scan enable buffer [$inst getName] has lost its dont_touch"
+        }
+        incr buffers
+        lappend pending [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+        flow_fail "[$inst getName] ($master) was added to the scan enable tree"
+      } else {
+        lappend sinks [list $iterm $depth]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  return [list $sinks $buffers $widest]
+}
+
+# Arrival window of a pin in one scene, as {rise_min rise_max fall_min fall_max}
+proc scene_arrival {scene pin} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {r (-?[0-9.]+):(-?[0-9.]+) f (-?[0-9.]+):(-?[0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+    flow_fail "no arrival at [get_full_name $pin] in $scene: $text"
+  }
+  return [list $rise_min $rise_max $fall_min $fall_max]
+}
+
+# Depth, size and insertion delay of the tree. Every pin must sit below the
+# same number of buffers, and every scan flip-flop must be a pin. Delays are
+# from the gate output to each pin in scan capture, the one mode where the
+# enable switches, at both corners.
+proc report_scan_enable_tree {stage} {
+  set tag [string toupper $stage]
+  lassign [scan_enable_sinks] sinks buffers widest
+  set depths [lsort -unique -integer [lmap sink $sinks {lindex $sink 1}]]
+  if {[llength $depths] != 1} {
+    flow_fail "scan enable pins sit below [join $depths {, }] buffers"
+  }
+  set flops 0
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set flop_sinks [llength [lmap sink $sinks {
+    expr {[string match sg13g2_sdf* [[[[lindex $sink 0] getInst] getMaster] getName]] ? 1 : [continue]}}]]
+  if {$flop_sinks != $flops} {
+    flow_fail "$flop_sinks of $flops scan flip-flops hang on the scan enable tree"
+  }
+  puts [format "%s: scan enable tree, %d pins (%d scan flip-flops), %d buffers, %d levels, fanout at most %d" \
+          $tag [llength $sinks] $flops $buffers $depths $widest]
+
+  if {![info exists ::modes_added]} {
+    return
+  }
+  set gate_pin [lindex [lmap iterm [[scan_enable_net] getITerms] {
+    expr {[$iterm isOutputSignal] ? [sta::db_to_sta_pin $iterm] : [continue]}}] 0]
+  foreach corner {slow fast} {
+    set scene scan_capture_$corner
+    lassign [scene_arrival $scene $gate_pin] gate_rise_min gate_rise_max gate_fall_min gate_fall_max
+    set early {}
+    set late {}
+    foreach sink $sinks {
+      lassign [scene_arrival $scene [sta::db_to_sta_pin [lindex $sink 0]]] rise_min rise_max fall_min fall_max
+      lappend early [expr {min($rise_min - $gate_rise_min, $fall_min - $gate_fall_min)}]
+      lappend late  [expr {max($rise_max - $gate_rise_max, $fall_max - $gate_fall_max)}]
+    }
+    set early_low  [tcl::mathfunc::min {*}$early]
+    set early_high [tcl::mathfunc::max {*}$early]
+    set late_low   [tcl::mathfunc::min {*}$late]
+    set late_high  [tcl::mathfunc::max {*}$late]
+    puts [format "%s: scan enable %-4s insertion early %.3f to %.3f ns, late %.3f to %.3f ns, spread %.3f / %.3f ns" \
+            $tag $corner $early_low $early_high $late_low $late_high \
+            [expr {$early_high - $early_low}] [expr {$late_high - $late_low}]]
+  }
+
+  # Worst paths through the enable, to any pin and to the SRAM enables behind
+  # the enable gates
+  set sram_pins {}
+  foreach macro [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+    lappend sram_pins [get_pins [get_full_name $macro]/A_MEN] [get_pins [get_full_name $macro]/A_BIST_MEN]
+  }
+  foreach corner {slow fast} {
+    foreach {name targets} [list all {} sram [list -to $sram_pins]] {
+      set line [format "%s: scan enable %-4s %-4s" $tag $corner $name]
+      foreach {check side} {setup max hold min} {
+        set ends [find_timing_paths -through $gate_pin {*}$targets -scenes scan_capture_$corner \
+                    -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+          flow_fail "no $check path through the scan enable to $name pins in scan_capture_$corner"
+        }
+        set end [lindex $ends 0]
+        append line [format "  %s %.3f ns at %s" $check [get_property $end slack] \
+                       [get_full_name [get_property $end endpoint]]]
+      }
+      puts $line
+    }
   }
 }

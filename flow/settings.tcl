@@ -102,6 +102,22 @@ set scan_enable_prefix  u_scan_en
 set scan_out_prefix     g_scan_out
 
 # -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# Buffer tree from the scan enable gate to every scan enable and SRAM enable
+# gate pin. Masters are listed from the leaf level up, and the levels above
+# the list take its last one.
+set scan_enable_name          scan_enable_tree
+set scan_enable_fanout        8
+set scan_enable_masters       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_trunk         sg13g2_buf_16
+
+# Levels built inside each floorplan region before the tree crosses between
+# them
+set scan_enable_region_levels 2
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
