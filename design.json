@@ -55,7 +55,8 @@
       "+test=gates",
       "+test=drain",
       "+test=mbist",
-      "+test=mbist_fault +fault_mem=3",
+      "+test=mbist_fault +fault_mems=0123456789",
+      "+test=mbist_reset",
       "+test=reset_core",
       "+test=reset_tap",
       "+test=reset_both +verilator+rand+reset+2",

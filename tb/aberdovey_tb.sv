@@ -797,7 +797,9 @@ module aberdovey_tb;
   // samples against a gate of 200, so gates tile the time. About 65 hits a
   // microsecond are accepted against the histogram's 60, so the ring backlog
   // grows from the first gate on, and HITS_BINNED is read twice while it lasts.
-  task automatic test_workload();
+  // The figures are printed for the workload run alone, which gives the
+  // sustained rate and the power window.
+  task automatic sustained_run(input string where, input bit figures);
     localparam longint SPAN = 8300;
 
     bit [31:0] first_binned;
@@ -811,7 +813,6 @@ module aberdovey_tb;
     longint    cycles;
     longint    lost_total;
 
-    power_up(1'b0);
     set_channels(100, 70, 3);
     gate_start = 0;
     gate_end   = 200 * 256;
@@ -835,16 +836,21 @@ module aberdovey_tb;
     reg_read(REG_HITS_BINNED, last_binned);
     last_time = spi.read_issue_time;
     cycles = cycles_between(first_time, last_time);
-    check(last_binned > first_binned, "HITS_BINNED grows during the run");
+    check(last_binned > first_binned, {where, ": HITS_BINNED grows during the run"});
     if (last_binned > first_binned) begin
       longint per_khit;
 
       per_khit = (cycles * 1000 + (last_binned - first_binned) / 2) / (last_binned - first_binned);
-      note($sformatf("workload: %0d hits binned in %0d cycles", last_binned - first_binned, cycles));
-      $display("FIGURE hist_cycles_per_khit %0d", per_khit);
+      note($sformatf("%s: %0d hits binned in %0d cycles", where, last_binned - first_binned, cycles));
+      if (figures)
+        $display("FIGURE hist_cycles_per_khit %0d", per_khit);
+      else
+        check(per_khit <= 2000, $sformatf("%s: %0d cycles for 1,000 hits", where, per_khit));
     end
-    $display("FIGURE saturated_from_ns %0d", $rtoi(first_time));
-    $display("FIGURE saturated_to_ns %0d", $rtoi(last_time));
+    if (figures) begin
+      $display("FIGURE saturated_from_ns %0d", $rtoi(first_time));
+      $display("FIGURE saturated_to_ns %0d", $rtoi(last_time));
+    end
 
     stop_run_at(SPAN);
 
@@ -853,33 +859,38 @@ module aberdovey_tb;
     for (int channel = 0; channel < 5; channel++) begin
       reg_read(REG_HITS + 16'(channel), hits[channel]);
       reg_read(REG_LOST + 16'(channel), lost[channel]);
-      check_value($sformatf("workload: HITS[%0d]", channel), hits[channel], model.hits[channel]);
+      check_value($sformatf("%s: HITS[%0d]", where, channel), hits[channel], model.hits[channel]);
       lost_total += lost[channel];
     end
     reg_read(REG_EVENTS_ACCEPTED, events[0]);
     reg_read(REG_EVENTS_PILEUP, events[1]);
     reg_read(REG_EVENTS_EOR, events[2]);
     reg_read(REG_EVENTS_OVERFLOW, events[3]);
-    check_value("workload: events decided against muons kept",
+    check_value({where, ": events decided against muons kept"},
                 events[0] + events[1] + events[2] + events[3], hits[0] - lost[0]);
-    note($sformatf("workload: LOST %0d %0d %0d %0d %0d, EVENTS_OVERFLOW %0d, status lost pin %b",
+    note($sformatf("%s: LOST %0d %0d %0d %0d %0d, EVENTS_OVERFLOW %0d, status lost pin %b", where,
                    lost[0], lost[1], lost[2], lost[3], lost[4], events[3], status[PIN_LOST]));
     check(status[PIN_LOST] === (lost_total != 0 || events[3] != 0),
-          "workload: lost pin follows LOST and EVENTS_OVERFLOW");
+          {where, ": lost pin follows LOST and EVENTS_OVERFLOW"});
 
     // without losses the model holds exactly
     if (lost_total == 0 && events[3] == 0) begin
-      check_value("workload: EVENTS_ACCEPTED", events[0], model.events_accepted);
-      check_value("workload: EVENTS_PILEUP", events[1], model.events_pileup);
-      check_value("workload: EVENTS_EOR", events[2], model.events_eor);
+      check_value({where, ": EVENTS_ACCEPTED"}, events[0], model.events_accepted);
+      check_value({where, ": EVENTS_PILEUP"}, events[1], model.events_pileup);
+      check_value({where, ": EVENTS_EOR"}, events[2], model.events_eor);
       reg_read(REG_BIN_OVERFLOW, value);
-      check_value("workload: BIN_OVERFLOW", value, model.bin_overflow);
+      check_value({where, ": BIN_OVERFLOW"}, value, model.bin_overflow);
       reg_read(REG_HITS_BINNED, value);
-      check_value("workload: HITS_BINNED", value, model.hits_binned);
-      check_histogram("workload", 16, 4);
+      check_value({where, ": HITS_BINNED"}, value, model.hits_binned);
+      check_histogram(where, 16, 4);
     end else begin
-      note("workload: losses, so only conservation is checked");
+      note({where, ": losses, so only conservation is checked"});
     end
+  endtask
+
+  task automatic test_workload();
+    power_up(1'b0);
+    sustained_run("workload", 1'b1);
 
     // One gate of 65 us at the full rate holds about 4,300 hits, more than
     // the ring's 4,096 entries, so its event is vetoed for ring overflow. The
@@ -1455,18 +1466,31 @@ module aberdovey_tb;
   // mbist_fault
   // ===========================================================================
 
+  // The faulty macro of each BIST comes from +fault_mem=N, or from digit k of
+  // +fault_mems=LIST for the k-th BIST, which the macro model reads as well.
   task automatic test_mbist_fault();
     bit [12:0] mbist;
-    bit [31:0] value;
-    int        fault_index;
+    string     order;
+    int        faulty [$];
+    int        index;
+    realtime   start;
 
-    fault_index = -1;
-    void'($value$plusargs("fault_mem=%d", fault_index));
-    check(fault_index >= 0 && fault_index < 10, "+fault_mem names a macro");
+    order = "";
+    index = -1;
+    if ($value$plusargs("fault_mem=%d", index))
+      faulty.push_back(index);
+    else if ($value$plusargs("fault_mems=%s", order))
+      for (int position = 0; position < order.len(); position++)
+        faulty.push_back(order.getc(position) - "0");
+    check(faulty.size() > 0, "+fault_mem or +fault_mems names a macro");
+    foreach (faulty[position])
+      check(faulty[position] >= 0 && faulty[position] < 10,
+            $sformatf("faulty macro %0d is one of the ten", faulty[position]));
     power_up(1'b1);
 
     // a second MBIST_RUN is refused and the first goes on
     jtag.load(IR_MBIST_RUN);
+    start = jtag.scan_start_time;
     jtag.load(IR_MBIST_STATUS);
     read_mbist_status(mbist);
     check_value("MBIST_STATUS while the BIST runs", mbist & 13'h7, 13'h2);
@@ -1475,18 +1499,39 @@ module aberdovey_tb;
     read_mbist_status(mbist);
     check_value("MBIST_STATUS after MBIST_RUN in a BIST", mbist & 13'h7, 13'h6);
     wait_mbist_done("faulty BIST", mbist);
-    check_value("MBIST_STATUS fail bits", mbist[12:3], 10'(1 << fault_index));
+    note($sformatf("BIST with macro %0d faulty: MBIST_STATUS 0x%04h after %0d cycles", faulty[0], mbist,
+                   cycles_between(start, jtag.scan_end_time)));
+    check_value($sformatf("MBIST_STATUS fail bits, macro %0d faulty", faulty[0]), mbist[12:3],
+                10'd1 << faulty[0]);
     check_value("MBIST_STATUS done and refused", mbist[2:0], 3'b101);
     check_value("bist_active rises", bist_rises, 1);
     check_pins("after the faulty BIST", 8'((1 << PIN_BIST_DONE) | (1 << PIN_BIST_FAIL) | (1 << PIN_REFUSED)));
     expect_refused(REFUSE_MBIST, "MBIST_RUN in a BIST");
 
+    // one more BIST for each further macro of the list, each clearing the
+    // fail bits of the one before
+    for (int position = 1; position < faulty.size(); position++) begin
+      jtag.load(IR_MBIST_RUN);
+      start = jtag.scan_start_time;
+      jtag.load(IR_MBIST_STATUS);
+      wait_mbist_done($sformatf("BIST %0d", position + 1), mbist);
+      note($sformatf("BIST with macro %0d faulty: MBIST_STATUS 0x%04h after %0d cycles", faulty[position],
+                     mbist, cycles_between(start, jtag.scan_end_time)));
+      check_value($sformatf("MBIST_STATUS fail bits, macro %0d faulty", faulty[position]), mbist[12:3],
+                  10'd1 << faulty[position]);
+      check_value($sformatf("MBIST_STATUS done, macro %0d faulty", faulty[position]), mbist[2:0], 3'b001);
+      check_value("bist_active rises", bist_rises, position + 1);
+      check_bist_length();
+      check_pins($sformatf("after the BIST with macro %0d faulty", faulty[position]),
+                 8'((1 << PIN_BIST_DONE) | (1 << PIN_BIST_FAIL)));
+    end
+
     // rst_n in a BIST stops it and clears done and fail
     jtag.load(IR_MBIST_RUN);
-    wait_pin(PIN_BIST_ACTIVE, 1'b1, 100, "second BIST accepted");
+    wait_pin(PIN_BIST_ACTIVE, 1'b1, 100, "last BIST accepted");
     jtag.load(IR_MBIST_STATUS);
     read_mbist_status(mbist);
-    check_value("MBIST_STATUS of the second BIST", mbist, 13'h0002);
+    check_value("MBIST_STATUS of the last BIST", mbist, 13'h0002);
     #20000.0;
     pulse_reset();
     repeat (4)
@@ -1497,6 +1542,79 @@ module aberdovey_tb;
     #5000.0;
     check_pins("BIST stays stopped", 8'h00);
     expect_register(REG_STATUS, STATUS_RESET, "STATUS after rst_n in a BIST");
+  endtask
+
+  // ===========================================================================
+  // mbist_reset
+  // ===========================================================================
+
+  // First cycle and length of each March element, counted from the first
+  // operation of a background
+  localparam int MARCH_START [6]  = '{0, 512, 1536, 2560, 3584, 4608};
+  localparam int MARCH_LENGTH [6] = '{512, 1024, 1024, 1024, 1024, 512};
+
+  // The first operation follows the rise of the bist_active pin after the
+  // controller's four entry cycles and the two registers behind it.
+  localparam int MARCH_LEAD       = 6;
+
+  // rst_n at its minimum length once in each element of both backgrounds,
+  // each time in another phase of clk, then a clear, the sustained workload
+  // with its histogram and a whole BIST
+  task automatic test_mbist_reset();
+    bit [12:0] mbist;
+    bit [31:0] value;
+    realtime   start;
+    realtime   phase;
+    longint    cycle;
+    int        trial;
+
+    power_up(1'b1);
+    trial = 0;
+    for (int background = 0; background < 2; background++) begin
+      for (int element = 0; element < 6; element++) begin
+        string where;
+
+        where = $sformatf("rst_n in element %0d of background %0d", element, background);
+        jtag.load(IR_MBIST_RUN);
+        wait_pin(PIN_BIST_ACTIVE, 1'b1, 200, {where, ": BIST accepted"});
+        check_value({where, ": bist_active rises"}, bist_rises, trial + 1);
+        jtag.load(IR_MBIST_STATUS);
+        cycle = MARCH_LEAD + 5120 * background + MARCH_START[element] + MARCH_LENGTH[element] / 2
+              + 20 * trial - 110;
+        phase = 0.7 * trial;
+        #(bist_rise_time + cycle * clk_period + phase - $realtime);
+        check(status[PIN_BIST_ACTIVE] === 1'b1, {where, ": BIST still active"});
+        note($sformatf("%s, %0d cycles after bist_active rose", where,
+                       cycles_between(bist_rise_time, $realtime)));
+        pulse_reset();
+        repeat (4)
+          @(posedge clk);
+        check_pins({where, ": status pins"}, 8'h00);
+        read_mbist_status(mbist);
+        check_value({where, ": MBIST_STATUS"}, mbist & 13'h1FFB, 13'h0);
+        trial++;
+      end
+    end
+
+    // the histogram holds a March background until a clear
+    reg_write(REG_CONTROL, RUN_START);
+    check(status[PIN_RUN_ACTIVE] === 1'b0, "no run before a clear");
+    expect_refused(REFUSE_RUN_START, "run start after the stopped BISTs");
+    sustained_run("workload after the stopped BISTs", 1'b0);
+
+    jtag.load(IR_MBIST_RUN);
+    start = jtag.scan_start_time;
+    jtag.load(IR_MBIST_STATUS);
+    wait_mbist_done("BIST after the workload", mbist);
+    note($sformatf("BIST after the workload: MBIST_STATUS 0x%04h after %0d cycles", mbist,
+                   cycles_between(start, jtag.scan_end_time)));
+    check_value("MBIST_STATUS after the workload", mbist, 13'h0001);
+    check_value("bist_active rises", bist_rises, trial + 1);
+    check_bist_length();
+    check_pins("after the last BIST", 8'(1 << PIN_BIST_DONE));
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_HIST_DIRTY], "hist_dirty after the last BIST");
+    expect_refused(32'h0, "mbist_reset");
   endtask
 
   // ===========================================================================
@@ -1902,6 +2020,7 @@ module aberdovey_tb;
       "drain":       test_drain();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_reset": test_mbist_reset();
       "reset_core":  test_reset_core();
       "reset_tap":   test_reset_tap();
       "reset_both":  test_reset_both();

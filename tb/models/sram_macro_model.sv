@@ -29,11 +29,15 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
     // +fault_mem=N       the instance whose path holds u_mem<N> gets a cell
     //                    stuck at 1 (+fault_word, +fault_bit, default 300, 17)
+    // +fault_mems=LIST   the same cell, in the macro named by digit k of LIST
+    //                    during the k-th BIST, counted by rises of A_BIST_EN
     // +sram_init_x       start with unknown content instead of random words
     // +sram_fill=HEX     start with every word set to HEX
     // +sram_strict       a broken port-select rule is an error, not a warning
     logic [63:0] memory [0:511];
     logic        fault_active;
+    string       fault_order;
+    int          bist_count;
     int          fault_word;
     int          fault_bit;
     bit          strict;
@@ -69,12 +73,15 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         logic [63:0] fill;
 
         fault_active = 1'b0;
+        fault_order  = "";
+        bist_count   = 0;
         fault_word   = 300;
         fault_bit    = 17;
         strict       = $test$plusargs("sram_strict");
         if ($value$plusargs("fault_mem=%d", fault_index)) begin
             fault_active = path_names_macro($sformatf("%m"), fault_index);
         end
+        void'($value$plusargs("fault_mems=%s", fault_order));
         void'($value$plusargs("fault_word=%d", fault_word));
         void'($value$plusargs("fault_bit=%d", fault_bit));
         if (fault_active) begin
@@ -145,6 +152,23 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
             A_DOUT <= memory[port_addr];
         end
     endtask
+
+    // Fault of each BIST in a +fault_mems list
+    logic bist_enable_last = 1'b0;
+
+    always @(posedge A_CLK) begin
+        if (A_BIST_EN === 1'b1 && bist_enable_last !== 1'b1 && fault_order.len() > 0) begin
+            fault_active = bist_count < fault_order.len()
+                        && path_names_macro($sformatf("%m"), fault_order.getc(bist_count) - "0");
+            if (fault_active) begin
+                $display("%m: cell %0d of word %0d stuck at 1 in BIST %0d", fault_bit, fault_word,
+                         bist_count);
+            end
+            apply_fault();
+            bist_count++;
+        end
+        bist_enable_last <= A_BIST_EN;
+    end
 
     // Both clock pins are taken as one clock, so the port is chosen by the
     // A_BIST_EN level at the edge of A_CLK.
