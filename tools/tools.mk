@@ -109,6 +109,18 @@ tclsh scripts/scan_check.tcl $(3)/scan.log $(SIM_TOOL) sim -nospecify --threads 
     -f tests/scan/scan_shift_tb.f -f $(3)/chains.f $(1) --top scan_shift_tb --seed 1
 endef
 
+# One run of the chip bench on a netlist, four-state from an unknown start.
+# The bench ends every run with BENCH PASS or BENCH FAIL, so that line is
+# required as well as a clean exit.
+# $(call gate_bench,NETLIST,LOG,PLUSARGS)
+define gate_bench
+mkdir -p $(dir $(2))
+$(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f tests/gate/chip_bench.f $(1) \
+    --top aberdovey_tb --seed 1 $(3) +period_ns=8.333 > $(2) 2>&1; status=$$?; \
+    grep -E 'BIST with|FIGURE mbist|CHECK FAILED|BENCH' $(2); \
+    test $$status -eq 0 && grep -q '^BENCH PASS' $(2) || { echo "gate bench failed: $(2)"; exit 1; }
+endef
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
