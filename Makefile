@@ -17,7 +17,8 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views early \
-        floorplan-check reset-check reset-check-final scan-check signoff-views signoff signoff-design ci clean
+        floorplan-check reset-check reset-check-final scan-check mbist-check-final formal signoff-views \
+        signoff signoff-design ci clean
 
 all: gds
 
@@ -193,6 +194,17 @@ reset-check-final: route
 scan-check: route
 	$(call scan_check,$(FINAL_NETLIST),$(STITCH_LOG),$(BUILD)/scan)
 
+# The BIST runs of the chip bench on the final netlist
+mbist-check-final: route
+	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/mbist.log,+test=mbist)
+	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/mbist_fault.log,+test=mbist_fault +fault_mems=0123456789)
+	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/mbist_reset.log,+test=mbist_reset)
+
+# Proof that merge_ready of the gate unit needs no reset
+formal:
+	mkdir -p $(BUILD)/formal
+	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/merge_ready_reset merge_ready_reset.sby
+
 # The sign-off command, then the project's own checks
 signoff: gds signoff-views
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
@@ -223,4 +235,4 @@ ci:
 # Only what this Makefile builds, since other areas share the build folder
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/lint $(BUILD)/unit $(BUILD)/bench \
-	    $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/ci $(VIEWS)
+	    $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS)
