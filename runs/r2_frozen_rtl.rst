@@ -71,7 +71,7 @@ through all eight chains of the final netlist (1,236 to 1,237 flip-flops,
 each measured length equal to the stitch report), and the floorplan check
 with its 22 items; the scan stitch wire item, added after the run, passes
 on R2's placed DEF at 7.5%. MBIST through the TAP, passing on good memories and
-naming macro 5 when its model is faulty, is covered on the final netlist by
+naming macro 3 when its model is faulty, is covered on the final netlist by
 the gate-level runs mbist and mbist_fault of the sign-off command.
 
 4 Open
