@@ -190,15 +190,15 @@ attempted, so it stays a survivor.
 ============
 
 The following table gives the sign-off bench and mutant checks on RTL
-before and after, at 2 threads. The mutant figures before are those of
-record B2.
+before and after, at 2 threads, each at its last commit on a shared and
+loaded machine. The mutant figures before are those of record B2.
 
 =================================  ===============  ===============
 figure                             R2 bench         B3 bench
 =================================  ===============  ===============
 runs                               11               12
-bench check, build and runs        73 s             92 s
-simulation time of all runs        8.0 s            10.2 s
+bench check, build and runs        73 s             84 s
+simulation time of all runs        8.0 s            9.1 s
 bench check result                 16 of 16 items   17 of 17 items
 mutants caught, all                28 of 30         28 of 30
 mutants caught, control            19 of 20         19 of 20
