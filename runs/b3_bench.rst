@@ -83,7 +83,7 @@ copy.
 Every reset in a BIST makes the SRAM model warn once for each of the ten
 macros (120 warnings in ``mbist_reset``, on the RTL and the final netlist)::
 
-   WARNING: sram_macro_model.sv: ...u_mem0.u_macro: memory enabled next to a change of A_BIST_EN
+   [3279.0 ns] %Warning: sram_macro_model.sv:213: aberdovey_tb.dut.u_hist.g_tile[0].u_tile.g_bank[0].g_mem.u_mem0.u_macro: ... memory enabled next to a change of A_BIST_EN
 
 ``rst_n`` clears ``bist_en`` and ``bist_men`` of the BIST controller
 together and asynchronously, so the macro's last BIST access is at the last
