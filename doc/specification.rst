@@ -411,6 +411,17 @@ runs, run start, clear, readout and another BIST are refused. After a BIST the
 macros hold a March background, so ``hist_dirty`` is set and a run start is
 refused until a clear has completed.
 
+``rst_n`` stops a BIST at once. Because it clears the BIST enable and the
+BIST memory enable together and asynchronously, ``A_BIST_EN`` falls in the
+cycle after the last BIST access, which breaks the macro datasheet's rule of
+one idle cycle on either side of a change of ``A_BIST_EN`` (Operation
+Tables). The kit's Liberty views hold no timing check on ``A_BIST_EN``,
+``A_CLK`` and ``A_BIST_CLK`` are one net, and only the word of that last
+access is at risk. The SRAM contents are undefined after ``rst_n`` in any
+case, and ``hist_dirty`` requires a clear before the next run, so the breach
+has no effect on the function. The SRAM model of the testbench reports it as
+a warning.
+
 9 Run control
 =============
 
