@@ -202,6 +202,10 @@ def main():
         column0 = int((cell[0] - die[0]) * scale)
         column1 = int((cell[2] - die[0]) * scale)
         image[row0:row1, column0:column1] = (255, 255, 255)
+        # A ring around each reported gcell, which alone is too small to see
+        ring = 4 * PIXELS_PER_GCELL
+        outline_box(image, [cell[0] - ring / scale, cell[1] - ring / scale, cell[2] + ring / scale,
+                            cell[3] + ring / scale], die, scale, (255, 255, 255))
     write_png(output, image)
 
     over_90 = int((ratio >= 0.9).sum())
