@@ -92,15 +92,19 @@ for x in range(area.left - area.left % tile, area.right, tile):
                                db.Vector(pitch, 0), db.Vector(0, pitch), db.Point(0, 0),
                                None, db.Vector(0, 0), None)
 
-squares = db.Region(holder.begin_shapes_rec(layout.layer(number, filler)))
-if squares.is_empty():
+# The squares stay as the fill tool's arrays of one square cell, which keeps
+# the GDS small. Only the holder cell and its square go into the output.
+squares = sum(inst.cell_inst.size() for inst in holder.each_inst())
+if squares == 0:
     print(f"FILL-ERROR: no room for {layer} fill")
     sys.exit(1)
 
 output = db.Layout()
 output.dbu = dbu
 output_top = output.create_cell(top.name)
-output_top.shapes(output.layer(number, filler)).insert(squares)
+output_holder = output.create_cell(holder.name)
+output_holder.copy_tree(holder)
+output_top.insert(db.CellInstArray(output_holder.cell_index(), db.Trans()))
 output.write(output_file)
-area = squares.area() * dbu * dbu
-print(f"FILL: {layer} {squares.count()} squares, {area / 1e6:.3f} mm2")
+area = squares * side * side * dbu * dbu
+print(f"FILL: {layer} {squares} squares in {holder.child_instances()} arrays, {area / 1e6:.3f} mm2")
