@@ -16,7 +16,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views early \
+.PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views pads early \
         floorplan-check reset-check reset-check-final scan-check signoff-views signoff signoff-design ci clean
 
 all: gds
@@ -170,9 +170,19 @@ signoff-design:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
 
 # The hand-off views: GDS, LEF, Liberty and SPEF per corner, the final
-# netlist and the SDC of each mode
+# netlists and the SDC of each mode
 views: gds
 	$(MAKE) --no-print-directory flow-views
+
+# The pad list in the documents, from the final DEF of the run named by
+# PAD_RUN (for example PAD_RUN="run R2, commit 63c705f")
+PAD_DEF ?= $(FLOW_OUT)/final.def
+
+pads:
+	@test -n "$(PAD_RUN)" || { echo "pads: name the run of $(PAD_DEF) in PAD_RUN"; exit 1; }
+	$(PYTHON) scripts/pad_list.py --def $(PAD_DEF) \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+	    --source "$(PAD_RUN)" --csv doc/pads.csv --rst doc/pads.rst
 
 # -----------------------------------------------------------------------------
 # Own chip checks

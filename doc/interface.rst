@@ -53,6 +53,14 @@ status[6]  refused, the OR of the REFUSED register
 status[7]  lost, set when a hit is lost or an event overflows the ring, cleared by a clear
 =========  =====================================================================
 
+The following table gives every pad of the chip with its signal, pad cell and
+centre. The order along an edge counts from the south end on the west and
+east edges and from the west end on the north and south edges. Centres are
+in um from the die origin. The table is generated from the final DEF by
+``make pads``, which also writes it as ``doc/pads.csv``.
+
+.. include:: pads.rst
+
 2 SPI
 =====
 

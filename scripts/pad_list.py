@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+# =============================================================================
+# pad_list.py
+# Pad list of the chip from its final DEF
+# =============================================================================
+
+import argparse
+import re
+import sys
+
+supply_signals = {
+    "sg13g2_IOPadVdd": "VDD",
+    "sg13g2_IOPadVss": "VSS",
+    "sg13g2_IOPadIOVdd": "IOVDD",
+    "sg13g2_IOPadIOVss": "IOVSS",
+}
+pad_count = 88
+rotated = {"E", "W", "FE", "FW"}
+
+
+def fail(message):
+    print(f"PAD LIST FAIL: {message}")
+    sys.exit(1)
+
+
+def section(lines, name):
+    start = next((i for i, line in enumerate(lines) if line.startswith(name + " ")), None)
+    end = next((i for i, line in enumerate(lines) if line.startswith("END " + name)), None)
+    if start is None or end is None:
+        fail(f"the DEF has no {name} section")
+    return lines[start + 1:end]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# -----------------------------------------------------------------------------
+# Pad cell sizes
+# -----------------------------------------------------------------------------
+
+def pad_sizes(lef_file):
+    sizes = {}
+    macro = None
+    with open(lef_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# -----------------------------------------------------------------------------
+# Pads in the DEF
+# -----------------------------------------------------------------------------
+
+def read_pads(def_file, sizes):
+    with open(def_file) as handle:
+        lines = handle.read().splitlines()
+
+    units = next((int(line.split()[3]) for line in lines if line.startswith("UNITS DISTANCE")), None)
+    die = next((line for line in lines if line.startswith("DIEAREA")), None)
+    if units is None or die is None:
+        fail("the DEF gives no units or die area")
+    numbers = [int(value) for value in re.findall(r"-?\d+", die)]
+    die_width = (numbers[2] - numbers[0]) / units
+    die_height = (numbers[3] - numbers[1]) / units
+
+    placement = re.compile(r"^\s*- (\S+) (sg13g2_IOPad\w+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)")
+    pads = []
+    for line in section(lines, "COMPONENTS"):
+        match = placement.match(line)
+        if not match:
+            continue
+        instance, cell, x, y, orientation = match.groups()
+        if cell not in sizes:
+            fail(f"no LEF size for {cell}")
+        width, height = sizes[cell]
+        if orientation in rotated:
+            width, height = height, width
+        pads.append({
+            "instance": plain(instance),
+            "cell": cell,
+            "x": int(x) / units + width / 2,
+            "y": int(y) / units + height / 2,
+        })
+
+    # Signal pads reach their chip pin over a special net from the pad pin
+    connection = re.compile(r"^\s*- (\S+) \( PIN (\S+) \) \( (\S+) pad \)")
+    signals = {}
+    for line in section(lines, "SPECIALNETS") + section(lines, "NETS"):
+        match = connection.match(line)
+        if match:
+            signals[plain(match.group(3))] = plain(match.group(2))
+
+    for pad in pads:
+        if pad["cell"] in supply_signals:
+            pad["signal"] = supply_signals[pad["cell"]]
+        elif pad["instance"] in signals:
+            pad["signal"] = signals[pad["instance"]]
+        else:
+            fail(f"{pad['instance']} reaches no chip pin")
+
+        distances = {"west": pad["x"], "east": die_width - pad["x"],
+                     "south": pad["y"], "north": die_height - pad["y"]}
+        pad["edge"] = min(distances, key=distances.get)
+    return pads
+
+
+# -----------------------------------------------------------------------------
+# Order along each edge
+# -----------------------------------------------------------------------------
+
+# West and east count from the south end, north and south from the west end
+def order(pads):
+    edges = ["west", "north", "east", "south"]
+    ordered = []
+    for edge in edges:
+        along = "y" if edge in ("west", "east") else "x"
+        row = sorted((pad for pad in pads if pad["edge"] == edge), key=lambda pad: pad[along])
+        for position, pad in enumerate(row, 1):
+            pad["position"] = position
+            ordered.append(pad)
+    return ordered
+
+
+# -----------------------------------------------------------------------------
+# Output
+# -----------------------------------------------------------------------------
+
+columns = ["edge", "position", "signal", "cell", "instance", "x", "y"]
+titles = ["edge", "order", "signal", "pad cell", "instance", "x (um)", "y (um)"]
+
+
+def cells(pad):
+    return [pad["edge"], str(pad["position"]), pad["signal"], pad["cell"], pad["instance"],
+            f"{pad['x']:.3f}", f"{pad['y']:.3f}"]
+
+
+def write_csv(pads, path, source):
+    with open(path, "w") as handle:
+        handle.write(f"# Generated by scripts/pad_list.py (make pads) from the final DEF of {source}.\n")
+        handle.write("# Do not edit by hand. Pad cell centres in um from the die origin.\n")
+        handle.write(",".join(columns) + "\n")
+        for pad in pads:
+            handle.write(",".join(cells(pad)) + "\n")
+
+
+def write_rst(pads, path, source):
+    rows = [titles] + [cells(pad) for pad in pads]
+    widths = [max(len(row[i]) for row in rows) for i in range(len(titles))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip()
+
+    with open(path, "w") as handle:
+        handle.write(f".. Generated by scripts/pad_list.py (make pads) from the final DEF of {source}.\n")
+        handle.write(".. Do not edit by hand.\n\n")
+        handle.write(rule + "\n" + line(titles) + "\n" + rule + "\n")
+        for row in rows[1:]:
+            handle.write(line(row) + "\n")
+        handle.write(rule + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Pad list from the final DEF")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", required=True, help="the pad library's LEF")
+    parser.add_argument("--source", required=True, help="the run that wrote the DEF")
+    parser.add_argument("--csv", required=True)
+    parser.add_argument("--rst", required=True)
+    options = parser.parse_args()
+
+    pads = order(read_pads(options.def_file, pad_sizes(options.lef)))
+    if len(pads) != pad_count:
+        fail(f"{len(pads)} pads in the DEF, not {pad_count}")
+    signals = [pad["signal"] for pad in pads if pad["cell"] not in supply_signals]
+    if len(set(signals)) != len(signals):
+        fail("a chip pin is reached from more than one pad")
+
+    write_csv(pads, options.csv, options.source)
+    write_rst(pads, options.rst, options.source)
+    counts = {edge: sum(pad["edge"] == edge for pad in pads) for edge in ("west", "north", "east", "south")}
+    print("PAD LIST: " + ", ".join(f"{count} {edge}" for edge, count in counts.items()))
+
+
+if __name__ == "__main__":
+    main()
