@@ -256,30 +256,62 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha
 
 FLOW_VIEWS   := $(FLOW_OUT)/views
 FLOW_MODES   := func mbist scan_shift scan_capture
-FLOW_CORNERS := slow fast
+FLOW_CORNERS := slow typ fast
 
 design_name := aberdovey
 
-# One session a corner, so that each timing view holds its own corner alone
+VIEW_FILES := $(design_name).gds $(design_name).lef $(design_name).v $(design_name)_physical.v \
+              $(foreach corner,$(FLOW_CORNERS),$(design_name)_$(corner).lib $(design_name)_$(corner).spef) \
+              $(foreach mode,$(FLOW_MODES),$(design_name)_$(mode).sdc)
+
+# The typical parasitics are the nominal extraction, which the slow corner
+# holds with its capacitance unit scaled. The unit line goes back to 1 pF.
+# One session a corner, so that each timing view holds its own corner alone.
 flow-views: $(FLOW_OUT)/final.gds
 	@echo "flow: views"
+	@rm -rf $(FLOW_VIEWS)
 	@mkdir -p $(FLOW_VIEWS)
+	@cp $(FLOW_OUT)/final_slow.spef $(FLOW_VIEWS)/$(design_name)_slow.spef
+	@cp $(FLOW_OUT)/final_fast.spef $(FLOW_VIEWS)/$(design_name)_fast.spef
+	@awk '/^\*C_UNIT [0-9.]+ PF$$/ { print "*C_UNIT 1 PF"; units++; next } { print } \
+	    END { if (units != 1) { print "views: no single capacitance unit line in the slow SPEF" > "/dev/stderr"; exit 1 } }' \
+	    $(FLOW_OUT)/final_slow.spef > $(FLOW_VIEWS)/$(design_name)_typ.spef
 	@for corner in $(FLOW_CORNERS); do \
 	    FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) VIEW_CORNER=$$corner \
 	        VIEW_DIR=$(FLOW_VIEWS) $(PNR) $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/$$corner.log 2>&1 \
 	        || { tail -30 $(FLOW_VIEWS)/$$corner.log; exit 1; }; \
-	    cp $(FLOW_OUT)/final_$$corner.spef $(FLOW_VIEWS)/$(design_name)_$$corner.spef; \
 	done
 	@$(foreach mode,$(FLOW_MODES),$(call flow_mode_sdc,$(mode),$(FLOW_VIEWS)/$(design_name)_$(mode).sdc) &&) true
 	@cp $(FLOW_OUT)/final.gds $(FLOW_VIEWS)/$(design_name).gds
 	@cp $(FLOW_OUT)/final.v $(FLOW_VIEWS)/$(design_name).v
-	@ls $(FLOW_VIEWS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-views-check
+
+# Every view must be written, and each Liberty view must hold the chip at
+# its own corner's supply
+VIEW_VOLTAGES := slow:1.08 typ:1.20 fast:1.32
+
+flow-views-check:
+	@missing=0; \
+	for file in $(VIEW_FILES); do \
+	    if [ ! -s $(FLOW_VIEWS)/$$file ]; then echo "views: $$file is missing or empty"; missing=$$((missing + 1)); \
+	    else printf 'VIEW: %-36s %12d bytes\n' $$file $$(stat -c %s $(FLOW_VIEWS)/$$file); fi; \
+	done; \
+	for entry in $(VIEW_VOLTAGES); do \
+	    corner=$${entry%:*}; volts=$${entry#*:}; lib=$(FLOW_VIEWS)/$(design_name)_$$corner.lib; \
+	    grep -q '^ *cell *( *"\?$(design_name)"\? *)' $$lib \
+	        || { echo "views: the $$corner Liberty has no cell $(design_name)"; missing=$$((missing + 1)); }; \
+	    grep -q "^ *nom_voltage *: *$$volts *;" $$lib \
+	        || { echo "views: the $$corner Liberty is not at $$volts V"; missing=$$((missing + 1)); }; \
+	done; \
+	grep -q '^MACRO $(design_name)$$' $(FLOW_VIEWS)/$(design_name).lef \
+	    || { echo "views: the LEF has no macro $(design_name)"; missing=$$((missing + 1)); }; \
+	test $$missing -eq 0
 
 # -----------------------------------------------------------------------------
 # Stage targets
 # -----------------------------------------------------------------------------
 
-.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-views flow-route-picture
+.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-views flow-views-check flow-route-picture
 
 flow-cts: $(FLOW_OUT)/cts.odb
 

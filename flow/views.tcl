@@ -25,6 +25,10 @@ set liberty [dict create \
     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $pdk_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $pdk_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+  typ [list \
+    $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $pdk_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $pdk_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
   fast [list \
     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $pdk_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -44,7 +48,7 @@ foreach file [dict get $liberty $corner] {
 read_db $out_dir/final.odb
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $out_dir/final_$corner.spef
+read_spef -corner $corner $view_dir/${design_name}_$corner.spef
 
 # -----------------------------------------------------------------------------
 # Views
@@ -52,6 +56,11 @@ read_spef -corner $corner $out_dir/final_$corner.spef
 
 write_timing_model -corner $corner -library_name ${design_name}_$corner \
   -cell_name $design_name $view_dir/${design_name}_$corner.lib
+
+# The abstract and the physical netlist do not depend on the corner
 if {$corner eq "slow"} {
   write_abstract_lef $view_dir/$design_name.lef
+
+  # Every instance with its supply pins, fill and the pad ring included
+  write_verilog -include_pwr_gnd $view_dir/${design_name}_physical.v
 }
