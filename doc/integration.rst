@@ -196,26 +196,86 @@ and is not used on a board.
 8 Hand-off views
 ================
 
-The following table lists the views that are handed to chip integration.
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+final routed database, and fails unless every view below is written and not
+empty. Each Liberty view is written in its own session with only that
+corner's libraries loaded, and the target also fails when a Liberty view does
+not hold its own corner's supply voltage. Views for a release are taken from
+one ``make signoff`` run, so that they agree with the GDS and its sign-off
+report.
 
-========  ==================================================  ===============================================
-view      content                                             one per
-========  ==================================================  ===============================================
-GDS       layout with pad ring, seal ring and metal fill      chip
-LEF       outline, pad pins and obstructions                  chip
-Liberty   timing model of the chip                            corner: slow_1p08V_125C, typ_1p20V_25C,
-                                                              fast_1p32V_m40C
-netlist   final Verilog netlist with pads, macros, scan       chip
-          chains and lockup latches
-SPEF      extracted parasitics of the final layout            corner: maximum, nominal and minimum RC
-SDC       constraints                                         mode: func, mbist, scan_shift, scan_capture
-pad list  edge, position, instance, cell and signal of each   chip
-          pad
-========  ==================================================  ===============================================
+The following table lists the views.
 
-``make views`` builds the views from the routed design. ``make signoff``
-rebuilds every stage from a clean checkout to the GDS, runs the sign-off
-command and the project's own checks, and leaves the views of that run. Views
-for a release are taken from one such run, so that they agree with the GDS and
-its sign-off report. Timing is signed off in every mode at the slow and fast
-corners.
+==================================  ===============================================================
+file                                content
+==================================  ===============================================================
+``aberdovey.gds``                   layout with pad ring, seal ring and fill
+``aberdovey.lef``                   abstract: outline, pins and obstructions on every routing layer
+``aberdovey_slow.lib``              timing model at slow_1p08V_125C, func mode
+``aberdovey_typ.lib``               timing model at typ_1p20V_25C, func mode
+``aberdovey_fast.lib``              timing model at fast_1p32V_m40C, func mode
+``aberdovey.v``                     logic netlist: pads, macros, cells, scan chains and lockup
+                                    latches, without fill cells, pad fillers, corners or supplies
+``aberdovey_physical.v``            physical netlist: every instance, fill cells, pad fillers and
+                                    corners included, with the supply pins of every cell connected
+``aberdovey_slow.spef``             parasitics, maximum RC (nominal capacitance times 1.12)
+``aberdovey_typ.spef``              parasitics, nominal RC
+``aberdovey_fast.spef``             parasitics, minimum RC (nominal capacitance times 0.88)
+``aberdovey_func.sdc``              constraints of the func mode, and likewise ``mbist``,
+                                    ``scan_shift`` and ``scan_capture``
+``doc/pads.csv``                    pad list: edge, order, signal, pad cell, instance and centre
+==================================  ===============================================================
+
+The supply pins are in ``aberdovey_physical.v`` alone. The kit's standard
+cells carry their own well taps, so the chip has no tap cells, and the logic
+netlist differs from the physical one only by fill, pad fillers, corners and
+supplies. The pad list is written by ``make pads`` from the final DEF and is
+also given in the interface specification.
+
+The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
+square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
+fill cells, all in the top cell. Every fill cell name starts with
+``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
+for shape. The GDS of run R2's layout is 131 MB with the fill as references,
+against 854 MB with the same fill written flat (run G1).
+
+8.1 Checks of the views
+-----------------------
+
+The following table gives what has checked each view, and what of it no run
+has checked. The receiver should treat the last column as open.
+
+==============  ==========================================  ==========================================
+view            checked by                                  not checked by any run
+==============  ==========================================  ==========================================
+GDS             sign-off DRC with the density rules and     hierarchy as read by tools other than
+                LVS on the flat fill (run R2)               KLayout and Magic
+LEF             cell name and outline; read into OpenROAD   pin shapes and obstructions against the
+                with 74 pins (run G1)                       GDS; use in a floorplan above the chip
+Liberty         cell name and corner supply                 arcs against the chip's own timing at
+                                                            any corner, the typ corner most of all,
+                                                            which sign-off does not time
+logic netlist   the finishing stage's netlist, on which     sign-off simulates and proves its own
+                the project's reset and scan checks ran     netlist, written from the same DEF
+                (run R2)
+physical        written and not empty                       LVS against the GDS; simulation with
+netlist                                                     supplies
+SPEF            slow and fast read by the flow's own        the typical SPEF in any timing run but
+                timing and the Liberty sessions             its Liberty session; sign-off extracts
+                                                            its own parasitics
+SDC             the same files as sign-off reads, with      the expanded copies themselves in any
+                their pieces in place of the source lines   timing run
+pad list        88 pads, each reaching its chip pin,        the positions against the GDS
+                equal to the floorplan's pad table
+==============  ==========================================  ==========================================
+
+The timing models leave out every path exception given with ``-through`` or
+``-to``, the two-cycle ``spi_miso`` path among them, so the receiver applies
+that exception in its own constraints. The output pins keep the pad cells'
+own capacitance limit of about 2.1 pF, below the 10 pF board load that the
+pads' delay tables still cover. Each model maps the I/O supply IOVDD to the
+core voltage of its corner, which a tool that checks supply levels must
+override. In the physical netlist IOVDD and IOVSS are ports, while the core
+supplies VDD and VSS are internal nets fed by their supply pads, although
+the LEF abstract gives them pins. The typical SPEF is the nominal extraction from which the slow and
+fast ones are scaled, rather than an extraction of its own.
