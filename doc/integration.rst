@@ -248,8 +248,8 @@ has checked. The receiver should treat the last column as open.
 ==============  ==========================================  ==========================================
 view            checked by                                  not checked by any run
 ==============  ==========================================  ==========================================
-GDS             sign-off DRC with the density rules and     hierarchy as read by tools other than
-                LVS on the flat fill (run R2)               KLayout and Magic
+GDS             sign-off DRC with the density and extra     hierarchy as read by tools other than
+                rules, and LVS (run G1)                     KLayout and Magic
 LEF             cell name and outline; read into OpenROAD   pin shapes and obstructions against the
                 with 74 pins (run G1)                       GDS; use in a floorplan above the chip
 Liberty         cell name and corner supply                 arcs against the chip's own timing at

@@ -55,3 +55,19 @@ so they are kept as references too.
 
 The LEF abstract of the same run reads into OpenROAD with its 74 pins (70
 signals, VDD, VSS, IOVDD and IOVSS) and the die outline.
+
+3 Sign-off
+==========
+
+The sign-off command's DRC, with the kit's density and extra rules, and its
+LVS ran on the new GDS, each in a run of its own, and both passed as in R2.
+The command reads the GDS flat, and its hold of the GDS to the database
+found no missing shape and no differing cell::
+
+   PASS  drc          3 of 3 items passed, 5280 s
+   PASS  lvs          24 of 24 items passed, 2203 s
+
+The DRC ran 863 rules and the density table with no marker. The density
+table read 41.72% Activ, 19.37% GatPoly, 40.83% to 52.35% on Metal1 to
+Metal5, 45.08% on TopMetal1 and 38.16% on TopMetal2. No other check of the
+sign-off command was run on this GDS.
