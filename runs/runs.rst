@@ -24,6 +24,11 @@ R1     GDS, sign-off          +0.121      0.000     +0.101     122       38     
 B2     bench, gate level      -           -         -          -         -         4      -               ``b2_bench.rst``
 T2     GDS, partial sign-off  +0.329      0.000     +0.108     0         0         4      54,714          ``t2_overflow.rst``
 R2     GDS, sign-off          +0.329      0.000     +0.108     0         0         4      54,714          ``r2_frozen_rtl.rst``
+W1     power and IR on R2    -           -         -          -         -         4      54,714          ``w1_power_window.rst``
+B3     bench, RTL and final   -           -         -          -         -         4      -               ``b3_bench.rst``
+T3     global route, trials   -           -         -          3 (+0.05) -         4      54,714          ``t3_route_margin.rst``
+E1     routed, timing         +0.115      0.000     +0.113     0         0         4      53,970          ``e1_scan_enable.rst``
+G1     GDS, DRC and LVS       +0.329      0.000     +0.108     0         0         4      54,714          ``g1_fill_references.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -31,7 +36,11 @@ of P1 is after detailed placement; global route read +0.707 ns. Cells count
 every instance but fill and taps, pads and macros included. The DRC column
 of R1 and T2 gives the router's own markers; the deck's count is in the
 record. R2 rebuilt T2's layout from a clean checkout, and its synthesized
-netlist and final DEF are byte-identical to T2's.
+netlist and final DEF are byte-identical to T2's. W1, T3 and G1 ran on R2's
+routed or clock-tree database, and the overflow of T3 is the global route
+with 0.05 more held back on every layer than the flow uses (0 at the flow's
+own reserves). ``tdo_pad_load.rst`` compares the TDO pad's load with every
+tri-state and bidirectional pad of the kit.
 
 ``signoff.csv`` holds the sign-off figures of run R2. It is written by the
 sign-off command's ``--record`` option and is not edited by hand.
