@@ -217,3 +217,60 @@ and were not repeated from random starts. The macro's behavior when its rule
 is broken is not characterized by the kit, so the finding of section 3 rests
 on the datasheet, the Liberty views and the bench's model. Mutant 92 has no
 killing test and no proof.
+
+7 Mutant 92 against the specification
+=====================================
+
+A test for mutant 92 was sought from the specification alone, and none
+exists. The mutant can move the cycle in which a hit of channel 1 leaves its
+leaf node, but no count, bin, status pin or refusal that the specification
+defines can differ.
+
+Section 4.2 of the specification makes every channel take the same samples
+on the same adc_clk edges, the CFD channel never stalls and its latency is
+fixed at 15 clk cycles (section 11.1). Baseline and threshold change which
+samples cross, not when a sample moves, and delay and attenuation are common
+to all channels. Channel 1, the partner of channel 2 at the leaf node,
+therefore holds the same sample indices in the same cycles as channel 2
+whatever the pulses or the configuration of either.
+
+The mutant raises ``eor`` on channel 2 up to eight cycles early (the depth of the divide), while its
+last samples are still in the divide. A hit that crosses in those samples
+still leaves the channel and enters the sorter input FIFO. Meanwhile the
+leaf node takes channel 2 as finished and forwards the key of channel 1 as
+its watermark. That key is never later than a hit that channel 2 has yet to
+deliver, because a later hit of channel 1 comes from the same sample or a
+later one and reaches the node in the same cycle or later. The order of hits
+and every watermark bound are kept. A hit of channel 1 may leave the leaf
+node one cycle early, and the root node then waits for the other leaf's
+watermark, which follows the same samples, so by this argument the sorter output is the same.
+Only a check of internal cycle timing could see the mutant, which the
+specification does not define and the bench cannot reach.
+
+The fault itself is reached by the fifth run of ``drain``. An RTL copy with
+the mutant on channel 2 alone, used once and not kept, was built as the
+sign-off bench check builds the bench, with assertions left in. The channel's
+own stream assertion (no hit beside ``eor``) failed at the hit of channel 2 at
+timestamp 0x2bb92 (sample 699), which leaves the channel after its early
+``eor``::
+
+   [461044.0 ns] %Error: cfd_channel.sv:244: Assertion failed in aberdovey_tb.dut.g_cfd[2].u_cfd: 'assert' failed.
+
+The sign-off mutant check removes assertions, and the same run then passes
+on the mutant. The following table gives both checks at commit 7fdd0fb with
+the bench unchanged.
+
+==============================  ====================================
+check                           result
+==============================  ====================================
+bench, 2 threads                17 of 17 items, 73 s, drain passes
+mutants, 3 threads              28 of 30 all, 19 of 20 control, 453 s
+survivor 92                     survives, drain passes on it
+==============================  ====================================
+
+The bench is left as it is, because a further drain case with channel 2
+alone in the divide checks nothing that the fifth run does not already
+reach. Mutant 92 remains a survivor within the bars. A proof that the
+outputs agree would need the sorter with four lockstep channels and was not
+attempted. The comparison of the sorter output of the mutant copy with its
+assertion removed was not run.
