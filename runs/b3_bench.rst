@@ -234,18 +234,19 @@ to all channels. Channel 1, the partner of channel 2 at the leaf node,
 therefore holds the same sample indices in the same cycles as channel 2
 whatever the pulses or the configuration of either.
 
-The mutant raises ``eor`` on channel 2 up to eight cycles early (the depth of the divide), while its
-last samples are still in the divide. A hit that crosses in those samples
-still leaves the channel and enters the sorter input FIFO. Meanwhile the
-leaf node takes channel 2 as finished and forwards the key of channel 1 as
-its watermark. That key is never later than a hit that channel 2 has yet to
-deliver, because a later hit of channel 1 comes from the same sample or a
-later one and reaches the node in the same cycle or later. The order of hits
-and every watermark bound are kept. A hit of channel 1 may leave the leaf
-node one cycle early, and the root node then waits for the other leaf's
-watermark, which follows the same samples, so by this argument the sorter output is the same.
-Only a check of internal cycle timing could see the mutant, which the
-specification does not define and the bench cannot reach.
+The mutant raises ``eor`` on channel 2 up to eight cycles early (the depth of
+the divide), while its last samples are still in the divide. A hit that
+crosses in those samples still leaves the channel and enters the sorter input
+FIFO. Meanwhile the leaf node takes channel 2 as finished and forwards the
+key of channel 1 as its watermark. That key is never later than a hit that
+channel 2 has yet to deliver, because a later hit of channel 1 comes from the
+same sample or a later one and reaches the node in the same cycle or later.
+The order of hits and every watermark bound are kept. A hit of channel 1 may
+leave the leaf node one cycle early, and the root node then waits for the
+other leaf's watermark, which follows the same samples, so by this argument
+the sorter output is the same. Only a check of internal cycle timing could
+see the mutant, which the specification does not define and the bench cannot
+reach.
 
 The fault itself is reached by the fifth run of ``drain``. An RTL copy with
 the mutant on channel 2 alone, used once and not kept, was built as the
