@@ -24,9 +24,9 @@ R1     GDS, sign-off          +0.121      0.000     +0.101     122       38     
 B2     bench, gate level      -           -         -          -         -         4      -               ``b2_bench.rst``
 T2     GDS, partial sign-off  +0.329      0.000     +0.108     0         0         4      54,714          ``t2_overflow.rst``
 R2     GDS, sign-off          +0.329      0.000     +0.108     0         0         4      54,714          ``r2_frozen_rtl.rst``
-W1     power and IR on R2    -           -         -          -         -         4      54,714          ``w1_power_window.rst``
+W1     power and IR on R2     -           -         -          -         -         4      54,714          ``w1_power_window.rst``
 B3     bench, RTL and final   -           -         -          -         -         4      -               ``b3_bench.rst``
-T3     global route, trials   -           -         -          3 (+0.05) -         4      54,714          ``t3_route_margin.rst``
+T3     global route, trials   -           -         -          3 (+.05)  -         4      54,714          ``t3_route_margin.rst``
 E1     routed, timing         +0.115      0.000     +0.113     0         0         4      53,970          ``e1_scan_enable.rst``
 G1     GDS, DRC and LVS       +0.329      0.000     +0.108     0         0         4      54,714          ``g1_fill_references.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
