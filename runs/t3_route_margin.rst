@@ -158,3 +158,89 @@ to the power grid, to placement and repair commands and to the scan stitch
 were outside these trials, although repair buffers and the rail via stacks
 under the TopMetal1 straps both bear on the corner. Each idea was tried on
 one placement, and no seed was varied.
+
+5 Second attempt
+================
+
+A second attempt started from run E1 (R2's floorplan with the scan enable
+tree stage) and looked at the three levers that the floorplan trials left
+out: the power grid at the corner, the repair buffers and the scan stitch
+order. E1 was measured first with the same trial command. At +0.05 it
+overflows by one track on each of two vertical gcell edges in the row below
+the control block's corner (y = 1728 um), with no overflow at the flow's
+adjustments::
+
+   CONGESTION: 2 gcell edges over capacity, 2 tracks
+           comment: capacity:13 usage:14 congestion:1
+           bbox = (1771.2000, 1728.0000) - (1778.4000, 1735.2000) on Layer -
+           comment: capacity:18 usage:19 congestion:1
+           bbox = (1807.2000, 1728.0000) - (1814.4000, 1735.2000) on Layer -
+
+5.1 Power grid at the corner
+----------------------------
+
+The first edge has five vertical tracks fewer than the second. A query of
+the clock tree database over the corner found the reason. A VSS TopMetal1
+strap crosses the gcell, and under it stands a rail via stack of four cuts
+(x = 1772.96 to 1774.48 um, from Metal1 up through Metal5) at every VSS
+rail, one each 7.56 um. Together the stacks take the five tracks that the
+gcell lacks at +0.05, on Metal2 and Metal4. No other supply shape lies
+in the two gcells. The Metal5 SRAM stripes start east of
+x = 1820 um and the TopMetal2 strap at y = 1734 um blocks no signal layer.
+
+The grid is therefore the cause of one of the two edges, and the cheapest
+justified change is a narrower stack. Trial V1 set the rail vias to two
+columns (``rail_via_columns`` 2 in place of 4), which halves each stack and
+returns about two tracks on each of Metal2 and Metal4 at every strap column
+in the core. Two cuts a layer still carry 0.8 mA by the kit's limit. A
+stack feeds the part of one rail row that lies between two straps, which
+is estimated at tens of microamperes at the sustained workload. Doubling
+the via resistance of the stack, a few ohms, adds well under 0.1 mV, which is below
+0.01% of the supply against the 1.00% of run R2's IR result, so the change
+costs no noticeable drop. No IR run was made on it.
+
+The following table gives the overflow of E1 and of trial V1 in gcell
+edges, each one track, at the clock tree stage, the gcells at 90% or more
+of their capacity at each adjustment, and the setup WNS of func at the slow
+corner after the clock tree. E1's figures are those of its rebuild after
+V1, which matched the first measurement.
+
+==  ==========================  =====  ====  ===============  ==============  ==========
+#   change against E1           +0.05  flow  at 90%, +0.05    at 90%, flow    tree WNS
+==  ==========================  =====  ====  ===============  ==============  ==========
+E1  none                        2      0     1,263            397             -0.514 ns
+V1  rail vias of two columns    1      2     1,105            324             -0.515 ns
+==  ==========================  =====  ====  ===============  ==============  ==========
+
+V1 freed the strap column. The gcell at x = 1771.2 um left the report, and
+the gcells at 90% or more of their capacity fell at both adjustments. The peak did not go away, however. It moved
+east into gcells that the grid does not touch, at x = 1792.8 um with capacity 18 at +0.05 and at
+x = 1800.0 and 1807.2 um with capacity 19 at the flow's adjustments, where
+V1 overflows by two tracks and would stop the route stage. The pdn stage
+changes the placement that follows it (V1 had 54,028 nets after repair
+against E1's 53,849), so the demand at the corner moved by about as much
+as the grid gave back. As in the floorplan trials, the overflow of one
+idea shifts between gcells of the same corner by one or two tracks. V1 was
+not adopted and ``rail_via_columns`` stays at 4.
+
+The map of V1 at +0.05 is ``t3_congestion_via_columns.png``, drawn by the
+congestion report stage as in section 3.
+
+5.2 Repair buffers and scan stitch
+----------------------------------
+
+The repair buffers at the corner and the stitch hops that cross the pinch
+were not tried, because no time was left for them after trial V1. The
+figures of section 1 (151 nets from scan flip-flops and 125 from repair
+buffers through the corner) still point at both. Each would need a trial
+of its own on E1, judged at the same two adjustments.
+
+5.3 Not done
+------------
+
+Only one trial was run, on one placement, without a seed change, and
+nothing went through detailed routing. The floorplan check was started on
+V1's placement while the rebuild of E1 rewrote the placement, so its result
+is not counted. The IR cost of V1 is an estimate by reasoning, not a run.
+The build folder was rebuilt with E1's settings after V1 and holds E1's
+databases again.
