@@ -153,7 +153,7 @@ mode           clocks                                    case analysis
 func           clk, adc_clk, tck as in 3.1               test_mode = 0
 mbist          as func                                   test_mode = 0, BIST active
 scan_shift     clk and adc_clk at 40 ns, tck at 100 ns   test_mode = 1, scan_en = 1
-scan_capture   as scan_shift                             test_mode = 1, scan_en = 0
+scan_capture   as scan_shift                             test_mode = 1, scan_en free
 =============  ========================================  ==========================
 
 In ``test_mode`` the reset synchronizers are bypassed so that ``rst_n`` drives
@@ -759,6 +759,19 @@ tck. In scan_shift and scan_capture the tester drives clk and adc_clk in phase
 at 25 MHz, so every path between the two trees, lockup latches included, is
 timed as an ordinary path and their latencies must agree to within the hold
 margin of those paths.
+
+Scan enable leaves its AND gate with ``test_mode`` through a buffer tree
+that the flow builds after global placement and keeps from later repair.
+Each leaf buffer drives at most eight scan flip-flops or SRAM enable gates of
+one floorplan region, the next level joins up to eight leaf buffers of the
+same region, and the upper levels span the core, so that every pin is six
+cells from the gate. The SRAM enables take scan enable on the inverting
+input of their gates, with the same polarity and depth as the flip-flops.
+The scan_capture mode leaves scan enable free with the tester's budget of
+1 ns to 10 ns after the edge at 25 MHz, so its setup and hold are checked at
+every scan flip-flop and SRAM enable gate. In run E1 the tree's insertion
+delay was 1.42 ns to 2.09 ns at the slow corner, with at least 26 ns of setup
+and 0.67 ns of hold slack.
 
 15 Power grid
 =============
