@@ -244,3 +244,16 @@ V1's placement while the rebuild of E1 rewrote the placement, so its result
 is not counted. The IR cost of V1 is an estimate by reasoning, not a run.
 The build folder was rebuilt with E1's settings after V1 and holds E1's
 databases again.
+
+6 Map of the released layout
+============================
+
+The clock-tree database of run R3 is byte-identical to E1's (the same
+``cts.def`` checksum), so E1's trial at +0.05 is also R3's. Its map,
+``t3_congestion_r3.png``, was drawn by the same command on that database::
+
+   CONGESTION: map build/flow/congestion_cts_0.05.png: 53849 nets, gcell 7.20 um, highest usage 104%, 1263 gcells at 90% or more, 2 in the congestion report
+
+Against R2's map at +0.05 (``t3_congestion_r2.png``, 3 tracks) the peak is
+in the same corner with 2 tracks. The finding stays open: no attempt gave
+zero overflow with 0.05 more held back on every layer.
