@@ -110,10 +110,14 @@ reason = "the board load of 10 pF lies within the tables of the 16 mA pads but a
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 
+# The second stage of a synchronizer is a scan flip-flop, whose scan mux
+# takes the scan enable from adc0_data[9]. The enable is held low outside
+# test_mode and is free only in scan_capture, where it selects the chain.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
-reason = "outside pins that the SPI slave oversamples through two-flop synchronizers"
+scheme   = "synchroniser"
+from     = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+gated_by = ["adc0_data[9]"]
+reason   = "outside pins that the SPI slave oversamples through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -131,9 +135,10 @@ from   = ["u_regs.run_req*", "u_run_sync.run_wr_en*"]
 reason = "run enable into adc_clk and its acknowledge back into clk, each a level through one synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.mbist_req*", "u_regs.mbist_ack*"]
-reason = "four-phase BIST request handshake between tck and clk"
+scheme   = "synchroniser"
+from     = ["u_tap.mbist_req*", "u_regs.mbist_ack*"]
+gated_by = ["adc0_data[9]"]
+reason   = "four-phase BIST request handshake between tck and clk"
 
 [[crossing]]
 scheme = "synchroniser"
