@@ -18,9 +18,9 @@ adc_clk flip-flop is on a chain. The 79 tck flip-flops of the TAP and its reset
 synchronizer are not, and they are tested through the TAP pins with IDCODE,
 BYPASS and the register lengths.
 
-The figures in this document come from run R2, the full pass from the frozen
-RTL. Chain lengths, lockup latches and the BIST duration were measured on its
-final netlist.
+The figures in this document come from run R3, the release run from a clean
+checkout. Chain lengths, lockup latches and the BIST duration were measured on
+its final netlist.
 
 2 Test access port
 ==================
@@ -202,7 +202,7 @@ functional values on status[7:0]. The other ADC data pads keep feeding their
 capture registers, so the tester drives them as the patterns give.
 
 Every clk and adc_clk flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1`` or
-``_2``), 9,892 in run R2. A lockup latch (``sg13g2_dllrq_1``) follows the last
+``_2``), 9,892 in run R3. A lockup latch (``sg13g2_dllrq_1``) follows the last
 flip-flop of a clock domain wherever a chain passes to the other domain. It is
 transparent while the clock of that flip-flop is low, so it adds no shift
 cycle.
@@ -212,7 +212,7 @@ cycle.
 
 The chains are stitched by placement in horizontal stripes from south to
 north, which go to the scan-in pads in the same order. The following table
-lists the chains of run R2. Lengths count flip-flops and equal the number of
+lists the chains of run R3. Lengths count flip-flops and equal the number of
 shift cycles from scan-in to scan-out. The flip-flops per clock and the
 lockup latches were counted by tracing each chain through the final netlist,
 and they agree with the stitch report (9,892 flip-flops, 95 lockup latches).
@@ -273,7 +273,7 @@ The procedure is as follows.
    scan flip-flop at once in test mode.
 4. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
-   and 1,237 cycles load every chain of run R2.
+   and 1,237 cycles load every chain of run R3.
 5. Capture with scan enable low and one pulse of clk and adc_clk together.
 6. Unload each pattern while the next one is loaded.
 7. Leave test mode by resetting the TAP or loading another instruction, and
@@ -291,7 +291,7 @@ as many cycles as the longest chain plus 16. The length of a chain is
 measured as the delay of the first bit that leaves it, and every later bit
 must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
-a wrong length fails. In run R2 every chain was measured at its stitched
+a wrong length fails. In run R3 every chain was measured at its stitched
 length with no mismatch.
 
 5 Four-state reset check
@@ -318,13 +318,13 @@ simulation. Each pin must hold its reset value for 5 us from three clk cycles
 after each release. Data registers may stay unknown, because no control
 decision reads them before they are written. They are the ADC capture
 registers, the FIFO storage, the SRAM output registers, the histogram count
-registers and the timestamps held in the pipeline. In run R2 the check passed
+registers and the timestamps held in the pipeline. In run R3 the check passed
 on the RTL, the synthesized netlist and the final netlist.
 
 6 Not checked
 =============
 
-The following items were not checked in run R2.
+The following items were not checked in run R3.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and capture was timed
