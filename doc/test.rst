@@ -256,9 +256,9 @@ scan outputs (status[7:0])        valid 10 ns before the next rising edge of
 load on each output               10 pF
 ================================  ============================================
 
-In run R2 the sign-off timing of both scan modes met these budgets, with a
-worst setup slack of +2.638 ns at the slow corner and a worst hold slack of
-+0.108 ns at the fast corner.
+In run R3 the sign-off timing of both scan modes met these budgets, with a
+worst setup slack of +1.787 ns at the slow corner and a worst hold slack of
++0.116 ns at the fast corner.
 
 4.4 Procedure
 -------------
