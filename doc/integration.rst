@@ -20,8 +20,8 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip. Figures
-come from run R2, the full pass from the frozen RTL, which is not signed off
-(section 9).
+come from run R3, the release run from a clean checkout, which is not signed
+off (section 9). A figure from another run names that run.
 
 2 Supplies and pads
 ===================
@@ -48,24 +48,24 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R2 gave 58.4 mW at the typical corner in the func
-mode, as the average over the bench's whole workload run of 558 us. About
-150 us of that run carry pulse trains on the four positron channels at the
-full rate of one pulse every 6 samples, with a muon every 203 samples. The
-rest is configuration, clearing, readout over SPI and the drains, during
-which the CFD clocks are gated off. The power at the sustained full rate is
-therefore higher than this figure and was not measured. The following table
-breaks the figure down.
+The power check of run R3 gave 94.99 mW at the typical corner in the func
+mode, over the saturated window of the bench's workload run. The window is
+the 50 us from 108.3 us to 158.3 us of the run. In it every positron channel
+pulses at the full rate of one pulse every 6 samples, and a muon every 203
+samples opens a gate of 200 samples, so the gates tile the time and the
+histogram bins one hit every two cycles. Configuration, clearing, readout
+over SPI and the drains lie outside the window. The static drop of section
+2.3 is judged at this power. The following table breaks the figure down.
 
 ============================  ==========
 part                          power
 ============================  ==========
-clock network                 16.53 mW
-sequential cells              39.32 mW
-combinational cells           1.88 mW
-SRAM macros                   0.60 mW
-pad cells                     0.07 mW
-total                         58.40 mW
+clock network                 24.03 mW
+sequential cells              58.61 mW
+combinational cells           7.18 mW
+SRAM macros                   5.08 mW
+pad cells                     0.08 mW
+total                         94.99 mW
 of which leakage              0.02 mW
 ============================  ==========
 
@@ -144,16 +144,16 @@ pads and corners behind this rule.
 
 The outputs are timed against the clock that launches them. The following
 table gives the budget of each output and its worst slack at the slow corner
-in run R2, with the 10 pF board load on every output.
+in run R3, with the 10 pF board load on every output.
 
 ===========  ======================================================  =============
 output       budget                                                  slack
 ===========  ======================================================  =============
-spi_miso     valid 12 ns after the clk edge at its pad, over two      +4.098 ns
+spi_miso     valid 12 ns after the clk edge at its pad, over two      +3.961 ns
              clk cycles
-status[7:0]  settled within one clk period of the clk edge at its     +0.227 ns
+status[7:0]  settled within one clk period of the clk edge at its     +0.097 ns
              pad
-jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.724 ns
+jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.877 ns
              35 ns before the next rising edge at 10 MHz
 ===========  ======================================================  =============
 
