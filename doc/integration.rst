@@ -355,8 +355,9 @@ The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
 square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
 fill cells, all in the top cell. Every fill cell name starts with
 ``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
-for shape. The GDS of run R2's layout is 131 MB with the fill as references,
-against 854 MB with the same fill written flat (run G1).
+for shape. The GDS of run R3 is 131 MB with the fill as references. R2's
+layout gave 854 MB with its fill written flat and 131 MB as references (run
+G1).
 
 8.1 Checks of the views
 -----------------------
@@ -376,7 +377,7 @@ Liberty         cell name and corner supply                 arcs against the chi
                                                             which sign-off does not time
 logic netlist   the finishing stage's netlist, on which     sign-off simulates and proves its own
                 the project's reset and scan checks ran     netlist, written from the same DEF
-                (run R2)
+                (run R3)
 physical        written and not empty                       LVS against the GDS; simulation with
 netlist                                                     supplies
 SPEF            slow and fast read by the flow's own        the typical SPEF in any timing run but
