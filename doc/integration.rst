@@ -403,12 +403,19 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-Run R2 ended SIGNOFF OPEN, and the chip is not signed off. The following
-items are open or were not checked.
+The chip is not signed off. In run R3 the sign-off crossing check failed and
+the electrical check was left open. The following items are open or were not
+checked.
 
+- The crossing check fails in the scan_capture mode. It finds the scan
+  enable (``adc0_data[9]``) in the logic between the two stages of four
+  synchronizers: those of ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``, and
+  the one that takes the BIST request into clk. It found no fault in the
+  func and mbist modes, and it does not search the scan_shift mode.
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5), which leaves the
-  electrical check open in every mode and corner.
+  the 10 pF board load of the requirements (section 2.5). Run R3 found
+  10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
+  leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad
   delays beyond 10 pF are not given by the kit.
 - The inputs of the output pads were not checked for antenna rules, because
