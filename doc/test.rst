@@ -324,8 +324,12 @@ on the RTL, the synthesized netlist and the final netlist.
 6 Not checked
 =============
 
-The following items were not checked in run R3.
+The following items failed or were not checked in run R3.
 
+- The sign-off crossing check failed in the scan_capture mode. It finds the
+  scan enable in the logic between the two stages of the synchronizers of
+  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and the BIST request
+  (Aberdovey-TDC integration notes, section 9).
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and capture was timed
   but not simulated with patterns.
