@@ -77,21 +77,23 @@ left out.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of run R2 at the workload power,
-with ideal supplies at the five feed straps of each rail.
+current. The following table gives the drop of run R3 at the power of the
+saturated window (section 2.2), with ideal supplies at the five feed straps
+of each rail. Several cells share the worst voltage, and the table gives
+the position of one of them in die coordinates.
 
-=====  ==============  ===================  ==========================
-rail   worst drop      at 1.25 x workload   worst point (um)
-=====  ==============  ===================  ==========================
-VDD    8.44 mV, 0.70%  10.6 mV, 0.88%       (989.3, 941.5)
-VSS    8.51 mV, 0.71%  10.6 mV, 0.89%       (1005.9, 1988.5)
-=====  ==============  ===================  ==========================
+=====  ===============  ===================  ==========================
+rail   worst drop       at 1.25 x workload   worst point (um)
+=====  ===============  ===================  ==========================
+VDD    11.29 mV, 0.94%  14.1 mV, 1.18%       (2080.5, 1462.5)
+VSS    12.60 mV, 1.05%  15.7 mV, 1.31%       (1042.2, 1466.9)
+=====  ===============  ===================  ==========================
 
 For the same reason the 1.6% limit holds for a sustained power of up to
-2.25 times the figure of section 2.2 (about 131 mW). The
-current of the pads themselves is left out, and IOVDD and IOVSS were not
-analysed because they feed no core cell. The drop in the package and the
-board adds to these figures.
+1.52 times the figure of section 2.2 (about 145 mW). The current of the pads
+themselves is left out, and IOVDD and IOVSS were not analysed because they
+feed no core cell. The drop in the package and the board adds to these
+figures.
 
 2.4 Pad ring
 ------------
