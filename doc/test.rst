@@ -177,15 +177,18 @@ read MBIST_STATUS                                  18           216
 total                                              38           10,707
 =================================================  ===========  ===========
 
-The gate-level run mbist of run R2 measured 10,596 core cycles on the final
-netlist, the same from all four start states, from the start of the
-MBIST_RUN instruction scan to the end of the MBIST_STATUS read that showed
-done. It reads MBIST_STATUS repeatedly and leaves out the TAP reset. The
-limit is 50,000 cycles.
+The gate-level run mbist of run R3 measured 10,596 core cycles on the final
+netlist in a four-state simulation, from the start of the MBIST_RUN
+instruction scan to the end of the MBIST_STATUS read that showed done. It
+reads MBIST_STATUS repeatedly and leaves out the TAP reset. The limit is
+50,000 cycles.
 
-The gate-level run mbist_fault of run R2 made one cell of macro 3 (bit 17 of
-word 300) stuck at 1. MBIST_STATUS then showed fail bit 3 alone, with done
-set, on the synthesized and the final netlist from all four start states.
+The gate-level run mbist_fault of run R3 made one cell (bit 17 of word 300)
+stuck at 1 in each of the ten macros in turn, one BIST for each, on the final
+netlist. Every BIST showed the fail bit of its faulty macro alone, with done
+set, so that the BIST with macro 3 faulty read 0x0041. The first BIST also
+showed the refused bit, because the run loads MBIST_RUN a second time while
+that BIST is active.
 
 4 Scan
 ======
