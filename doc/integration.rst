@@ -20,8 +20,8 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip. Figures
-come from run R2, the full pass from the frozen RTL, which is not signed off
-(section 9).
+come from run R3, the release run from a clean checkout, which is not signed
+off (section 9). A figure from another run names that run.
 
 2 Supplies and pads
 ===================
@@ -48,24 +48,24 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R2 gave 58.4 mW at the typical corner in the func
-mode, as the average over the bench's whole workload run of 558 us. About
-150 us of that run carry pulse trains on the four positron channels at the
-full rate of one pulse every 6 samples, with a muon every 203 samples. The
-rest is configuration, clearing, readout over SPI and the drains, during
-which the CFD clocks are gated off. The power at the sustained full rate is
-therefore higher than this figure and was not measured. The following table
-breaks the figure down.
+The power check of run R3 gave 94.99 mW at the typical corner in the func
+mode, over the saturated window of the bench's workload run. The window is
+the 50 us from 108.3 us to 158.3 us of the run. In it every positron channel
+pulses at the full rate of one pulse every 6 samples, and a muon every 203
+samples opens a gate of 200 samples, so the gates tile the time and the
+histogram bins one hit every two cycles. Configuration, clearing, readout
+over SPI and the drains lie outside the window. The static drop of section
+2.3 is judged at this power. The following table breaks the figure down.
 
 ============================  ==========
 part                          power
 ============================  ==========
-clock network                 16.53 mW
-sequential cells              39.32 mW
-combinational cells           1.88 mW
-SRAM macros                   0.60 mW
-pad cells                     0.07 mW
-total                         58.40 mW
+clock network                 24.03 mW
+sequential cells              58.61 mW
+combinational cells           7.18 mW
+SRAM macros                   5.08 mW
+pad cells                     0.08 mW
+total                         94.99 mW
 of which leakage              0.02 mW
 ============================  ==========
 
@@ -77,21 +77,23 @@ left out.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of run R2 at the workload power,
-with ideal supplies at the five feed straps of each rail.
+current. The following table gives the drop of run R3 at the power of the
+saturated window (section 2.2), with ideal supplies at the five feed straps
+of each rail. Several cells share the worst voltage, and the table gives
+the position of one of them in die coordinates.
 
-=====  ==============  ===================  ==========================
-rail   worst drop      at 1.25 x workload   worst point (um)
-=====  ==============  ===================  ==========================
-VDD    8.44 mV, 0.70%  10.6 mV, 0.88%       (989.3, 941.5)
-VSS    8.51 mV, 0.71%  10.6 mV, 0.89%       (1005.9, 1988.5)
-=====  ==============  ===================  ==========================
+=====  ===============  ===================  ==========================
+rail   worst drop       at 1.25 x workload   worst point (um)
+=====  ===============  ===================  ==========================
+VDD    11.29 mV, 0.94%  14.1 mV, 1.18%       (2080.5, 1462.5)
+VSS    12.60 mV, 1.05%  15.7 mV, 1.31%       (1042.2, 1466.9)
+=====  ===============  ===================  ==========================
 
 For the same reason the 1.6% limit holds for a sustained power of up to
-2.25 times the figure of section 2.2 (about 131 mW). The
-current of the pads themselves is left out, and IOVDD and IOVSS were not
-analysed because they feed no core cell. The drop in the package and the
-board adds to these figures.
+1.52 times the figure of section 2.2 (about 145 mW). The current of the pads
+themselves is left out, and IOVDD and IOVSS were not analysed because they
+feed no core cell. The drop in the package and the board adds to these
+figures.
 
 2.4 Pad ring
 ------------
@@ -144,16 +146,16 @@ pads and corners behind this rule.
 
 The outputs are timed against the clock that launches them. The following
 table gives the budget of each output and its worst slack at the slow corner
-in run R2, with the 10 pF board load on every output.
+in run R3, with the 10 pF board load on every output.
 
 ===========  ======================================================  =============
 output       budget                                                  slack
 ===========  ======================================================  =============
-spi_miso     valid 12 ns after the clk edge at its pad, over two      +4.098 ns
+spi_miso     valid 12 ns after the clk edge at its pad, over two      +3.961 ns
              clk cycles
-status[7:0]  settled within one clk period of the clk edge at its     +0.227 ns
+status[7:0]  settled within one clk period of the clk edge at its     +0.097 ns
              pad
-jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.724 ns
+jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.877 ns
              35 ns before the next rising edge at 10 MHz
 ===========  ======================================================  =============
 
@@ -355,8 +357,9 @@ The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
 square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
 fill cells, all in the top cell. Every fill cell name starts with
 ``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
-for shape. The GDS of run R2's layout is 131 MB with the fill as references,
-against 854 MB with the same fill written flat (run G1).
+for shape. The GDS of run R3 is 131 MB with the fill as references. R2's
+layout gave 854 MB with its fill written flat and 131 MB as references (run
+G1).
 
 8.1 Checks of the views
 -----------------------
@@ -376,7 +379,7 @@ Liberty         cell name and corner supply                 arcs against the chi
                                                             which sign-off does not time
 logic netlist   the finishing stage's netlist, on which     sign-off simulates and proves its own
                 the project's reset and scan checks ran     netlist, written from the same DEF
-                (run R2)
+                (run R3)
 physical        written and not empty                       LVS against the GDS; simulation with
 netlist                                                     supplies
 SPEF            slow and fast read by the flow's own        the typical SPEF in any timing run but
@@ -402,12 +405,19 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-Run R2 ended SIGNOFF OPEN, and the chip is not signed off. The following
-items are open or were not checked.
+The chip is not signed off. In run R3 the sign-off crossing check failed and
+the electrical check was left open. The following items are open or were not
+checked.
 
+- The crossing check fails in the scan_capture mode. It finds the scan
+  enable (``adc0_data[9]``) in the logic between the two stages of four
+  synchronizers: those of ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``, and
+  the one that takes the BIST request into clk. It found no fault in the
+  func and mbist modes, and it does not search the scan_shift mode.
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5), which leaves the
-  electrical check open in every mode and corner.
+  the 10 pF board load of the requirements (section 2.5). Run R3 found
+  10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
+  leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad
   delays beyond 10 pF are not given by the kit.
 - The inputs of the output pads were not checked for antenna rules, because
