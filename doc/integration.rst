@@ -20,7 +20,7 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip. Figures
-come from run R3, the release run from a clean checkout, which is not signed
+come from run R4, the release run from a clean checkout, which is not signed
 off (section 9). A figure from another run names that run.
 
 2 Supplies and pads
@@ -48,7 +48,7 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R3 gave 94.99 mW at the typical corner in the func
+The power check of run R4 gave 94.99 mW at the typical corner in the func
 mode, over the saturated window of the bench's workload run. The window is
 the 50 us from 108.3 us to 158.3 us of the run. In it every positron channel
 pulses at the full rate of one pulse every 6 samples, and a muon every 203
@@ -77,7 +77,7 @@ left out.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of run R3 at the power of the
+current. The following table gives the drop of run R4 at the power of the
 saturated window (section 2.2), with ideal supplies at the five feed straps
 of each rail. Several cells share the worst voltage, and the table gives
 the position of one of them in die coordinates.
@@ -146,7 +146,7 @@ pads and corners behind this rule.
 
 The outputs are timed against the clock that launches them. The following
 table gives the budget of each output and its worst slack at the slow corner
-in run R3, with the 10 pF board load on every output.
+in run R4, with the 10 pF board load on every output.
 
 ===========  ======================================================  =============
 output       budget                                                  slack
@@ -357,7 +357,7 @@ The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
 square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
 fill cells, all in the top cell. Every fill cell name starts with
 ``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
-for shape. The GDS of run R3 is 131 MB with the fill as references. R2's
+for shape. The GDS of run R4 is 131 MB with the fill as references. R2's
 layout gave 854 MB with its fill written flat and 131 MB as references (run
 G1).
 
@@ -371,7 +371,7 @@ has checked. The receiver should treat the last column as open.
 view            checked by                                  not checked by any run
 ==============  ==========================================  ==========================================
 GDS             sign-off DRC with the density and extra     hierarchy as read by tools other than
-                rules, and LVS (run G1)                     KLayout and Magic
+                rules, and LVS (runs G1 and R4)             KLayout and Magic
 LEF             cell name and outline; read into OpenROAD   pin shapes and obstructions against the
                 with 74 pins (run G1)                       GDS; use in a floorplan above the chip
 Liberty         cell name and corner supply                 arcs against the chip's own timing at
@@ -379,7 +379,7 @@ Liberty         cell name and corner supply                 arcs against the chi
                                                             which sign-off does not time
 logic netlist   the finishing stage's netlist, on which     sign-off simulates and proves its own
                 the project's reset and scan checks ran     netlist, written from the same DEF
-                (run R3)
+                (run R4)
 physical        written and not empty                       LVS against the GDS; simulation with
 netlist                                                     supplies
 SPEF            slow and fast read by the flow's own        the typical SPEF in any timing run but
@@ -405,17 +405,12 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-The chip is not signed off. In run R3 the sign-off crossing check failed and
-the electrical check was left open. The following items are open or were not
+The chip is not signed off. Run R4 ended SIGNOFF OPEN with the electrical
+check open on the TDO load. The following items are open or were not
 checked.
 
-- The crossing check fails in the scan_capture mode. It finds the scan
-  enable (``adc0_data[9]``) in the logic between the two stages of four
-  synchronizers: those of ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``, and
-  the one that takes the BIST request into clk. It found no fault in the
-  func and mbist modes, and it does not search the scan_shift mode.
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5). Run R3 found
+  the 10 pF board load of the requirements (section 2.5). Run R4 found
   10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
   leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad

@@ -29,6 +29,8 @@ B3     bench, RTL and final   -           -         -          -         -      
 T3     global route, trials   -           -         -          3 (+.05)  -         4      54,714          ``t3_route_margin.rst``
 E1     routed, timing         +0.115      0.000     +0.113     0         0         4      53,970          ``e1_scan_enable.rst``
 G1     GDS, DRC and LVS       +0.329      0.000     +0.108     0         0         4      54,714          ``g1_fill_references.rst``
+R3     GDS, sign-off (fail)   +0.097      0.000     +0.116     0         -         4      53,970          ``r4_release.rst``
+R4     GDS, sign-off, views   +0.097      0.000     +0.116     0         0         4      53,970          ``r4_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -42,5 +44,6 @@ with 0.05 more held back on every layer than the flow uses (0 at the flow's
 own reserves). ``tdo_pad_load.rst`` compares the TDO pad's load with every
 tri-state and bidirectional pad of the kit.
 
-``signoff.csv`` holds the sign-off figures of run R2. It is written by the
+R3 and R4 give the sign-off command's slacks, and R4 is release 1.0.
+``signoff.csv`` holds the sign-off figures of run R4. It is written by the
 sign-off command's ``--record`` option and is not edited by hand.
