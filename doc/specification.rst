@@ -411,16 +411,48 @@ runs, run start, clear, readout and another BIST are refused. After a BIST the
 macros hold a March background, so ``hist_dirty`` is set and a run start is
 refused until a clear has completed.
 
-``rst_n`` stops a BIST at once. Because it clears the BIST enable and the
-BIST memory enable together and asynchronously, ``A_BIST_EN`` falls in the
-cycle after the last BIST access, which breaks the macro datasheet's rule of
-one idle cycle on either side of a change of ``A_BIST_EN`` (Operation
-Tables). The kit's Liberty views hold no timing check on ``A_BIST_EN``,
-``A_CLK`` and ``A_BIST_CLK`` are one net, and only the word of that last
-access is at risk. The SRAM contents are undefined after ``rst_n`` in any
-case, and ``hist_dirty`` requires a clear before the next run, so the breach
-has no effect on the function. The SRAM model of the testbench reports it as
-a warning.
+8.4 Stopping a BIST
+-------------------
+
+The macro allows no access in the clk cycle before and the clk cycle after a
+change of ``A_BIST_EN`` (datasheet, Operation Tables). The normal sequence of
+section 8.3 keeps this rule, and so does every way in which a BIST can end
+early. The following table gives, for each, when ``A_BIST_EN`` falls.
+
+=============================  ===========================================================
+event                          behaviour
+=============================  ===========================================================
+``rst_n`` low, in any cycle    The sequencer and both memory enables are cleared at once.
+                               The port select has no asynchronous reset and falls at the
+                               first clk edge of the reset, so that edge and the two after
+                               it carry no access.
+``jtag_trst_n`` low, or        The BIST is not stopped. Only the TAP's own registers are
+Test-Logic-Reset               reset, the BIST request among them. The BIST runs to its
+                               end, and ``A_BIST_EN`` falls in the normal sequence.
+power-up                       ``rst_n`` is low from power-up. The port select powers up at
+                               an unknown level and is cleared at the first clk edge of the
+                               reset, while the memory enables are already low.
+``SCAN_MODE`` loaded           Not allowed, as described below.
+=============================  ===========================================================
+
+``rst_n`` must be low for at least 20 ns, so at least two clk edges fall
+within it. If clk does not run while ``rst_n`` is low, the port select keeps
+its level until clk starts. No access can take place without a clk edge, and
+the release synchronizer holds the core in reset for two more edges after
+``rst_n`` rises, so the first edge clears the select with the memory enables
+low on both sides. The SRAM contents are undefined after ``rst_n``, and
+``hist_dirty`` requires a clear before the next run.
+
+``SCAN_MODE`` must not be loaded while ``bist_active`` is set. ``test_mode``
+comes from the TAP on ``jtag_tck``, asynchronous to clk, and gates
+``A_BIST_EN`` in every wrapper directly so that scan data never reaches the port
+select. Ordering it against the BIST accesses would need a clk-domain
+handshake in the path of ``test_mode``, on which scan capture would then
+depend. The tester reads ``bist_active`` low through ``MBIST_STATUS``, or
+stops the BIST with ``rst_n`` and at least one clk edge, before it loads
+``SCAN_MODE``. In ``test_mode`` the port select holds scan data, so
+``SCAN_MODE`` is also left with ``rst_n`` low, and ``rst_n`` is released only
+after at least one clk edge has cleared the select.
 
 9 Run control
 =============
