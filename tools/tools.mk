@@ -92,30 +92,31 @@ comma := ,
 # Own chip checks
 # -----------------------------------------------------------------------------
 
-# Four-state reset check of the RTL or a netlist.
-# $(call reset_check,SOURCES,LOG)
+# Four-state reset check of the RTL or a netlist, with the testbench list
+# LIST if one is given.
+# $(call reset_check,SOURCES,LOG[,LIST])
 define reset_check
 mkdir -p $(dir $(2))
 tclsh scripts/reset_check.tcl $(2) $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 \
-    -f tests/reset/reset_x_tb.f $(1) --top reset_x_tb --seed 1 +sram_init_x
+    -f $(or $(3),tests/reset/reset_x_tb.f) $(1) --top reset_x_tb --seed 1 +sram_init_x
 endef
 
 # Scan shift through every chain of a stitched netlist.
-# $(call scan_check,NETLIST,STITCH_LOG,OUT)
+# $(call scan_check,NETLIST,STITCH_LOG,OUT[,LIST])
 define scan_check
 mkdir -p $(3)
 tclsh scripts/scan_chains.tcl $(2) $(3)/chains.f
 tclsh scripts/scan_check.tcl $(3)/scan.log $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 \
-    -f tests/scan/scan_shift_tb.f -f $(3)/chains.f $(1) --top scan_shift_tb --seed 1
+    -f $(or $(4),tests/scan/scan_shift_tb.f) -f $(3)/chains.f $(1) --top scan_shift_tb --seed 1
 endef
 
 # One run of the chip bench on a netlist, four-state from an unknown start.
 # The bench ends every run with BENCH PASS or BENCH FAIL, so that line is
 # required as well as a clean exit.
-# $(call gate_bench,NETLIST,LOG,PLUSARGS)
+# $(call gate_bench,NETLIST,LOG,PLUSARGS[,LIST])
 define gate_bench
 mkdir -p $(dir $(2))
-$(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f tests/gate/chip_bench.f $(1) \
+$(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f $(or $(4),tests/gate/chip_bench.f) $(1) \
     --top aberdovey_tb --seed 1 $(3) +period_ns=8.333 > $(2) 2>&1; status=$$?; \
     grep -E 'BIST with|FIGURE mbist|CHECK FAILED|BENCH' $(2); \
     test $$status -eq 0 && grep -q '^BENCH PASS' $(2) || { echo "gate bench failed: $(2)"; exit 1; }
