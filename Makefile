@@ -16,9 +16,11 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint unit bench synth floorplan place cts route gds eqcheck views pads early \
+.PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal \
-        signoff-views signoff signoff-design ci clean
+        signoff-views signoff signoff-base signoff-design ci clean \
+        eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
+        eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
 
 all: gds
 
@@ -106,7 +108,9 @@ synth-run:
 
 # The stages themselves are the flow's own recipes (flow-STAGE in
 # flow/flow.mk), which also name each stage's outputs in FLOW_STAGE_OUTPUTS.
-FLOW_FILES := $(wildcard flow/*) $(wildcard scripts/*) $(wildcard constraints/*.sdc)
+ECO_FLOW_FILES := flow/patch.tcl scripts/eco_cones.py scripts/def_changes.py
+FLOW_FILES     := $(filter-out $(ECO_FLOW_FILES),$(wildcard flow/*) $(wildcard scripts/*)) \
+                  $(wildcard constraints/*.sdc)
 
 define layout_stage
 $(call stage,$(1),$(STAMPS)/$(1).sha,$(2) $(FLOW_FILES),$(3),SORT_FIFO_DEPTH=$(SORT_FIFO_DEPTH))
@@ -142,11 +146,11 @@ floorplan-check: place
 # The last netlist of the flow through global placement, else synthesis
 EQUIV_NETLIST ?= $(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 
-eqcheck: $(if $(FLOW_PLACED_NETLIST),place,synth)
-	$(call stage,eqcheck,$(STAMPS)/eqcheck.sha,$(EQUIV_NETLIST) $(SYNTH_INPUTS) tools/equivalence.yaml,$(BUILD)/eqcheck/job.yaml,SORT_FIFO_DEPTH=$(SORT_FIFO_DEPTH))
+equivalence: $(if $(FLOW_PLACED_NETLIST),place,synth)
+	$(call stage,equivalence,$(STAMPS)/equivalence.sha,$(EQUIV_NETLIST) $(SYNTH_INPUTS) tools/equivalence.yaml,$(BUILD)/equivalence/job.yaml,SORT_FIFO_DEPTH=$(SORT_FIFO_DEPTH))
 
-eqcheck-run:
-	$(call equivalence,$(TOP),$(SYNTH_DIR)/sizing.sv,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/eqcheck,$(RTL_FILES))
+equivalence-run:
+	$(call equivalence,$(TOP),$(SYNTH_DIR)/sizing.sv,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equivalence,$(RTL_FILES))
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -208,20 +212,25 @@ scan-check: route
 # the layout in one session and each corner's timing in one of its own
 FINAL_CHECK := $(BUILD)/final-check
 
+# $(call final_check,LAYOUT_FOLDER,OUT)
+define final_check
+@mkdir -p $(2)
+@rm -f $(2)/*.log
+@failed=0; \
+for part in layout slow fast; do \
+    CHECK_PART=$$part CHECK_DEF=$(1)/final.def CHECK_SDC=$(SYNTH_SDC) \
+        CHECK_SPEF=$(1)/final_$$part.spef \
+        $(VIEWER) scripts/check_final.tcl > $(2)/$$part.log 2>&1; \
+    grep -E '^(PASS|FAIL|INFO|CHECK)' $(2)/$$part.log; \
+    grep -q '^CHECK PASSED' $(2)/$$part.log \
+        || { failed=1; echo "final-check: $$part did not pass ($(2)/$$part.log)"; \
+             grep -q '^CHECK' $(2)/$$part.log || tail -3 $(2)/$$part.log; }; \
+done; \
+test $$failed -eq 0
+endef
+
 final-check: route
-	@mkdir -p $(FINAL_CHECK)
-	@rm -f $(FINAL_CHECK)/*.log
-	@failed=0; \
-	for part in layout slow fast; do \
-	    CHECK_PART=$$part CHECK_DEF=$(FLOW_OUT)/final.def CHECK_SDC=$(SYNTH_SDC) \
-	        CHECK_SPEF=$(FLOW_OUT)/final_$$part.spef \
-	        $(VIEWER) scripts/check_final.tcl > $(FINAL_CHECK)/$$part.log 2>&1; \
-	    grep -E '^(PASS|FAIL|INFO|CHECK)' $(FINAL_CHECK)/$$part.log; \
-	    grep -q '^CHECK PASSED' $(FINAL_CHECK)/$$part.log \
-	        || { failed=1; echo "final-check: $$part did not pass ($(FINAL_CHECK)/$$part.log)"; \
-	             grep -q '^CHECK' $(FINAL_CHECK)/$$part.log || tail -3 $(FINAL_CHECK)/$$part.log; }; \
-	done; \
-	test $$failed -eq 0
+	$(call final_check,$(FLOW_OUT),$(FINAL_CHECK))
 
 # The BIST runs of the chip bench on the final netlist
 mbist-check-final: route
@@ -234,20 +243,138 @@ formal:
 	mkdir -p $(BUILD)/formal
 	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/merge_ready_reset merge_ready_reset.sby
 
-# The sign-off command, then every one of the project's own checks, so that
-# one failure does not hide the others
-signoff: gds signoff-views
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+# From release 1.1 on the chip is signed off as the patched build: the sign-off
+# command on its configuration, then every one of the project's own checks,
+# so that one failure does not hide the others. Release 1.0's build keeps a
+# sign-off target of its own.
+signoff: eco-gds signoff-views
+	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	    $(MAKE) --no-print-directory --keep-going \
+	        eco-reset-check eco-scan-check floorplan-check eco-final-check \
+	        eco-mbist-check-final formal \
+	    && exit $$status
+
+signoff-base: gds signoff-views
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)-base; status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        reset-check reset-check-final scan-check floorplan-check final-check \
 	        mbist-check-final formal \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
+# Release 1.1 patch
+# -----------------------------------------------------------------------------
+
+# Release 1.1 is release 1.0's routed database with the RTL and testbench
+# patches of eco/. They are applied to copies in the build folder, the copy
+# of the RTL is synthesized, and the register cones that changed are brought
+# into the routed layout by the flow's patch stage.
+ECO_DIR        := $(BUILD)/eco
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_TREE       := $(ECO_DIR)/tree
+ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PATCH_FILE := $(ECO_DIR)/patch.tcl
+ECO_FLOW       := $(ECO_DIR)/flow
+ECO_FINAL      := $(ECO_FLOW)/final.v
+ECO_LISTS      := $(ECO_DIR)/lists
+ECO_CONFIG     := signoff/aberdovey_eco.toml
+ECO_SIGNOFF    := signoff run $(ECO_CONFIG) -j 4
+ECO_SOURCES    := $(sort $(wildcard rtl/*.sv) $(shell find tb tests -type f -name '*.sv*' -o -type f -name '*.f'))
+ECO_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_BOX_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+
+# Patched copies of rtl/ and tb/, and the testbench lists that name them.
+# A patch must apply exactly, with no fuzz.
+eco-sources:
+	$(call stage,eco-sources,$(STAMPS)/eco-sources.sha,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_RTL_FILES) $(ECO_LISTS)/chip_bench.f,)
+
+eco-sources-run:
+	rm -rf $(ECO_TREE) $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_LISTS)
+	mkdir -p $(ECO_TREE) $(ECO_LISTS)
+	cp -r rtl tb $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco: $$patch"; \
+	    patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; \
+	done
+	mv $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_DIR)/ && rmdir $(ECO_TREE)
+	for list in tests/gate/chip_bench.f tests/reset/reset_x_tb.f tests/scan/scan_shift_tb.f; do \
+	    sed 's|^tb/|$(ECO_DIR)/tb/|' $$list > $(ECO_LISTS)/$$(basename $$list); \
+	done
+
+eco-synth: eco-sources
+	$(call stage,eco-synth,$(ECO_SYNTH_DIR)/inputs.sha,design.json $(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk,$(ECO_NETLIST),SORT_FIFO_DEPTH=$(SORT_FIFO_DEPTH))
+
+eco-synth-run:
+	$(call synthesize,$(TOP),$(SORT_FIFO_DEPTH),$(ECO_SYNTH_DIR),constraints/func.sdc,$(ECO_RTL_FILES))
+
+# The register cones that differ between the two synthesized netlists
+eco-cones: synth eco-synth
+	$(call stage,eco-cones,$(STAMPS)/eco-cones.sha,$(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py,$(ECO_PATCH_FILE),)
+
+eco-cones-run:
+	$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_LIBERTY) $(ECO_PATCH_FILE) \
+	    $(foreach lef,$(ECO_BOX_LEFS),--lef $(lef)) | tee $(ECO_DIR)/cones.log
+
+# The patch stage starts from copies of release 1.0's final database, DEF and
+# parasitics, which the frozen check compares with
+ECO_START      := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_slow.spef $(FLOW_OUT)/final_fast.spef
+ECO_OUTPUTS    := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
+                  $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef
+
+eco-layout: route eco-cones
+	$(call stage,eco-layout,$(STAMPS)/eco-layout.sha,$(ECO_START) $(ECO_PATCH_FILE) $(FLOW_FILES) $(ECO_FLOW_FILES) $(PNR_HOOK),$(ECO_OUTPUTS),)
+
+eco-layout-run:
+	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)
+	cp $(FLOW_OUT)/final.odb $(ECO_FLOW)/start.odb
+	cp $(FLOW_OUT)/final.def $(ECO_FLOW)/start.def
+	cp $(FLOW_OUT)/final_slow.spef $(ECO_FLOW)/start_slow.spef
+	cp $(FLOW_OUT)/final_fast.spef $(ECO_FLOW)/start_fast.spef
+	@echo "flow: patch"
+	@FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC=$(SYNTH_SDC) FLOW_MODES=$(FLOW_MODE_DIR) \
+	    FLOW_HOOK=$(PNR_HOOK) PATCH_FILE=$(ECO_PATCH_FILE) \
+	    $(PNR) flow/patch.tcl > $(ECO_FLOW)/patch.log 2>&1 \
+	    || { tail -30 $(ECO_FLOW)/patch.log; exit 1; }
+	@grep -E '^(PATCH|START): ' $(ECO_FLOW)/patch.log
+	$(PYTHON) scripts/def_changes.py $(ECO_FLOW)/start.def $(ECO_FLOW)/final.def | tee $(ECO_FLOW)/changes.log
+
+# Seal ring, merge and fill of the patched layout, by the flow's own GDS rule
+eco-gds: eco-layout
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+
+eco-views: eco-gds
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) \
+	    -o $(ECO_FLOW)/final.odb flow-views
+
+# The design and bench part of the patched build's sign-off, for CI
+eco-design: eco-sources
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/ci/signoff-eco
+
+# The project's own checks on the patched build
+eco-reset-check: eco-layout
+	$(call reset_check,$(ECO_RTL_FILES),$(ECO_DIR)/reset/rtl.log,$(ECO_LISTS)/reset_x_tb.f)
+	$(call reset_check,$(ECO_NETLIST),$(ECO_DIR)/reset/synth.log,$(ECO_LISTS)/reset_x_tb.f)
+	$(call reset_check,$(ECO_FINAL),$(ECO_DIR)/reset/final.log,$(ECO_LISTS)/reset_x_tb.f)
+
+eco-scan-check: eco-layout
+	$(call scan_check,$(ECO_FINAL),$(STITCH_LOG),$(ECO_DIR)/scan,$(ECO_LISTS)/scan_shift_tb.f)
+
+eco-final-check: eco-layout
+	$(call final_check,$(ECO_FLOW),$(ECO_DIR)/final-check)
+
+eco-mbist-check-final: eco-layout
+	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/mbist.log,+test=mbist,$(ECO_LISTS)/chip_bench.f)
+	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/mbist_fault.log,+test=mbist_fault +fault_mems=0123456789,$(ECO_LISTS)/chip_bench.f)
+	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/mbist_reset.log,+test=mbist_reset,$(ECO_LISTS)/chip_bench.f)
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS := signoff-design place eqcheck early floorplan-check
+CI_STEPS := signoff-design eco-design place equivalence early floorplan-check
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -267,4 +394,5 @@ ci:
 # Only what this Makefile builds, since other areas share the build folder
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/lint $(BUILD)/unit $(BUILD)/bench \
-	    $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS)
+	    $(BUILD)/equivalence $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS) \
+	    $(ECO_DIR)
