@@ -374,17 +374,34 @@ eco-mbist-check-final: eco-layout
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS := signoff-design eco-design place equivalence early floorplan-check
+CI_STEPS  := signoff-design place equivalence early floorplan-check
+
+# The patched build's design and bench checks share no stage with the
+# others, so they run beside them
+CI_BESIDE := eco-design
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/summary.txt
-	@passed=0; failed=0; \
+	@rm -f $(BUILD)/ci/summary.txt $(BUILD)/ci/*.beside.log
+	@passed=0; failed=0; pids=""; \
+	for step in $(CI_BESIDE); do \
+	    $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.beside.log 2>&1 & pids="$$pids $$!:$$step"; \
+	done; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "PASS $$step" | tee -a $(BUILD)/ci/summary.txt; \
 	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step" | tee -a $(BUILD)/ci/summary.txt; \
+	    fi; \
+	done; \
+	for entry in $$pids; do \
+	    step=$${entry#*:}; echo "=== $$step"; \
+	    if wait $${entry%%:*}; then \
+	        tail -n 5 $(BUILD)/ci/$$step.beside.log; \
+	        passed=$$((passed + 1)); echo "PASS $$step" | tee -a $(BUILD)/ci/summary.txt; \
+	    else \
+	        tail -n 30 $(BUILD)/ci/$$step.beside.log; \
 	        failed=$$((failed + 1)); echo "FAIL $$step" | tee -a $(BUILD)/ci/summary.txt; \
 	    fi; \
 	done; \
