@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal \
-        signoff-views signoff signoff-base signoff-design ci clean \
+        signoff-views signoff signoff-base signoff-design views-base ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
 
@@ -175,13 +175,16 @@ signoff-design:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
 
 # The hand-off views: GDS, LEF, Liberty and SPEF per corner, the final
-# netlists and the SDC of each mode
-views: gds
+# netlists and the SDC of each mode, from release 1.1 on of the patched
+# build
+views: eco-views
+
+views-base: gds
 	$(MAKE) --no-print-directory flow-views
 
 # The pad list in the documents, from the final DEF of the run named by
 # PAD_RUN (for example PAD_RUN="run R2, commit 63c705f")
-PAD_DEF ?= $(FLOW_OUT)/final.def
+PAD_DEF ?= $(BUILD)/eco/flow/final.def
 
 pads:
 	@test -n "$(PAD_RUN)" || { echo "pads: name the run of $(PAD_DEF) in PAD_RUN"; exit 1; }
