@@ -128,7 +128,9 @@ in progress. The procedure is as follows.
 
 The fail bits are cleared when a BIST starts and by ``rst_n``. A TAP reset
 during a BIST leaves it running, and MBIST_STATUS is then read again after
-the reset.
+the reset. ``rst_n`` stops a BIST in any cycle. From release 1.1 the BIST port
+select then falls at the first clk edge of the reset, so no access lies next
+to its change (functional specification, section 8.4).
 
 3.2 Fail bits
 -------------
@@ -189,6 +191,35 @@ netlist. Every BIST showed the fail bit of its faulty macro alone, with done
 set, so that the BIST with macro 3 faulty read 0x0041. The first BIST also
 showed the refused bit, because the run loads MBIST_RUN a second time while
 that BIST is active.
+
+3.4 Bench runs
+--------------
+
+The chip testbench runs the BIST in the runs of the following table, on the
+RTL and on the final netlist. Every run that stops or disturbs a BIST, or
+powers up, then clears the histogram, runs the sustained workload against its
+expected histogram and runs a whole BIST, which must read 0x0001.
+
+===============  ==========================================================================
+run              BIST case
+===============  ==========================================================================
+mbist            one BIST, with run start, clear and readout refused while it runs
+mbist_fault      a cell stuck at 1 in each macro in turn, then ``rst_n`` in a BIST
+mbist_reset      ``rst_n`` for 20 ns once in each March element of both backgrounds
+mbist_tap_reset  the reset_tap run, then ``jtag_trst_n`` as the BIST starts and
+                 Test-Logic-Reset by TMS in a BIST, each of which it runs through
+mbist_power_up   the reset_both run, then ``rst_n`` in a BIST with clk stopped, released
+                 before clk starts. With +clk_stopped it instead powers up with clk
+                 stopped until ``rst_n`` has risen (four-state simulation only).
+mbist_scan_mode  the tap run, then the SCAN_MODE rule of section 4.4 after a BIST
+===============  ==========================================================================
+
+The port select powers up unknown in four-state simulation, and at a random
+level in Verilator with +verilator+rand+reset+2. The macro model reports an
+access (``A_MEN`` or ``A_BIST_MEN`` high) at the clk edge before, at or after
+a change of ``A_BIST_EN`` as an error, which fails the run. It judges from the
+first edge at which the select is known and both enables are low, so that a
+random start state before reset has acted is not taken for an access.
 
 4 Scan
 ======
@@ -270,18 +301,25 @@ The procedure is as follows.
 
 1. Power up with ``rst_n`` and ``jtag_trst_n`` low, then release
    ``jtag_trst_n`` with ``jtag_tck`` running at 10 MHz.
-2. Load SCAN_MODE. Keep TMS low afterwards so that the TAP stays in
+2. Make sure that no BIST runs. Either read active (bit 1) of MBIST_STATUS
+   as 0, or stop the BIST with ``rst_n`` low across at least one clk edge.
+   SCAN_MODE must never be loaded during a BIST, because ``test_mode`` is
+   asynchronous to clk and can cut the port select next to an access.
+3. Load SCAN_MODE. Keep TMS low afterwards so that the TAP stays in
    Run-Test/Idle, and keep ``jtag_trst_n`` high.
-3. Hold ``rst_n`` high while shifting, because a low ``rst_n`` clears every
+4. Hold ``rst_n`` high while shifting, because a low ``rst_n`` clears every
    scan flip-flop at once in test mode.
-4. Shift with scan enable high, driving the eight scan-in pads and pulsing
+5. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
    and 1,237 cycles load every chain of run R4.
-5. Capture with scan enable low and one pulse of clk and adc_clk together.
-6. Unload each pattern while the next one is loaded.
-7. Leave test mode by resetting the TAP or loading another instruction, and
-   then apply ``rst_n``. The SRAMs may have been written in capture cycles,
-   so a clear must precede the next run.
+6. Capture with scan enable low and one pulse of clk and adc_clk together.
+7. Unload each pattern while the next one is loaded.
+8. Pull ``rst_n`` low, leave test mode by resetting the TAP or loading
+   another instruction, and release ``rst_n`` only after at least one clk
+   edge. The port select holds scan data, which reaches ``A_BIST_EN`` when
+   ``test_mode`` falls, and that edge clears it while every memory enable is
+   held low. The SRAMs may have been written in capture cycles, so a clear
+   must precede the next run.
 
 4.5 Shift check
 ---------------
@@ -334,8 +372,10 @@ The following items were not checked in run R4.
   but not simulated with patterns.
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
-- When ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an access, which
-  the macro datasheet does not allow (functional specification, section
-  8.3). The bench's mbist_reset run shows that a clear, a sustained workload
-  and a second BIST then pass, but the macro's own behaviour in that case is
-  not characterized.
+- In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an
+  access, which the macro datasheet does not allow (functional
+  specification, section 8.4). The bench's runs show that a clear, a
+  sustained workload and a second BIST then pass, but the macro's own
+  behaviour in that case is not characterized. With the macro model's error,
+  mbist_fault, mbist_reset, mbist_power_up and mbist_scan_mode fail on release
+  1.0 and pass on the release 1.1 RTL.
