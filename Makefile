@@ -368,10 +368,21 @@ eco-scan-check: eco-layout
 eco-final-check: eco-layout
 	$(call final_check,$(ECO_FLOW),$(ECO_DIR)/final-check)
 
-eco-mbist-check-final: eco-layout
-	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/mbist.log,+test=mbist,$(ECO_LISTS)/chip_bench.f)
-	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/mbist_fault.log,+test=mbist_fault +fault_mems=0123456789,$(ECO_LISTS)/chip_bench.f)
-	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/mbist_reset.log,+test=mbist_reset,$(ECO_LISTS)/chip_bench.f)
+# Every BIST run of the patched bench on the patched final netlist: each
+# macro faulted in turn, rst_n in every March element, the TAP reset,
+# power-up with clk running and stopped, and a BIST stopped before SCAN_MODE
+ECO_GATE_RUNS := mbist:+test=mbist \
+                 mbist_fault:+test=mbist_fault+fault_mems=0123456789 \
+                 mbist_reset:+test=mbist_reset \
+                 mbist_tap_reset:+test=mbist_tap_reset \
+                 mbist_power_up:+test=mbist_power_up \
+                 mbist_power_up_clk_stopped:+test=mbist_power_up+clk_stopped \
+                 mbist_scan_mode:+test=mbist_scan_mode
+
+eco-mbist-check-final: $(foreach run,$(ECO_GATE_RUNS),eco-gate-$(firstword $(subst :, ,$(run))))
+
+eco-gate-%: eco-layout
+	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/$*.log,$(subst +, +,$(patsubst $*:%,%,$(filter $*:%,$(ECO_GATE_RUNS)))),$(ECO_LISTS)/chip_bench.f)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
