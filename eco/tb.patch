@@ -279,7 +279,34 @@ diff -ruN a/tb/models/sram_macro_model.sv b/tb/models/sram_macro_model.sv
          if ($value$plusargs("fault_mem=%d", fault_index)) begin
              fault_active = path_names_macro($sformatf("%m"), fault_index);
          end
-@@ -188,31 +185,43 @@
+@@ -153,11 +150,14 @@
+         end
+     endtask
+ 
+-    // Fault of each BIST in a +fault_mems list
+-    logic bist_enable_last = 1'b0;
++    // Fault of each BIST in a +fault_mems list. A BIST is counted where
++    // A_BIST_EN rises from a level known to be low, so that its level at
++    // power-up, which the first clk edge of the reset clears, is not taken
++    // for one.
++    bit bist_enable_low = 1'b0;
+ 
+     always @(posedge A_CLK) begin
+-        if (A_BIST_EN === 1'b1 && bist_enable_last !== 1'b1 && fault_order.len() > 0) begin
++        if (A_BIST_EN === 1'b1 && bist_enable_low && fault_order.len() > 0) begin
+             fault_active = bist_count < fault_order.len()
+                         && path_names_macro($sformatf("%m"), fault_order.getc(bist_count) - "0");
+             if (fault_active) begin
+@@ -167,7 +167,7 @@
+             apply_fault();
+             bist_count++;
+         end
+-        bist_enable_last <= A_BIST_EN;
++        bist_enable_low <= A_BIST_EN === 1'b0;
+     end
+ 
+     // Both clock pins are taken as one clock, so the port is chosen by the
+@@ -188,31 +188,43 @@
  
      // No operation is allowed in the cycle before and the cycle after a
      // change of A_BIST_EN. The rule is checked one edge late, over the edges
