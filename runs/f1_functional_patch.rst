@@ -19,8 +19,9 @@ The following table gives the checksums of the rebuilt base. Run R4
 recorded no checksums and its build folder was not kept, so the rebuild is
 tied to R4 only by its figures and by the pad list: ``make pads`` on this
 rebuild's final DEF wrote ``doc/pads.csv`` and ``doc/pads.rst`` with every
-row as committed from R3's final DEF, whose layout R4 reproduced. Run R5, a second clean build from a later commit with the same
-inputs, is compared with these checksums (record ``r5_release.rst``).
+row as committed from R3's final DEF, whose layout R4 reproduced. Runs R5
+and R6, clean builds from later commits with the same inputs, are compared
+with these checksums (record ``r6_release.rst``).
 
 =============================  ==================================================================
 file                           sha256
@@ -31,7 +32,11 @@ final netlist                  73c8452377703ee73fce29c7a4ffe2eb93faf1a329109e41c
 =============================  ==================================================================
 
 Its flow report gave R4's figures: 53,970 cells, func setup +0.115 ns and
-hold +0.113 ns after extraction.
+hold +0.113 ns after extraction. The sign-off command's slack and
+electrical checks on it (``signoff/aberdovey.toml``, ``--only
+slack,electrical``) gave setup +0.096699 ns and hold +0.116429 ns, the
+figures that R4 recorded in ``runs/signoff.csv``, and the same open TDO
+load.
 
 2 Netlist patch
 ===============
