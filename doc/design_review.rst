@@ -41,9 +41,10 @@ DR-5   medium    watermarks overtake hits still in the sorter FIFOs    each stag
 DR-6   medium    bins of 2,048 and above wrap into low bins            such hits are dropped and counted                         bench ``basic``                        passes, B1
 DR-7   medium    the TAP can power up in SCAN_MODE                     the board holds jtag_trst_n low with rst_n                bench ``reset_core``, four-state       passes, R1
                                                                                                                                  reset simulation
-DR-8   medium    a BIST during a run corrupts the histogram and the    BIST only while idle, runs and clears refused during      bench ``mbist``                        passes, B1
-                 macro idle rule                                       BIST, A_BIST_EN sequenced and bounded, clear required
-                                                                       after BIST
+DR-8   medium    a BIST during a run corrupts the histogram and the    BIST only while idle, runs and clears refused during      bench ``mbist`` and the BIST stop      passes, B1;
+                 macro idle rule                                       BIST, A_BIST_EN sequenced and bounded, clear required     runs, with the macro model's error     stop runs R6
+                                                                       after BIST; from release 1.1 the port select falls one
+                                                                       clk edge into a reset
 DR-9   medium    the hub overfills at larger FIFO depths               sorter input FIFOs sit in the bands with their CFD        placement run, hub density from the    passes, R1
                                                                        channels                                                  floorplan check script
 DR-10  medium    MISO and TDO miss their budgets with 4 mA pads        16 mA output pads on spi_miso and jtag_tdo                sign-off timing at the slow corner     passes, R1

@@ -1,14 +1,174 @@
 .. ===========================================================================
 .. release.rst
-.. Release 1.0 of the Aberdovey-TDC chip
+.. Releases of the Aberdovey-TDC chip
 .. ===========================================================================
 
 ================================
-Aberdovey-TDC release 1.0
+Aberdovey-TDC releases
 ================================
 
-1 Release
+1 Release 1.1
+=============
+
+Release 1.1 is commit 050b43b. It is release 1.0's routed layout with one
+functional patch: the register that drives the SRAMs' BIST port select
+(``A_BIST_EN``) has no asynchronous reset, so that ``rst_n`` stopping a BIST
+no longer changes the port select next to a memory access (functional
+specification, section 8.4). Its views were built by run R6 from a clean
+checkout of that commit with an empty build folder: one ``make signoff``
+with ``--record``, one ``make views`` and, beside them, the sign-off
+command's release bars. Later commits change only documents and run records.
+The sign-off command's verdict in R6 is SIGNOFF OPEN: 29 checks pass and
+the electrical check is open on the TDO load alone, so the chip is not
+signed off. The release bars ended SIGNOFF FAIL (section 5). Release 1.0 is
+described in section 7.
+
+2 Patch
+=======
+
+Release 1.0's RTL, testbench, constraints and flow stay frozen, and make
+still rebuilds release 1.0's final database from them. The changes of
+release 1.1 are patches in ``eco/``, which make applies to copies in the
+build folder. The following table lists them.
+
+==================  ==========================================================
+file                change
+==================  ==========================================================
+``rtl.patch``       the BIST controller's port select register loses its
+                    asynchronous reset and falls at the first clk edge of a
+                    reset
+``tb.patch``        the SRAM model fails a run on an access beside a change of
+                    ``A_BIST_EN``, and the bench gains the runs
+                    mbist_tap_reset, mbist_power_up and mbist_scan_mode
+``design.json``     the patched build's sources and bench runs
+==================  ==========================================================
+
+The patched RTL is synthesized on its own, and its register cones are
+compared with those of release 1.0's netlist on random words. Only the reset
+pin of the port select register differs. The patch stage ties that pin to a
+new tie-high cell, placed on a fill cell of its width near the register, and
+routes the two nets whose pins changed while every other wire is held. The
+following lines are from run R6::
+
+   ECO-CONES: 32789 points compared on 512 random words, 1 changed, 1 cells to add
+   PATCH: eco_u_mbist_bist_en_RESET_B_g0 (sg13g2_tiehi) placed at 1774.08 1867.32 R0
+   PATCH: worst setup 0.115 ns, worst hold 0.113 ns over all scenes
+   PATCH: 0 router violations, 0 antenna violations
+   DEF-CHANGES: 1 cells added, 1 removed, 0 resized, 0 moved, 2 nets rerouted, 0 special nets changed
+
+The removed cell is the fill cell under the tie cell. The router found the
+tie cell's pin shut in by the held wires at the three nearest fill places,
+and routed it at the fourth (record ``f1_functional_patch.rst``).
+
+The sign-off command's frozen check compared the patched layout with
+release 1.0's final DEF and found no change in ports, pins, pin order,
+outline, placement or clock tree.
+
+3 Views
+=======
+
+``make views`` wrote the following files into ``build/eco/flow/views`` from
+the patched database of run R6. The integration notes (section 8) give what
+each view contains, which tool wrote it and what of it no run has checked.
+
+The following table lists the views with their sizes in run R6.
+
+==============================  ==============  ==========================================
+file                            bytes           content
+==============================  ==============  ==========================================
+``aberdovey.gds``               131,181,772     layout with pad ring, seal ring and fill
+``aberdovey.lef``               5,459,459       abstract: outline, pins and obstructions
+``aberdovey.v``                 8,709,921       logic netlist, without fill or supplies
+``aberdovey_physical.v``        18,779,843      every instance, with supply pins
+``aberdovey_slow.lib``          196,228         timing model, slow_1p08V_125C
+``aberdovey_typ.lib``           195,928         timing model, typ_1p20V_25C
+``aberdovey_fast.lib``          196,275         timing model, fast_1p32V_m40C
+``aberdovey_slow.spef``         81,484,153      parasitics, maximum RC
+``aberdovey_typ.spef``          81,484,150      parasitics, nominal RC
+``aberdovey_fast.spef``         81,484,153      parasitics, minimum RC
+``aberdovey_func.sdc``          7,078           constraints of the func mode
+``aberdovey_mbist.sdc``         7,256           constraints of the mbist mode
+``aberdovey_scan_shift.sdc``    5,303           constraints of the scan_shift mode
+``aberdovey_scan_capture.sdc``  5,442           constraints of the scan_capture mode
+==============================  ==============  ==========================================
+
+The GDS holds the pad ring, the seal ring and every fill layer, the metal
+fill as arrays of fill cells. The pad list ``doc/pads.csv`` is unchanged
+from release 1.0, because the patch moves no pad.
+
+4 Figures
 =========
+
+The following table gives the main figures of run R6 beside those of run R4
+(release 1.0).
+
+==============================================  ======================  ==============  ==============
+figure                                          limit                   run R4 (1.0)    run R6 (1.1)
+==============================================  ======================  ==============  ==============
+func and mbist setup, slow corner               slack >= 0              +0.097 ns       +0.097 ns
+func and mbist hold, fast corner                slack >= 0              +0.116 ns       +0.116 ns
+scan modes, setup, slow corner                  slack >= 0              +1.787 ns       +1.787 ns
+scan modes, hold, fast corner                   slack >= 0              +0.116 ns       +0.116 ns
+sign-off slack items                            all pass                84 of 84        84 of 84
+power, saturated workload, typical corner       reported                95.0 mW         95.0 mW
+static IR drop, VDD and VSS                     <= 1.6 %                0.94 / 1.05 %   0.94 / 1.05 %
+DRC, with density and extra rules               no marker               3 of 3 items    3 of 3 items
+LVS                                             pass                    24 of 24        24 of 24
+equivalence, final netlist to RTL               pass                    6 of 6          6 of 6
+gate-level runs                                 all pass                24 of 24        24 of 24
+BIST runs on the final netlist, own check       all pass                3 of 3          7 of 7        
+memory BIST through the TAP, final netlist      < 50,000 cycles         10,596          10,596
+cells in the layout                             <= 62,000               53,970          53,971
+cells added, nets rerouted by the patch         at most 1 and 2         -               1 and 2
+frozen layout items                             unchanged               -               6 of 6
+excepted timing endpoints                       reported                12,882          12,878
+die and core side                               2,993.76 / 2,207.52 um  met             met
+scan chains                                     8, within 1 %           1,236 to 1,237  1,236 to 1,237
+==============================================  ======================  ==============  ==============
+
+The setup and hold slacks of every mode and corner are those of release
+1.0's build, timed by the sign-off command on run F1's identical rebuild, to
+the last picosecond. The patched register lost its reset pin, which was one
+of the endpoints under the asynchronous-input exceptions, so 4 fewer
+endpoints are excepted. R4's gate-level runs are those of release 1.0's
+bench list, R6's those of the patched list.
+
+5 Open items
+============
+
+The following items are open at this release, each with its figure and
+cause.
+
+- Electrical: the TDO pad's load is 10.25 pF at the slow corner, the 10 pF
+  board load plus the pad's own pin, against the 10 pF end of the
+  tri-state pad's tables (25 of 37 items). No tri-state or bidirectional
+  pad of the kit has tables past 10 pF, so the board must keep the TDO load
+  at or below 9.7 pF (integration notes, section 2.5).
+- Global-route margin: with 0.05 more held back on every layer than the
+  flow uses, release 1.0's global routing overflows by 2 tracks below the
+  control block's south-west corner (record T3). The patch routed two nets
+  and left the rest as it was.
+- Mutant 92 survives (record B3, section 7), within the mutant bars.
+- The release bars: ``signoff run --release`` on R6's build ended SIGNOFF
+  FAIL with 29 checks passing, on the electrical check above, which a
+  release may not leave open, and on the record check, whose only miss is
+  the excepted endpoint count (12,878 against R4's 12,882, which must match
+  exactly), changed by the patch itself. R6's own ``--record`` has since
+  renewed ``runs/signoff.csv``.
+
+6 Tester rules
+==============
+
+Release 1.1 adds no pin, register or TAP instruction. A tester must not load
+``SCAN_MODE`` while a BIST runs, and must leave ``SCAN_MODE`` with ``rst_n``
+low across at least one clk edge (functional specification, section 8.4).
+The test description (section 4.4) gives the procedure.
+
+7 Release 1.0
+=============
+
+7.1 Build
+---------
 
 Release 1.0 is commit f4defce, tagged ``v1.0``. Its views were built by run
 R4 from a clean checkout of that commit with an empty build folder: one
@@ -17,10 +177,10 @@ command's release bars (``signoff run signoff/aberdovey.toml --release``).
 Later commits change only documents, run records and the wording of the
 open-item list. The sign-off command's verdict in R4 is SIGNOFF OPEN: 28
 checks pass and the electrical check is open on the TDO load alone, so the
-chip is not signed off. The release bars ended SIGNOFF FAIL (section 4).
+chip is not signed off. The release bars ended SIGNOFF FAIL (section 7.4).
 
-2 Views
-=======
+7.2 Views
+---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
 final routed database of run R4. The integration notes (section 8) give
@@ -52,8 +212,8 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list is ``doc/pads.csv``, written by
 ``make pads`` from the final DEF of run R4.
 
-3 Figures
-=========
+7.3 Figures
+-----------
 
 The following table gives the main figures of run R4.
 
@@ -78,8 +238,8 @@ scan chains                                     8, within 1 %           1,236 to
 scan stitch wire, routed                        < 10 % of signal wire   4.53 %
 ==============================================  ======================  =========================
 
-4 Open items
-============
+7.4 Open items
+--------------
 
 The following items are open at this release, each with its figure and
 cause.

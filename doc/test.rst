@@ -18,9 +18,10 @@ adc_clk flip-flop is on a chain. The 79 tck flip-flops of the TAP and its reset
 synchronizer are not, and they are tested through the TAP pins with IDCODE,
 BYPASS and the register lengths.
 
-The figures in this document come from run R4, the release run from a clean
-checkout of release 1.0. Chain lengths, lockup latches and the BIST duration were measured on
-its final netlist.
+The figures in this document come from run R6, the run of release 1.1 from a
+clean checkout. Chain lengths, lockup latches and the BIST duration were
+measured on its final netlist, which is release 1.0's with one tie cell
+added (Aberdovey-TDC releases, section 2).
 
 2 Test access port
 ==================
@@ -179,13 +180,13 @@ read MBIST_STATUS                                  18           216
 total                                              38           10,707
 =================================================  ===========  ===========
 
-The gate-level run mbist of run R4 measured 10,596 core cycles on the final
+The gate-level run mbist of run R6 measured 10,596 core cycles on the final
 netlist in a four-state simulation, from the start of the MBIST_RUN
 instruction scan to the end of the MBIST_STATUS read that showed done. It
 reads MBIST_STATUS repeatedly and leaves out the TAP reset. The limit is
 50,000 cycles.
 
-The gate-level run mbist_fault of run R4 made one cell (bit 17 of word 300)
+The gate-level run mbist_fault of run R6 made one cell (bit 17 of word 300)
 stuck at 1 in each of the ten macros in turn, one BIST for each, on the final
 netlist. Every BIST showed the fail bit of its faulty macro alone, with done
 set, so that the BIST with macro 3 faulty read 0x0041. The first BIST also
@@ -236,7 +237,7 @@ functional values on status[7:0]. The other ADC data pads keep feeding their
 capture registers, so the tester drives them as the patterns give.
 
 Every clk and adc_clk flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1`` or
-``_2``), 9,892 in run R4. A lockup latch (``sg13g2_dllrq_1``) follows the last
+``_2``), 9,892 in run R6. A lockup latch (``sg13g2_dllrq_1``) follows the last
 flip-flop of a clock domain wherever a chain passes to the other domain. It is
 transparent while the clock of that flip-flop is low, so it adds no shift
 cycle.
@@ -246,7 +247,7 @@ cycle.
 
 The chains are stitched by placement in horizontal stripes from south to
 north, which go to the scan-in pads in the same order. The following table
-lists the chains of run R4. Lengths count flip-flops and equal the number of
+lists the chains of run R6. Lengths count flip-flops and equal the number of
 shift cycles from scan-in to scan-out. The flip-flops per clock and the
 lockup latches were counted by tracing each chain through the final netlist,
 and they agree with the stitch report (9,892 flip-flops, 95 lockup latches).
@@ -290,7 +291,7 @@ scan outputs (status[7:0])        valid 10 ns before the next rising edge of
 load on each output               10 pF
 ================================  ============================================
 
-In run R4 the sign-off timing of both scan modes met these budgets, with a
+In run R6 the sign-off timing of both scan modes met these budgets, with a
 worst setup slack of +1.787 ns at the slow corner and a worst hold slack of
 +0.116 ns at the fast corner.
 
@@ -311,7 +312,7 @@ The procedure is as follows.
    scan flip-flop at once in test mode.
 5. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
-   and 1,237 cycles load every chain of run R4.
+   and 1,237 cycles load every chain of run R6.
 6. Capture with scan enable low and one pulse of clk and adc_clk together.
 7. Unload each pattern while the next one is loaded.
 8. Pull ``rst_n`` low, leave test mode by resetting the TAP or loading
@@ -332,7 +333,7 @@ as many cycles as the longest chain plus 16. The length of a chain is
 measured as the delay of the first bit that leaves it, and every later bit
 must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
-a wrong length fails. In run R4 every chain was measured at its stitched
+a wrong length fails. In run R6 every chain was measured at its stitched
 length with no mismatch.
 
 5 Four-state reset check
@@ -359,13 +360,13 @@ simulation. Each pin must hold its reset value for 5 us from three clk cycles
 after each release. Data registers may stay unknown, because no control
 decision reads them before they are written. They are the ADC capture
 registers, the FIFO storage, the SRAM output registers, the histogram count
-registers and the timestamps held in the pipeline. In run R4 the check passed
+registers and the timestamps held in the pipeline. In run R6 the check passed
 on the RTL, the synthesized netlist and the final netlist.
 
 6 Not checked
 =============
 
-The following items were not checked in run R4.
+The following items were not checked in run R6.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and capture was timed
@@ -378,4 +379,12 @@ The following items were not checked in run R4.
   sustained workload and a second BIST then pass, but the macro's own
   behaviour in that case is not characterized. With the macro model's error,
   mbist_fault, mbist_reset, mbist_power_up and mbist_scan_mode fail on release
-  1.0 and pass on the release 1.1 RTL.
+  1.0 and pass on the release 1.1 RTL and final netlist (run R6).
+- The tap run, which mbist_tap_reset and mbist_scan_mode contain, leaves
+  ``SCAN_MODE`` with ``rst_n`` high, against step 8 of section 4.4. The
+  chains hold zeros then, so the port select stays low, but the bench does
+  not follow the tester rule there.
+- The sign-off command's bench runs mbist_power_up from one random start
+  (seed 1), which powers the port select up at 0. Starts that power it up at
+  1 in every macro (seeds 3, 4 and 8) passed when run by hand, and the
+  gate-level runs start from unknown, all-ones and random states.

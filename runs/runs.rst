@@ -31,6 +31,9 @@ E1     routed, timing         +0.115      0.000     +0.113     0         0      
 G1     GDS, DRC and LVS       +0.329      0.000     +0.108     0         0         4      54,714          ``g1_fill_references.rst``
 R3     GDS, sign-off (fail)   +0.097      0.000     +0.116     0         -         4      53,970          ``r4_release.rst``
 R4     GDS, sign-off, views   +0.097      0.000     +0.116     0         0         4      53,970          ``r4_release.rst``
+F1     patch stage            +0.115      0.000     +0.113     -         0         4      53,971          ``f1_functional_patch.rst``
+R5     patch, sign-off fail   +0.097      0.000     +0.116     -         0         4      53,971          ``r6_release.rst``
+R6     patch, sign-off        +0.097      0.000     +0.116     -         0         4      53,971          ``r6_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -44,6 +47,10 @@ with 0.05 more held back on every layer than the flow uses (0 at the flow's
 own reserves). ``tdo_pad_load.rst`` compares the TDO pad's load with every
 tri-state and bidirectional pad of the kit.
 
-R3 and R4 give the sign-off command's slacks, and R4 is release 1.0.
-``signoff.csv`` holds the sign-off figures of run R4. It is written by the
-sign-off command's ``--record`` option and is not edited by hand.
+R3 and R4 give the sign-off command's slacks, and R4 is release 1.0. F1
+gives the patch stage's own report after extraction, and R5 and R6 the
+sign-off command's slacks on the patched layout, which routes only the two
+nets of the patch (no global route of its own, hence no overflow figure).
+R6 is release 1.1. ``signoff.csv`` holds the sign-off figures of run R6. It is
+written by the sign-off command's ``--record`` option and is not edited by
+hand.

@@ -7,7 +7,7 @@ aberdovey,bench_saturated_to_ns,158268
 aberdovey,cell_area_um2,1.06183e+06
 aberdovey,core_area_um2,4.87314e+06
 aberdovey,die_area_um2,8.9626e+06
-aberdovey,excepted_endpoints,12882
+aberdovey,excepted_endpoints,12878
 aberdovey,exceptions,19
 aberdovey,hold_slack_ns,0.116429
 aberdovey,max_delays_ns,12.499
@@ -15,6 +15,6 @@ aberdovey,multicycles,3
 aberdovey,period_ns,8.333
 aberdovey,power_mw,94.986
 aberdovey,setup_slack_ns,0.096699
-aberdovey,synth_cells,44939
-aberdovey,timed_endpoints,108396
-aberdovey,wire_length_um,3.50293e+06
+aberdovey,synth_cells,45023
+aberdovey,timed_endpoints,108392
+aberdovey,wire_length_um,3.50297e+06
