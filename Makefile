@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal \
-        signoff-views signoff signoff-base signoff-design views-base ci clean \
+        signoff-views signoff signoff-design ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
 
@@ -175,16 +175,13 @@ signoff-design:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
 
 # The hand-off views: GDS, LEF, Liberty and SPEF per corner, the final
-# netlists and the SDC of each mode, from release 1.1 on of the patched
-# build
-views: eco-views
-
-views-base: gds
+# netlists and the SDC of each mode
+views: gds
 	$(MAKE) --no-print-directory flow-views
 
 # The pad list in the documents, from the final DEF of the run named by
 # PAD_RUN (for example PAD_RUN="run R2, commit 63c705f")
-PAD_DEF ?= $(BUILD)/eco/flow/final.def
+PAD_DEF ?= $(FLOW_OUT)/final.def
 
 pads:
 	@test -n "$(PAD_RUN)" || { echo "pads: name the run of $(PAD_DEF) in PAD_RUN"; exit 1; }
@@ -235,43 +232,47 @@ endef
 final-check: route
 	$(call final_check,$(FLOW_OUT),$(FINAL_CHECK))
 
-# The BIST runs of the chip bench on the final netlist
-mbist-check-final: route
-	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/mbist.log,+test=mbist)
-	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/mbist_fault.log,+test=mbist_fault +fault_mems=0123456789)
-	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/mbist_reset.log,+test=mbist_reset)
+# Every BIST run of the chip bench on the final netlist: each macro faulted
+# in turn, rst_n in every March element, the TAP reset, power-up with clk
+# running and stopped, and a BIST stopped before SCAN_MODE
+GATE_RUNS := mbist:+test=mbist \
+             mbist_fault:+test=mbist_fault+fault_mems=0123456789 \
+             mbist_reset:+test=mbist_reset \
+             mbist_tap_reset:+test=mbist_tap_reset \
+             mbist_power_up:+test=mbist_power_up \
+             mbist_power_up_clk_stopped:+test=mbist_power_up+clk_stopped \
+             mbist_scan_mode:+test=mbist_scan_mode
+
+gate_plusargs = $(subst +, +,$(patsubst $(1):%,%,$(filter $(1):%,$(GATE_RUNS))))
+
+mbist-check-final: $(foreach run,$(GATE_RUNS),gate-$(firstword $(subst :, ,$(run))))
+
+gate-%: route
+	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/$*.log,$(call gate_plusargs,$*))
 
 # Proof that merge_ready of the gate unit needs no reset
 formal:
 	mkdir -p $(BUILD)/formal
 	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/merge_ready_reset merge_ready_reset.sby
 
-# From release 1.1 on the chip is signed off as the patched build: the sign-off
-# command on its configuration, then every one of the project's own checks,
-# so that one failure does not hide the others. Release 1.0's build keeps a
-# sign-off target of its own.
-signoff: eco-gds signoff-views
-	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
-	    $(MAKE) --no-print-directory --keep-going \
-	        eco-reset-check eco-scan-check floorplan-check eco-final-check \
-	        eco-mbist-check-final formal \
-	    && exit $$status
-
-signoff-base: gds signoff-views
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)-base; status=$$?; \
+# The sign-off command, then every one of the project's own checks, so that
+# one failure does not hide the others
+signoff: gds signoff-views
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        reset-check reset-check-final scan-check floorplan-check final-check \
 	        mbist-check-final formal \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
-# Release 1.1 patch
+# Functional patch
 # -----------------------------------------------------------------------------
 
-# Release 1.1 is release 1.0's routed database with the RTL and testbench
-# patches of eco/. They are applied to copies in the build folder, the copy
-# of the RTL is synthesized, and the register cones that changed are brought
-# into the routed layout by the flow's patch stage.
+# A functional change to a released layout goes as RTL and testbench patches
+# in eco/. They are applied to copies in the build folder, the copy of the
+# RTL is synthesized, and the register cones that changed are brought into
+# the routed layout by the flow's patch stage. eco/ holds no patch between
+# such changes.
 ECO_DIR        := $(BUILD)/eco
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 ECO_TREE       := $(ECO_DIR)/tree
@@ -292,7 +293,7 @@ ECO_BOX_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_
 # Patched copies of rtl/ and tb/, and the testbench lists that name them.
 # A patch must apply exactly, with no fuzz.
 eco-sources:
-	$(call stage,eco-sources,$(STAMPS)/eco-sources.sha,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_RTL_FILES) $(ECO_LISTS)/chip_bench.f,)
+	$(call stage,eco-sources,$(STAMPS)/eco-sources.sha,design.json $(ECO_SOURCES) $(ECO_PATCHES),$(ECO_RTL_FILES) $(ECO_LISTS)/chip_bench.f $(ECO_DIR)/design.json,)
 
 eco-sources-run:
 	rm -rf $(ECO_TREE) $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_LISTS)
@@ -306,6 +307,7 @@ eco-sources-run:
 	for list in tests/gate/chip_bench.f tests/reset/reset_x_tb.f tests/scan/scan_shift_tb.f; do \
 	    sed 's|^tb/|$(ECO_DIR)/tb/|' $$list > $(ECO_LISTS)/$$(basename $$list); \
 	done
+	sed -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' design.json > $(ECO_DIR)/design.json
 
 eco-synth: eco-sources
 	$(call stage,eco-synth,$(ECO_SYNTH_DIR)/inputs.sha,design.json $(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk,$(ECO_NETLIST),SORT_FIFO_DEPTH=$(SORT_FIFO_DEPTH))
@@ -368,31 +370,18 @@ eco-scan-check: eco-layout
 eco-final-check: eco-layout
 	$(call final_check,$(ECO_FLOW),$(ECO_DIR)/final-check)
 
-# Every BIST run of the patched bench on the patched final netlist: each
-# macro faulted in turn, rst_n in every March element, the TAP reset,
-# power-up with clk running and stopped, and a BIST stopped before SCAN_MODE
-ECO_GATE_RUNS := mbist:+test=mbist \
-                 mbist_fault:+test=mbist_fault+fault_mems=0123456789 \
-                 mbist_reset:+test=mbist_reset \
-                 mbist_tap_reset:+test=mbist_tap_reset \
-                 mbist_power_up:+test=mbist_power_up \
-                 mbist_power_up_clk_stopped:+test=mbist_power_up+clk_stopped \
-                 mbist_scan_mode:+test=mbist_scan_mode
-
-eco-mbist-check-final: $(foreach run,$(ECO_GATE_RUNS),eco-gate-$(firstword $(subst :, ,$(run))))
+# Every BIST run of the patched bench on the patched final netlist
+eco-mbist-check-final: $(foreach run,$(GATE_RUNS),eco-gate-$(firstword $(subst :, ,$(run))))
 
 eco-gate-%: eco-layout
-	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/$*.log,$(subst +, +,$(patsubst $*:%,%,$(filter $*:%,$(ECO_GATE_RUNS)))),$(ECO_LISTS)/chip_bench.f)
+	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/$*.log,$(call gate_plusargs,$*),$(ECO_LISTS)/chip_bench.f)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 CI_STEPS  := signoff-design place equivalence early floorplan-check
-
-# The patched build's design and bench checks share no stage with the
-# others, so they run beside them
-CI_BESIDE := eco-design
+CI_BESIDE :=
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -58,10 +58,10 @@
       "+test=mbist_fault +fault_mems=0123456789",
       "+test=mbist_reset",
       "+test=reset_core",
-      "+test=reset_tap",
-      "+test=reset_both +verilator+rand+reset+2",
+      "+test=mbist_tap_reset",
+      "+test=mbist_power_up +verilator+rand+reset+2",
       "+test=clear_busy",
-      "+test=tap"
+      "+test=mbist_scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

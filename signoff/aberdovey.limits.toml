@@ -140,3 +140,9 @@ max    = 8963200
 figure = "core_area_um2"
 min    = 4872600
 max    = 4873700
+
+# Power over the saturated window of the sustained workload, a fifth below
+# the 95.0 mW of the first layout
+[[goal]]
+figure = "power_mw"
+max    = 76.0

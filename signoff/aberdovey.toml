@@ -1,6 +1,6 @@
 # =============================================================================
 # aberdovey.toml
-# Sign-off configuration of the Aberdovey-TDC chip, release 1.0 build
+# Sign-off configuration of the Aberdovey-TDC chip
 # =============================================================================
 
 include = ["signoff/aberdovey.limits.toml", "signoff/chip.toml"]

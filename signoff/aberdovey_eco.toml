@@ -1,14 +1,14 @@
 # =============================================================================
 # aberdovey_eco.toml
-# Sign-off configuration of the chip from release 1.1 on
+# Sign-off configuration of a functional patch
 # =============================================================================
 
-# Release 1.1 is release 1.0's routed database with a functional patch. Its
-# figures are recorded under the chip's name, so that the record check
-# compares them with those of the release before.
+# A functional patch changes the released routed database. Its figures are
+# recorded under the chip's name, so that the record check compares them
+# with those of the release before.
 name    = "aberdovey"
 include = ["signoff/aberdovey.limits.toml", "signoff/chip.toml"]
-design  = "eco/design.json"
+design  = "build/eco/design.json"
 
 [vars]
 bench_dir = "build/eco/tb"
@@ -22,18 +22,10 @@ gds   = "build/eco/flow/final.gds"
 # Patch
 # -----------------------------------------------------------------------------
 
-# Nothing but the patched cone may differ from release 1.0's final layout
+# Nothing but the patched cones may differ from the released final layout.
+# Each patch adds its own goals on the cells it adds and the nets it
+# reroutes.
 [frozen]
 start  = "build/eco/flow/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes one register's reset pin of release 1.0's routed layout"
-
-# The patch ties the asynchronous reset pin of the BIST port select register
-# high: one tie cell and its net, and the reset net that loses the pin
-[[goal]]
-figure = "cells_added"
-max    = 1
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 2
+reason = "a functional patch changes only its own cones of the released routed layout"

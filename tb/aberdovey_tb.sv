@@ -1557,13 +1557,42 @@ module aberdovey_tb;
   // controller's four entry cycles and the two registers behind it.
   localparam int MARCH_LEAD       = 6;
 
+  // After a BIST that was stopped or disturbed, or a power-up, the macros
+  // must serve a clear, the sustained workload with its histogram and a
+  // whole BIST that passes.
+  task automatic workload_and_bist(input string where);
+    bit [12:0] mbist;
+    bit [31:0] value;
+    realtime   start;
+    int        rises;
+
+    // the histogram holds a March background or power-up data until a clear
+    reg_write(REG_CONTROL, RUN_START);
+    check(status[PIN_RUN_ACTIVE] === 1'b0, {where, ": no run before a clear"});
+    expect_refused(REFUSE_RUN_START, {where, ": run start before a clear"});
+    sustained_run({where, ": workload"}, 1'b0);
+
+    rises = bist_rises;
+    jtag.load(IR_MBIST_RUN);
+    start = jtag.scan_start_time;
+    jtag.load(IR_MBIST_STATUS);
+    wait_mbist_done({where, ": BIST after the workload"}, mbist);
+    note($sformatf("%s: BIST after the workload: MBIST_STATUS 0x%04h after %0d cycles", where, mbist,
+                   cycles_between(start, jtag.scan_end_time)));
+    check_value({where, ": MBIST_STATUS after the workload"}, mbist, 13'h0001);
+    check_value({where, ": bist_active rises"}, bist_rises, rises + 1);
+    check_bist_length();
+    check_pins({where, ": after the last BIST"}, 8'(1 << PIN_BIST_DONE));
+    reg_read(REG_STATUS, value);
+    check(value[STATUS_HIST_DIRTY], {where, ": hist_dirty after the last BIST"});
+    expect_refused(32'h0, where);
+  endtask
+
   // rst_n at its minimum length once in each element of both backgrounds,
   // each time in another phase of clk, then a clear, the sustained workload
   // with its histogram and a whole BIST
   task automatic test_mbist_reset();
     bit [12:0] mbist;
-    bit [31:0] value;
-    realtime   start;
     realtime   phase;
     longint    cycle;
     int        trial;
@@ -1596,25 +1625,143 @@ module aberdovey_tb;
       end
     end
 
-    // the histogram holds a March background until a clear
-    reg_write(REG_CONTROL, RUN_START);
-    check(status[PIN_RUN_ACTIVE] === 1'b0, "no run before a clear");
-    expect_refused(REFUSE_RUN_START, "run start after the stopped BISTs");
-    sustained_run("workload after the stopped BISTs", 1'b0);
+    workload_and_bist("mbist_reset");
+  endtask
+
+  // ===========================================================================
+  // mbist_tap_reset
+  // ===========================================================================
+
+  // Finishes a BIST that a TAP reset met, which must run on as if untouched
+  task automatic finish_tap_reset_bist(input string where, input int rises);
+    bit [12:0] mbist;
+
+    expect_idcode_after_reset(where);
+    check(status[PIN_BIST_ACTIVE] === 1'b1, {where, ": BIST goes on"});
+    jtag.load(IR_MBIST_STATUS);
+    wait_mbist_done(where, mbist);
+    check_value({where, ": MBIST_STATUS"}, mbist, 13'h0001);
+    check_value({where, ": bist_active rises"}, bist_rises, rises + 1);
+    check_bist_length();
+    check_pins({where, ": status pins"}, 8'(1 << PIN_BIST_DONE));
+  endtask
+
+  // The runs of reset_tap, then jtag_trst_n as the core takes the request,
+  // while the handshake is still open, and Test-Logic-Reset by TMS in the
+  // middle of a March element
+  task automatic test_mbist_tap_reset();
+    string where;
+    int    rises;
+
+    test_reset_tap();
+
+    where = "jtag_trst_n as the BIST starts";
+    rises = bist_rises;
+    jtag.load(IR_MBIST_RUN);
+    wait_pin(PIN_BIST_ACTIVE, 1'b1, 200, {where, ": BIST accepted"});
+    pulse_tap_reset();
+    finish_tap_reset_bist(where, rises);
+
+    where = "Test-Logic-Reset by TMS in a BIST";
+    rises = bist_rises;
+    jtag.load(IR_MBIST_RUN);
+    wait_pin(PIN_BIST_ACTIVE, 1'b1, 200, {where, ": BIST accepted"});
+    #(bist_rise_time + (MARCH_LEAD + 5120 + MARCH_START[3] + 300) * clk_period - $realtime);
+    jtag.reset_logic();
+    finish_tap_reset_bist(where, rises);
+
+    workload_and_bist("mbist_tap_reset");
+  endtask
+
+  // ===========================================================================
+  // mbist_power_up
+  // ===========================================================================
+
+  // The BIST port select powers up at an unknown level with rst_n low, as in
+  // reset_both. With +clk_stopped the tester instead holds clk and adc_clk
+  // low from time zero and starts them only after rst_n has risen, so that
+  // the first clk edge meets the release synchronizer still in reset. That
+  // start needs four-state simulation, because two-state simulation gives a
+  // reset that is low from time zero no falling edge, and without a clock
+  // nothing is cleared then.
+  task automatic test_mbist_power_up();
+    bit [12:0] mbist;
+    string     where;
+
+    where = tester_on ? "mbist_power_up with clk stopped" : "mbist_power_up";
+    if (!tester_on) begin
+      test_reset_both();
+    end else begin
+      #150.5;
+      check_pins("during the power-up reset with the clocks stopped", 8'h00);
+      rst_n       = 1'b1;
+      jtag_trst_n = 1'b1;
+      #100.0;
+      tester_release();
+      note("clocks started after rst_n rose");
+      core_reset_done();
+      repeat (4)
+        @(posedge clk);
+      check_pins("after the clocks start", 8'h00);
+      jtag.reset_logic();
+    end
+
+    // rst_n in a BIST with the clocks stopped, released before they start
+    jtag.load(IR_MBIST_RUN);
+    wait_pin(PIN_BIST_ACTIVE, 1'b1, 200, "BIST before the clocks stop");
+    #(bist_rise_time + (MARCH_LEAD + MARCH_START[1] + 400) * clk_period - $realtime);
+    tester_take();
+    rst_n = 1'b0;
+    #20.0;
+    check_pins("rst_n with the clocks stopped", 8'h00);
+    rst_n = 1'b1;
+    #50.0;
+    tester_release();
+    core_reset_done();
+    repeat (4)
+      @(posedge clk);
+    check_pins("after the clocks start again", 8'h00);
+    jtag.load(IR_MBIST_STATUS);
+    read_mbist_status(mbist);
+    check_value("MBIST_STATUS after rst_n with the clocks stopped", mbist & 13'h1FFB, 13'h0);
+
+    workload_and_bist(where);
+  endtask
+
+  // ===========================================================================
+  // mbist_scan_mode
+  // ===========================================================================
+
+  // The runs of tap, then the tester rule for SCAN_MODE: the BIST is stopped
+  // with rst_n before SCAN_MODE is loaded, and SCAN_MODE is left with rst_n
+  // low, released after clk edges have cleared the port select.
+  task automatic test_mbist_scan_mode();
+    test_tap();
 
     jtag.load(IR_MBIST_RUN);
-    start = jtag.scan_start_time;
-    jtag.load(IR_MBIST_STATUS);
-    wait_mbist_done("BIST after the workload", mbist);
-    note($sformatf("BIST after the workload: MBIST_STATUS 0x%04h after %0d cycles", mbist,
-                   cycles_between(start, jtag.scan_end_time)));
-    check_value("MBIST_STATUS after the workload", mbist, 13'h0001);
-    check_value("bist_active rises", bist_rises, trial + 1);
-    check_bist_length();
-    check_pins("after the last BIST", 8'(1 << PIN_BIST_DONE));
-    reg_read(REG_STATUS, value);
-    check(value[STATUS_HIST_DIRTY], "hist_dirty after the last BIST");
-    expect_refused(32'h0, "mbist_reset");
+    wait_pin(PIN_BIST_ACTIVE, 1'b1, 200, "BIST before SCAN_MODE accepted");
+    #(bist_rise_time + (MARCH_LEAD + MARCH_START[2] + 200) * clk_period - $realtime);
+    pulse_reset();
+    repeat (4)
+      @(posedge clk);
+    check_pins("BIST stopped by rst_n", 8'h00);
+
+    load_scan_mode();
+    scan_flush("SCAN_MODE after a stopped BIST");
+    rst_n = 1'b0;
+    jtag.load(IR_BYPASS);
+    tester_release();
+    repeat (3)
+      @(posedge clk);
+    rst_n = 1'b1;
+    core_reset_done();
+    repeat (4)
+      @(posedge clk);
+    pins_functional = 1'b1;
+    check_pins("SCAN_MODE left with rst_n low", 8'h00);
+    expect_register(REG_STATUS, STATUS_RESET, "STATUS after SCAN_MODE");
+
+    workload_and_bist("mbist_scan_mode");
   endtask
 
   // ===========================================================================
@@ -2002,7 +2149,9 @@ module aberdovey_tb;
     // while rst_n is high. A synchronized reset whose synchronizer starts at
     // 0 shows no falling edge then, and the CFD channels, whose gated clock
     // is off, clear only on one. rst_n is therefore released once both
-    // synchronizers have passed the release, and lowered again.
+    // synchronizers have passed the release, and lowered again. The tester
+    // holds the clocks from time zero in a power-up run that asks for it.
+    tester_on = $test$plusargs("clk_stopped");
     #0.5;
     rst_n       = 1'b0;
     jtag_trst_n = 1'b0;
@@ -2014,19 +2163,22 @@ module aberdovey_tb;
     rst_n = 1'b0;
 
     case (test_name)
-      "workload":    test_workload();
-      "basic":       test_basic();
-      "gates":       test_gates();
-      "drain":       test_drain();
-      "mbist":       test_mbist();
-      "mbist_fault": test_mbist_fault();
-      "mbist_reset": test_mbist_reset();
-      "reset_core":  test_reset_core();
-      "reset_tap":   test_reset_tap();
-      "reset_both":  test_reset_both();
-      "clear_busy":  test_clear_busy();
-      "tap":         test_tap();
-      default:       check(1'b0, {"unknown test '", test_name, "'"});
+      "workload":        test_workload();
+      "basic":           test_basic();
+      "gates":           test_gates();
+      "drain":           test_drain();
+      "mbist":           test_mbist();
+      "mbist_fault":     test_mbist_fault();
+      "mbist_reset":     test_mbist_reset();
+      "mbist_tap_reset": test_mbist_tap_reset();
+      "mbist_power_up":  test_mbist_power_up();
+      "mbist_scan_mode": test_mbist_scan_mode();
+      "reset_core":      test_reset_core();
+      "reset_tap":       test_reset_tap();
+      "reset_both":      test_reset_both();
+      "clear_busy":      test_clear_busy();
+      "tap":             test_tap();
+      default:           check(1'b0, {"unknown test '", test_name, "'"});
     endcase
     finish_bench();
   end

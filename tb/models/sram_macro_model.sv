@@ -33,14 +33,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     //                    during the k-th BIST, counted by rises of A_BIST_EN
     // +sram_init_x       start with unknown content instead of random words
     // +sram_fill=HEX     start with every word set to HEX
-    // +sram_strict       a broken port-select rule is an error, not a warning
     logic [63:0] memory [0:511];
     logic        fault_active;
     string       fault_order;
     int          bist_count;
     int          fault_word;
     int          fault_bit;
-    bit          strict;
 
     function automatic bit path_names_macro(string path, int index);
         string key;
@@ -77,7 +75,6 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         bist_count   = 0;
         fault_word   = 300;
         fault_bit    = 17;
-        strict       = $test$plusargs("sram_strict");
         if ($value$plusargs("fault_mem=%d", fault_index)) begin
             fault_active = path_names_macro($sformatf("%m"), fault_index);
         end
@@ -153,11 +150,14 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         end
     endtask
 
-    // Fault of each BIST in a +fault_mems list
-    logic bist_enable_last = 1'b0;
+    // Fault of each BIST in a +fault_mems list. A BIST is counted where
+    // A_BIST_EN rises from a level known to be low, so that its level at
+    // power-up, which the first clk edge of the reset clears, is not taken
+    // for one.
+    bit bist_enable_low = 1'b0;
 
     always @(posedge A_CLK) begin
-        if (A_BIST_EN === 1'b1 && bist_enable_last !== 1'b1 && fault_order.len() > 0) begin
+        if (A_BIST_EN === 1'b1 && bist_enable_low && fault_order.len() > 0) begin
             fault_active = bist_count < fault_order.len()
                         && path_names_macro($sformatf("%m"), fault_order.getc(bist_count) - "0");
             if (fault_active) begin
@@ -167,7 +167,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
             apply_fault();
             bist_count++;
         end
-        bist_enable_last <= A_BIST_EN;
+        bist_enable_low <= A_BIST_EN === 1'b0;
     end
 
     // Both clock pins are taken as one clock, so the port is chosen by the
@@ -188,30 +188,42 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
     // No operation is allowed in the cycle before and the cycle after a
     // change of A_BIST_EN. The rule is checked one edge late, over the edges
-    // on either side of the change and the one after.
+    // on either side of the change and the one after. It is judged from the
+    // first edge with a known select and both enables low, once reset has
+    // acted, so that a random start state of two-state simulation, which the
+    // reset clears only at the first edge, is not taken for an access.
     logic [1:0] select_history;
     logic [1:0] enable_history;
     logic       enable_now;
+    bit         first_seen;
+    int         idle_edges;
     bit         delay_warned;
 
     initial begin
         select_history = 2'bxx;
         enable_history = 2'b00;
+        first_seen     = 1'b0;
+        idle_edges     = 0;
         delay_warned   = 1'b0;
     end
 
     assign enable_now = A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0;
 
     always @(posedge A_CLK) begin
+        if (!first_seen && A_BIST_EN !== 1'b0) begin
+            $display("%m: A_BIST_EN is %b at the first clock edge", A_BIST_EN);
+        end
+        first_seen <= 1'b1;
         select_history <= {select_history[0], A_BIST_EN};
         enable_history <= {enable_history[0], enable_now};
-        if (!$isunknown(select_history) && select_history[1] != select_history[0]
-                && {enable_history, enable_now} != 3'b000) begin
-            if (strict) begin
-                $error("%m: memory enabled next to a change of A_BIST_EN");
-            end else begin
-                $warning("%m: memory enabled next to a change of A_BIST_EN");
+        if (idle_edges > 0 || (!$isunknown(A_BIST_EN) && !enable_now)) begin
+            if (idle_edges < 2) begin
+                idle_edges <= idle_edges + 1;
             end
+        end
+        if (idle_edges == 2 && !$isunknown(select_history) && select_history[1] != select_history[0]
+                && {enable_history, enable_now} != 3'b000) begin
+            $error("%m: memory enabled next to a change of A_BIST_EN");
         end
         if (A_BIST_CLK !== A_CLK) begin
             $warning("%m: A_BIST_CLK differs from A_CLK, which this model does not support");
