@@ -122,6 +122,28 @@ $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f $(or $(4),tests/gate
     test $$status -eq 0 && grep -q '^BENCH PASS' $(2) || { echo "gate bench failed: $(2)"; exit 1; }
 endef
 
+# One run of the register dump bench on the RTL or a netlist, with the dump
+# arguments ARGS, into LOG. The bench must end with BENCH PASS.
+# $(call activity_run,SOURCES,LOG,ARGS)
+define activity_run
+mkdir -p $(dir $(2))
+$(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 +vcd_arrays -f tests/power/activity_tb.f $(1) \
+    --top activity_tb --seed 1 +test=workload +period_ns=8.333 $(3) > $(2) 2>&1; status=$$?; \
+    test $$status -eq 0 && grep -q '^BENCH PASS' $(2) || { tail -20 $(2); echo "activity run failed: $(2)"; exit 1; }
+endef
+
+# One run of the lockstep bench, the gated design in SOURCES beside its
+# reference. The bench must end with BENCH PASS and LOCKSTEP PASS.
+# $(call lockstep_run,SOURCES,LOG,PLUSARGS)
+define lockstep_run
+mkdir -p $(dir $(2))
+$(SIM_TOOL) sim -nospecify --threads 2 --build-threads 2 -f tests/gating/lockstep_tb.f $(1) \
+    --top lockstep_tb --seed 1 $(3) +period_ns=8.333 > $(2) 2>&1; status=$$?; \
+    grep -E '^(LOCKSTEP|BENCH)' $(2); \
+    test $$status -eq 0 && grep -q '^BENCH PASS' $(2) && grep -q '^LOCKSTEP PASS' $(2) \
+    || { grep -m 10 'lockstep:' $(2); echo "lockstep failed: $(2)"; exit 1; }
+endef
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
