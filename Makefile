@@ -17,7 +17,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
-        floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal \
+        floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
         signoff-views signoff signoff-design ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
@@ -250,6 +250,21 @@ mbist-check-final: $(foreach run,$(GATE_RUNS),gate-$(firstword $(subst :, ,$(run
 gate-%: route
 	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/$*.log,$(call gate_plusargs,$*))
 
+# Register loads and clock gate duties over the saturated window of the
+# workload, from a register dump of the RTL. A first run gives the window.
+ACTIVITY := $(BUILD)/activity
+
+activity: synth
+	$(call activity_run,$(RTL_FILES),$(ACTIVITY)/window.log,)
+	$(call activity_run,$(RTL_FILES),$(ACTIVITY)/dump.log, \
+	    +dump_file=$(ACTIVITY)/workload.vcd \
+	    +dump_from_ns=$$(awk '/^FIGURE saturated_from_ns/ {print $$3}' $(ACTIVITY)/window.log) \
+	    +dump_to_ns=$$(awk '/^FIGURE saturated_to_ns/ {print $$3}' $(ACTIVITY)/window.log))
+	$(PYTHON) scripts/register_activity.py --vcd $(ACTIVITY)/workload.vcd \
+	    --registers $(SYNTH_DIR)/registers.tsv --gates --top 60 --csv $(ACTIVITY)/groups.csv \
+	    | tee $(ACTIVITY)/activity.txt
+	rm -f $(ACTIVITY)/workload.vcd
+
 # Proof that merge_ready of the gate unit needs no reset
 formal:
 	mkdir -p $(BUILD)/formal
@@ -414,5 +429,5 @@ ci:
 # Only what this Makefile builds, since other areas share the build folder
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/lint $(BUILD)/unit $(BUILD)/bench \
-	    $(BUILD)/equivalence $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS) \
+	    $(BUILD)/equivalence $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS) $(ACTIVITY) \
 	    $(ECO_DIR)
