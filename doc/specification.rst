@@ -30,9 +30,10 @@ The pins, the SPI protocol, the registers and the TAP are given in the
 interface specification. This document gives the function
 behind them.
 
-The RTL is frozen. Any change to it now needs a reason from a report, a
-review finding or a failing test, and the outline of section 13.1 is fixed
-with it.
+Release 2.0 changed the RTL for the register clock gates of section 14.2,
+on the die, core and pad ring of release 1.1. Any further change needs a
+reason from a report, a review finding or a failing test, and the outline of
+section 13.1 is fixed with it.
 
 2 Data formats
 ==============
@@ -759,6 +760,9 @@ east   19      6       25     status[0], VSS, status[1:3], IOVSS, status[4:7], V
 14 Clocks and clock trees
 =========================
 
+14.1 Clock trees
+----------------
+
 The following table lists the clock trees.
 
 =======  ===================  ===================================  ========================================
@@ -776,7 +780,7 @@ tck      jtag_tck pad, east   TAP registers on both edges          local to the 
 The SRAM read leaves about 1 ns of the period (section 16.1), and a macro clock
 that arrives later than the clock of its output register takes from it. The
 macro clock pins may therefore be earlier than their output registers but never
-later. An early macro clock also eases the hold time into the macro inputs.
+later. They are fed from the ungated tree (section 14.2). An early macro clock also eases the hold time into the macro inputs.
 
 One window against the adc_clk pin serves all 50 capture registers only if
 their clock latencies agree, so the tree holds them within 300 ps of their mean
@@ -804,6 +808,95 @@ The scan_capture mode leaves scan enable free with the tester's budget of
 every scan flip-flop and SRAM enable gate. In run E1 the tree's insertion
 delay was 1.42 ns to 2.09 ns at the slow corner, with at least 26 ns of setup
 and 0.67 ns of hold slack.
+
+
+14.2 Register clock gates
+-------------------------
+
+Groups of clk registers that hold their value for most cycles take their clock
+through a clock gate of their own, which passes a clk edge only where the
+group may load. Every gate is the kit's latch-based gate with a test enable
+(sg13g2_slgcp_1) inside the ``clock_gate`` wrapper. Its latch follows the
+enable while clk is low, so the enable must settle before the rising edge at
+the gate. ``test_mode`` on the test enable holds every gate open in every test
+mode, as it does the five CFD channel gates, so scan shift and capture clock
+every flip-flop on every edge. The enable logic is therefore not observed by
+scan capture, which is accepted to keep one clocking for all scan flip-flops.
+
+Each gated register keeps the load conditions of its RTL, and the enable is
+the OR of every condition under which any register of the group takes a new
+value, clears included. None of the gated registers is cleared by a run
+start, and none has a synchronous reset. An asynchronous reset acts with the
+gate closed, since it needs no clock edge. Two kinds of group are gated:
+
+* Groups whose RTL has a load condition. The enable is that condition or a
+  wider one, so every register holds exactly the value that it holds without
+  the gate, in every cycle.
+* Pipeline data registers of the CFD that loaded in every cycle although only
+  a hit's data is ever read. Their enable is the hit flag at the stage input.
+  Between hits they keep the last hit's data, so their contents differ from an
+  ungated design while the channel outputs stay the same.
+
+The groups were chosen from a register dump of the sustained workload on the
+RTL over its saturated window (6,000 clk cycles), which counts for every
+register the cycles in which it takes a new value. Groups that load in most
+cycles, and groups of a few bits, whose gate would cost about as much as it
+saves, were left ungated. The following table lists the gated groups. The duty
+is the share of clk edges in the saturated window at which the enable is high,
+measured on the RTL, as a range over the group's gates with the mean.
+
+=====================  =====  =======================================  ==========================================  =====================
+group                  gates  registers of each gate                   enable                                      duty
+=====================  =====  =======================================  ==========================================  =====================
+CFD fraction operands  5      numerator and denominator, 31 bits       a crossing enters the divider               0.4 to 13.9%, 11.2%
+CFD divider stages     35     remainder, denominator and quotient of   a valid hit at the stage input              0.4 to 13.9%, 11.2%
+                              one of stages 0 to 6, 33 to 39 bits
+Counters               16     one counter, 32 bits                     the clear or the counter's count pulse      0 to 50.0%, 6.7%
+Configuration          1      gate_start, gate_end, bin_shift, CFD     a configuration write                       0%
+                              shape, thresholds, baselines, 177 bits
+Sorter and muon FIFOs  5      array and output timestamp, 176 bits     an array write, or an output load from      0.4 to 13.9%, 11.2%
+                                                                       the array or from the input
+Head second entries    8      second entry of a head buffer of the     a hit taken in while the head holds one     0 to 22.3%, 5.6%
+                              sorter nodes or the merge, 44 to 46
+                              bits
+Event queue            1      decision and start times of the eight    a push or a pop                             0.8%
+                              events, 456 bits
+Histogram counts       4      count word and write mask, 34 bits       a clear write, the update of a hit or of a  12.5%
+                                                                       lookup
+Histogram addresses    4      access, load and update tags and both    a request or a clear write in any stage     50.0%
+                              bank addresses, 51 bits                  of the tile pipeline
+SRAM output registers  10     ``dout`` of one wrapper, 64 bits         an access on either port of the macro at    7.9 to 33.8%, 16.8%
+                                                                       the previous edge
+=====================  =====  =======================================  ==========================================  =====================
+
+The enable of a head's second entry leaves out the node's pop, which comes
+late in the cycle from the node's compare, and the output register's enable
+is taken from the macro's own enable pins, ``A_MEN`` and ``A_BIST_MEN``, so
+that BIST reads load it too.
+
+The following registers are never gated: the ADC capture registers and the
+sample FIFOs on adc_clk, whose capture window depends on a tree without
+gates (section 16.2), every synchronizer and reset synchronizer stage, the
+TAP on tck, the lockup latches and the SRAM clock pins ``A_CLK`` and
+``A_BIST_CLK``. The CFD shaper pipeline (83% of cycles carry a sample), the
+watermarks, which change with every sample, the head entries, whose exact
+enable is high while the head is empty, and control flags are left on their
+unit's clock because a gate would save little.
+
+A gated register's clock leaves the tree at its gate and so reaches the
+register later than an ungated neighbour's. The tree is built through the
+gates, with each gate placed at the middle of its registers, and the enable of
+every gate is timed against the gate's own clock pin, in every mode at every
+corner. The SRAM clock pins are fed from the ungated tree above the output
+registers' gate, never from a gated net, so they stay earlier than the output
+registers. Registers behind a gate that drive SRAM inputs launch later, which
+adds to the hold margin of the macro's inputs.
+
+At power-up the latch of a gate is unknown until clk is low with a known
+enable and a known ``test_mode``. ``test_mode`` is known once jtag_trst_n has
+been low (section 3.2), and every enable is formed from registers with an
+asynchronous reset or from logic that they hold inactive in reset, so the
+first low phase of clk in a reset sets every latch.
 
 15 Power grid
 =============
