@@ -265,6 +265,30 @@ activity: synth
 	    | tee $(ACTIVITY)/activity.txt
 	rm -f $(ACTIVITY)/workload.vcd
 
+# The gated RTL beside release 1.1's ungated RTL, cycle by cycle, in every
+# run of the chip bench. The reference is taken from its commit, with every
+# module renamed, so that both designs elaborate together.
+GATING_REFERENCE := b1761d9
+LOCKSTEP         := $(BUILD)/lockstep
+LOCKSTEP_RUNS    := workload:+test=workload basic:+test=basic gates:+test=gates drain:+test=drain \
+                    clear_busy:+test=clear_busy reset_core:+test=reset_core $(GATE_RUNS)
+
+lockstep-reference:
+	rm -rf $(LOCKSTEP)/reference && mkdir -p $(LOCKSTEP)/reference
+	git show $(GATING_REFERENCE):design.json > $(LOCKSTEP)/reference/design.json
+	files=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(LOCKSTEP)/reference/design.json) && \
+	for file in $$files; do git show $(GATING_REFERENCE):$$file > $(LOCKSTEP)/reference/$$(basename $$file) || exit 1; done && \
+	modules=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $(LOCKSTEP)/reference/*.sv | paste -sd'|') && \
+	test -n "$$modules" && \
+	perl -pi -e "s/\\b($$modules)\\b/\$${1}_ref/g" $(LOCKSTEP)/reference/*.sv && \
+	for file in $$files; do echo $(LOCKSTEP)/reference/$$(basename $$file); done > $(LOCKSTEP)/reference.f
+
+lockstep: $(foreach run,$(LOCKSTEP_RUNS),lockstep-$(firstword $(subst :, ,$(run))))
+
+lockstep-%: lockstep-reference
+	$(call lockstep_run,$(RTL_FILES) -f $(LOCKSTEP)/reference.f,$(LOCKSTEP)/$*.log,$(subst +, +,$(patsubst $*:%,%,$(filter $*:%,$(LOCKSTEP_RUNS)))))
+
 # Proof that merge_ready of the gate unit needs no reset
 formal:
 	mkdir -p $(BUILD)/formal

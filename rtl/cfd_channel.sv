@@ -120,6 +120,7 @@ module cfd_channel (
   logic        detect_hit_q;
   logic [14:0] numerator_q;
   logic [15:0] denominator_q;
+  logic        operand_clk;
 
   always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,7 +132,16 @@ module cfd_channel (
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  // The divider reads its operands only with a hit, so they load only
+  // when a crossing enters it.
+  clock_gate u_operand_gate (
+    .clk       (channel_clk),
+    .enable    (shaped_valid & crossing),
+    .test_mode (test_mode),
+    .gclk      (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     numerator_q   <= 15'(16'd0 - previous_q);
     denominator_q <= shaped - previous_q;
   end
@@ -145,6 +155,7 @@ module cfd_channel (
   cfd_divider u_divider (
     .clk            (channel_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .in_valid       (detect_valid_q),
     .in_hit         (detect_hit_q),
     .in_numerator   ({1'b0, numerator_q}),

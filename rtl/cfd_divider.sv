@@ -6,6 +6,7 @@
 module cfd_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic        in_hit,
   input  logic [15:0] in_numerator,
@@ -40,6 +41,7 @@ module cfd_divider (
     logic        valid_q;
     logic        hit_q;
     logic [k:0]  quotient_q;
+    logic        data_clk;
 
     if (k == 0) begin : g_head
       assign valid_in       = in_valid;
@@ -55,6 +57,21 @@ module cfd_divider (
 
     assign shifted = {remainder_in, 1'b0};
 
+    // Stage data clock
+    // Only a hit's quotient is ever read, so the data of stages 0 to 6 loads
+    // with a hit alone and keeps the last hit's values in between. The last
+    // stage holds 8 bits, too few to pay for a gate.
+    if (k < STAGES - 1) begin : g_data_gate
+      clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (valid_in & hit_in),
+        .test_mode (test_mode),
+        .gclk      (data_clk)
+      );
+    end else begin : g_data_clock
+      assign data_clk = clk;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
@@ -66,11 +83,11 @@ module cfd_divider (
     end
 
     if (k == 0) begin : g_first_bit
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         quotient_q <= quotient_bit;
       end
     end else begin : g_next_bit
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         quotient_q <= {stage_quotient[k-1][k-1:0], quotient_bit};
       end
     end
@@ -88,7 +105,7 @@ module cfd_divider (
       assign difference   = shifted - {1'b0, denominator_in};
       assign quotient_bit = ~difference[16];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         remainder_q   <= quotient_bit ? difference[15:0] : shifted[15:0];
         denominator_q <= denominator_in;
       end

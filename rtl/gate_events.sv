@@ -8,6 +8,7 @@ module gate_events #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        run_start,
 
     input  logic [31:0] gate_start,
@@ -296,7 +297,17 @@ module gate_events #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Decision and start times move only with a push or a pop
+    logic queue_clk;
+
+    clock_gate u_queue_gate (
+        .clk       (clk),
+        .enable    (push | pop),
+        .test_mode (test_mode),
+        .gclk      (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         event_decide <= next_decide;
         event_start <= next_start;
     end

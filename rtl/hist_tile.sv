@@ -105,8 +105,21 @@ module hist_tile #(
         end
     end
 
+    // Address clock
+    // The address tags and both bank addresses load only while a request or
+    // a clear is in the pipeline
+    logic address_clk;
+
+    clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (issue_hit || issue_lookup || access_hit || access_lookup
+                    || load_hit || load_lookup || update_hit || clear_write),
+        .test_mode (test_mode),
+        .gclk      (address_clk)
+    );
+
     // Tags move only with a request, so each tile keeps its own copy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge address_clk) begin
         if (issue_hit || issue_lookup) begin
             access_bank <= issue_bin[0];
             access_half <= issue_bin[1];
@@ -190,7 +203,7 @@ module hist_tile #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge address_clk) begin
         for (int bank = 0; bank < 2; bank++) begin
             if (clear_write) begin
                 bank_addr[bank] <= clear_addr;
@@ -204,7 +217,16 @@ module hist_tile #(
 
     // Write data and mask are shared by both banks. The count register also
     // returns a lookup and is the forwarding source.
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (clear_write || update_hit || update_lookup),
+        .test_mode (test_mode),
+        .gclk      (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
         if (clear_write) begin
             count     <= 32'd0;
             mask_low  <= 1'b1;

@@ -6,6 +6,7 @@
 module reg_file (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             bus_wr,
   input  logic             bus_rd,
@@ -310,7 +311,16 @@ module reg_file (
   // Configuration registers
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_write),
+    .test_mode (test_mode),
+    .gclk      (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_start <= '0;
       gate_end   <= RESET_GATE_END;
@@ -388,20 +398,30 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (clear_start) begin
-          counter[i] <= '0;
-        end else if (count_pulse[i] & (counter[i] != 32'hFFFF_FFFF)) begin
-          counter[i] <= counter[i] + 32'd1;
-        end
+  // Each counter takes a clock edge only with its count pulse or a clear
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clk;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (clear_start | count_pulse[i]),
+      .test_mode (test_mode),
+      .gclk      (counter_clk)
+    );
+
+    logic [31:0] count_q;
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (clear_start) begin
+        count_q <= '0;
+      end else if (count_pulse[i] & (count_q != 32'hFFFF_FFFF)) begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign counter[i] = count_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -9,6 +9,7 @@ module sort_fifo #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        run_start,
 
     input  logic        in_valid,
@@ -87,7 +88,18 @@ module sort_fifo #(
     // Storage array
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    // The array and the output timestamp change only with a write or a
+    // load of the output register
+    logic data_clk;
+
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (store_write | load_from_store | bypass),
+        .test_mode (test_mode),
+        .gclk      (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         if (store_write) begin
             store_ts[write_pointer] <= in_ts;
         end
@@ -128,7 +140,6 @@ module sort_fifo #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_ts <= '0;
             out_wm <= '0;
             out_eor <= 1'b0;
             in_lost <= 1'b0;
@@ -139,10 +150,17 @@ module sort_fifo #(
             in_lost <= 1'b0;
         end else begin
             out_valid <= valid_next;
-            out_ts <= ts_next;
             out_wm <= valid_next ? ts_next : in_wm;
             out_eor <= in_eor & !valid_next;
             in_lost <= in_valid & !bypass & !store_write;
+        end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_ts <= '0;
+        end else if (!run_start) begin
+            out_ts <= ts_next;
         end
     end
 

@@ -9,6 +9,7 @@ module sort_head #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             run_start,
 
     input  logic             in_valid,
@@ -76,6 +77,21 @@ module sort_head #(
         if (!keep_head) begin
             head_data <= second_valid ? second_data : in_data;
         end
+    end
+
+    // The enable leaves out the node's pop, which comes from its compare
+    // late in the cycle. A popped head does not load the second entry, so
+    // the wider enable changes nothing.
+    logic second_clk;
+
+    clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (head_valid & transfer),
+        .test_mode (test_mode),
+        .gclk      (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
         if (keep_head & transfer) begin
             second_data <= in_data;
         end

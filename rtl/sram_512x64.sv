@@ -75,8 +75,28 @@ module sram_512x64 (
 
     // The clock-to-output of the macro leaves about 1 ns of the period, so
     // A_DOUT goes straight into these flip-flops with no logic in between.
-    // They carry no reset because nothing reads them before a read.
-    always_ff @(posedge clk) begin
+    // They carry no reset because nothing reads them before a read. A_DOUT
+    // changes only after an access, so they take a clock edge only in the
+    // cycle after one, on either port.
+    logic access_q;
+    logic dout_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_q <= 1'b0;
+        end else begin
+            access_q <= macro_men | macro_bist_men;
+        end
+    end
+
+    clock_gate u_dout_gate (
+        .clk       (clk),
+        .enable    (access_q),
+        .test_mode (test_mode),
+        .gclk      (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
         dout <= macro_dout;
     end
 

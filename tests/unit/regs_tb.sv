@@ -107,6 +107,7 @@ module regs_tb;
   reg_file u_regs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (1'b0),
     .bus_wr        (bus_wr),
     .bus_rd        (bus_rd),
     .bus_addr      (bus_addr),
@@ -714,9 +715,9 @@ module regs_tb;
 
     // Saturation, from a count placed just below the limit
     @(negedge clk);
-    force u_regs.counter[7] = 32'hFFFF_FFFD;
+    force u_regs.g_counter[7].count_q = 32'hFFFF_FFFD;
     @(negedge clk);
-    release u_regs.counter[7];
+    release u_regs.g_counter[7].count_q;
     pulse_counters(7, 4);
     check_reg(counter_address(7), 32'hFFFF_FFFF);
     check_reg(counter_address(6), expected_count[6]);

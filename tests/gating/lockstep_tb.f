@@ -1,0 +1,15 @@
+// =============================================================================
+// lockstep_tb.f
+// Bench sources of the lockstep check beside both designs
+// =============================================================================
+
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+tb/models/sram_macro_model.sv
+model/tdc_model_pkg.sv
+tb/adc_source.sv
+tb/spi_master.sv
+tb/jtag_master.sv
+tb/aberdovey_tb.sv
+tests/gating/lockstep_tb.sv
