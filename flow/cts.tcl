@@ -155,9 +155,13 @@ foreach inst $sram_insts {
     list [get_property $pin arrival_max_rise] $pin}]] 0 1]
   set net [[sta::sta_to_db_pin $earliest] getNet]
 
+  # The output registers take their clock through a gate of their own. A
+  # net below that gate stops with it, so the walk starts again at the
+  # gate's clock input and only ungated nets can feed the macro.
   set source {}
   set inverted 0
-  for {set level 0} {$level <= $tap_levels} {incr level} {
+  set level 0
+  while {$level <= $tap_levels} {
     if {$level > 0 && !$inverted && [llength [loads_of $net]] < $cluster_size} {
       set source $net
     }
@@ -165,10 +169,19 @@ foreach inst $sram_insts {
     if {$cell eq "NULL"} {
       break
     }
-    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set source {}
+      set inverted 0
+      set level 1
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
     }
     set net [[$cell findITerm A] getNet]
+    incr level
   }
   if {$source eq ""} {
     flow_fail "no tree net near the output registers of [$inst getName] has room for a clock tap"
