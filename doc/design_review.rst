@@ -103,8 +103,8 @@ DR-22  low       scan capture never exercises a gate's enable, since   kept as f
                                                                        covers the enables
 DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, G1; final R7
                  carries X into the counters                           enable comes from reset registers                         synthesized and final netlist
-DR-24  high      a BIST read that does not load the output register    the enable comes from the macro's A_MEN and A_BIST_MEN    bench ``mbist`` and ``mbist_fault``    passes, G1; final R7
-                 lets a faulty macro pass on a stale word              pins, registered                                          on RTL and final netlist, lockstep
+DR-24  high      a BIST read that does not load the output register    the enable comes from the memory enables of both ports    bench ``mbist`` and ``mbist_fault``    passes, G1; final R7
+                 lets a faulty macro pass on a stale word              of the macro, registered                                  on RTL and final netlist, lockstep
 DR-25  low       the CFD data groups change register contents,         the specification names them a second kind, whose         lockstep of the channel outputs,       passes, G1
                  against the rule that a gate changes nothing          outputs alone match an ungated design                     bench ``workload``
 DR-26  low       the longer clk tree could move the adc_clk latency    the adc_clk tree stays ungated and is balanced on its     capture band of the routed-design      R7

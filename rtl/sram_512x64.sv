@@ -77,7 +77,9 @@ module sram_512x64 (
     // A_DOUT goes straight into these flip-flops with no logic in between.
     // They carry no reset because nothing reads them before a read. A_DOUT
     // changes only after an access, so they take a clock edge only in the
-    // cycle after one, on either port.
+    // cycle after one, on either port. The enables are taken ahead of the
+    // scan shift hold, which only matters in test_mode, where the gate is
+    // open, and keeps scan enable off every pin but the macro enables.
     logic access_q;
     logic dout_clk;
 
@@ -85,7 +87,7 @@ module sram_512x64 (
         if (!rst_n) begin
             access_q <= 1'b0;
         end else begin
-            access_q <= macro_men | macro_bist_men;
+            access_q <= men | bist_men;
         end
     end
 
