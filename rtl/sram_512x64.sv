@@ -44,8 +44,20 @@ module sram_512x64 (
     logic [63:0] macro_dout;
     logic [63:0] bist_wdata;
 
-    assign macro_men      = men & ~scan_shift;
-    assign macro_bist_men = bist_men & ~scan_shift;
+    // Each hold is one kit gate, so that the scan enable tree reaches it
+    // without an inverter that synthesis might share between the two
+    sg13g2_nor2b_1 u_men_hold (
+        .A   (scan_shift),
+        .B_N (men),
+        .Y   (macro_men)
+    );
+
+    sg13g2_nor2b_1 u_bist_men_hold (
+        .A   (scan_shift),
+        .B_N (bist_men),
+        .Y   (macro_bist_men)
+    );
+
     assign macro_bist_en  = bist_en & ~test_mode;
     assign bist_wdata     = {32{bist_wdata_odd, bist_wdata_even}};
 
