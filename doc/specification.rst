@@ -869,10 +869,13 @@ SRAM output registers  10     ``dout`` of one wrapper, 64 bits         an access
                                                                        the previous edge
 =====================  =====  =======================================  ==========================================  =====================
 
-The enable of a head's second entry leaves out the node's pop, which comes
-late in the cycle from the node's compare, and the output register's enable
-is taken from the memory enables of both macro ports ahead of the scan shift
-hold of section 3.3, so that BIST reads load it too.
+The CFD operand and stage gates take clk itself, with the channel gate's
+enable in their own, so that no gate stands behind another and no branch of
+the tree carries two gate delays. The enable of a head's second entry leaves
+out the node's pop, which comes late in the cycle from the node's compare, and
+the output register's enable is taken from the memory enables of both macro
+ports ahead of the scan shift hold of section 3.3, so that BIST reads load it
+too.
 
 The following registers are never gated: the ADC capture registers and the
 sample FIFOs on adc_clk, whose capture window depends on a tree without

@@ -24,11 +24,14 @@ module cfd_channel (
 );
 
   // Channel clock
+  logic channel_on;
   logic channel_clk;
+
+  assign channel_on = run_busy | run_start;
 
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (run_busy | run_start),
+    .enable    (channel_on),
     .test_mode (test_mode),
     .gclk      (channel_clk)
   );
@@ -133,10 +136,11 @@ module cfd_channel (
   end
 
   // The divider reads its operands only with a hit, so they load only
-  // when a crossing enters it.
+  // when a crossing enters it. Like the divider's stage gates, this gate
+  // takes clk itself with the channel's enable.
   clock_gate u_operand_gate (
-    .clk       (channel_clk),
-    .enable    (shaped_valid & crossing),
+    .clk       (clk),
+    .enable    (channel_on & shaped_valid & crossing),
     .test_mode (test_mode),
     .gclk      (operand_clk)
   );
@@ -154,6 +158,8 @@ module cfd_channel (
 
   cfd_divider u_divider (
     .clk            (channel_clk),
+    .free_clk       (clk),
+    .channel_on     (channel_on),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .in_valid       (detect_valid_q),

@@ -5,6 +5,8 @@
 
 module cfd_divider (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        channel_on,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -60,11 +62,13 @@ module cfd_divider (
     // Stage data clock
     // Only a hit's quotient is ever read, so the data of stages 0 to 6 loads
     // with a hit alone and keeps the last hit's values in between. The last
-    // stage holds 8 bits, too few to pay for a gate.
+    // stage holds 8 bits, too few to pay for a gate. The gate takes the
+    // ungated clock with the channel gate's enable, so that no gate stands
+    // behind another in the tree.
     if (k < STAGES - 1) begin : g_data_gate
       clock_gate u_clock_gate (
-        .clk       (clk),
-        .enable    (valid_in & hit_in),
+        .clk       (free_clk),
+        .enable    (channel_on & valid_in & hit_in),
         .test_mode (test_mode),
         .gclk      (data_clk)
       );
