@@ -420,7 +420,10 @@ eco-gate-%: eco-layout
 # -----------------------------------------------------------------------------
 
 CI_STEPS  := signoff-design place equivalence early floorplan-check
-CI_BESIDE :=
+
+# The lockstep check reads only the RTL and the bench, so it runs beside the
+# others
+CI_BESIDE := lockstep
 
 ci:
 	@mkdir -p $(BUILD)/ci

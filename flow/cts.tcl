@@ -192,6 +192,53 @@ foreach inst $sram_insts {
   $tap_net setSigType CLOCK
 }
 
+# -----------------------------------------------------------------------------
+# Status register tap
+# -----------------------------------------------------------------------------
+
+# The status pins are timed from the clk pad with no board margin, and every
+# picosecond of tree insertion comes off that path. The registers behind the
+# pins take their clock from a tap on the first tree net, walking up from
+# their leaf, that arrives at least status_lead earlier than the leaf.
+set status_lead 0.8
+set status_pins [get_pins -of_objects [get_cells -hierarchical -filter "is_sequential == true" u_regs.status*] \
+  -filter "is_clock == true"]
+if {[llength $status_pins] != 8} {
+  flow_fail "[llength $status_pins] status register clock pins found, 8 expected"
+}
+set leaf_net [[sta::sta_to_db_pin [lindex $status_pins 0]] getNet]
+set leaf_arrival [tcl::mathfunc::max {*}[lmap pin $status_pins {get_property $pin arrival_max_rise}]]
+set net $leaf_net
+set inverted 0
+set source {}
+while 1 {
+  set cell [clock_cell_driving $net]
+  if {$cell eq "NULL" || [string match sg13g2_*lgcp* [[$cell getMaster] getName]]} {
+    break
+  }
+  set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set arrival [get_property [sta::db_to_sta_pin $output] arrival_max_rise]
+  if {$net ne $leaf_net && !$inverted && $arrival <= $leaf_arrival - $status_lead} {
+    set source $net
+    break
+  }
+  if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+    set inverted [expr {!$inverted}]
+  }
+  set net [[$cell findITerm A] getNet]
+}
+if {$source eq ""} {
+  flow_fail "no clk tree net arrives $status_lead ns ahead of the status registers"
+}
+set loads [lmap pin $status_pins {sta::sta_to_db_pin $pin}]
+foreach iterm $loads {
+  $iterm disconnect
+}
+set status_tap [add_buffer sg13g2_buf_16 status_clock_tap $source $loads {*}[centre_of $loads]]
+$status_tap setSigType CLOCK
+puts [format "CTS: status registers tapped from %s, %.3f ns ahead of their leaf at %.3f ns" \
+  [$source getName] [expr {$leaf_arrival - $arrival}] $leaf_arrival]
+
 
 # -----------------------------------------------------------------------------
 # Tie cells and pad drivers
@@ -307,6 +354,7 @@ if {[catch {check_placement -verbose} message]} {
 estimate_parasitics -placement
 report_clock_figures cts
 report_corner_slack cts
+report_gating_slack cts
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay max -corner slow -to [get_ports status*] -format full_clock_expanded \

@@ -138,6 +138,7 @@ write_stage eco
 
 extract_corners eco
 report_corner_slack eco
+report_gating_slack eco
 report_clock_figures eco
 report_scan_enable_tree eco
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

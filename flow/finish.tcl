@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 puts "FINAL: $cell_count cells, $fill_count fill cells"
 report_design_area
 report_corner_slack final
+report_gating_slack final
 report_clock_figures final
 report_scan_enable_tree final
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

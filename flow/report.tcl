@@ -107,6 +107,59 @@ proc report_corner_slack {stage} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Worst setup and hold slack at the enable pins of the clock gates, in every
+# scene, with the gate count and the clock pins behind the gates
+proc gated_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          incr count [gated_sinks [$pin getNet]]
+        }
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc report_gating_slack {stage} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
+  if {[llength $gates] == 0} {
+    flow_fail "no clock gate in the design"
+  }
+  set enables {}
+  set sinks 0
+  foreach gate $gates {
+    lappend enables [get_pins [get_full_name $gate]/GATE]
+    incr sinks [gated_sinks [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
+  }
+  puts [format "%s: %d clock gates, %d clock pins behind them" [string toupper $stage] \
+    [llength $gates] $sinks]
+  foreach scene [sta::scenes] {
+    set line [format "%s: gating %-18s" [string toupper $stage] [$scene name]]
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -to $enables -path_delay $side -scenes [$scene name] \
+        -group_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        flow_fail "no $check path to a clock gate enable in scene [$scene name]"
+      }
+      append line [format "  %s %7.3f" $check [get_property [lindex $ends 0] slack]]
+    }
+    puts "$line ns"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Registers by query
 # -----------------------------------------------------------------------------
 
