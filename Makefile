@@ -18,6 +18,7 @@ include tools/tools.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
+        power-report \
         signoff-views signoff signoff-design ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
@@ -265,6 +266,36 @@ activity: synth
 	    | tee $(ACTIVITY)/activity.txt
 	rm -f $(ACTIVITY)/workload.vcd
 
+# Power of the final layout by unit and class over the same window, from a
+# register dump of the workload on the final netlist, at the typical corner
+# with the flow's slow parasitics
+POWER       := $(BUILD)/power
+POWER_SPEF  ?= $(FLOW_OUT)/final_slow.spef
+POWER_SCOPE ?= activity_tb/bench/dut
+
+# The simulator stamps the end of the run after the dump's $dumpoff, which
+# would stretch the window over the whole run for the power tool, so the
+# dump is cut at $dumpoff and ends at the window's last edge. The dump takes
+# about 1.2 GB and is deleted after the report.
+power-report: route
+	$(call activity_run,$(FINAL_NETLIST),$(POWER)/window.log,)
+	$(call activity_run,$(FINAL_NETLIST),$(POWER)/dump.log, \
+	    +dump_file=$(POWER)/workload.vcd \
+	    +dump_from_ns=$$(awk '/^FIGURE saturated_from_ns/ {print $$3}' $(POWER)/window.log) \
+	    +dump_to_ns=$$(awk '/^FIGURE saturated_to_ns/ {print $$3}' $(POWER)/window.log))
+	offset=$$(grep -b -m 1 '^\$$dumpoff' $(POWER)/workload.vcd | cut -d: -f1); \
+	    test -n "$$offset" || { rm -f $(POWER)/workload.vcd; echo "power-report: the dump has no end mark"; exit 1; }; \
+	    truncate -s $$offset $(POWER)/workload.vcd
+	@POWER_DEF=$(FLOW_OUT)/final.def POWER_SDC=$(SYNTH_SDC) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_VCD=$(POWER)/workload.vcd POWER_SCOPE=$(POWER_SCOPE) POWER_OUT=$(POWER) \
+	    $(VIEWER) scripts/power_report.tcl > $(POWER)/report.log 2>&1; status=$$?; \
+	    rm -f $(POWER)/workload.vcd; \
+	    grep -E '^(PASS|FAIL)' $(POWER)/report.log; \
+	    sed -n '/^Power by class/,/^POWER/{/^POWER/!p}' $(POWER)/report.log | grep -v '^\['; \
+	    grep '^POWER' $(POWER)/report.log || tail -20 $(POWER)/report.log; \
+	    test $$status -eq 0 && grep -q '^POWER PASSED' $(POWER)/report.log \
+	        || { echo "power-report failed: $(POWER)/report.log"; exit 1; }
+
 # The gated RTL beside release 1.1's ungated RTL, cycle by cycle, in every
 # run of the chip bench. The reference is taken from its commit, with every
 # module renamed, so that both designs elaborate together.
@@ -453,5 +484,5 @@ ci:
 # Only what this Makefile builds, since other areas share the build folder
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(BUILD)/lint $(BUILD)/unit $(BUILD)/bench \
-	    $(BUILD)/equivalence $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS) $(ACTIVITY) \
+	    $(BUILD)/equivalence $(BUILD)/early $(BUILD)/ci $(BUILD)/gate $(BUILD)/formal $(VIEWS) $(ACTIVITY) $(POWER) \
 	    $(ECO_DIR)
