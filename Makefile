@@ -331,7 +331,7 @@ signoff: gds signoff-views
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        reset-check reset-check-final scan-check floorplan-check final-check \
-	        mbist-check-final formal \
+	        mbist-check-final formal lockstep activity power-report \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------

@@ -33,7 +33,8 @@ proc result {item pass detail} {
 # Design
 # -----------------------------------------------------------------------------
 
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir [file join $root_dir flow]
 source $flow_dir/settings.tcl
 
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -313,6 +314,52 @@ foreach line [split [read $handle] \n] {
 close $handle
 result "pad sides" [expr {[llength $pad_faults] == 0 && $pad_count == 88}] \
   "$pad_count pads, [llength $pad_faults] faults [lrange $pad_faults 0 2]"
+
+# The released pad list: every pad keeps its name, edge, order and centre,
+# so that a board built for the release before takes the chip unchanged
+set released_faults {}
+set released_count 0
+set handle [open $root_dir/doc/pads.csv]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match edge,* $line]} {
+    continue
+  }
+  lassign [split $line ,] edge position signal cell name x y
+  incr released_count
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    lappend released_faults "$name missing"
+    continue
+  }
+  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2.0 / $dbu}]
+  set centre_y [expr {($y0 + $y1) / 2.0 / $dbu}]
+  if {abs($centre_x - $x) > 0.0005 || abs($centre_y - $y) > 0.0005 || [[$inst getMaster] getName] ne $cell} {
+    lappend released_faults "$name at ($centre_x, $centre_y), released at ($x, $y)"
+  }
+  lappend released_order($edge) [list $position $name]
+}
+close $handle
+foreach edge {west north east south} {
+  set names {}
+  foreach entry [lsort -integer -index 0 $released_order($edge)] {
+    lappend names [lindex $entry 1]
+  }
+  set along [expr {$edge in {west east} ? 1 : 0}]
+  set placed [lsort -real -index 1 [lmap name $names {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { continue }
+    list $name [lindex [box_list [$inst getBBox]] $along]
+  }]]
+  if {$edge in {east north}} {
+    set placed [lreverse $placed]
+  }
+  if {[lmap entry $placed {lindex $entry 0}] ne $names && [lmap entry [lreverse $placed] {lindex $entry 0}] ne $names} {
+    lappend released_faults "the $edge edge is out of order"
+  }
+}
+result "released pad list" [expr {[llength $released_faults] == 0 && $released_count == 88}] \
+  "$released_count pads against doc/pads.csv, [llength $released_faults] faults [lrange $released_faults 0 2]"
 
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
