@@ -41,7 +41,10 @@ set sram_count          10
 set macro_halo          40.0
 set channel_height      100.0
 set channel_halo        10.0
-set west_band_width     190.0
+# Channel 0 capture and CFD fill the west band to about 41% at this width,
+# and the 40 um taken from it widen the hub, which carries every route
+# between the north and south halves of the core.
+set west_band_width     150.0
 
 # Unnamed logic follows the regions of its loads or drivers over nets of up to
 # this many pins
