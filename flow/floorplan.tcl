@@ -366,6 +366,19 @@ set region_boxes [dict create \
   west    [list $core_dbu $stack_y $west_x $stack_top] \
   hub     [list [expr {$west_x + $sram_width}] $stack_y $east_x $stack_top] \
   control [list $east_x $tile2_top $core_top $keep_y0]]
+
+# The histogram dispatcher and its readout stand in the middle of the hub,
+# level with the middle row of tile channels. Left free, the readout's
+# AND-OR of the four tile counts and its result register spread between
+# the tile 2 channel and the control block, and its 32-bit buses crossed
+# the hub's east edge three times just below the control block.
+set hub_middle_x     [expr {($west_x + $sram_width + $east_x) / 2}]
+set middle_channel_y [expr {$stack_y + $tile_height + $halo + $sram_height + $channel / 2}]
+set dispatch_x       [snap [expr {[to_dbu $dispatch_width] / 2}] $site_width]
+set dispatch_y       [snap [expr {[to_dbu $dispatch_height] / 2}] $row_height]
+dict set region_boxes dispatch [list \
+  [expr {$hub_middle_x - $dispatch_x}] [expr {$middle_channel_y - $dispatch_y}] \
+  [expr {$hub_middle_x + $dispatch_x}] [expr {$middle_channel_y + $dispatch_y}]]
 dict for {tile box} $channel_boxes {
   dict set region_boxes $tile $box
 }
@@ -382,6 +395,7 @@ set region_units {
   south   {{^g_adc\[[34]\][./]} {^g_cfd\[[34]\][./]} {^u_sorter[./]g_channel\[[23]\][./]}}
   west    {{^g_adc\[0\][./]} {^g_cfd\[0\][./]}}
   control {{^u_spi[./]} {^u_regs[./]} {^u_tap[./]}}
+  dispatch {{^u_hist[./]}}
   hub     {{^u_sorter[./]} {^u_gate[./]} {^u_hist[./]} {^u_mbist[./]}}
 }
 

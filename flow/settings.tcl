@@ -53,6 +53,10 @@ set fallback_region     control
 set region_net_limit    12
 set region_passes       60
 
+# Box of the histogram dispatcher in the middle of the hub
+set dispatch_width      160.0
+set dispatch_height     200.0
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
