@@ -716,11 +716,20 @@ north band     above the stack, west of the keep-out  adc_rx 1 and 2, CFD channe
 south band     below the stack, full core width       adc_rx 3 and 4, CFD channels 3 and 4, sorter input
                                                       FIFOs of positron channels 2 and 3
 hub            between the columns, stack height      sorter nodes with their head buffers, gate unit,
-                                                      histogram dispatcher, BIST controller
+                                                      histogram dispatcher (in its box), BIST controller
 tile channels  784.48 x 100 um each                   each histogram tile's pipeline with its two SRAM
                                                       wrappers, and the two ring wrappers
 control block  east column row 3, under the keep-out  SPI slave, register file, TAP
 =============  =====================================  ==================================================
+
+From release 2.0 the west band is 150 um wide in the layout, 40 um narrower
+than B, and the west column and the hub's west edge move west with it, so
+that the hub, the only way north and south for Metal2 and Metal4 between the
+columns, is 40 um wider. The histogram dispatcher and its readout, the
+AND-OR of the four tile counts and its result register, are held in a box of
+160 x 200 um in the middle of the hub, level with the middle row of tile
+channels, so that the counts meet once and only the result travels to the
+control block. The die, the core and the pad ring are those of release 1.1.
 
 The strip east of the east column carries no region. The sorter input FIFOs
 stay in the bands with their channels, so the hub holds the same logic at every
