@@ -79,16 +79,16 @@ the CFD channel outputs and the chip's outputs.
 =====  ========  ====================================================  ========================================================  =====================================  ====================
 id     severity  failing case                                          fix                                                       covered by                             status
 =====  ========  ====================================================  ========================================================  =====================================  ====================
-DR-15  high      a clear's first word is written from a stale count    each enable is its registers' own load condition, so the  lockstep in every bench run, bench     passes, G1
+DR-15  high      a clear's first word is written from a stale count    each enable is its registers' own load condition, so the  lockstep in every bench run, bench     passes, C1
                  and address if the gate opens only with the macro     count and address load at the clear write, one edge       ``basic``
                  write                                                 ahead of the macro write
-DR-16  high      a run start or clear is lost behind a closed gate     no gated register is cleared by a run start, the counter  lockstep ``drain`` and                 passes, G1
+DR-16  high      a run start or clear is lost behind a closed gate     no gated register is cleared by a run start, the counter  lockstep ``drain`` and                 passes, C1
                                                                        enable holds the clear, and the CFD channel gates open    ``clear_busy``, bench ``drain`` (two
                                                                        with the run start                                        runs)
-DR-17  medium    queued events are written without a push or pop       the pile-up and overflow flags stay ungated, and only     lockstep ``gates`` and ``workload``    passes, G1
+DR-17  medium    queued events are written without a push or pop       the pile-up and overflow flags stay ungated, and only     lockstep ``gates`` and ``workload``    passes, C1
                  (pile-up mark, overflow veto)                         the decision and start times, written by a push or a pop
                                                                        alone, are gated
-DR-18  medium    a register cleared on a clk edge in reset gets no     no gated register has a synchronous reset, and            four-state reset check on RTL,         passes, G1; final R7
+DR-18  medium    a register cleared on a clk edge in reset gets no     no gated register has a synchronous reset, and            four-state reset check on RTL,         passes, C1; final R7
                  edge behind a gate held closed in reset               asynchronous resets act with the gate closed              synthesized and final netlist,
                                                                                                                                  lockstep ``reset_core``
 DR-19  medium    a head's enable through the node's one-cycle compare  the enable is the head's valid flag and the input         sign-off gating slack in every mode    R7
@@ -101,11 +101,11 @@ DR-21  medium    gated and ungated registers differ in clock arrival   the trees
 DR-22  low       scan capture never exercises a gate's enable, since   kept as for the CFD channel gates, so that every scan     none, listed in the test description   open
                  test_mode holds every gate open                       flip-flop has one clocking; the functional bench alone
                                                                        covers the enables
-DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, G1; final R7
+DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, C1; final R7
                  carries X into the counters                           enable comes from reset registers                         synthesized and final netlist
-DR-24  high      a BIST read that does not load the output register    the enable comes from the memory enables of both ports    bench ``mbist`` and ``mbist_fault``    passes, G1; final R7
+DR-24  high      a BIST read that does not load the output register    the enable comes from the memory enables of both ports    bench ``mbist`` and ``mbist_fault``    passes, C1; final R7
                  lets a faulty macro pass on a stale word              of the macro, registered                                  on RTL and final netlist, lockstep
-DR-25  low       the CFD data groups change register contents,         the specification names them a second kind, whose         lockstep of the channel outputs,       passes, G1
+DR-25  low       the CFD data groups change register contents,         the specification names them a second kind, whose         lockstep of the channel outputs,       passes, C1
                  against the rule that a gate changes nothing          outputs alone match an ungated design                     bench ``workload``
 DR-26  low       the longer clk tree could move the adc_clk latency    the adc_clk tree stays ungated and is balanced on its     capture band of the routed-design      R7
                  and the ADC capture window                            own                                                       check
@@ -116,7 +116,7 @@ DR-26  low       the longer clk tree could move the adc_clk latency    the adc_c
 
 The status column names the run whose result it gives: B1 is the bench run
 of the records in the run table, R1 the first full pass to GDS, R2 the full
-pass from the frozen RTL, G1 the RTL runs of the clock gating change and R7
+pass from the frozen RTL, C1 the RTL runs of the clock gating change and R7
 the release run of release 2.0. DR-3 passes in R2, where global routing ends
 without overflow, but with no margin at the mouth of the tile 2 channel. DR-14's run start
 during a clear cannot reach the chip through the SPI slave, since a write
