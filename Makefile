@@ -320,10 +320,24 @@ lockstep: $(foreach run,$(LOCKSTEP_RUNS),lockstep-$(firstword $(subst :, ,$(run)
 lockstep-%: lockstep-reference
 	$(call lockstep_run,$(RTL_FILES) -f $(LOCKSTEP)/reference.f,$(LOCKSTEP)/$*.log,$(subst +, +,$(patsubst $*:%,%,$(filter $*:%,$(LOCKSTEP_RUNS)))))
 
-# Proof that merge_ready of the gate unit needs no reset
+# Proofs that merge_ready of the gate unit needs no reset, and that the
+# divider's stage 1 gate held open on every valid sample (the surviving
+# mutant 10 of run R7) changes no divider output. The proof tool cannot read
+# the divider's concurrent input assertion, so both copies leave it out and
+# the proof assumes it.
+FORMAL_SOURCES := $(BUILD)/formal/open_src
+
 formal:
-	mkdir -p $(BUILD)/formal
+	mkdir -p $(BUILD)/formal $(FORMAL_SOURCES)
 	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/merge_ready_reset merge_ready_reset.sby
+	sed '/assert property (@(posedge clk) in_valid && in_hit |-> in_numerator <= in_denominator);/d' \
+	    rtl/cfd_divider.sv > $(FORMAL_SOURCES)/cfd_divider.sv
+	sed -e 's/^module cfd_divider (/module cfd_divider_open (/' \
+	    -e 's/\.enable    (channel_on & valid_in & hit_in),/.enable    (channel_on \& valid_in \& (hit_in | k == 1)),/' \
+	    $(FORMAL_SOURCES)/cfd_divider.sv > $(FORMAL_SOURCES)/cfd_divider_open.sv
+	grep -q 'hit_in | k == 1' $(FORMAL_SOURCES)/cfd_divider_open.sv
+	! grep -q 'assert property' $(FORMAL_SOURCES)/cfd_divider.sv
+	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/divider_gate_open divider_gate_open.sby
 
 # The sign-off command, then every one of the project's own checks, so that
 # one failure does not hide the others
