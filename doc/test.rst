@@ -228,7 +228,9 @@ random start state before reset has acted is not taken for an access.
 4.1 Test mode
 -------------
 
-SCAN_MODE sets ``test_mode``. In test mode the CFD clock gates are open,
+SCAN_MODE sets ``test_mode``. In test mode every clock gate is open (the five
+CFD channel gates and the 89 register clock gates of the functional
+specification, section 14.2),
 ``rst_n`` drives every clk and adc_clk reset directly instead of through the
 reset synchronizers, the SRAM BIST enable is held at 0, and every SRAM enable
 is held low while scan enable is high. Scan enable enters on ``adc0_data[9]``,
@@ -237,7 +239,7 @@ functional values on status[7:0]. The other ADC data pads keep feeding their
 capture registers, so the tester drives them as the patterns give.
 
 Every clk and adc_clk flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1`` or
-``_2``), 9,892 in run R6. A lockup latch (``sg13g2_dllrq_1``) follows the last
+``_2``), 9,902 in run R7. A lockup latch (``sg13g2_dllrq_1``) follows the last
 flip-flop of a clock domain wherever a chain passes to the other domain. It is
 transparent while the clock of that flip-flop is low, so it adds no shift
 cycle.
@@ -247,27 +249,30 @@ cycle.
 
 The chains are stitched by placement in horizontal stripes from south to
 north, which go to the scan-in pads in the same order. The following table
-lists the chains of run R6. Lengths count flip-flops and equal the number of
+lists the chains of run R7. Lengths count flip-flops and equal the number of
 shift cycles from scan-in to scan-out. The flip-flops per clock and the
-lockup latches were counted by tracing each chain through the final netlist,
-and they agree with the stitch report (9,892 flip-flops, 95 lockup latches).
+lockup latches were counted by tracing each chain through the final DEF, with
+each flip-flop's clock traced through the tree and the clock gates to its
+pad, and they agree with the stitch report (9,902 flip-flops, 76 lockup
+latches).
 
 =====  ============  ============  ======  =========  =============  ==============
 chain  scan-in pad   scan-out pad  length  clk flops  adc_clk flops  lockup latches
 =====  ============  ============  ======  =========  =============  ==============
-0      adc0_data[0]  status[0]     1,237   1,237      0              0
-1      adc0_data[1]  status[1]     1,236   1,209      27             8
-2      adc1_data[0]  status[2]     1,237   1,163      74             3
-3      adc1_data[1]  status[3]     1,236   1,111      125            17
-4      adc1_data[2]  status[4]     1,237   1,145      92             34
-5      adc3_data[0]  status[5]     1,236   1,084      152            22
-6      adc3_data[1]  status[6]     1,237   1,174      63             9
-7      adc3_data[2]  status[7]     1,236   1,234      2              2
+0      adc0_data[0]  status[0]     1,238   1,238      0              0
+1      adc0_data[1]  status[1]     1,237   1,234      3              4
+2      adc1_data[0]  status[2]     1,238   1,235      3              2
+3      adc1_data[1]  status[3]     1,238   1,234      4              5
+4      adc1_data[2]  status[4]     1,238   1,026      212            32
+5      adc3_data[0]  status[5]     1,237   1,025      212            26
+6      adc3_data[1]  status[6]     1,238   1,235      3              1
+7      adc3_data[2]  status[7]     1,238   1,140      98             6
 =====  ============  ============  ======  =========  =============  ==============
 
 Chain 0 holds clk flip-flops only. Every other chain passes between clk and
-adc_clk, once for each lockup latch. The clk flip-flops include those behind
-the five CFD clock gates. The lengths differ by 0.08%.
+adc_clk, once for each lockup latch. The clk flip-flops include the 6,729
+clock pins behind the 94 clock gates, which test mode opens, so every
+flip-flop shifts on every edge. The lengths differ by 0.08%.
 
 4.3 Tester timing
 -----------------
@@ -291,9 +296,9 @@ scan outputs (status[7:0])        valid 10 ns before the next rising edge of
 load on each output               10 pF
 ================================  ============================================
 
-In run R6 the sign-off timing of both scan modes met these budgets, with a
-worst setup slack of +1.787 ns at the slow corner and a worst hold slack of
-+0.116 ns at the fast corner.
+In run R7 the sign-off timing of both scan modes met these budgets, with a
+worst setup slack of +1.595 ns at the slow corner and a worst hold slack
+of +0.109 ns at the fast corner.
 
 4.4 Procedure
 -------------
@@ -312,7 +317,7 @@ The procedure is as follows.
    scan flip-flop at once in test mode.
 5. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
-   and 1,237 cycles load every chain of run R6.
+   and 1,238 cycles load every chain of run R7.
 6. Capture with scan enable low and one pulse of clk and adc_clk together.
 7. Unload each pattern while the next one is loaded.
 8. Pull ``rst_n`` low, leave test mode by resetting the TAP or loading
@@ -333,7 +338,7 @@ as many cycles as the longest chain plus 16. The length of a chain is
 measured as the delay of the first bit that leaves it, and every later bit
 must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
-a wrong length fails. In run R6 every chain was measured at its stitched
+a wrong length fails. In run R7 every chain was measured at its stitched
 length with no mismatch.
 
 5 Four-state reset check
@@ -360,17 +365,42 @@ simulation. Each pin must hold its reset value for 5 us from three clk cycles
 after each release. Data registers may stay unknown, because no control
 decision reads them before they are written. They are the ADC capture
 registers, the FIFO storage, the SRAM output registers, the histogram count
-registers and the timestamps held in the pipeline. In run R6 the check passed
-on the RTL, the synthesized netlist and the final netlist.
+registers and the timestamps held in the pipeline. A clock gate's latch is
+unknown until clk is low with a known enable and ``test_mode``, and the check
+starts it unknown. In run R7 the check passed on the RTL, the synthesized
+netlist and the final netlist.
 
-6 Not checked
+6 Clock gate checks
+===================
+
+A register behind a clock gate keeps its RTL load condition, and the gate's
+enable covers it (functional specification, section 14.2). The lockstep check
+runs each of the 13 runs of the chip bench with the gated RTL beside the
+ungated RTL of release 1.1 and compares, at every clk edge, every register of
+a gate whose enable is its load condition, the CFD channel outputs (the
+timestamp only with a valid hit, since the CFD data registers keep the last
+hit's values) and the chip's outputs. A counter enable without its clear,
+and the event queue bit that the mutant check's survivor holds at 1, each
+fail it in runs where the chip bench passes. In run R7 all 13 runs passed,
+with 3.1 to 11.3 million comparisons each.
+
+The enable duty of every gate over the saturated window of the workload is
+measured on the RTL by a register dump (``make activity``). Setup and hold at
+every gate enable are timed by the sign-off command in every mode at every
+corner, and the flow reports the worst of them at each stage.
+
+7 Not checked
 =============
 
-The following items were not checked in run R6.
+The following items were not checked in run R7.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and capture was timed
   but not simulated with patterns.
+- Test mode holds every clock gate open, so scan capture never exercises a
+  gate's enable logic (design review DR-22). Faults there are covered only by
+  the functional bench and the lockstep check of section 6, and they cost
+  power rather than function where they hold a gate open.
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
 - In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an

@@ -95,7 +95,7 @@ as a placement perturbation. In most trials the worst path was a status
 output port, which also missed in the base.
 
 ==  ==============================================  ====  =====  ====  ======  ==========  ==========
-#   change against the base                          seed  +0.05  flow  at 90%  wire (mm)   tree WNS
+#   change against the base                         seed  +0.05  flow  at 90%  wire (mm)   tree WNS
 ==  ==============================================  ====  =====  ====  ======  ==========  ==========
 0   none (present netlist)                          1     3      3     952     4,602       -1.240 ns
 1   synthesis buffers out                           1     3      1     908     4,339       -0.512 ns
@@ -146,3 +146,29 @@ a status output. The floorplan check passed on the kept flow's placement
 the other trials. The RTL with the added clock gates was not tried. The
 specification's floorplan does not yet describe the 150 um west band or
 the dispatcher box.
+
+6 Release 2.0 netlist
+=====================
+
+The kept flow then took the netlist with the 89 register clock gates to GDS
+(the build of run R7). The route stage's global route ended without
+overflow at the flow's own reserves, and detailed routing left no router
+marker. The trial command on its clock tree database reads::
+
+   CONGESTION: cts, adjustments Metal2 0.60 Metal3 0.55 Metal4 0.15 Metal5 0.20
+   CONGESTION: 3 gcell edges over capacity, 3 tracks
+   CONGESTION: map build/flow/congestion_cts_0.05.png: 53350 nets, gcell 7.20 um, highest usage 104%, 777 gcells at 90% or more, 3 in the congestion report
+
+Two of the three edges are horizontal, at x = 1087.2 um and y = 1512.0 and
+1533.6 um, in the ring tile's channel at the foot of its upper macro, where
+the ring's word entries and the gate unit's nets leave the channel for the
+hub. The third is vertical, at (1764.0, 1382.4) um beside tile 2's lower
+macro, and carries gate unit nets (the merge head's data), clock leaves and
+a scan enable branch. The hub itself holds no edge over capacity, and the
+gcells at 90% or more fell from 952 (trial 0) to 777. The ring channel now
+also holds each ring wrapper's output register gate and access flag. The
+map is ``t4_congestion_gated.png``.
+
+The margin stays open: the release netlist overflows by 3 tracks with 0.05
+more held back, against 0 on the flow's own placement of release 1.1's
+netlist and 1 on its second seed. No trial was run on the macro pin edges.
