@@ -20,7 +20,7 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip. Figures
-come from run R6, the run of release 1.1 from a clean checkout, which is not
+come from run R7, the run of release 2.0 from a clean checkout, which is not
 signed off (section 9). A figure from another run names that run.
 
 2 Supplies and pads
@@ -48,7 +48,7 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R6 gave 94.99 mW at the typical corner in the func
+The power check of run R7 gave 64.54 mW at the typical corner in the func
 mode, over the saturated window of the bench's workload run. The window is
 the 50 us from 108.3 us to 158.3 us of the run. In it every positron channel
 pulses at the full rate of one pulse every 6 samples, and a muon every 203
@@ -60,24 +60,27 @@ over SPI and the drains lie outside the window. The static drop of section
 ============================  ==========
 part                          power
 ============================  ==========
-clock network                 24.03 mW
-sequential cells              58.61 mW
-combinational cells           7.18 mW
+clock network                 19.94 mW
+sequential cells              34.06 mW
+combinational cells           5.38 mW
 SRAM macros                   5.08 mW
-pad cells                     0.08 mW
-total                         94.99 mW
+pad cells                     0.09 mW
+total                         64.54 mW
 of which leakage              0.02 mW
 ============================  ==========
 
 The activity comes from a simulation without cell delays, so glitch power is
-left out.
+left out. Release 1.1 drew 94.99 mW in the same window. The register clock
+gates of release 2.0 (functional specification, section 14.2) open only
+where their registers may load, so a run with fewer hits draws less, and the
+figure above is the one for every channel at its full rate.
 
 2.3 Static IR drop
 ------------------
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of run R6 at the power of the
+current. The following table gives the drop of run R7 at the power of the
 saturated window (section 2.2), with ideal supplies at the five feed straps
 of each rail. Several cells share the worst voltage, and the table gives
 the position of one of them in die coordinates.
@@ -85,12 +88,12 @@ the position of one of them in die coordinates.
 =====  ===============  ===================  ==========================
 rail   worst drop       at 1.25 x workload   worst point (um)
 =====  ===============  ===================  ==========================
-VDD    11.29 mV, 0.94%  14.1 mV, 1.18%       (2080.5, 1462.5)
-VSS    12.60 mV, 1.05%  15.7 mV, 1.31%       (1042.2, 1466.9)
+VDD    6.41 mV, 0.53%   8.0 mV, 0.67%        (985.9, 1462.9)
+VSS    7.63 mV, 0.64%   9.5 mV, 0.80%        (1213.4, 1988.6)
 =====  ===============  ===================  ==========================
 
 For the same reason the 1.6% limit holds for a sustained power of up to
-1.52 times the figure of section 2.2 (about 145 mW). The current of the pads
+2.5 times the figure of section 2.2 (about 160 mW). The current of the pads
 themselves is left out, and IOVDD and IOVSS were not analysed because they
 feed no core cell. The drop in the package and the board adds to these
 figures.
@@ -99,6 +102,9 @@ figures.
 ------------
 
 The die is 2,993.76 um square with 88 pads, 70 signal pads and 18 supply pads.
+Release 2.0 keeps release 1.1's pad ring, and every pad has the same
+instance, cell, edge, order and centre, so a board built for release 1.1
+takes it unchanged.
 The following table lists each edge from its south or west end. The pad list
 among the hand-off views gives the position and instance of each pad.
 
@@ -146,16 +152,16 @@ pads and corners behind this rule.
 
 The outputs are timed against the clock that launches them. The following
 table gives the budget of each output and its worst slack at the slow corner
-in run R6, with the 10 pF board load on every output.
+in run R7, with the 10 pF board load on every output.
 
 ===========  ======================================================  =============
 output       budget                                                  slack
 ===========  ======================================================  =============
-spi_miso     valid 12 ns after the clk edge at its pad, over two      +3.961 ns
+spi_miso     valid 12 ns after the clk edge at its pad, over two      +4.224 ns
              clk cycles
-status[7:0]  settled within one clk period of the clk edge at its     +0.097 ns
+status[7:0]  settled within one clk period of the clk edge at its     +0.650 ns
              pad
-jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.877 ns
+jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.850 ns
              35 ns before the next rising edge at 10 MHz
 ===========  ======================================================  =============
 
@@ -317,8 +323,8 @@ status pads and is not used on a board.
 8 Hand-off views
 ================
 
-``make views`` writes the hand-off views into ``build/eco/flow/views`` from
-the patched routed database of release 1.1, and fails unless every view below is written and not
+``make views`` writes the hand-off views into ``build/flow/views`` from
+the final routed database, and fails unless every view below is written and not
 empty. Each Liberty view is written in its own session with only that
 corner's libraries loaded, and the target also fails when a Liberty view does
 not hold its own corner's supply voltage. Views for a release are taken from
@@ -357,7 +363,7 @@ The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
 square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
 fill cells, all in the top cell. Every fill cell name starts with
 ``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
-for shape. The GDS of run R6 is 131 MB with the fill as references. R2's
+for shape. The GDS of run R7 is 131 MB with the fill as references. R2's
 layout gave 854 MB with its fill written flat and 131 MB as references (run
 G1).
 
@@ -371,15 +377,15 @@ has checked. The receiver should treat the last column as open.
 view            checked by                                  not checked by any run
 ==============  ==========================================  ==========================================
 GDS             sign-off DRC with the density and extra     hierarchy as read by tools other than
-                rules, and LVS (runs G1, R4 and R6)             KLayout and Magic
+                rules, and LVS (runs G1, R4, R6 and R7)         KLayout and Magic
 LEF             cell name and outline; read into OpenROAD   pin shapes and obstructions against the
                 with 74 pins (run G1)                       GDS; use in a floorplan above the chip
 Liberty         cell name and corner supply                 arcs against the chip's own timing at
                                                             any corner, the typ corner most of all,
                                                             which sign-off does not time
-logic netlist   the patch stage's netlist, on which the     sign-off simulates and proves its own
+logic netlist   the flow's final netlist, on which the      sign-off simulates and proves its own
                 project's reset, scan and BIST checks ran   netlist, written from the same DEF
-                (run R6)
+                (run R7)
 physical        written and not empty                       LVS against the GDS; simulation with
 netlist                                                     supplies
 SPEF            slow and fast read by the flow's own        the typical SPEF in any timing run but
@@ -405,12 +411,12 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-The chip is not signed off. Run R6 ended SIGNOFF OPEN with the electrical
+The chip is not signed off. Run R7 ended SIGNOFF OPEN with the electrical
 check open on the TDO load. The following items are open or were not
 checked.
 
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5). Run R6 found
+  the 10 pF board load of the requirements (section 2.5). Run R7 found
   10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
   leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad

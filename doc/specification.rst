@@ -778,7 +778,7 @@ The following table lists the clock trees.
 clock    entry                sinks                                rule
 =======  ===================  ===================================  ========================================
 clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins no later than the output
-                              ``A_BIST_CLK``, CFD clock gates      registers beside them
+                              ``A_BIST_CLK``, 94 clock gates       registers beside them
 adc_clk  adc_clk pad, middle  50 capture registers, FIFO write     balanced trunk to the west, north and
          of the west edge     sides, run enable, reset release     south bands, capture registers within
                                                                    300 ps of their mean
@@ -798,8 +798,8 @@ adc_clk pad is the 51st pad of the group. It sits in the middle of the west
 edge, which is the middle of the ADC pads that run along the north, west and
 south edges.
 
-The five CFD clock gates are latch-based cells in the clk tree, which
-``test_mode`` holds open. The TDO register of the TAP uses the falling edge of
+The 94 clock gates (the five CFD channel gates and those of section 14.2)
+are latch-based cells in the clk tree, which ``test_mode`` holds open. The TDO register of the TAP uses the falling edge of
 tck. In scan_shift and scan_capture the tester drives clk and adc_clk in phase
 at 25 MHz, so every path between the two trees, lockup latches included, is
 timed as an ordinary path and their latencies must agree to within the hold

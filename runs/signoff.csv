@@ -4,17 +4,17 @@ aberdovey,bench_hist_cycles_per_khit,2000
 aberdovey,bench_mbist_cycles,10596
 aberdovey,bench_saturated_from_ns,108268
 aberdovey,bench_saturated_to_ns,158268
-aberdovey,cell_area_um2,1.06183e+06
+aberdovey,cell_area_um2,1.09559e+06
 aberdovey,core_area_um2,4.87314e+06
 aberdovey,die_area_um2,8.9626e+06
-aberdovey,excepted_endpoints,12878
+aberdovey,excepted_endpoints,12846
 aberdovey,exceptions,19
-aberdovey,hold_slack_ns,0.116429
+aberdovey,hold_slack_ns,0.108635
 aberdovey,max_delays_ns,12.499
 aberdovey,multicycles,3
 aberdovey,period_ns,8.333
-aberdovey,power_mw,94.986
-aberdovey,setup_slack_ns,0.096699
-aberdovey,synth_cells,45023
-aberdovey,timed_endpoints,108392
-aberdovey,wire_length_um,3.50297e+06
+aberdovey,power_mw,64.5434
+aberdovey,setup_slack_ns,0.611226
+aberdovey,synth_cells,44851
+aberdovey,timed_endpoints,108801
+aberdovey,wire_length_um,3.3355e+06
