@@ -7,8 +7,170 @@
 Aberdovey-TDC releases
 ================================
 
-1 Release 1.1
+1 Release 2.0
 =============
+
+1.1 Build
+---------
+
+Release 2.0 is commit 482593a. It adds register clock gating to release 1.1's
+function (functional specification, section 14.2) and is laid out again on
+release 1.1's die, core and pad ring. Its views were built by run R7 from a
+clean checkout of that commit with an empty build folder: one ``make signoff``
+with ``--record``, then one ``make views``, and the sign-off command's release
+bars on the same build, started once the sign-off command of ``make signoff``
+had recorded its figures. Later commits add the proof of mutant 10 and change
+documents and run records, and no input of the layout. The sign-off command's
+verdict in R7 is SIGNOFF OPEN: 28 checks pass and the electrical check is open
+on the TDO load alone, so the chip is not signed off. The release bars ended
+SIGNOFF FAIL on the TDO load alone (section 1.5).
+
+1.2 Changes
+-----------
+
+Release 1.1's RTL and bench patches are folded into ``rtl/`` and ``tb/``, and
+``eco/`` holds no patch. The following table lists the changes of release
+2.0.
+
+==========================  =====================================================
+part                        change
+==========================  =====================================================
+RTL                         89 register clock gates in ten groups, each enable
+                            its group's load condition, apart from the CFD
+                            fraction operands and divider stages, which load with
+                            a hit alone; ``test_mode`` on every unit that holds a
+                            gate; each SRAM scan shift hold one NOR2B gate
+layout                      west band 150 um (190 before), histogram dispatcher in
+                            a box in the middle of the hub, synthesis buffers
+                            taken out before global placement, status registers on
+                            an early clock tap, SRAM clock taps from above any gate
+checks                      lockstep of the gated RTL against release 1.1's,
+                            register activity and gate duties, power report by unit
+                            and class, gating slack in the flow, the floorplan check
+                            against the released pad list
+==========================  =====================================================
+
+The die, the core, the pad ring and the pad list are those of release 1.1.
+The floorplan check of run R7 compared every pad of the placed design with
+``doc/pads.csv`` in instance, cell, centre and order, and found 88 of 88
+equal.
+
+1.3 Views
+---------
+
+``make views`` wrote the following files into ``build/flow/views`` from the
+final routed database of run R7. The integration notes (section 8) give what
+each view contains, which tool wrote it and what of it no run has checked.
+
+The following table lists the views with their sizes in run R7.
+
+==============================  ===========  ========================================
+file                            bytes        content
+==============================  ===========  ========================================
+``aberdovey.gds``               130,702,976  layout with pad ring, seal ring and fill
+``aberdovey.lef``               5,430,107    abstract: outline, pins and obstructions
+``aberdovey.v``                 8,757,641    logic netlist, without fill or supplies
+``aberdovey_physical.v``        18,563,958   every instance, with supply pins
+``aberdovey_slow.lib``          200,751      timing model, slow_1p08V_125C
+``aberdovey_typ.lib``           198,627      timing model, typ_1p20V_25C
+``aberdovey_fast.lib``          198,963      timing model, fast_1p32V_m40C
+``aberdovey_slow.spef``         80,403,380   parasitics, maximum RC
+``aberdovey_typ.spef``          80,403,377   parasitics, nominal RC
+``aberdovey_fast.spef``         80,403,380   parasitics, minimum RC
+``aberdovey_func.sdc``          7,078        constraints of the func mode
+``aberdovey_mbist.sdc``         7,256        constraints of the mbist mode
+``aberdovey_scan_shift.sdc``    5,303        constraints of the scan_shift mode
+``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
+==============================  ===========  ========================================
+
+1.4 Figures
+-----------
+
+The following table gives the main figures of run R7 beside those of run R6
+(release 1.1).
+
+=========================================  ======================  ==============  ==============
+figure                                     limit                   run R6 (1.1)    run R7 (2.0)
+=========================================  ======================  ==============  ==============
+func and mbist setup, slow corner          slack >= 0              +0.097 ns       +0.611 ns
+func and mbist hold, fast corner           slack >= 0              +0.116 ns       +0.109 ns
+scan modes, setup, slow corner             slack >= 0              +1.787 ns       +1.595 ns
+scan modes, hold, fast corner              slack >= 0              +0.116 ns       +0.109 ns
+sign-off slack items                       all pass                84 of 84        84 of 84
+power, saturated workload, typical corner  <= 76.0 mW (2.0)        94.99 mW        64.54 mW
+static IR drop, VDD and VSS                <= 1.6 %                0.94 / 1.05 %   0.53 / 0.64 %
+DRC, with density and extra rules          no marker               3 of 3 items    3 of 3 items
+LVS                                        pass                    24 of 24        24 of 24
+equivalence, final netlist to RTL          pass                    6 of 6          6 of 6
+gate-level runs                            all pass                24 of 24        24 of 24
+BIST runs on the final netlist, own check  all pass                7 of 7          7 of 7
+lockstep runs against release 1.1          all pass                -               13 of 13
+clock gates                                reported                5               94
+cells in the layout                        <= 62,000               53,971          54,318
+utilization, placed and routed             52 % within 3 points    52.6 / 54.0 %   52.5 / 54.7 %
+die and core side                          2,993.76 / 2,207.52 um  met             met
+pads against release 1.1                   equal                   -               88 of 88
+scan chains                                8, within 1 %           1,236 to 1,237  1,237 to 1,238
+scan stitch wire, routed                   < 10 % of signal wire   4.53 %          4.74 %
+mutants caught (all, control)              85 %, 70 %              93 %, 95 %      90 %, 95 %
+global-route overflow, +0.05 reserve       none                    2 tracks        3 tracks
+=========================================  ======================  ==============  ==============
+
+The power goal belongs to release 2.0's locked limits; release 1.1 was
+signed off without it. Its 94.99 mW is given for comparison (record W2).
+
+The synthesized netlist of R7 has the sha256 ``52a125089d37c70fee6c669a4f6852f6da54b1838559a5956f0ec74a51d188d8`` and its final DEF
+``e1dae5fdcca8ec04717b72c7436387840a50056ff4da71f8c896575130d92ce4``, so that a later patch can show its base rebuilt byte for byte.
+The development build of the same commit gave the same checksums.
+
+1.5 Open items
+--------------
+
+The following items are open at this release, each with its figure and
+cause.
+
+- Electrical: the TDO pad's load is 10.25 pF at the slow corner, the 10 pF
+  board load plus the pad's own pin, against the 10 pF end of the
+  tri-state pad's tables (25 of 37 items). No tri-state or bidirectional
+  pad of the kit has tables past 10 pF, so the board must keep the TDO load
+  at or below 9.7 pF (integration notes, section 2.5).
+- Global-route margin: with 0.05 more held back on every layer than the
+  flow uses, global routing overflows by 3 tracks, two in the ring tile's
+  channel and one beside tile 2 (record T4). The flow's own global route has
+  no overflow.
+- Scan capture does not exercise the clock gates' enables (design review
+  DR-22).
+- Mutants 6, 10, 26 and 93 survive the sign-off command's mutant check,
+  within its bars. Mutants 6 and 10 are proved equivalent (``make formal``),
+  mutant 26 is caught by the lockstep check, and mutant 93 has the argument
+  of record B3 (section 7).
+- The release bars: ``signoff run --release`` on R7's build ended SIGNOFF
+  FAIL with 29 checks passing, on the electrical check above, which a
+  release may not leave open. The record check passed 21 of 21 against R7's
+  own recorded figures.
+
+1.6 Rebuilding release 1.1
+--------------------------
+
+Release 1.1 is rebuilt from commit 050b43b (tag ``v1.1``) by that commit's
+own ``make signoff``, which rebuilds release 1.0 and applies the patches of
+its ``eco/``. Its figures are those of section 2. Against today's locked
+limits the rebuild would not meet the power goal (94.99 mW against at most
+76.0 mW over the saturated window), and the lock check would fail too,
+because that commit's limits file lacks the goal and its ``tb/`` holds
+release 1.0's bench, which its build patches in a copy.
+
+1.7 Tester rules
+----------------
+
+Release 2.0 adds no pin, register or TAP instruction, and the tester rules
+of release 1.1 (section 2.6) stand. Test mode opens every clock gate.
+
+2 Release 1.1
+=============
+
+2.1 Build
+---------
 
 Release 1.1 is commit 050b43b. It is release 1.0's routed layout with one
 functional patch: the register that drives the SRAMs' BIST port select
@@ -20,11 +182,10 @@ with ``--record``, one ``make views`` and, beside them, the sign-off
 command's release bars. Later commits change only documents and run records.
 The sign-off command's verdict in R6 is SIGNOFF OPEN: 29 checks pass and
 the electrical check is open on the TDO load alone, so the chip is not
-signed off. The release bars ended SIGNOFF FAIL (section 5). Release 1.0 is
-described in section 7.
+signed off. The release bars ended SIGNOFF FAIL (section 2.5).
 
-2 Patch
-=======
+2.2 Patch
+---------
 
 Release 1.0's RTL, testbench, constraints and flow stay frozen, and make
 still rebuilds release 1.0's final database from them. The changes of
@@ -64,8 +225,8 @@ The sign-off command's frozen check compared the patched layout with
 release 1.0's final DEF and found no change in ports, pins, pin order,
 outline, placement or clock tree.
 
-3 Views
-=======
+2.3 Views
+---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
 the patched database of run R6. The integration notes (section 8) give what
@@ -96,8 +257,8 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list ``doc/pads.csv`` is unchanged
 from release 1.0, because the patch moves no pad.
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
 The following table gives the main figures of run R6 beside those of run R4
 (release 1.0).
@@ -133,8 +294,8 @@ of the endpoints under the asynchronous-input exceptions, so 4 fewer
 endpoints are excepted. R4's gate-level runs are those of release 1.0's
 bench list, R6's those of the patched list.
 
-5 Open items
-============
+2.5 Open items
+--------------
 
 The following items are open at this release, each with its figure and
 cause.
@@ -156,18 +317,18 @@ cause.
   exactly), changed by the patch itself. R6's own ``--record`` has since
   renewed ``runs/signoff.csv``.
 
-6 Tester rules
-==============
+2.6 Tester rules
+----------------
 
 Release 1.1 adds no pin, register or TAP instruction. A tester must not load
 ``SCAN_MODE`` while a BIST runs, and must leave ``SCAN_MODE`` with ``rst_n``
 low across at least one clk edge (functional specification, section 8.4).
 The test description (section 4.4) gives the procedure.
 
-7 Release 1.0
+3 Release 1.0
 =============
 
-7.1 Build
+3.1 Build
 ---------
 
 Release 1.0 is commit f4defce, tagged ``v1.0``. Its views were built by run
@@ -177,9 +338,9 @@ command's release bars (``signoff run signoff/aberdovey.toml --release``).
 Later commits change only documents, run records and the wording of the
 open-item list. The sign-off command's verdict in R4 is SIGNOFF OPEN: 28
 checks pass and the electrical check is open on the TDO load alone, so the
-chip is not signed off. The release bars ended SIGNOFF FAIL (section 7.4).
+chip is not signed off. The release bars ended SIGNOFF FAIL (section 3.4).
 
-7.2 Views
+3.2 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -212,7 +373,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list is ``doc/pads.csv``, written by
 ``make pads`` from the final DEF of run R4.
 
-7.3 Figures
+3.3 Figures
 -----------
 
 The following table gives the main figures of run R4.
@@ -238,7 +399,7 @@ scan chains                                     8, within 1 %           1,236 to
 scan stitch wire, routed                        < 10 % of signal wire   4.53 %
 ==============================================  ======================  =========================
 
-7.4 Open items
+3.4 Open items
 --------------
 
 The following items are open at this release, each with its figure and

@@ -18,10 +18,9 @@ adc_clk flip-flop is on a chain. The 79 tck flip-flops of the TAP and its reset
 synchronizer are not, and they are tested through the TAP pins with IDCODE,
 BYPASS and the register lengths.
 
-The figures in this document come from run R6, the run of release 1.1 from a
+The figures in this document come from run R7, the run of release 2.0 from a
 clean checkout. Chain lengths, lockup latches and the BIST duration were
-measured on its final netlist, which is release 1.0's with one tie cell
-added (Aberdovey-TDC releases, section 2).
+measured on its final netlist (Aberdovey-TDC releases, section 1).
 
 2 Test access port
 ==================
@@ -180,13 +179,13 @@ read MBIST_STATUS                                  18           216
 total                                              38           10,707
 =================================================  ===========  ===========
 
-The gate-level run mbist of run R6 measured 10,596 core cycles on the final
+The gate-level run mbist of run R7 measured 10,596 core cycles on the final
 netlist in a four-state simulation, from the start of the MBIST_RUN
 instruction scan to the end of the MBIST_STATUS read that showed done. It
 reads MBIST_STATUS repeatedly and leaves out the TAP reset. The limit is
 50,000 cycles.
 
-The gate-level run mbist_fault of run R6 made one cell (bit 17 of word 300)
+The gate-level run mbist_fault of run R7 made one cell (bit 17 of word 300)
 stuck at 1 in each of the ten macros in turn, one BIST for each, on the final
 netlist. Every BIST showed the fail bit of its faulty macro alone, with done
 set, so that the BIST with macro 3 faulty read 0x0041. The first BIST also

@@ -34,6 +34,10 @@ R4     GDS, sign-off, views   +0.097      0.000     +0.116     0         0      
 F1     patch stage            +0.115      0.000     +0.113     -         0         4      53,971          ``f1_functional_patch.rst``
 R5     patch, sign-off fail   +0.097      0.000     +0.116     -         0         4      53,971          ``r6_release.rst``
 R6     patch, sign-off        +0.097      0.000     +0.116     -         0         4      53,971          ``r6_release.rst``
+T4     global route, trials   -0.406 ct.  -         -          0 (+.05)  -         4      -               ``t4_route_margin.rst``
+C1     RTL, lockstep          -           -         -          -         -         4      -               ``w2_clock_gating.rst``
+R7     GDS, sign-off, views   +0.611      0.000     +0.109     0         0         4      54,318          ``r7_release.rst``
+W2     power on R7            -           -         -          -         -         4      54,318          ``w2_clock_gating.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -51,6 +55,11 @@ R3 and R4 give the sign-off command's slacks, and R4 is release 1.0. F1
 gives the patch stage's own report after extraction, and R5 and R6 the
 sign-off command's slacks on the patched layout, which routes only the two
 nets of the patch (no global route of its own, hence no overflow figure).
-R6 is release 1.1. ``signoff.csv`` holds the sign-off figures of run R6. It is
-written by the sign-off command's ``--record`` option and is not edited by
-hand.
+R6 is release 1.1. T4 gives the overflow of its kept flow at +0.05 on the
+first placement seed and the tree's setup WNS (ct.); the second seed gave 1
+track, and the release netlist 3 (record T4). C1 is the RTL runs of the
+clock gating change: the bench, the lockstep check, the reset check and the
+proofs. R7 gives the sign-off command's slacks and is release 2.0, and W2
+compares its power with R6's. ``signoff.csv`` holds the sign-off figures of
+run R7. It is written by the sign-off command's ``--record`` option and is
+not edited by hand.
