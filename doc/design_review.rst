@@ -88,26 +88,26 @@ DR-16  high      a run start or clear is lost behind a closed gate     no gated 
 DR-17  medium    queued events are written without a push or pop       the pile-up and overflow flags stay ungated, and only     lockstep ``gates`` and ``workload``    passes, C1
                  (pile-up mark, overflow veto)                         the decision and start times, written by a push or a pop
                                                                        alone, are gated
-DR-18  medium    a register cleared on a clk edge in reset gets no     no gated register has a synchronous reset, and            four-state reset check on RTL,         passes, C1; final R7
+DR-18  medium    a register cleared on a clk edge in reset gets no     no gated register has a synchronous reset, and            four-state reset check on RTL,         passes, C1, R7
                  edge behind a gate held closed in reset               asynchronous resets act with the gate closed              synthesized and final netlist,
                                                                                                                                  lockstep ``reset_core``
-DR-19  medium    a head's enable through the node's one-cycle compare  the enable is the head's valid flag and the input         sign-off gating slack in every mode    R7
+DR-19  medium    a head's enable through the node's one-cycle compare  the enable is the head's valid flag and the input         sign-off gating slack in every mode    passes, R7
                  loses the gate's lead in the tree                     transfer, both registered, and a popped head ignores it   and corner
-DR-20  high      the SRAM clock tap, walked up from the output         the tap walk starts again above any gate that it meets,   sign-off slack at the macro pins,      R7
+DR-20  high      the SRAM clock tap, walked up from the output         the tap walk starts again above any gate that it meets,   sign-off slack at the macro pins,      passes, R7
                  registers, could be taken below their gate            so the macro clock comes from the ungated tree            SRAM clock rule of the routed-design
                                                                                                                                  check
-DR-21  medium    gated and ungated registers differ in clock arrival   the trees are built through the gates, and every path is  sign-off setup and hold in every mode  R7
+DR-21  medium    gated and ungated registers differ in clock arrival   the trees are built through the gates, and every path is  sign-off setup and hold in every mode  passes, R7
                  with no bound, costing hold on shift paths            timed with the built tree                                 at every corner
 DR-22  low       scan capture never exercises a gate's enable, since   kept as for the CFD channel gates, so that every scan     none, listed in the test description   open
                  test_mode holds every gate open                       flip-flop has one clocking; the functional bench alone
                                                                        covers the enables
-DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, C1; final R7
+DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, C1, R7
                  carries X into the counters                           enable comes from reset registers                         synthesized and final netlist
-DR-24  high      a BIST read that does not load the output register    the enable comes from the memory enables of both ports    bench ``mbist`` and ``mbist_fault``    passes, C1; final R7
+DR-24  high      a BIST read that does not load the output register    the enable comes from the memory enables of both ports    bench ``mbist`` and ``mbist_fault``    passes, C1, R7
                  lets a faulty macro pass on a stale word              of the macro, registered                                  on RTL and final netlist, lockstep
 DR-25  low       the CFD data groups change register contents,         the specification names them a second kind, whose         lockstep of the channel outputs,       passes, C1
                  against the rule that a gate changes nothing          outputs alone match an ungated design                     bench ``workload``
-DR-26  low       the longer clk tree could move the adc_clk latency    the adc_clk tree stays ungated and is balanced on its     capture band of the routed-design      R7
+DR-26  low       the longer clk tree could move the adc_clk latency    the adc_clk tree stays ungated and is balanced on its     capture band of the routed-design      passes, R7
                  and the ADC capture window                            own                                                       check
 =====  ========  ====================================================  ========================================================  =====================================  ====================
 
