@@ -158,7 +158,8 @@ scan_capture   as scan_shift                             test_mode = 1, scan_en 
 =============  ========================================  ==========================
 
 In ``test_mode`` the reset synchronizers are bypassed so that ``rst_n`` drives
-every clk and adc_clk reset directly, clock gates are held open, the ADC and
+every clk and adc_clk reset directly, ``scan_en`` opens every clock gate
+(section 14.3), the ADC and
 status pads carry the scan chains (section 8.2), the SRAM BIST enable is held
 at 0 and, while ``scan_en`` is high, every SRAM enable is held low.
 
@@ -827,10 +828,7 @@ through a clock gate of their own, which passes a clk edge only where the
 group may load. Every gate is the kit's latch-based gate with a test enable
 (sg13g2_slgcp_1) inside the ``clock_gate`` wrapper. Its latch follows the
 enable while clk is low, so the enable must settle before the rising edge at
-the gate. ``test_mode`` on the test enable holds every gate open in every test
-mode, as it does the five CFD channel gates, so scan shift and capture clock
-every flip-flop on every edge. The enable logic is therefore not observed by
-scan capture, which is accepted to keep one clocking for all scan flip-flops.
+the gate. The scan enable drives the gate's test enable (section 14.3).
 
 Each gated register keeps the load conditions of its RTL, and the enable is
 the OR of every condition under which any register of the group takes a new
@@ -905,10 +903,64 @@ registers. Registers behind a gate that drive SRAM inputs launch later, which
 adds to the hold margin of the macro's inputs.
 
 At power-up the latch of a gate is unknown until clk is low with a known
-enable and a known ``test_mode``. ``test_mode`` is known once jtag_trst_n has
-been low (section 3.2), and every enable is formed from registers with an
-asynchronous reset or from logic that they hold inactive in reset, so the
-first low phase of clk in a reset sets every latch.
+enable and a known test enable. The test enable is ``scan_en``, the AND of
+``test_mode`` and ``adc0_data[9]``, so it is low once jtag_trst_n has been low
+(section 3.2) whatever the ADC drives. Every enable is formed from registers
+with an asynchronous reset or from logic that they hold inactive in reset, so
+the first low phase of clk in a reset sets every latch.
+
+14.3 Clock gates in scan test
+-----------------------------
+
+The test enable of every clock gate, the five CFD channel gates included, is
+``scan_en``, the chip's scan enable. The tester drives it on ``adc0_data[9]``,
+and it is ANDed with ``test_mode`` (section 8.2), so it is low in functional
+mode and in memory BIST, where the gates work as section 14.2 describes. The
+following table gives the gate's behaviour in each phase of a scan test.
+
+============  ========  ===============================================================
+phase         scan_en   gate
+============  ========  ===============================================================
+shift         1         open, so every scan flip-flop shifts on every clk edge
+capture       0         passes the capture edge only where its enable is high, so a
+                        gated group holds the loaded values where its enable is low
+functional    0         as section 14.2, ``test_mode`` being low
+memory BIST   0         as section 14.2
+============  ========  ===============================================================
+
+Capture therefore observes every gate's enable logic and latch, and a gate
+that is stuck closed shows as a group that holds where it should load. The
+CFD operand and divider stage gates, whose enable is a valid hit at the stage
+input, hold their data in a capture without a loaded hit, like the other
+groups. The SRAM output registers load in capture only where the loaded
+``access_q`` is high, and then take the macro's output, which the scan
+patterns must treat as unknown because the macros are not on the chains.
+
+The latch of a gate is transparent while clk is low and closes at the rising
+edge. The capture edge is therefore passed or blocked by the enable formed
+from the loaded state, and the registers that the capture edge changes alter
+an enable only after the latch has closed. The enable's hold at the gate is
+timed for this in the scan_capture mode. ``scan_en`` must fall before the
+capture edge and rise before the first unload edge with the gate's setup
+time to spare. Both are timed in the scan_capture mode as paths from
+``adc0_data[9]``, which changes 1 ns to 10 ns after the rising edge of
+adc_clk, to the test enable of each gate, at every corner. In the scan_shift
+mode ``scan_en`` is held at 1, so every gate is open and the shift paths
+between gated and ungated flip-flops, lockup latches included, are timed
+through the open gates as before.
+
+The test enable takes ``scan_en`` from the buffer tree that drives the scan
+flip-flops' scan enables. Release 2.1 made the change on the routed layout
+of release 2.0 in metal alone. Each test enable pin, or a buffer of the
+``test_mode`` tree that fed only test enables, was reconnected to a nearby
+net of the scan enable tree, and no cell was added, removed, moved or
+resized.
+
+If ``test_mode`` stays set after the tester has released the pads,
+``scan_en`` follows the ADC's bit 9 and the chip alternates between shift and
+capture at random. The chip has no function in test mode, and the board must
+hold jtag_trst_n low whenever the TAP is unused (section 3.2), which clears
+``test_mode``.
 
 15 Power grid
 =============

@@ -227,9 +227,10 @@ random start state before reset has acted is not taken for an access.
 4.1 Test mode
 -------------
 
-SCAN_MODE sets ``test_mode``. In test mode every clock gate is open (the five
-CFD channel gates and the 89 register clock gates of the functional
-specification, section 14.2),
+SCAN_MODE sets ``test_mode``. In test mode scan enable drives the test enable
+of every clock gate (the five CFD channel gates and the 89 register clock
+gates of the functional specification, sections 14.2 and 14.3), so every
+gate is open in shift and passes the capture edge only with its own enable,
 ``rst_n`` drives every clk and adc_clk reset directly instead of through the
 reset synchronizers, the SRAM BIST enable is held at 0, and every SRAM enable
 is held low while scan enable is high. Scan enable enters on ``adc0_data[9]``,
@@ -270,7 +271,7 @@ chain  scan-in pad   scan-out pad  length  clk flops  adc_clk flops  lockup latc
 
 Chain 0 holds clk flip-flops only. Every other chain passes between clk and
 adc_clk, once for each lockup latch. The clk flip-flops include the 6,729
-clock pins behind the 94 clock gates, which test mode opens, so every
+clock pins behind the 94 clock gates, which scan enable opens, so every
 flip-flop shifts on every edge. The lengths differ by 0.08%.
 
 4.3 Tester timing
@@ -318,6 +319,11 @@ The procedure is as follows.
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
    and 1,238 cycles load every chain of run R7.
 6. Capture with scan enable low and one pulse of clk and adc_clk together.
+   Scan enable must change within the budget of section 4.3 before the
+   capture edge and before the first unload edge, because it opens and
+   closes the clock gates too. A gated group loads in capture only where its
+   enable is high, and the SRAM output registers then take the macro's
+   output, which the patterns must treat as unknown.
 7. Unload each pattern while the next one is loaded.
 8. Pull ``rst_n`` low, leave test mode by resetting the TAP or loading
    another instruction, and release ``rst_n`` only after at least one clk
@@ -339,6 +345,29 @@ must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
 a wrong length fails. In run R7 every chain was measured at its stitched
 length with no mismatch.
+
+4.6 Capture check
+-----------------
+
+A scan capture simulation of the final netlist checks that the clock gates
+follow their enables in capture. It loads SCAN_MODE, loads every chain through
+the scan-in pads with scan enable high, drops scan enable, pulses clk and
+adc_clk once together, raises scan enable and unloads every chain through the
+scan-out pads. Before the capture edge it records the data input of every
+flip-flop and, for each named group, the group's enable as the functional
+specification defines it, computed from the loaded registers. The unloaded
+value of every ungated flip-flop must be its data input, and that of a gated
+flip-flop its data input where the gate's enable was high and its loaded
+value where it was low. Several patterns are loaded, and each of the
+following groups must be seen with its enable low in one pattern and high in
+another, holding and loading as its enable says: a counter, a sorter FIFO, a
+histogram address, an SRAM output register, a CFD channel and a CFD divider
+stage.
+
+A planted fault ties the enable input of one gate low in a copy of the final
+netlist. The capture check must fail on it with the scan enable on the test
+enables, and the result of the same check on release 2.0's wiring, where
+``test_mode`` opens the gate in capture, is recorded beside it.
 
 5 Four-state reset check
 ========================
@@ -396,10 +425,10 @@ The following items were not checked in run R7.
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and capture was timed
   but not simulated with patterns.
-- Test mode holds every clock gate open, so scan capture never exercises a
-  gate's enable logic (design review DR-22). Faults there are covered only by
-  the functional bench and the lockstep check of section 6, and they cost
-  power rather than function where they hold a gate open.
+- The capture check of section 4.6 observes each gate's enable and latch
+  in capture, but no pattern set is graded for faults in the enable logic,
+  so faults there are covered only as far as the capture check's patterns,
+  the functional bench and the lockstep check of section 6 reach them.
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
 - In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an
