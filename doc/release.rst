@@ -152,7 +152,7 @@ cause.
 1.6 Rebuilding release 1.1
 --------------------------
 
-Release 1.1 is rebuilt from commit 050b43b (tag ``v1.1``) by that commit's
+Release 1.1 is rebuilt from commit 050b43b by that commit's
 own ``make signoff``, which rebuilds release 1.0 and applies the patches of
 its ``eco/``. Its figures are those of section 2. Against today's locked
 limits the rebuild would not meet the power goal (94.99 mW against at most
@@ -331,7 +331,7 @@ The test description (section 4.4) gives the procedure.
 3.1 Build
 ---------
 
-Release 1.0 is commit f4defce, tagged ``v1.0``. Its views were built by run
+Release 1.0 is commit f4defce. Its views were built by run
 R4 from a clean checkout of that commit with an empty build folder: one
 ``make signoff`` and one ``make views``, and beside them the sign-off
 command's release bars (``signoff run signoff/aberdovey.toml --release``).
