@@ -98,9 +98,8 @@ DR-20  high      the SRAM clock tap, walked up from the output         the tap w
                                                                                                                                  check
 DR-21  medium    gated and ungated registers differ in clock arrival   the trees are built through the gates, and every path is  sign-off setup and hold in every mode  passes, R7
                  with no bound, costing hold on shift paths            timed with the built tree                                 at every corner
-DR-22  low       scan capture never exercises a gate's enable, since   kept as for the CFD channel gates, so that every scan     none, listed in the test description   open
-                 test_mode holds every gate open                       flip-flop has one clocking; the functional bench alone
-                                                                       covers the enables
+DR-22  low       scan capture never exercises a gate's enable, since   release 2.1 drives every test enable from scan enable,    capture check on the final netlist     STATUS22
+                 test_mode holds every gate open                       so capture clocks a group only with its enable            with its planted fault
 DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, C1, R7
                  carries X into the counters                           enable comes from reset registers                         synthesized and final netlist
 DR-24  high      a BIST read that does not load the output register    the enable comes from the memory enables of both ports    bench ``mbist`` and ``mbist_fault``    passes, C1, R7
@@ -109,6 +108,37 @@ DR-25  low       the CFD data groups change register contents,         the speci
                  against the rule that a gate changes nothing          outputs alone match an ungated design                     bench ``workload``
 DR-26  low       the longer clk tree could move the adc_clk latency    the adc_clk tree stays ungated and is balanced on its     capture band of the routed-design      passes, R7
                  and the ADC capture window                            own                                                       check
+=====  ========  ====================================================  ========================================================  =====================================  ====================
+
+The following table lists the findings of the review of release 2.1
+(specification, sections 14.2 and 14.3), made from the requirements and the
+changed specification and test description alone, before the patch was
+written.
+
+=====  ========  ====================================================  ========================================================  =====================================  ====================
+id     severity  failing case                                          fix                                                       covered by                             status
+=====  ========  ====================================================  ========================================================  =====================================  ====================
+DR-27  high      a test enable left on test_mode, stuck at 1 or on a   the capture check compares every gate's clock pulse at    capture check, its planted faults on   STATUS27
+                 wrong net passes capture wherever the register keeps  the capture edge with its enable, and the patch stage     the netlist, patch stage trace,
+                 its own load condition                                traces every test enable to the scan enable               sign-off equivalence
+DR-28  medium    a tapped net of the inverted polarity closes a gate   only nets with no inverter from the scan enable are       patch stage trace, sign-off            STATUS28
+                 in shift; no RTL patch to prove against               used, the RTL patch is proved against the final           equivalence and rtl, lockstep on the
+                                                                       netlist, and queries name the gate's master and pin       patched RTL
+DR-29  medium    a scan enable that reaches a gate before the clk      the specification states the hold side, the tap is        sign-off hold at every test enable in  STATUS29
+                 edge closes its latch loses the last shift edge or    behind the flip-flops' buffer tree, and both edges are    scan_capture at the fast corner
+                 passes the capture edge                               timed at every corner
+DR-30  medium    a reconnection can split the test_mode net, leave a   the stage checks that every other load keeps its source   patch stage checks, sign-off routing,  STATUS30
+                 buffer without a load, break antenna rules or         and no net is left without a load or over eight, routes   antenna, electrical, DRC and LVS,
+                 overload the scan enable tree                         only the changed nets and fills metal again               frozen base layers, mask comparison
+DR-31  low       the CFD stage enables read without the channel        the table names the channel in each CFD enable, and       capture check on the CFD groups        STATUS31
+                 enable predict a load where the netlist holds         the channel gates get their own paragraph
+DR-32  low       the SRAM output registers take an unknown macro       the capture check compares the group four-state and       capture check                          STATUS32
+                 output, so a closed gate cannot be told from a load   names what it can and cannot show there
+DR-33  low       a bench that moves scan enable on the clk edge races  the capture check drives the scan enable pad after the    capture check, locked bench SCAN_MODE  STATUS33
+                 the transparent latch                                 adc_clk edge, as the tester does                          runs, shift check on the final
+                                                                                                                                 netlist
+DR-34  low       the test description quotes release 2.0's run and     the figures come from the release 2.1 run and the         the release record                     STATUS34
+                 says capture was not simulated                        section on what was not checked is rewritten
 =====  ========  ====================================================  ========================================================  =====================================  ====================
 
 3 Status
@@ -121,3 +151,4 @@ the release run of release 2.0. DR-3 passes in R2, where global routing ends
 without overflow, but with no margin at the mouth of the tile 2 channel. DR-14's run start
 during a clear cannot reach the chip through the SPI slave, since a write
 frame outlasts a clear; the bench shows the readout and MBIST_RUN refused.
+

@@ -855,9 +855,10 @@ measured on the RTL, as a range over the group's gates with the mean.
 =====================  =====  =======================================  ==========================================  =====================
 group                  gates  registers of each gate                   enable                                      duty
 =====================  =====  =======================================  ==========================================  =====================
-CFD fraction operands  5      numerator and denominator, 31 bits       a crossing enters the divider               0.4 to 13.9%, 11.2%
-CFD divider stages     35     remainder, denominator and quotient of   a valid hit at the stage input              0.4 to 13.9%, 11.2%
-                              one of stages 0 to 6, 33 to 39 bits
+CFD fraction operands  5      numerator and denominator, 31 bits       a crossing enters the divider, with the     0.4 to 13.9%, 11.2%
+                                                                       channel on
+CFD divider stages     35     remainder, denominator and quotient of   a valid hit at the stage input, with the    0.4 to 13.9%, 11.2%
+                              one of stages 0 to 6, 33 to 39 bits      channel on
 Counters               16     one counter, 32 bits                     the clear or the counter's count pulse      0 to 50.0%, 6.7%
 Configuration          1      gate_start, gate_end, bin_shift, CFD     a configuration write                       0%
                               shape, thresholds, baselines, 177 bits
@@ -876,8 +877,10 @@ SRAM output registers  10     ``dout`` of one wrapper, 64 bits         an access
                                                                        the previous edge
 =====================  =====  =======================================  ==========================================  =====================
 
-The CFD operand and stage gates take clk itself, with the channel gate's
-enable in their own, so that no gate stands behind another and no branch of
+The five CFD channel gates, which predate this table, pass clk to every
+register of a channel while the channel is on (a run is starting or
+busy). The CFD operand and stage gates take clk itself, with the channel
+gate's enable in their own, so that no gate stands behind another and no branch of
 the tree carries two gate delays. The enable of a head's second entry leaves
 out the node's pop, which comes late in the cycle from the node's compare, and
 the output register's enable is taken from the memory enables of both macro
@@ -928,11 +931,13 @@ functional    0         as section 14.2, ``test_mode`` being low
 memory BIST   0         as section 14.2
 ============  ========  ===============================================================
 
-Capture therefore observes every gate's enable logic and latch, and a gate
-that is stuck closed shows as a group that holds where it should load. The
-CFD operand and divider stage gates, whose enable is a valid hit at the stage
-input, hold their data in a capture without a loaded hit, like the other
-groups. The SRAM output registers load in capture only where the loaded
+Capture therefore observes every gate's enable logic and latch where they
+can change a register. A gate that is stuck closed shows as a group that
+holds where it should load. A gate that is stuck open shows only where its
+registers load in every cycle without it, which is so for the CFD channel,
+operand and divider stage groups. The other groups keep their own load
+condition, so they hold with the gate open as well, and such a fault costs
+power alone. The SRAM output registers load in capture only where the loaded
 ``access_q`` is high, and then take the macro's output, which the scan
 patterns must treat as unknown because the macros are not on the chains.
 
@@ -942,9 +947,14 @@ from the loaded state, and the registers that the capture edge changes alter
 an enable only after the latch has closed. The enable's hold at the gate is
 timed for this in the scan_capture mode. ``scan_en`` must fall before the
 capture edge and rise before the first unload edge with the gate's setup
-time to spare. Both are timed in the scan_capture mode as paths from
-``adc0_data[9]``, which changes 1 ns to 10 ns after the rising edge of
-adc_clk, to the test enable of each gate, at every corner. In the scan_shift
+time to spare. It must also reach each gate only after the clk edge of its
+own cycle has closed the latch, or a gate whose enable is low would lose the
+last shift edge or pass the capture edge. Setup and hold are timed in the
+scan_capture mode as paths from ``adc0_data[9]``, which changes 1 ns to
+10 ns after the rising edge of adc_clk, to the test enable of each gate, at
+every corner. The scan enable reaches the gates through the scan flip-flops'
+buffer tree and at least one more buffer, while each gate takes clk ahead
+of its registers, which favours hold at the gate. In the scan_shift
 mode ``scan_en`` is held at 1, so every gate is open and the shift paths
 between gated and ungated flip-flops, lockup latches included, are timed
 through the open gates as before.

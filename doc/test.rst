@@ -423,8 +423,9 @@ corner, and the flow reports the worst of them at each stage.
 The following items were not checked in run R7.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
-  known. The chains were shifted on the final netlist, and capture was timed
-  but not simulated with patterns.
+  known. The chains were shifted on the final netlist, and the capture check
+  of section 4.6 simulates capture with its own patterns, which are not
+  graded for faults.
 - The capture check of section 4.6 observes each gate's enable and latch
   in capture, but no pattern set is graded for faults in the enable logic,
   so faults there are covered only as far as the capture check's patterns,
