@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
-        power-report \
+        power-report signoff-base views-base eco-lockstep \
         signoff-views signoff signoff-design ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
@@ -109,7 +109,7 @@ synth-run:
 
 # The stages themselves are the flow's own recipes (flow-STAGE in
 # flow/flow.mk), which also name each stage's outputs in FLOW_STAGE_OUTPUTS.
-ECO_FLOW_FILES := flow/patch.tcl scripts/eco_cones.py scripts/def_changes.py
+ECO_FLOW_FILES := flow/patch.tcl flow/rewire.tcl scripts/eco_cones.py scripts/def_changes.py
 FLOW_FILES     := $(filter-out $(ECO_FLOW_FILES),$(wildcard flow/*) $(wildcard scripts/*)) \
                   $(wildcard constraints/*.sdc)
 
@@ -172,12 +172,12 @@ EARLY_DATABASE ?= $(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 early: $(if $(FLOW_PLACED_DEF),place,synth) signoff-views
 	$(SIGNOFF) --early $(EARLY_DATABASE) --out $(BUILD)/early
 
-signoff-design:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
+signoff-design: $(DESIGN_SOURCES)
+	$(DESIGN_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
 
 # The hand-off views: GDS, LEF, Liberty and SPEF per corner, the final
 # netlists and the SDC of each mode
-views: gds
+views-base: gds
 	$(MAKE) --no-print-directory flow-views
 
 # The pad list in the documents, from the final DEF of the run named by
@@ -317,8 +317,10 @@ lockstep-reference:
 
 lockstep: $(foreach run,$(LOCKSTEP_RUNS),lockstep-$(firstword $(subst :, ,$(run))))
 
+LOCKSTEP_RTL ?= $(RTL_FILES)
+
 lockstep-%: lockstep-reference
-	$(call lockstep_run,$(RTL_FILES) -f $(LOCKSTEP)/reference.f,$(LOCKSTEP)/$*.log,$(subst +, +,$(patsubst $*:%,%,$(filter $*:%,$(LOCKSTEP_RUNS)))))
+	$(call lockstep_run,$(LOCKSTEP_RTL) -f $(LOCKSTEP)/reference.f,$(LOCKSTEP)/$*.log,$(subst +, +,$(patsubst $*:%,%,$(filter $*:%,$(LOCKSTEP_RUNS)))))
 
 # Proofs that merge_ready of the gate unit needs no reset, and that the
 # divider's stage 1 gate held open on every valid sample (the surviving
@@ -340,9 +342,9 @@ formal:
 	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/divider_gate_open divider_gate_open.sby
 
 # The sign-off command, then every one of the project's own checks, so that
-# one failure does not hide the others
-signoff: gds signoff-views
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+# one failure does not hide the others. Release 2.0 keeps its own target.
+signoff-base: gds signoff-views
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)-base; status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        reset-check reset-check-final scan-check floorplan-check final-check \
 	        mbist-check-final formal lockstep activity power-report \
@@ -359,6 +361,7 @@ signoff: gds signoff-views
 # such changes.
 ECO_DIR        := $(BUILD)/eco
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PLAN       := $(wildcard eco/*.tcl)
 ECO_TREE       := $(ECO_DIR)/tree
 ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
@@ -413,8 +416,12 @@ ECO_START      := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_
 ECO_OUTPUTS    := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
                   $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef
 
+# A patch in metal alone comes with a plan in eco/ that names each pin to
+# reconnect. The rewire stage then follows the plan and adds no cell.
+ECO_STAGE      := $(if $(ECO_PLAN),flow/rewire.tcl,flow/patch.tcl)
+
 eco-layout: route eco-cones
-	$(call stage,eco-layout,$(STAMPS)/eco-layout.sha,$(ECO_START) $(ECO_PATCH_FILE) $(FLOW_FILES) $(ECO_FLOW_FILES) $(PNR_HOOK),$(ECO_OUTPUTS),)
+	$(call stage,eco-layout,$(STAMPS)/eco-layout.sha,$(ECO_START) $(ECO_PATCH_FILE) $(ECO_PLAN) $(FLOW_FILES) $(ECO_FLOW_FILES) $(PNR_HOOK),$(ECO_OUTPUTS),)
 
 eco-layout-run:
 	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)
@@ -422,17 +429,22 @@ eco-layout-run:
 	cp $(FLOW_OUT)/final.def $(ECO_FLOW)/start.def
 	cp $(FLOW_OUT)/final_slow.spef $(ECO_FLOW)/start_slow.spef
 	cp $(FLOW_OUT)/final_fast.spef $(ECO_FLOW)/start_fast.spef
-	@echo "flow: patch"
+	@sha256sum $(SYNTH_NETLIST) $(FLOW_OUT)/final.def | sed 's/^/BASE: /'
+	@echo "flow: patch ($(ECO_STAGE))"
 	@FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC=$(SYNTH_SDC) FLOW_MODES=$(FLOW_MODE_DIR) \
-	    FLOW_HOOK=$(PNR_HOOK) PATCH_FILE=$(ECO_PATCH_FILE) \
-	    $(PNR) flow/patch.tcl > $(ECO_FLOW)/patch.log 2>&1 \
+	    FLOW_HOOK=$(PNR_HOOK) PATCH_FILE=$(ECO_PATCH_FILE) REWIRE_PLAN=$(ECO_PLAN) \
+	    $(PNR) $(ECO_STAGE) > $(ECO_FLOW)/patch.log 2>&1 \
 	    || { tail -30 $(ECO_FLOW)/patch.log; exit 1; }
-	@grep -E '^(PATCH|START): ' $(ECO_FLOW)/patch.log
+	@grep -E '^(PATCH|REWIRE|START): ' $(ECO_FLOW)/patch.log
+	@sha256sum $(ECO_FLOW)/final.def | sed 's/^/PATCHED: /'
 	$(PYTHON) scripts/def_changes.py $(ECO_FLOW)/start.def $(ECO_FLOW)/final.def | tee $(ECO_FLOW)/changes.log
 
-# Seal ring, merge and fill of the patched layout, by the flow's own GDS rule
-eco-gds: eco-layout
-	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+# Seal ring, merge and fill of the patched layout, by the flow's own GDS rule.
+# A metal-only patch keeps the base layout's Activ, GatPoly and top metal
+# fill.
+eco-gds: eco-layout gds
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) $(if $(ECO_PLAN),FILL_BASE=$(FILL_DIR)) \
+	    -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 
 eco-views: eco-gds
 	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) \
@@ -454,11 +466,43 @@ eco-scan-check: eco-layout
 eco-final-check: eco-layout
 	$(call final_check,$(ECO_FLOW),$(ECO_DIR)/final-check)
 
+# The patched RTL beside release 1.1's ungated RTL
+eco-lockstep: eco-sources
+	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL="$(ECO_RTL_FILES)" LOCKSTEP=$(ECO_DIR)/lockstep
+
 # Every BIST run of the patched bench on the patched final netlist
 eco-mbist-check-final: $(foreach run,$(GATE_RUNS),eco-gate-$(firstword $(subst :, ,$(run))))
 
 eco-gate-%: eco-layout
 	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/$*.log,$(call gate_plusargs,$*),$(ECO_LISTS)/chip_bench.f)
+
+# -----------------------------------------------------------------------------
+# Release in build
+# -----------------------------------------------------------------------------
+
+# With a patch in eco/, the release is the patched layout: make signoff
+# rebuilds release 2.0, patches its routed database and signs off the
+# result, and CI checks the patched RTL and bench. With eco/ empty, the
+# targets of release 2.0 stand.
+ifneq ($(ECO_PATCHES)$(ECO_PLAN),)
+signoff: eco-gds signoff-views
+	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	    $(MAKE) --no-print-directory --keep-going \
+	        eco-reset-check eco-scan-check floorplan-check eco-final-check \
+	        eco-mbist-check-final eco-lockstep formal \
+	    && exit $$status
+
+views: eco-views
+DESIGN_SOURCES := eco-sources
+DESIGN_SIGNOFF  = $(ECO_SIGNOFF)
+LOCKSTEP_STEP  := eco-lockstep
+else
+signoff: signoff-base
+views: views-base
+DESIGN_SOURCES :=
+DESIGN_SIGNOFF  = $(SIGNOFF)
+LOCKSTEP_STEP  := lockstep
+endif
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -468,7 +512,7 @@ CI_STEPS  := signoff-design place equivalence early floorplan-check
 
 # The lockstep check reads only the RTL and the bench, so it runs beside the
 # others
-CI_BESIDE := lockstep
+CI_BESIDE := $(LOCKSTEP_STEP)
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -218,15 +218,21 @@ KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS  := $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT  := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
 
-$(FLOW_OUT)/gds.sha: $(FLOW_OUT)/final.odb flow-force
-	$(call flow_stamp,$@,$(FLOW_OUT)/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/activ_fill.py \
-	    $(FLOW_DIR)/metal_fill.py $(FLOW_DIR)/fill_merge.py)
-
 # Fill runs in parallel parts that each write their own file: the kit's
 # Activ and GatPoly fill on a cut-down copy, the kit's top metal fill, and
 # the dense fill of Metal1 to Metal5, one job a layer
 FILL_METALS := Metal1 Metal2 Metal3 Metal4 Metal5
 FILL_DIR    := $(FLOW_OUT)/fill
+
+# A metal-only patch keeps the base layout's Activ, GatPoly and top metal
+# fill, taken from the fill folder that FILL_BASE names, and fills Metal1
+# to Metal5 again around its new wires
+FILL_BASE   ?=
+FILL_KEPT   := $(if $(FILL_BASE),$(FILL_BASE)/front_fill.gds $(FILL_BASE)/top_metal_fill.gds)
+
+$(FLOW_OUT)/gds.sha: $(FLOW_OUT)/final.odb flow-force
+	$(call flow_stamp,$@,$(FLOW_OUT)/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/activ_fill.py \
+	    $(FLOW_DIR)/metal_fill.py $(FLOW_DIR)/fill_merge.py $(FILL_KEPT))
 
 # Seal ring, merge and fill, each of which must leave its file
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha
@@ -241,14 +247,19 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha
 	      -rd seal_file=$(FLOW_OUT)/sealring.gds -rd output=$(FLOW_OUT)/merged.gds \
 	  && test -s $(FLOW_OUT)/merged.gds; } > $(FLOW_OUT)/gds.log 2>&1 \
 	  || { tail -30 $(FLOW_OUT)/gds.log; exit 1; }
-	@{ $(KLAYOUT) -zz -r $(FLOW_DIR)/activ_fill.py -rd input_file=$(FLOW_OUT)/merged.gds \
-	      -rd output_file=$(FILL_DIR)/front.gds \
-	  && $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd no_topmetal \
-	      -rd output_file=$(abspath $(FILL_DIR))/front_fill.gds $(abspath $(FILL_DIR))/front.gds; \
-	  } > $(FILL_DIR)/front.log 2>&1 & \
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
-	    -rd output_file=$(abspath $(FILL_DIR))/top_metal_fill.gds $(abspath $(FLOW_OUT))/merged.gds \
-	    > $(FILL_DIR)/top_metal.log 2>&1 & \
+	@if [ -z "$(FILL_BASE)" ]; then \
+	  { $(KLAYOUT) -zz -r $(FLOW_DIR)/activ_fill.py -rd input_file=$(FLOW_OUT)/merged.gds \
+	        -rd output_file=$(FILL_DIR)/front.gds \
+	    && $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd no_topmetal \
+	        -rd output_file=$(abspath $(FILL_DIR))/front_fill.gds $(abspath $(FILL_DIR))/front.gds; \
+	    } > $(FILL_DIR)/front.log 2>&1 & \
+	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	      -rd output_file=$(abspath $(FILL_DIR))/top_metal_fill.gds $(abspath $(FLOW_OUT))/merged.gds \
+	      > $(FILL_DIR)/top_metal.log 2>&1 & \
+	else \
+	  cp $(FILL_KEPT) $(FILL_DIR)/ \
+	    && echo "FILL: Activ, GatPoly and top metal fill kept from $(FILL_BASE)" > $(FILL_DIR)/kept.log; \
+	fi; \
 	for layer in $(FILL_METALS); do \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/metal_fill.py -rd layer=$$layer -rd input_file=$(FLOW_OUT)/merged.gds \
 	      -rd output_file=$(FILL_DIR)/$$layer.gds > $(FILL_DIR)/$$layer.log 2>&1 & \

@@ -22,10 +22,32 @@ gds   = "build/eco/flow/final.gds"
 # Patch
 # -----------------------------------------------------------------------------
 
-# Nothing but the patched cones may differ from the released final layout.
-# Each patch adds its own goals on the cells it adds and the nets it
-# reroutes.
+# Release 2.1 moves the test enables of the clock gates onto the scan enable
+# in metal alone: five pins reconnected on six nets of release 2.0's routed
+# layout, with every cell, its place and its size, the fill cells and the
+# base layers unchanged.
 [frozen]
 start  = "build/eco/flow/start.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional patch changes only its own cones of the released routed layout"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "release 2.1 reconnects pins of release 2.0's routed layout in metal alone"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The plan reconnects five pins, which changes the pins of six nets
+[[goal]]
+figure = "nets_rerouted"
+max    = 6
