@@ -110,6 +110,21 @@ tclsh scripts/scan_check.tcl $(3)/scan.log $(SIM_TOOL) sim -nospecify --threads 
     -f $(or $(4),tests/scan/scan_shift_tb.f) -f $(3)/chains.f $(1) --top scan_shift_tb --seed 1
 endef
 
+# Scan capture through the clock gates of a stitched netlist, in the chain
+# order traced from that netlist. The bench ends every run with CAPTURE PASS
+# or CAPTURE FAIL, so that line is required as well as a clean exit.
+# $(call scan_capture,NETLIST,OUT[,LIST])
+define scan_capture
+mkdir -p $(2)
+$(PYTHON) scripts/scan_order.py $(1) $(2) > $(2)/order.log || { cat $(2)/order.log; exit 1; }
+cat $(2)/order.log
+timeout 1800 $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f $(or $(3),tests/scan/scan_capture_tb.f) \
+    -f $(2)/scan_order.f $(1) --top scan_capture_tb --seed 1 > $(2)/capture.log 2>&1; status=$$?; \
+    grep -E '^CAPTURE (SUMMARY|GROUP|PASS|FAIL)' $(2)/capture.log; \
+    test $$status -eq 0 && grep -q '^CAPTURE PASS$$' $(2)/capture.log \
+    || { grep -m 12 'CAPTURE: failed' $(2)/capture.log; echo "scan capture failed (exit $$status): $(2)/capture.log"; exit 1; }
+endef
+
 # One run of the chip bench on a netlist, four-state from an unknown start.
 # The bench ends every run with BENCH PASS or BENCH FAIL, so that line is
 # required as well as a clean exit.
