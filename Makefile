@@ -18,7 +18,8 @@ include tools/tools.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
-        power-report signoff-base views-base eco-lockstep \
+        power-report signoff-base views-base eco-lockstep eco-capture-check scan-capture \
+        eco-mask-check mask-compare \
         signoff-views signoff signoff-design ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
@@ -110,7 +111,8 @@ synth-run:
 # The stages themselves are the flow's own recipes (flow-STAGE in
 # flow/flow.mk), which also name each stage's outputs in FLOW_STAGE_OUTPUTS.
 ECO_FLOW_FILES := flow/patch.tcl flow/rewire.tcl scripts/eco_cones.py scripts/def_changes.py
-FLOW_FILES     := $(filter-out $(ECO_FLOW_FILES),$(wildcard flow/*) $(wildcard scripts/*)) \
+CHECK_SCRIPTS  := scripts/scan_order.py scripts/mask_compare.py
+FLOW_FILES     := $(filter-out $(ECO_FLOW_FILES) $(CHECK_SCRIPTS),$(wildcard flow/*) $(wildcard scripts/*)) \
                   $(wildcard constraints/*.sdc)
 
 define layout_stage
@@ -208,6 +210,12 @@ reset-check-final: route
 
 scan-check: route
 	$(call scan_check,$(FINAL_NETLIST),$(STITCH_LOG),$(BUILD)/scan)
+
+# The scan capture check on any stitched netlist given as NETLIST, with no
+# prerequisites, for copies such as a planted fault's
+scan-capture:
+	$(if $(NETLIST),,$(error scan-capture needs NETLIST=FILE))
+	$(call scan_capture,$(NETLIST),$(or $(CAPTURE_DIR),$(BUILD)/scan-capture))
 
 # Utilization, routed stitch wire and the clock trees of the final DEF, with
 # the layout in one session and each corner's timing in one of its own
@@ -391,7 +399,7 @@ eco-sources-run:
 	    patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; \
 	done
 	mv $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_DIR)/ && rmdir $(ECO_TREE)
-	for list in tests/gate/chip_bench.f tests/reset/reset_x_tb.f tests/scan/scan_shift_tb.f; do \
+	for list in tests/gate/chip_bench.f tests/reset/reset_x_tb.f tests/scan/scan_shift_tb.f tests/scan/scan_capture_tb.f; do \
 	    sed 's|^tb/|$(ECO_DIR)/tb/|' $$list > $(ECO_LISTS)/$$(basename $$list); \
 	done
 	sed -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' design.json > $(ECO_DIR)/design.json
@@ -463,12 +471,26 @@ eco-reset-check: eco-layout
 eco-scan-check: eco-layout
 	$(call scan_check,$(ECO_FINAL),$(STITCH_LOG),$(ECO_DIR)/scan,$(ECO_LISTS)/scan_shift_tb.f)
 
+# Scan capture through the clock gates of the patched final netlist
+eco-capture-check: eco-layout
+	$(call scan_capture,$(ECO_FINAL),$(ECO_DIR)/capture,$(ECO_LISTS)/scan_capture_tb.f)
+
 eco-final-check: eco-layout
 	$(call final_check,$(ECO_FLOW),$(ECO_DIR)/final-check)
 
 # The patched RTL beside release 1.1's ungated RTL
 eco-lockstep: eco-sources
 	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL="$(ECO_RTL_FILES)" LOCKSTEP=$(ECO_DIR)/lockstep
+
+# Every mask of the patched GDS against release 2.0's, for a patch in metal
+# alone, and the same comparison with no prerequisites, for copies such as a
+# planted fault's
+eco-mask-check: eco-gds
+	$(MAKE) --no-print-directory mask-compare
+
+mask-compare:
+	$(KLAYOUT) -zz -r scripts/mask_compare.py -rd base=$(FLOW_OUT)/final.gds \
+	    -rd patched=$(ECO_FLOW)/final.gds -rd report=$(ECO_DIR)/masks.txt
 
 # Every BIST run of the patched bench on the patched final netlist
 eco-mbist-check-final: $(foreach run,$(GATE_RUNS),eco-gate-$(firstword $(subst :, ,$(run))))
@@ -489,7 +511,7 @@ signoff: eco-gds signoff-views
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        eco-reset-check eco-scan-check floorplan-check eco-final-check \
-	        eco-mbist-check-final eco-lockstep formal \
+	        eco-mbist-check-final eco-capture-check eco-mask-check eco-lockstep formal \
 	    && exit $$status
 
 views: eco-views

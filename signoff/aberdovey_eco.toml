@@ -51,3 +51,32 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 6
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+
+# A clock gate whose enable input is stuck closed must fail the scan capture
+# check, which drives the test enables from the scan enable
+[[fault]]
+name    = "gate_enable_tied_low"
+build   = "python3 tests/faults/tie_gate_enable.py build/eco/flow/final.v build/eco/flow/final.v"
+command = "make scan-capture NETLIST=build/eco/flow/final.v CAPTURE_DIR=build/eco/fault-capture"
+says    = "CAPTURE FAIL"
+needs   = ["build/eco/flow/final.v"]
+
+# A test enable left on test_mode opens its gate in capture
+[[fault]]
+name    = "test_enable_on_test_mode"
+build   = "python3 tests/faults/test_enable_on_test_mode.py build/eco/flow/final.v build/eco/flow/final.v"
+command = "make scan-capture NETLIST=build/eco/flow/final.v CAPTURE_DIR=build/eco/fault-capture"
+says    = "CAPTURE FAIL"
+needs   = ["build/eco/flow/final.v"]
+
+# A standard cell moved by one site changes the base layers
+[[fault]]
+name    = "cell_moved_in_gds"
+build   = "klayout -zz -r tests/faults/move_cell.py -rd input_file=build/eco/flow/final.gds -rd output_file=build/eco/flow/final.gds"
+command = "make mask-compare"
+says    = "MASKS FAIL"
+needs   = ["build/flow/final.gds", "build/eco/flow/final.gds"]
