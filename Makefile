@@ -450,12 +450,13 @@ eco-layout-run:
 # Seal ring, merge and fill of the patched layout, by the flow's own GDS rule.
 # A metal-only patch keeps the base layout's Activ, GatPoly and top metal
 # fill.
+ECO_FILL := $(if $(ECO_PLAN),FILL_BASE=$(FILL_DIR))
+
 eco-gds: eco-layout gds
-	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) $(if $(ECO_PLAN),FILL_BASE=$(FILL_DIR)) \
-	    -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) $(ECO_FILL) -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 
 eco-views: eco-gds
-	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) \
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) $(ECO_FILL) \
 	    -o $(ECO_FLOW)/final.odb flow-views
 
 # The design and bench part of the patched build's sign-off, for CI
