@@ -125,6 +125,19 @@ timeout 1800 $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f $(or $(
     || { grep -m 12 'CAPTURE: failed' $(2)/capture.log; echo "scan capture failed (exit $$status): $(2)/capture.log"; exit 1; }
 endef
 
+# Scan enable of the RTL in SOURCES on every clock gate and SRAM enable
+# hold. The bench ends with SCAN ENABLE PASS or SCAN ENABLE FAIL, so that
+# line is required as well as a clean exit.
+# $(call scan_enable_run,SOURCES,LOG)
+define scan_enable_run
+mkdir -p $(dir $(2))
+timeout 600 $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f tests/scan/scan_enable_tb.f $(1) \
+    --top scan_enable_tb --seed 1 > $(2) 2>&1; status=$$?; \
+    grep -E '^SCAN ENABLE' $(2); \
+    test $$status -eq 0 && grep -q '^SCAN ENABLE PASS$$' $(2) \
+    || { grep -m 10 '^scan enable:' $(2); echo "scan enable check failed (exit $$status): $(2)"; exit 1; }
+endef
+
 # One run of the chip bench on a netlist, four-state from an unknown start.
 # The bench ends every run with BENCH PASS or BENCH FAIL, so that line is
 # required as well as a clean exit.
