@@ -19,7 +19,7 @@ include tools/tools.mk
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
         power-report signoff-base views-base eco-lockstep eco-capture-check scan-capture \
-        eco-mask-check mask-compare \
+        eco-mask-check mask-compare eco-scan-enable-check \
         signoff-views signoff signoff-design ci clean \
         eco-sources eco-synth eco-cones eco-layout eco-gds eco-views eco-design \
         eco-reset-check eco-scan-check eco-final-check eco-mbist-check-final
@@ -479,6 +479,11 @@ eco-capture-check: eco-layout
 eco-final-check: eco-layout
 	$(call final_check,$(ECO_FLOW),$(ECO_DIR)/final-check)
 
+# Scan enable of the patched RTL at every clock gate and SRAM enable, in
+# shift, capture and TAP reset
+eco-scan-enable-check: eco-sources
+	$(call scan_enable_run,$(ECO_RTL_FILES),$(ECO_DIR)/scan_enable/scan_enable.log)
+
 # The patched RTL beside release 1.1's ungated RTL
 eco-lockstep: eco-sources
 	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL="$(ECO_RTL_FILES)" LOCKSTEP=$(ECO_DIR)/lockstep
@@ -512,13 +517,14 @@ signoff: eco-gds signoff-views
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        eco-reset-check eco-scan-check floorplan-check eco-final-check \
-	        eco-mbist-check-final eco-capture-check eco-mask-check eco-lockstep formal \
+	        eco-mbist-check-final eco-capture-check eco-mask-check eco-scan-enable-check \
+	        eco-lockstep formal \
 	    && exit $$status
 
 views: eco-views
 DESIGN_SOURCES := eco-sources
 DESIGN_SIGNOFF  = $(ECO_SIGNOFF)
-LOCKSTEP_STEP  := eco-lockstep
+LOCKSTEP_STEP  := eco-lockstep eco-scan-enable-check
 else
 signoff: signoff-base
 views: views-base
@@ -537,9 +543,14 @@ CI_STEPS  := signoff-design place equivalence early floorplan-check
 # others
 CI_BESIDE := $(LOCKSTEP_STEP)
 
+# The patched sources are made once, ahead of the steps that share them
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/summary.txt $(BUILD)/ci/*.beside.log
+	@if [ -n "$(DESIGN_SOURCES)" ]; then \
+	    $(MAKE) --no-print-directory $(DESIGN_SOURCES) > $(BUILD)/ci/sources.log 2>&1 \
+	    || { cat $(BUILD)/ci/sources.log; echo "0 passed, 1 failed" | tee $(BUILD)/ci/summary.txt; exit 1; }; \
+	fi
 	@passed=0; failed=0; pids=""; \
 	for step in $(CI_BESIDE); do \
 	    $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.beside.log 2>&1 & pids="$$pids $$!:$$step"; \
