@@ -98,7 +98,7 @@ DR-20  high      the SRAM clock tap, walked up from the output         the tap w
                                                                                                                                  check
 DR-21  medium    gated and ungated registers differ in clock arrival   the trees are built through the gates, and every path is  sign-off setup and hold in every mode  passes, R7
                  with no bound, costing hold on shift paths            timed with the built tree                                 at every corner
-DR-22  low       scan capture never exercises a gate's enable, since   release 2.1 drives every test enable from scan enable,    capture check on the final netlist     STATUS22
+DR-22  low       scan capture never exercises a gate's enable, since   release 2.1 drives every test enable from scan enable,    capture check on the final netlist     passes, F2, R8
                  test_mode holds every gate open                       so capture clocks a group only with its enable            with its planted fault
 DR-23  medium    a gate's latch is unknown at power-up and its clock   test_mode is known with jtag_trst_n low, and every        four-state reset check on RTL,         passes, C1, R7
                  carries X into the counters                           enable comes from reset registers                         synthesized and final netlist
@@ -118,26 +118,26 @@ written.
 =====  ========  ====================================================  ========================================================  =====================================  ====================
 id     severity  failing case                                          fix                                                       covered by                             status
 =====  ========  ====================================================  ========================================================  =====================================  ====================
-DR-27  high      a test enable left on test_mode, stuck at 1 or on a   the capture check compares every gate's clock pulse at    capture check, its planted faults on   STATUS27
+DR-27  high      a test enable left on test_mode, stuck at 1 or on a   the capture check compares every gate's clock pulse at    capture check, its planted faults on   passes, F2, R8
                  wrong net passes capture wherever the register keeps  the capture edge with its enable, and the patch stage     the netlist, patch stage trace,
                  its own load condition                                traces every test enable to the scan enable               sign-off equivalence
-DR-28  medium    a tapped net of the inverted polarity closes a gate   only nets with no inverter from the scan enable are       patch stage trace, sign-off            STATUS28
+DR-28  medium    a tapped net of the inverted polarity closes a gate   only nets with no inverter from the scan enable are       patch stage trace, sign-off            passes, F2, R8
                  in shift; no RTL patch to prove against               used, the RTL patch is proved against the final           equivalence and rtl, lockstep on the
                                                                        netlist, and queries name the gate's master and pin       patched RTL
-DR-29  medium    a scan enable that reaches a gate before the clk      the specification states the hold side, the tap is        sign-off hold at every test enable in  STATUS29
+DR-29  medium    a scan enable that reaches a gate before the clk      the specification states the hold side, the tap is        sign-off hold at every test enable in  passes, F2, R8
                  edge closes its latch loses the last shift edge or    behind the flip-flops' buffer tree, and both edges are    scan_capture at the fast corner
                  passes the capture edge                               timed at every corner
-DR-30  medium    a reconnection can split the test_mode net, leave a   the stage checks that every other load keeps its source   patch stage checks, sign-off routing,  STATUS30
+DR-30  medium    a reconnection can split the test_mode net, leave a   the stage checks that every other load keeps its source   patch stage checks, sign-off routing,  passes, F2, R8
                  buffer without a load, break antenna rules or         and no net is left without a load or over eight, routes   antenna, electrical, DRC and LVS,
                  overload the scan enable tree                         only the changed nets and fills metal again               frozen base layers, mask comparison
-DR-31  low       the CFD stage enables read without the channel        the table names the channel in each CFD enable, and       capture check on the CFD groups        STATUS31
+DR-31  low       the CFD stage enables read without the channel        the table names the channel in each CFD enable, and       capture check on the CFD groups        passes, F2, R8
                  enable predict a load where the netlist holds         the channel gates get their own paragraph
-DR-32  low       the SRAM output registers take an unknown macro       the capture check compares the group four-state and       capture check                          STATUS32
+DR-32  low       the SRAM output registers take an unknown macro       the capture check compares the group four-state and       capture check                          passes, F2, R8
                  output, so a closed gate cannot be told from a load   names what it can and cannot show there
-DR-33  low       a bench that moves scan enable on the clk edge races  the capture check drives the scan enable pad after the    capture check, locked bench SCAN_MODE  STATUS33
-                 the transparent latch                                 adc_clk edge, as the tester does                          runs, shift check on the final
-                                                                                                                                 netlist
-DR-34  low       the test description quotes release 2.0's run and     the figures come from the release 2.1 run and the         the release record                     STATUS34
+DR-33  low       a bench that moves scan enable on the clk edge races  the RTL scan enable check moves the pad 5 ns after the    RTL scan enable check, capture check,  passes, F2, R8
+                 the transparent latch                                 adc_clk edge, as the tester does, and the capture check   locked bench SCAN_MODE runs, shift
+                                                                       at the falling edge, away from both clock edges           check on the final netlist
+DR-34  low       the test description quotes release 2.0's run and     the figures come from the release 2.1 run and the         the release record                     done, R8
                  says capture was not simulated                        section on what was not checked is rewritten
 =====  ========  ====================================================  ========================================================  =====================================  ====================
 
@@ -147,7 +147,8 @@ DR-34  low       the test description quotes release 2.0's run and     the figur
 The status column names the run whose result it gives: B1 is the bench run
 of the records in the run table, R1 the first full pass to GDS, R2 the full
 pass from the frozen RTL, C1 the RTL runs of the clock gating change and R7
-the release run of release 2.0. DR-3 passes in R2, where global routing ends
+the release run of release 2.0, F2 the development of release 2.1's
+patch and R8 the release run of release 2.1. DR-3 passes in R2, where global routing ends
 without overflow, but with no margin at the mouth of the tile 2 channel. DR-14's run start
 during a clear cannot reach the chip through the SPI slave, since a write
 frame outlasts a clear; the bench shows the readout and MBIST_RUN refused.

@@ -20,8 +20,11 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip. Figures
-come from run R7, the run of release 2.0 from a clean checkout, which is not
-signed off (section 9). A figure from another run names that run.
+come from run R8, the run of release 2.1 from a clean checkout, which is not
+signed off (section 9). A figure from another run names that run. Release
+2.1 changes only the test enables of the clock gates, in metal, so a board
+built for release 2.0 or 1.1 takes it unchanged, and only the tester sees
+the change (Aberdovey-TDC test description, section 4).
 
 2 Supplies and pads
 ===================
@@ -48,7 +51,7 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R7 gave 64.54 mW at the typical corner in the func
+The power check of run R8 gave 64.55 mW at the typical corner in the func
 mode, over the saturated window of the bench's workload run. The window is
 the 50 us from 108.3 us to 158.3 us of the run. In it every positron channel
 pulses at the full rate of one pulse every 6 samples, and a muon every 203
@@ -80,7 +83,7 @@ figure above is the one for every channel at its full rate.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of run R7 at the power of the
+current. The following table gives the drop of run R8 at the power of the
 saturated window (section 2.2), with ideal supplies at the five feed straps
 of each rail. Several cells share the worst voltage, and the table gives
 the position of one of them in die coordinates.
@@ -88,7 +91,7 @@ the position of one of them in die coordinates.
 =====  ===============  ===================  ==========================
 rail   worst drop       at 1.25 x workload   worst point (um)
 =====  ===============  ===================  ==========================
-VDD    6.41 mV, 0.53%   8.0 mV, 0.67%        (985.9, 1462.9)
+VDD    6.41 mV, 0.53%   8.0 mV, 0.67%        (1000.8, 1462.4)
 VSS    7.63 mV, 0.64%   9.5 mV, 0.80%        (1213.4, 1988.6)
 =====  ===============  ===================  ==========================
 
@@ -102,7 +105,7 @@ figures.
 ------------
 
 The die is 2,993.76 um square with 88 pads, 70 signal pads and 18 supply pads.
-Release 2.0 keeps release 1.1's pad ring, and every pad has the same
+Releases 2.0 and 2.1 keep release 1.1's pad ring, and every pad has the same
 instance, cell, edge, order and centre, so a board built for release 1.1
 takes it unchanged.
 The following table lists each edge from its south or west end. The pad list
@@ -152,14 +155,16 @@ pads and corners behind this rule.
 
 The outputs are timed against the clock that launches them. The following
 table gives the budget of each output and its worst slack at the slow corner
-in run R7, with the 10 pF board load on every output.
+in run R8, with the 10 pF board load on every output. The ``spi_miso``
+figure is run R7's, since R8's report names only the worst output of each
+mode, and the patch moved no wire of that path.
 
 ===========  ======================================================  =============
 output       budget                                                  slack
 ===========  ======================================================  =============
 spi_miso     valid 12 ns after the clk edge at its pad, over two      +4.224 ns
              clk cycles
-status[7:0]  settled within one clk period of the clk edge at its     +0.650 ns
+status[7:0]  settled within one clk period of the clk edge at its     +0.627 ns
              pad
 jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.850 ns
              35 ns before the next rising edge at 10 MHz
@@ -363,7 +368,7 @@ The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
 square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
 fill cells, all in the top cell. Every fill cell name starts with
 ``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
-for shape. The GDS of run R7 is 131 MB with the fill as references. R2's
+for shape. The GDS of run R8 is 131 MB with the fill as references. R2's
 layout gave 854 MB with its fill written flat and 131 MB as references (run
 G1).
 
@@ -377,7 +382,7 @@ has checked. The receiver should treat the last column as open.
 view            checked by                                  not checked by any run
 ==============  ==========================================  ==========================================
 GDS             sign-off DRC with the density and extra     hierarchy as read by tools other than
-                rules, and LVS (runs G1, R4, R6 and R7)         KLayout and Magic
+                rules, and LVS (runs G1, R4, R6, R7, R8)        KLayout and Magic
 LEF             cell name and outline; read into OpenROAD   pin shapes and obstructions against the
                 with 74 pins (run G1)                       GDS; use in a floorplan above the chip
 Liberty         cell name and corner supply                 arcs against the chip's own timing at
@@ -385,7 +390,7 @@ Liberty         cell name and corner supply                 arcs against the chi
                                                             which sign-off does not time
 logic netlist   the flow's final netlist, on which the      sign-off simulates and proves its own
                 project's reset, scan and BIST checks ran   netlist, written from the same DEF
-                (run R7)
+                (run R8)
 physical        written and not empty                       LVS against the GDS; simulation with
 netlist                                                     supplies
 SPEF            slow and fast read by the flow's own        the typical SPEF in any timing run but
@@ -411,12 +416,12 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-The chip is not signed off. Run R7 ended SIGNOFF OPEN with the electrical
+The chip is not signed off. Run R8 ended SIGNOFF OPEN with the electrical
 check open on the TDO load. The following items are open or were not
 checked.
 
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5). Run R7 found
+  the 10 pF board load of the requirements (section 2.5). Run R8 found
   10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
   leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad

@@ -18,9 +18,10 @@ adc_clk flip-flop is on a chain. The 79 tck flip-flops of the TAP and its reset
 synchronizer are not, and they are tested through the TAP pins with IDCODE,
 BYPASS and the register lengths.
 
-The figures in this document come from run R7, the run of release 2.0 from a
+The figures in this document come from run R8, the run of release 2.1 from a
 clean checkout. Chain lengths, lockup latches and the BIST duration were
-measured on its final netlist (Aberdovey-TDC releases, section 1).
+measured on its final netlist (Aberdovey-TDC releases, section 1), which
+keeps release 2.0's cells and chains.
 
 2 Test access port
 ==================
@@ -179,13 +180,13 @@ read MBIST_STATUS                                  18           216
 total                                              38           10,707
 =================================================  ===========  ===========
 
-The gate-level run mbist of run R7 measured 10,596 core cycles on the final
+The gate-level run mbist of run R8 measured 10,596 core cycles on the final
 netlist in a four-state simulation, from the start of the MBIST_RUN
 instruction scan to the end of the MBIST_STATUS read that showed done. It
 reads MBIST_STATUS repeatedly and leaves out the TAP reset. The limit is
 50,000 cycles.
 
-The gate-level run mbist_fault of run R7 made one cell (bit 17 of word 300)
+The gate-level run mbist_fault of run R8 made one cell (bit 17 of word 300)
 stuck at 1 in each of the ten macros in turn, one BIST for each, on the final
 netlist. Every BIST showed the fail bit of its faulty macro alone, with done
 set, so that the BIST with macro 3 faulty read 0x0041. The first BIST also
@@ -239,7 +240,7 @@ functional values on status[7:0]. The other ADC data pads keep feeding their
 capture registers, so the tester drives them as the patterns give.
 
 Every clk and adc_clk flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1`` or
-``_2``), 9,902 in run R7. A lockup latch (``sg13g2_dllrq_1``) follows the last
+``_2``), 9,902 in run R8. A lockup latch (``sg13g2_dllrq_1``) follows the last
 flip-flop of a clock domain wherever a chain passes to the other domain. It is
 transparent while the clock of that flip-flop is low, so it adds no shift
 cycle.
@@ -249,7 +250,7 @@ cycle.
 
 The chains are stitched by placement in horizontal stripes from south to
 north, which go to the scan-in pads in the same order. The following table
-lists the chains of run R7. Lengths count flip-flops and equal the number of
+lists the chains of run R8. Lengths count flip-flops and equal the number of
 shift cycles from scan-in to scan-out. The flip-flops per clock and the
 lockup latches were counted by tracing each chain through the final DEF, with
 each flip-flop's clock traced through the tree and the clock gates to its
@@ -296,9 +297,11 @@ scan outputs (status[7:0])        valid 10 ns before the next rising edge of
 load on each output               10 pF
 ================================  ============================================
 
-In run R7 the sign-off timing of both scan modes met these budgets, with a
+In run R8 the sign-off timing of both scan modes met these budgets, with a
 worst setup slack of +1.595 ns at the slow corner and a worst hold slack
-of +0.109 ns at the fast corner.
+of +0.109 ns at the fast corner. The scan enable reaches the test enables of
+the clock gates with +22.383 ns of setup at the slow corner and +1.333 ns of
+hold at the fast corner in the scan_capture mode (the patch stage's report).
 
 4.4 Procedure
 -------------
@@ -317,7 +320,7 @@ The procedure is as follows.
    scan flip-flop at once in test mode.
 5. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
-   and 1,238 cycles load every chain of run R7.
+   and 1,238 cycles load every chain of run R8.
 6. Capture with scan enable low and one pulse of clk and adc_clk together.
    Scan enable must change within the budget of section 4.3 before the
    capture edge and before the first unload edge, because it opens and
@@ -343,31 +346,63 @@ as many cycles as the longest chain plus 16. The length of a chain is
 measured as the delay of the first bit that leaves it, and every later bit
 must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
-a wrong length fails. In run R7 every chain was measured at its stitched
+a wrong length fails. In run R8 every chain was measured at its stitched
 length with no mismatch.
 
 4.6 Capture check
 -----------------
 
 A scan capture simulation of the final netlist checks that the clock gates
-follow their enables in capture. It loads SCAN_MODE, loads every chain through
-the scan-in pads with scan enable high, drops scan enable, pulses clk and
-adc_clk once together, raises scan enable and unloads every chain through the
-scan-out pads. Before the capture edge it records the data input of every
-flip-flop and, for each named group, the group's enable as the functional
-specification defines it, computed from the loaded registers. The unloaded
-value of every ungated flip-flop must be its data input, and that of a gated
-flip-flop its data input where the gate's enable was high and its loaded
-value where it was low. Several patterns are loaded, and each of the
-following groups must be seen with its enable low in one pattern and high in
-another, holding and loading as its enable says: a counter, a sorter FIFO, a
-histogram address, an SRAM output register, a CFD channel and a CFD divider
-stage.
+follow their enables in capture. The chain order is traced from the netlist,
+from each scan-in pad through the scan data pins and lockup latches to the
+scan-out pad, and each flip-flop's clock is traced to its gate or clock pad.
+The check loads SCAN_MODE, loads every chain through the scan-in pads with
+scan enable high, drops scan enable, pulses clk and adc_clk once together,
+raises scan enable and unloads every chain through the scan-out pads, for 16
+patterns of random bits in which chosen registers are set.
 
-A planted fault ties the enable input of one gate low in a copy of the final
-netlist. The capture check must fail on it with the scan enable on the test
-enables, and the result of the same check on release 2.0's wiring, where
-``test_mode`` opens the gate in capture, is recorded beside it.
+The following table lists the named gates, one of every kind of the
+functional specification's table (section 14.2) and a CFD channel gate. For
+each, the enable is computed from the loaded registers as the RTL forms it,
+never from the gate's own pin, and the loaded registers are chosen so that
+the enable is low in some patterns and high in others. Where a term of an
+enable is not a register, the patterns hold it inactive.
+
+=========================  ==========================================================
+kind                       gate
+=========================  ==========================================================
+CFD channel                channel 1
+CFD fraction operands      channel 1
+CFD divider stages         channel 1, stages 0 and 3
+counters                   counter 3
+configuration              the configuration gate
+sorter and muon FIFOs      sorter FIFO 0
+head second entries        second entry of head 1 of the low sorter node
+event queue                the event queue
+histogram counts           tile 1
+histogram addresses        tile 0
+SRAM output registers      ``u_mem0``
+=========================  ==========================================================
+
+Before the capture edge the check records the data input and output of
+every flip-flop and the enable and test enable of every gate. It fails if a
+named group does not hold where its enable was low or load where it was
+high, if a named group never shows a load that differs from a hold, if any
+gate's clock pulses at the capture edge other than as its enable says, if
+any other flip-flop does not capture as its gate or clock says, if a test
+enable is not low in capture and high in shift, if an enable is unknown, or
+if the unloaded bits differ from the captured ones. Groups that keep their
+own load condition hold with the gate open as well, so for them the clock
+pulse at the gate shows whether the gate opened. The SRAM output registers
+are loaded with a read of the macro in every capture, so from the second
+pattern on their data input is a known word.
+
+Two planted faults are seen to fail the check: the enable input of counter
+3's gate tied low, and counter 3's test enable left on the ``test_mode``
+net. On release 2.0's wiring, where ``test_mode`` opens every gate in
+capture, the same check fails on the groups without a load condition of
+their own, which load with their enable low, while the counter with its
+enable tied low passes.
 
 5 Four-state reset check
 ========================
@@ -394,23 +429,31 @@ after each release. Data registers may stay unknown, because no control
 decision reads them before they are written. They are the ADC capture
 registers, the FIFO storage, the SRAM output registers, the histogram count
 registers and the timestamps held in the pipeline. A clock gate's latch is
-unknown until clk is low with a known enable and ``test_mode``, and the check
-starts it unknown. In run R7 the check passed on the RTL, the synthesized
-netlist and the final netlist.
+unknown until clk is low with a known enable and a known test enable, and the
+check starts it unknown. In run R8 the check passed on the patched RTL, its
+synthesized netlist and the final netlist.
 
 6 Clock gate checks
 ===================
 
 A register behind a clock gate keeps its RTL load condition, and the gate's
 enable covers it (functional specification, section 14.2). The lockstep check
-runs each of the 13 runs of the chip bench with the gated RTL beside the
-ungated RTL of release 1.1 and compares, at every clk edge, every register of
+runs each of the 13 runs of the chip bench with the gated RTL (in release 2.1,
+the patched RTL) beside the ungated RTL of release 1.1 and compares, at every clk edge, every register of
 a gate whose enable is its load condition, the CFD channel outputs (the
 timestamp only with a valid hit, since the CFD data registers keep the last
 hit's values) and the chip's outputs. A counter enable without its clear,
 and the event queue bit that the mutant check's survivor holds at 1, each
-fail it in runs where the chip bench passes. In run R7 all 13 runs passed,
+fail it in runs where the chip bench passes. In run R8 all 13 runs passed,
 with 3.1 to 11.3 million comparisons each.
+
+The RTL scan enable check loads SCAN_MODE through the TAP on the RTL and
+checks, at every clk edge, that every gate's test enable is the scan enable,
+that every gate passes clk in shift and only with its enable in capture and
+while the TAP is in reset, and that every SRAM enable is held low in shift.
+It fails on the scan enable held low, the mutant check's survivor, on the pad
+alone driving the scan enable, and on release 2.0's RTL. In run R8 it passed
+on the patched RTL.
 
 The enable duty of every gate over the saturated window of the workload is
 measured on the RTL by a register dump (``make activity``). Setup and hold at
@@ -420,7 +463,7 @@ corner, and the flow reports the worst of them at each stage.
 7 Not checked
 =============
 
-The following items were not checked in run R7.
+The following items were not checked in run R8.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and the capture check

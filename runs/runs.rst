@@ -38,6 +38,8 @@ T4     global route, trials   -0.406 ct.  -         -          0 (+.05)  -      
 C1     RTL, lockstep          -           -         -          -         -         4      -               ``w2_clock_gating.rst``
 R7     GDS, sign-off, views   +0.611      0.000     +0.109     0         0         4      54,318          ``r7_release.rst``
 W2     power on R7            -           -         -          -         -         4      54,318          ``w2_clock_gating.rst``
+F2     metal-only patch       +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
+R8     patch, sign-off        +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -60,6 +62,9 @@ first placement seed and the tree's setup WNS (ct.); the second seed gave 1
 track, and the release netlist 3 (record T4). C1 is the RTL runs of the
 clock gating change: the bench, the lockstep check, the reset check and the
 proofs. R7 gives the sign-off command's slacks and is release 2.0, and W2
-compares its power with R6's. ``signoff.csv`` holds the sign-off figures of
-run R7. It is written by the sign-off command's ``--record`` option and is
+compares its power with R6's. F2 is the development of release 2.1's
+metal-only patch on R7's layout, with the sign-off command's slacks on the
+development build, and R8 gives the sign-off command's slacks on the patched
+layout and is release 2.1. ``signoff.csv`` holds the sign-off figures of
+run R8. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.

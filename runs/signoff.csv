@@ -13,8 +13,8 @@ aberdovey,hold_slack_ns,0.108635
 aberdovey,max_delays_ns,12.499
 aberdovey,multicycles,3
 aberdovey,period_ns,8.333
-aberdovey,power_mw,64.5434
-aberdovey,setup_slack_ns,0.611226
-aberdovey,synth_cells,44851
-aberdovey,timed_endpoints,108801
-aberdovey,wire_length_um,3.3355e+06
+aberdovey,power_mw,64.5472
+aberdovey,setup_slack_ns,0.591078
+aberdovey,synth_cells,44809
+aberdovey,timed_endpoints,108895
+aberdovey,wire_length_um,3.33591e+06
