@@ -7,10 +7,166 @@
 Aberdovey-TDC releases
 ================================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Build
+---------
+
+Release 2.1 is commit 8ae3973. It drives the test enable of every clock gate
+from the scan enable instead of ``test_mode`` (functional specification,
+section 14.3), as a patch in metal alone on release 2.0's routed layout. Its
+views were built by run R8 from a clean checkout of that commit with an empty
+build folder: one ``make signoff`` with ``--record``, then one ``make
+views``, and the sign-off command's release bars on the same build, started
+once the sign-off command of ``make signoff`` had recorded its figures.
+Later commits change documents and run records, and no input of the layout.
+The sign-off command's verdict in R8 is SIGNOFF OPEN, so the chip is not
+signed off. The release bars ended SIGNOFF FAIL on that item alone, with 31 checks passing, the frozen, faults and record checks among them (section 1.5).
+
+1.2 Patch
+---------
+
+The patch lies in ``eco/`` and is applied by ``make signoff`` to release
+2.0, which the build first makes again byte for byte: the synthesized
+netlist and the final DEF of R8's base have the checksums that run R7
+recorded. The following table lists its parts.
+
+==========================  =====================================================
+part                        change
+==========================  =====================================================
+RTL (``eco/rtl.patch``)     the ``clock_gate`` wrapper's test enable is a
+                            ``scan_en`` input, which every unit connects to the
+                            chip's scan enable; ``test_mode`` keeps the reset
+                            bypass, the scan-out selects and the BIST enable
+                            holds
+layout                      five pins reconnected on six nets by
+(``eco/test_enable.tcl``)   ``flow/rewire.tcl``: two buffers of the
+                            ``test_mode`` tree that fed 93 test enables become
+                            scan enable buffers on the nearest scan enable nets
+                            with room for a load, and three pins move so that
+                            every other load keeps its source
+GDS                         release 2.0's Activ, GatPoly and top metal fill kept,
+                            Metal1 to Metal5 filled again
+checks                      scan capture on the final netlist, mask comparison
+                            against release 2.0's GDS, RTL scan enable check,
+                            three planted faults in the sign-off configuration
+==========================  =====================================================
+
+No cell was added, removed, moved or resized, and the sign-off command's
+frozen check found the ports, pins, pin order, outline, placement, clock
+tree and base layers unchanged against release 2.0's final DEF. The
+following masks change against release 2.0, by the mask comparison of the
+two GDS files in run R8: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
+Metal5. Metal1, Activ, GatPoly, the implants, Cont, TopVia1, TopMetal1,
+TopMetal2 and every other layer are unchanged.
+
+1.3 Views
+---------
+
+``make views`` wrote the following files into ``build/eco/flow/views`` from
+the patched routed database of run R8. The integration notes (section 8)
+give what each view contains, which tool wrote it and what of it no run has
+checked.
+
+The following table lists the views with their sizes in run R8.
+
+==============================  ===========  ========================================
+file                            bytes        content
+==============================  ===========  ========================================
+``aberdovey.gds``               130,714,194  layout with pad ring, seal ring and fill
+``aberdovey.lef``               5,430,620    abstract: outline, pins and obstructions
+``aberdovey.v``                 8,757,679    logic netlist, without fill or supplies
+``aberdovey_physical.v``        18,563,996   every instance, with supply pins
+``aberdovey_slow.lib``          200,683      timing model, slow_1p08V_125C
+``aberdovey_typ.lib``           198,629      timing model, typ_1p20V_25C
+``aberdovey_fast.lib``          199,011      timing model, fast_1p32V_m40C
+``aberdovey_slow.spef``         80,398,219   parasitics, maximum RC
+``aberdovey_typ.spef``          80,398,216   parasitics, nominal RC
+``aberdovey_fast.spef``         80,398,219   parasitics, minimum RC
+``aberdovey_func.sdc``          7,078        constraints of the func mode
+``aberdovey_mbist.sdc``         7,256        constraints of the mbist mode
+``aberdovey_scan_shift.sdc``    5,303        constraints of the scan_shift mode
+``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
+==============================  ===========  ========================================
+
+1.4 Figures
+-----------
+
+The following table gives the main figures of run R8 beside those of run R7
+(release 2.0).
+
+=========================================  ======================  ==============  ==============
+figure                                     limit                   run R7 (2.0)    run R8 (2.1)
+=========================================  ======================  ==============  ==============
+func and mbist setup, slow corner          slack >= 0              +0.611 ns       +0.591 ns
+func and mbist hold, fast corner           slack >= 0              +0.109 ns       +0.109 ns
+scan modes, setup, slow corner             slack >= 0              +1.595 ns       +1.595 ns
+scan modes, hold, fast corner              slack >= 0              +0.109 ns       +0.109 ns
+test enables in scan_capture (flow)        slack >= 0              untimed         +22.383 /
+                                                                                   +1.333 ns
+gate enables, every mode (flow)            slack >= 0              +2.202 /        +2.199 /
+                                                                   +0.254 ns       +0.254 ns
+sign-off slack items                       all pass                84 of 84        84 of 84
+electrical items                           all pass                25 of 37        25 of 37
+power, saturated workload, typical corner  <= 76.0 mW              64.54 mW        64.55 mW
+static IR drop, VDD and VSS                <= 1.6 %                0.53 / 0.64 %   0.53 / 0.64 %
+DRC, with density and extra rules          no marker               3 of 3 items    3 of 3 items
+LVS                                        pass                    24 of 24        24 of 24
+equivalence, final netlist to RTL          pass                    6 of 6          6 of 6
+frozen layout against release 2.0          unchanged               -               7 of 7 items
+cells added, removed, moved, resized       0                       -               0
+nets rerouted                              <= 6                    -               6
+gate-level runs                            all pass                24 of 24        24 of 24
+BIST runs on the final netlist, own check  all pass                7 of 7          7 of 7
+lockstep runs against release 1.1          all pass                13 of 13        13 of 13
+scan capture check, final netlist          passes                  fails           passes
+cells in the layout                        <= 62,000               54,318          54,318
+scan chains                                8, within 1 %           1,237 to 1,238  1,237 to 1,238
+mutants caught (all, control)              85 %, 70 %              90 %, 95 %      87 %, 95 %
+=========================================  ======================  ==============  ==============
+
+The capture check fails on release 2.0's netlist, because ``test_mode``
+opens every gate in capture (record R8, section 5). The mutant figures are
+drawn afresh from the patched RTL, so their numbers differ from R7's.
+
+1.5 Open items
+--------------
+
+The following items are open at this release, each with its figure and
+cause.
+
+- Electrical: the TDO pad's load is 10.25 pF at the slow corner, the 10 pF
+  board load plus the pad's own pin, against the 10 pF end of the
+  tri-state pad's tables (25 of 37 items). No tri-state or bidirectional
+  pad of the kit has tables past 10 pF, so the board must keep the TDO load
+  at or below 9.7 pF (integration notes, section 2.5).
+- Global-route margin: release 2.0's placement and global routes are kept,
+  with their overflow of 3 tracks when 0.05 more is held back on every layer
+  (record T4).
+- Mutants 5, 9, 21, 26 and 93 survive the sign-off command's mutant check,
+  within its bars. Mutants 5 and 9 are proved equivalent (``make formal``),
+  mutant 21 is caught by the RTL scan enable check, mutant 26 by the lockstep
+  check, and mutant 93 has the argument of record B3 (section 7).
+- The release bars: ``signoff run --release`` on R8's build ended SIGNOFF
+  FAIL with 31 checks passing, on the electrical check above, which a
+  release may not leave open. The record check passed 21 of 21 against R8's
+  own recorded figures.
+
+1.6 Tester rules
+----------------
+
+The tester rules of release 2.0 (section 2.7) stand, with one change. Scan
+enable now opens the clock gates in shift and lets them follow their enables
+in capture, so it must meet the tester budget of 1 ns to 10 ns after the
+adc_clk edge before both the capture edge and the first unload edge, and the
+patterns must take a gated group's hold in capture into account. The test
+description (section 4.4) gives the procedure.
+
+2 Release 2.0
+=============
+
+2.1 Build
 ---------
 
 Release 2.0 is commit 482593a. It adds register clock gating to release 1.1's
@@ -23,9 +179,9 @@ had recorded its figures. Later commits add the proof of mutant 10 and change
 documents and run records, and no input of the layout. The sign-off command's
 verdict in R7 is SIGNOFF OPEN: 28 checks pass and the electrical check is open
 on the TDO load alone, so the chip is not signed off. The release bars ended
-SIGNOFF FAIL on the TDO load alone (section 1.5).
+SIGNOFF FAIL on the TDO load alone (section 2.5).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Release 1.1's RTL and bench patches are folded into ``rtl/`` and ``tb/``, and
@@ -55,7 +211,7 @@ The floorplan check of run R7 compared every pad of the placed design with
 ``doc/pads.csv`` in instance, cell, centre and order, and found 88 of 88
 equal.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -83,7 +239,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The following table gives the main figures of run R7 beside those of run R6
@@ -123,7 +279,7 @@ The synthesized netlist of R7 has the sha256 ``52a125089d37c70fee6c669a4f6852f6d
 ``e1dae5fdcca8ec04717b72c7436387840a50056ff4da71f8c896575130d92ce4``, so that a later patch can show its base rebuilt byte for byte.
 The development build of the same commit gave the same checksums.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -149,27 +305,27 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R7's
   own recorded figures.
 
-1.6 Rebuilding release 1.1
+2.6 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from commit 050b43b by that commit's
 own ``make signoff``, which rebuilds release 1.0 and applies the patches of
-its ``eco/``. Its figures are those of section 2. Against today's locked
+its ``eco/``. Its figures are those of section 3. Against today's locked
 limits the rebuild would not meet the power goal (94.99 mW against at most
 76.0 mW over the saturated window), and the lock check would fail too,
 because that commit's limits file lacks the goal and its ``tb/`` holds
 release 1.0's bench, which its build patches in a copy.
 
-1.7 Tester rules
+2.7 Tester rules
 ----------------
 
 Release 2.0 adds no pin, register or TAP instruction, and the tester rules
-of release 1.1 (section 2.6) stand. Test mode opens every clock gate.
+of release 1.1 (section 3.6) stand. Test mode opens every clock gate.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 1.1 is commit 050b43b. It is release 1.0's routed layout with one
@@ -182,9 +338,9 @@ with ``--record``, one ``make views`` and, beside them, the sign-off
 command's release bars. Later commits change only documents and run records.
 The sign-off command's verdict in R6 is SIGNOFF OPEN: 29 checks pass and
 the electrical check is open on the TDO load alone, so the chip is not
-signed off. The release bars ended SIGNOFF FAIL (section 2.5).
+signed off. The release bars ended SIGNOFF FAIL (section 3.5).
 
-2.2 Patch
+3.2 Patch
 ---------
 
 Release 1.0's RTL, testbench, constraints and flow stay frozen, and make
@@ -225,7 +381,7 @@ The sign-off command's frozen check compared the patched layout with
 release 1.0's final DEF and found no change in ports, pins, pin order,
 outline, placement or clock tree.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -257,7 +413,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list ``doc/pads.csv`` is unchanged
 from release 1.0, because the patch moves no pad.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The following table gives the main figures of run R6 beside those of run R4
@@ -294,7 +450,7 @@ of the endpoints under the asynchronous-input exceptions, so 4 fewer
 endpoints are excepted. R4's gate-level runs are those of release 1.0's
 bench list, R6's those of the patched list.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -317,7 +473,7 @@ cause.
   exactly), changed by the patch itself. R6's own ``--record`` has since
   renewed ``runs/signoff.csv``.
 
-2.6 Tester rules
+3.6 Tester rules
 ----------------
 
 Release 1.1 adds no pin, register or TAP instruction. A tester must not load
@@ -325,10 +481,10 @@ Release 1.1 adds no pin, register or TAP instruction. A tester must not load
 low across at least one clk edge (functional specification, section 8.4).
 The test description (section 4.4) gives the procedure.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Build
+4.1 Build
 ---------
 
 Release 1.0 is commit f4defce. Its views were built by run
@@ -338,9 +494,9 @@ command's release bars (``signoff run signoff/aberdovey.toml --release``).
 Later commits change only documents, run records and the wording of the
 open-item list. The sign-off command's verdict in R4 is SIGNOFF OPEN: 28
 checks pass and the electrical check is open on the TDO load alone, so the
-chip is not signed off. The release bars ended SIGNOFF FAIL (section 3.4).
+chip is not signed off. The release bars ended SIGNOFF FAIL (section 4.4).
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -373,7 +529,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list is ``doc/pads.csv``, written by
 ``make pads`` from the final DEF of run R4.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The following table gives the main figures of run R4.
@@ -399,7 +555,7 @@ scan chains                                     8, within 1 %           1,236 to
 scan stitch wire, routed                        < 10 % of signal wire   4.53 %
 ==============================================  ======================  =========================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following items are open at this release, each with its figure and
