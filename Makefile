@@ -34,16 +34,20 @@ all: gds
 # its settings, differs from the stamp left by its last good run, or when an
 # output is missing. File dates play no part, so a fresh checkout or a copied
 # build folder reruns nothing that is already up to date.
+# Each call works on a file of its own until it renames it, so two make
+# calls that meet an unchanged stage at once, as CI's parallel steps do, do
+# not take each other's files away.
 # $(call stage,NAME,STAMP,INPUTS,OUTPUTS,SETTINGS)
 define stage
 @mkdir -p $(dir $(2))
-@sha256sum $(3) > $(2).list
-@printf '%s\n' $(5) >> $(2).list
-@sha256sum < $(2).list | cut -d' ' -f1 > $(2).new
-@if cmp -s $(2).new $(2) && ls $(4) > /dev/null 2>&1; then \
-    echo "$(1): inputs unchanged"; rm -f $(2).new; \
+@new=$$(mktemp $(2).XXXXXX) || exit 1; \
+{ sha256sum $(3) && printf '%s\n' $(5); } > $$new.list || { rm -f $$new $$new.list; exit 1; }; \
+sha256sum < $$new.list | cut -d' ' -f1 > $$new; \
+if cmp -s $$new $(2) && ls $(4) > /dev/null 2>&1; then \
+    echo "$(1): inputs unchanged"; rm -f $$new $$new.list; \
 else \
-    rm -f $(2) && $(MAKE) --no-print-directory $(1)-run && mv $(2).new $(2); \
+    rm -f $(2) && $(MAKE) --no-print-directory $(1)-run && mv -f $$new.list $(2).list && mv -f $$new $(2); \
+    status=$$?; rm -f $$new $$new.list; exit $$status; \
 fi
 endef
 
