@@ -348,6 +348,16 @@ faults and the record check among them, against the figures that ``make
 signoff`` had just written to ``runs/signoff.csv``. ``make signoff`` itself
 took 119 minutes and ended with every own check passing.
 
+CI (``make ci`` in a fresh clone with an empty home folder) passed 7 of 7
+steps at commit 8ae3973 in 9 minutes 21 seconds. At commit 55cc067, which
+changed documents only, it failed the RTL scan enable step: that step and
+the lockstep step, run side by side, both checked the unchanged patched
+sources, and one removed the other's temporary stamp file, so the second
+took the stage as changed and failed while renaming it. The same race was
+latent at 8ae3973. Commit ca7280e gives each stage check a temporary file
+of its own; CI then passed 7 of 7
+steps at that commit in 10 minutes 8 seconds.
+
 9 Not done
 ==========
 
