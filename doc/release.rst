@@ -22,8 +22,12 @@ views``, and the sign-off command's release bars on the same build, started
 once the sign-off command of ``make signoff`` had recorded its figures.
 Later commits change documents and run records, and the build's stage
 check, which two parallel CI steps could race on (record R8, section 8), and
-no input of the layout. The sign-off command's verdict in R8 is SIGNOFF OPEN, so the chip is not
-signed off. The release bars ended SIGNOFF FAIL on that item alone, with 31 checks passing, the frozen, faults and record checks among them (section 1.5).
+no input of the layout. Run R9 repeated ``make signoff`` from a clean
+checkout of commit 374bfcd on a replaced machine and printed the same
+checksums and figures (record R8, section 9). The sign-off command's verdict
+in R8 is SIGNOFF OPEN, so the chip is not signed off. The release bars ended
+SIGNOFF FAIL on that item alone, with 31 checks passing, the frozen, faults
+and record checks among them (section 1.5).
 
 1.2 Patch
 ---------

@@ -358,8 +358,40 @@ latent at 8ae3973. Commit ca7280e gives each stage check a temporary file
 of its own; CI then passed 7 of 7
 steps at that commit in 10 minutes 8 seconds.
 
-9 Not done
-==========
+9 Repeat (run R9)
+=================
+
+Run R9 repeated ``make signoff`` without ``--record`` from a clean checkout
+of commit 374bfcd, with an empty build folder, on a replaced machine at 4
+threads. It took 138 minutes and ended with exit status 0. It printed the
+same three checksums as R8 (section 2)::
+
+   BASE: 52a125089d37c70fee6c669a4f6852f6da54b1838559a5956f0ec74a51d188d8  build/synth/aberdovey.v
+   BASE: e1dae5fdcca8ec04717b72c7436387840a50056ff4da71f8c896575130d92ce4  build/flow/final.def
+   PATCHED: c8e3476e52dc1c04713e1745634fd0a2c8ceccbc0be60edac624906a4fd9ea17  build/eco/flow/final.def
+
+The patch stage printed the same reconnections, slacks and ``0 cells added,
+0 removed, 0 moved, 0 resized, 6 nets rerouted``, and the mask comparison
+the same 13 layers with the same areas and shape counts, ``MASKS CHANGED:
+Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5`` and ``MASKS PASS``. The
+sign-off command ended::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN aberdovey (not signed off): 31 passed; open: electrical; not applicable: rebuilt, levels
+
+Its record check compared R9's figures with the ones R8 wrote to
+``runs/signoff.csv`` and passed; its figures line equals that file in every
+figure to the five digits it prints (setup +0.59108 ns, hold +0.10863 ns,
+power 64.547 mW, 108,900 timed endpoints). Every own check passed again:
+reset, scan shift, scan capture, masks, RTL scan enable, floorplan, the
+routed-design check, the seven BIST runs on the final netlist, lockstep 13
+of 13 and the proofs of mutants 5 and 9. The 31 passes against R8's 30 are
+the record check, which R8's ``--record`` run leaves out as not applicable.
+R9 ran neither ``make views`` nor the release bars, and does not replace
+R8 as the release record.
+
+10 Not done
+===========
 
 - The release bars started before the own checks of ``make signoff`` had
   ended, and ran beside them and ``make views`` on the same build, which

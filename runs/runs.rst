@@ -40,6 +40,7 @@ R7     GDS, sign-off, views   +0.611      0.000     +0.109     0         0      
 W2     power on R7            -           -         -          -         -         4      54,318          ``w2_clock_gating.rst``
 F2     metal-only patch       +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
 R8     patch, sign-off        +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
+R9     repeat of R8           +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -65,6 +66,8 @@ proofs. R7 gives the sign-off command's slacks and is release 2.0, and W2
 compares its power with R6's. F2 is the development of release 2.1's
 metal-only patch on R7's layout, with the sign-off command's slacks on the
 development build, and R8 gives the sign-off command's slacks on the patched
-layout and is release 2.1. ``signoff.csv`` holds the sign-off figures of
+layout and is release 2.1. R9 repeated R8's ``make signoff`` at a later
+commit on a replaced machine, with the same checksums and figures (record
+R8, section 9). ``signoff.csv`` holds the sign-off figures of
 run R8. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
