@@ -278,7 +278,7 @@ module aberdovey (
     cfd_channel u_cfd (
       .clk        (clk_core),
       .rst_n      (core_rst_n),
-      .test_mode  (test_mode),
+      .scan_en    (scan_shift),
       .run_start  (run_start),
       .run_busy   (run_busy),
       .run_wr_ack (run_wr_ack),
@@ -311,7 +311,7 @@ module aberdovey (
   merge_sorter u_sorter (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_shift),
     .run_start (run_start),
     .in_valid  (hit_valid[4:1]),
     .in_ts     (hit_ts[4:1]),
@@ -502,7 +502,7 @@ module aberdovey (
   reg_file u_regs (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_shift),
     .bus_wr        (bus_wr),
     .bus_rd        (bus_rd),
     .bus_addr      (bus_addr),

@@ -6,7 +6,7 @@
 module cfd_channel (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        run_start,
   input  logic        run_busy,
   input  logic        run_wr_ack,
@@ -32,7 +32,7 @@ module cfd_channel (
   clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (channel_on),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (channel_clk)
   );
 
@@ -141,7 +141,7 @@ module cfd_channel (
   clock_gate u_operand_gate (
     .clk       (clk),
     .enable    (channel_on & shaped_valid & crossing),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (operand_clk)
   );
 
@@ -161,7 +161,7 @@ module cfd_channel (
     .free_clk       (clk),
     .channel_on     (channel_on),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .in_valid       (detect_valid_q),
     .in_hit         (detect_hit_q),
     .in_numerator   ({1'b0, numerator_q}),

@@ -8,7 +8,7 @@ module cfd_divider (
   input  logic        free_clk,
   input  logic        channel_on,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_hit,
   input  logic [15:0] in_numerator,
@@ -69,7 +69,7 @@ module cfd_divider (
       clock_gate u_clock_gate (
         .clk       (free_clk),
         .enable    (channel_on & valid_in & hit_in),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gclk      (data_clk)
       );
     end else begin : g_data_clock

@@ -1,19 +1,19 @@
 // =============================================================================
 // clock_gate.sv
-// Latch-based clock gate, opened by test_mode
+// Latch-based clock gate, opened by scan enable
 // =============================================================================
 
 module clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (scan_en),
     .GCLK (gclk)
   );
 

@@ -8,7 +8,7 @@ module gate_events #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        run_start,
 
     input  logic [31:0] gate_start,
@@ -303,7 +303,7 @@ module gate_events #(
     clock_gate u_queue_gate (
         .clk       (clk),
         .enable    (push | pop),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gclk      (queue_clk)
     );
 

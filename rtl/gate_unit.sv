@@ -120,7 +120,7 @@ module gate_unit (
     sort_fifo #(.DEPTH(4), .START_WM(KEY_START_WM)) u_muon_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_shift),
         .run_start (run_start),
         .in_valid  (muon_in_valid),
         .in_ts     (muon_key),
@@ -148,7 +148,7 @@ module gate_unit (
     sort_node #(.WIDTH0(44), .WIDTH1(46), .START_WM(KEY_START_WM)) u_merge (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_shift),
         .run_start (run_start),
         .in0_valid (key_valid),
         .in0_data  (key_ts),
@@ -188,7 +188,7 @@ module gate_unit (
     gate_events #(.START_WM(KEY_START_WM)) u_events (
         .clk            (clk),
         .rst_n          (rst_n),
-        .test_mode      (test_mode),
+        .scan_en        (scan_shift),
         .run_start      (run_start),
         .gate_start     (gate_start),
         .gate_end       (gate_end),

@@ -114,7 +114,7 @@ module hist_tile #(
         .clk       (clk),
         .enable    (issue_hit || issue_lookup || access_hit || access_lookup
                     || load_hit || load_lookup || update_hit || clear_write),
-        .test_mode (test_mode),
+        .scan_en   (scan_shift),
         .gclk      (address_clk)
     );
 
@@ -222,7 +222,7 @@ module hist_tile #(
     clock_gate u_count_gate (
         .clk       (clk),
         .enable    (clear_write || update_hit || update_lookup),
-        .test_mode (test_mode),
+        .scan_en   (scan_shift),
         .gclk      (count_clk)
     );
 

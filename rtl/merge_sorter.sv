@@ -8,7 +8,7 @@ module merge_sorter #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
+    input  logic             scan_en,
     input  logic             run_start,
 
     input  logic [3:0]       in_valid,
@@ -39,7 +39,7 @@ module merge_sorter #(
         sort_fifo #(.DEPTH(SORT_FIFO_DEPTH)) u_fifo (
             .clk       (clk),
             .rst_n     (rst_n),
-            .test_mode (test_mode),
+            .scan_en   (scan_en),
             .run_start (run_start),
             .in_valid  (in_valid[channel]),
             .in_ts     (in_ts[channel]),
@@ -68,7 +68,7 @@ module merge_sorter #(
     sort_node #(.WIDTH0(44), .WIDTH1(44)) u_node_low (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .run_start (run_start),
         .in0_valid (fifo_valid[0]),
         .in0_data  (fifo_ts[0]),
@@ -91,7 +91,7 @@ module merge_sorter #(
     sort_node #(.WIDTH0(44), .WIDTH1(44)) u_node_high (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .run_start (run_start),
         .in0_valid (fifo_valid[2]),
         .in0_data  (fifo_ts[2]),
@@ -120,7 +120,7 @@ module merge_sorter #(
     sort_node #(.WIDTH0(45), .WIDTH1(45)) u_node_root (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .run_start (run_start),
         .in0_valid (leaf_valid[0]),
         .in0_data  ({leaf_side[0], leaf_ts[0]}),

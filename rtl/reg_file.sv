@@ -6,7 +6,7 @@
 module reg_file (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             bus_wr,
   input  logic             bus_rd,
@@ -316,7 +316,7 @@ module reg_file (
   clock_gate u_config_gate (
     .clk       (clk),
     .enable    (config_write),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (config_clk)
   );
 
@@ -405,7 +405,7 @@ module reg_file (
     clock_gate u_clock_gate (
       .clk       (clk),
       .enable    (clear_start | count_pulse[i]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (counter_clk)
     );
 

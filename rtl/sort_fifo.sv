@@ -9,7 +9,7 @@ module sort_fifo #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        run_start,
 
     input  logic        in_valid,
@@ -95,7 +95,7 @@ module sort_fifo #(
     clock_gate u_data_gate (
         .clk       (clk),
         .enable    (store_write | load_from_store | bypass),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gclk      (data_clk)
     );
 

@@ -9,7 +9,7 @@ module sort_head #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
+    input  logic             scan_en,
     input  logic             run_start,
 
     input  logic             in_valid,
@@ -87,7 +87,7 @@ module sort_head #(
     clock_gate u_second_gate (
         .clk       (clk),
         .enable    (head_valid & transfer),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gclk      (second_clk)
     );
 

@@ -12,7 +12,7 @@ module sort_node #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
-    input  logic              test_mode,
+    input  logic              scan_en,
     input  logic              run_start,
 
     input  logic              in0_valid,
@@ -58,7 +58,7 @@ module sort_node #(
     sort_head #(.WIDTH(WIDTH0), .START_WM(START_WM)) u_head0 (
         .clk        (clk),
         .rst_n      (rst_n),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .run_start  (run_start),
         .in_valid   (in0_valid),
         .in_data    (in0_data),
@@ -75,7 +75,7 @@ module sort_node #(
     sort_head #(.WIDTH(WIDTH1), .START_WM(START_WM)) u_head1 (
         .clk        (clk),
         .rst_n      (rst_n),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .run_start  (run_start),
         .in_valid   (in1_valid),
         .in_data    (in1_data),

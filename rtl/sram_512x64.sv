@@ -90,8 +90,8 @@ module sram_512x64 (
     // They carry no reset because nothing reads them before a read. A_DOUT
     // changes only after an access, so they take a clock edge only in the
     // cycle after one, on either port. The enables are taken ahead of the
-    // scan shift hold, which only matters in test_mode, where the gate is
-    // open, and keeps scan enable off every pin but the macro enables.
+    // scan shift hold, so that a capture edge loads the register only where
+    // the loaded access_q is high.
     logic access_q;
     logic dout_clk;
 
@@ -106,7 +106,7 @@ module sram_512x64 (
     clock_gate u_dout_gate (
         .clk       (clk),
         .enable    (access_q),
-        .test_mode (test_mode),
+        .scan_en   (scan_shift),
         .gclk      (dout_clk)
     );
 

@@ -6,7 +6,7 @@
 module clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
@@ -14,7 +14,7 @@ module clock_gate (
 
   always_latch begin
     if (!clk) begin
-      open_q = enable | test_mode;
+      open_q = enable | scan_en;
     end
   end
 

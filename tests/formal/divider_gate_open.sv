@@ -19,7 +19,7 @@ module divider_gate_open (
   clock_gate u_channel_gate (
     .clk       (clk),
     .enable    (channel_on),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .gclk      (channel_clk)
   );
 
@@ -38,7 +38,7 @@ module divider_gate_open (
     .free_clk       (clk),
     .channel_on     (channel_on),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
+    .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_hit         (in_hit),
     .in_numerator   (in_numerator),
@@ -54,7 +54,7 @@ module divider_gate_open (
     .free_clk       (clk),
     .channel_on     (channel_on),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
+    .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_hit         (in_hit),
     .in_numerator   (in_numerator),

@@ -33,7 +33,7 @@ module merge_ready_reset (
   sort_node #(.WIDTH0(44), .WIDTH1(46)) u_merge (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .run_start (run_start),
     .in0_valid (in0_valid),
     .in0_data  (in0_data),
