@@ -145,7 +145,7 @@ endef
 define gate_bench
 mkdir -p $(dir $(2))
 $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 -f $(or $(4),tests/gate/chip_bench.f) $(1) \
-    --top aberdovey_tb --seed 1 $(3) +period_ns=8.333 > $(2) 2>&1; status=$$?; \
+    --top aberdovey_tb --seed 1 $(3) +period_ns=$(CORE_PERIOD) > $(2) 2>&1; status=$$?; \
     grep -E 'BIST with|FIGURE mbist|CHECK FAILED|BENCH' $(2); \
     test $$status -eq 0 && grep -q '^BENCH PASS' $(2) || { echo "gate bench failed: $(2)"; exit 1; }
 endef
@@ -156,7 +156,7 @@ endef
 define activity_run
 mkdir -p $(dir $(2))
 $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 +vcd_arrays -f tests/power/activity_tb.f $(1) \
-    --top activity_tb --seed 1 +test=workload +period_ns=8.333 $(3) > $(2) 2>&1; status=$$?; \
+    --top activity_tb --seed 1 +test=workload +period_ns=$(CORE_PERIOD) $(3) > $(2) 2>&1; status=$$?; \
     test $$status -eq 0 && grep -q '^BENCH PASS' $(2) || { tail -20 $(2); echo "activity run failed: $(2)"; exit 1; }
 endef
 
@@ -166,7 +166,7 @@ endef
 define lockstep_run
 mkdir -p $(dir $(2))
 $(SIM_TOOL) sim -nospecify --threads 2 --build-threads 2 -f tests/gating/lockstep_tb.f $(1) \
-    --top lockstep_tb --seed 1 $(3) +period_ns=8.333 > $(2) 2>&1; status=$$?; \
+    --top lockstep_tb --seed 1 $(3) +period_ns=$(CORE_PERIOD) > $(2) 2>&1; status=$$?; \
     grep -E '^(LOCKSTEP|BENCH)' $(2); \
     test $$status -eq 0 && grep -q '^BENCH PASS' $(2) && grep -q '^LOCKSTEP PASS' $(2) \
     || { grep -m 10 'lockstep:' $(2); echo "lockstep failed: $(2)"; exit 1; }
