@@ -178,3 +178,15 @@ endef
 
 # Options and command names of the layout tool, read by the flow's stages
 PNR_HOOK := tools/laypnr_hooks.tcl
+
+# One run of a rate bench, whose top is the name of its list LIST, on the RTL
+# in SOURCES at the clk period PERIOD_NS. The bench must end with BENCH PASS.
+# $(call rate_run,LIST,SOURCES,LOG,PERIOD_NS,PLUSARGS)
+define rate_run
+mkdir -p $(dir $(3))
+$(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4 -f $(1) $(2) \
+    --top $(basename $(notdir $(1))) --seed 1 $(5) +period_ns=$(4) > $(3) 2>&1; status=$$?; \
+    grep -E '^FIGURE|CHECK FAILED|^BENCH' $(3); \
+    test $$status -eq 0 && test "$$(grep -E '^BENCH ' $(3) | tail -n 1)" = "BENCH PASS" \
+    || { echo "rate bench failed (exit $$status): $(3)"; exit 1; }
+endef
