@@ -29,7 +29,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "adc_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "jtag_tck", "period_ns": 100.0, "target_ns": 100.0}
   ],

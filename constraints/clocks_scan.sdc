@@ -13,3 +13,7 @@ create_clock -name tck     -period 100.0 [get_ports jtag_tck]
 set_clock_uncertainty -setup 1.2  [get_clocks {clk adc_clk}]
 set_clock_uncertainty -setup 3.0  [get_clocks tck]
 set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# The bounds that follow the core period take the tester's clk period here,
+# since the functional rate plays no part in test.
+set core_period 40.0

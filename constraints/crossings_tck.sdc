@@ -7,8 +7,8 @@
 # BIST status only through two-flop synchronizers and a four-phase
 # handshake. Each path is bounded to one core period, so that the status bits
 # settle within one core cycle of each other.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Hold between unrelated clocks has no meaning, so only the bound is kept.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

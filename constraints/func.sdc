@@ -5,6 +5,7 @@
 
 set constraints [file dirname [info script]]
 
+source $constraints/grade.sdc
 source $constraints/clocks_func.sdc
 
 # The TAP holds test_mode low in every instruction but SCAN_MODE and after

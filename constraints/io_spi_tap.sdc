@@ -18,6 +18,6 @@ set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi}]
 # two-flop synchronizers and the resets are released through reset
 # synchronizers, so each path only needs a bound of one core period, which
 # also keeps SCLK, CS_N and MOSI within one sample of each other.
-set_max_delay 8.333 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 # Hold means nothing without a launching clock, so it is not checked.
 set_false_path -hold -from $async_inputs

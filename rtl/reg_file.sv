@@ -445,12 +445,27 @@ module reg_file (
   assign status_word = {lost, hist_dirty, bist_fail, mbist_done, bist_active, clear_active, run_busy, run_active};
 
   // The pins carry the OR of REFUSED where the register has hist_dirty
+  logic [7:0] status_next;
+  logic [7:0] recent_change;
+
+  assign status_next = {lost, |refused, bist_fail, mbist_done, bist_active, clear_active, run_busy, run_active};
+
+  // The status pins are timed over two core cycles, so a bit that has just
+  // changed keeps its new value for one more cycle. Only the REFUSED bit can
+  // otherwise change on two edges in a row (a write that clears it, then a
+  // refused request), and its next change then waits one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= '0;
+      status        <= '0;
+      recent_change <= '0;
     end else begin
-      status <= {lost, |refused, bist_fail, mbist_done, bist_active, clear_active, run_busy, run_active};
+      status        <= (status & recent_change) | (status_next & ~recent_change);
+      recent_change <= ~recent_change & (status ^ status_next);
     end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_status_hold
+    assert property (@(posedge clk) disable iff (!rst_n) $changed(status[i]) |=> $stable(status[i]));
   end
 
   // -------------------------------------------------------------------------
