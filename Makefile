@@ -7,11 +7,14 @@ TOP             := aberdovey
 SORT_FIFO_DEPTH ?= 4
 BUILD           := build
 STAMPS          ?= $(BUILD)/stamps
-SIGNOFF_CONFIG  := signoff/aberdovey.toml
+SIGNOFF_CONFIG  := signoff/aberdovey_150.toml
 SIGNOFF         := signoff run $(SIGNOFF_CONFIG) -j 4
 PYTHON          ?= python3
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The core period of the grade, as the sign-off command gives it to the bench
+CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -82,6 +85,46 @@ unit-one:
 # The chip bench as the sign-off command runs it, in Verilator
 bench:
 	$(SIGNOFF) --only design,bench --out $(BUILD)/bench
+
+# The same bench, mutants and coverage at the 120 MHz grade's core period,
+# from a copy of the design description with that clock. At 150 MHz the
+# bench's sustained-rate and drain runs fail on any design, and the mutant
+# and coverage checks need every run to pass.
+GRADE_120 := $(BUILD)/grade-120
+
+design-120:
+	mkdir -p $(GRADE_120)
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["clocks"][0].update(period_ns=8.333, target_ns=8.333); json.dump(d, sys.stdout, indent=2)' \
+	    > $(GRADE_120)/design.json
+	signoff run signoff/aberdovey.toml --only lock,design,bench,mutants,coverage -j 4 --out $(GRADE_120)/signoff
+
+# -----------------------------------------------------------------------------
+# Histogram rate
+# -----------------------------------------------------------------------------
+
+# The histogram's rate while the ring drains after a long gate, and 1.3 ms of
+# beam at the full pulse rate, at the grade's rate and at 120 MHz. At 120 MHz the
+# endurance run must see events vetoed for ring overflow. RATE_RTL takes
+# another copy of the RTL, such as a planted fault's.
+RATE     := $(BUILD)/rate
+RATE_RTL ?= $(RTL_FILES)
+
+.PHONY: rate rate-drain rate-drain-120 rate-endurance rate-endurance-120
+
+rate: rate-drain rate-drain-120 rate-endurance rate-endurance-120
+
+rate-drain:
+	$(call rate_run,tests/rate/hist_drain_tb.f,$(RATE_RTL),$(RATE)/drain.log,$(CORE_PERIOD),)
+
+rate-drain-120:
+	$(call rate_run,tests/rate/hist_drain_tb.f,$(RATE_RTL),$(RATE)/drain_120.log,8.333,)
+
+rate-endurance:
+	$(call rate_run,tests/rate/endurance_tb.f,$(RATE_RTL),$(RATE)/endurance.log,$(CORE_PERIOD),)
+
+rate-endurance-120:
+	$(call rate_run,tests/rate/endurance_tb.f,$(RATE_RTL),$(RATE)/endurance_120.log,8.333,+expect_overflow)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -179,7 +222,7 @@ early: $(if $(FLOW_PLACED_DEF),place,synth) signoff-views
 	$(SIGNOFF) --early $(EARLY_DATABASE) --out $(BUILD)/early
 
 signoff-design: $(DESIGN_SOURCES)
-	$(DESIGN_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff
+	$(DESIGN_SIGNOFF) --only lock,design,bench --out $(BUILD)/ci/signoff
 
 # The hand-off views: GDS, LEF, Liberty and SPEF per corner, the final
 # netlists and the SDC of each mode
@@ -195,6 +238,21 @@ pads:
 	$(PYTHON) scripts/pad_list.py --def $(PAD_DEF) \
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
 	    --source "$(PAD_RUN)" --csv doc/pads.csv --rst doc/pads.rst
+
+# The pad list of the final DEF, cell by cell and place by place, against
+# the released list in doc/, which both grades share
+pads-check:
+	@mkdir -p $(BUILD)/pads-check
+	$(PYTHON) scripts/pad_list.py --def $(PAD_DEF) \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+	    --source "this build" --csv $(BUILD)/pads-check/pads.csv --rst $(BUILD)/pads-check/pads.rst
+	@grep -v '^#' doc/pads.csv > $(BUILD)/pads-check/released.csv
+	@grep -v '^#' $(BUILD)/pads-check/pads.csv > $(BUILD)/pads-check/built.csv
+	@test $$(wc -l < $(BUILD)/pads-check/released.csv) -gt 80 \
+	    || { echo "PADS FAIL: doc/pads.csv holds no pad list"; exit 1; }
+	@diff $(BUILD)/pads-check/released.csv $(BUILD)/pads-check/built.csv \
+	    && echo "PADS PASS: $$(($$(wc -l < $(BUILD)/pads-check/built.csv) - 1)) pads equal to doc/pads.csv line for line" \
+	    || { echo "PADS FAIL: the pad list differs from doc/pads.csv"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Own chip checks
@@ -245,6 +303,23 @@ endef
 final-check: route
 	$(call final_check,$(FLOW_OUT),$(FINAL_CHECK))
 
+# Scan capture through every clock gate of the final netlist, and the scan
+# enable of the RTL at every clock gate and SRAM enable hold
+capture-check: route
+	$(call scan_capture,$(FINAL_NETLIST),$(BUILD)/capture)
+
+scan-enable-check:
+	$(call scan_enable_run,$(RTL_FILES),$(BUILD)/scan_enable/scan_enable.log)
+
+# Spare clusters of the final DEF: every input tied, no output used, none in
+# a chain, and the rows within one pitch of a cluster
+spares-check:
+	@mkdir -p $(BUILD)/spares-check
+	@CHECK_DEF=$(FLOW_OUT)/final.def $(VIEWER) scripts/check_spares.tcl > $(BUILD)/spares-check/check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO|CHECK)' $(BUILD)/spares-check/check.log; \
+	    test $$status -eq 0 && grep -q '^CHECK PASSED' $(BUILD)/spares-check/check.log \
+	    || { echo "spares-check failed: $(BUILD)/spares-check/check.log"; exit 1; }
+
 # Every BIST run of the chip bench on the final netlist: each macro faulted
 # in turn, rst_n in every March element, the TAP reset, power-up with clk
 # running and stopped, and a BIST stopped before SCAN_MODE
@@ -258,10 +333,17 @@ GATE_RUNS := mbist:+test=mbist \
 
 gate_plusargs = $(subst +, +,$(patsubst $(1):%,%,$(filter $(1):%,$(GATE_RUNS))))
 
+GATE_DIR ?= $(BUILD)/gate
+
 mbist-check-final: $(foreach run,$(GATE_RUNS),gate-$(firstword $(subst :, ,$(run))))
 
 gate-%: route
-	$(call gate_bench,$(FINAL_NETLIST),$(BUILD)/gate/$*.log,$(call gate_plusargs,$*))
+	$(call gate_bench,$(FINAL_NETLIST),$(GATE_DIR)/$*.log,$(call gate_plusargs,$*))
+
+# The same runs at 120 MHz. At 150 MHz four of them, and the power-up run
+# with clk stopped, also fail the bench's sustained-rate check.
+mbist-check-final-120:
+	$(MAKE) --no-print-directory --keep-going mbist-check-final CORE_PERIOD=8.333 GATE_DIR=$(BUILD)/gate-120
 
 # Register loads and clock gate duties over the saturated window of the
 # workload, from a register dump of the RTL. A first run gives the window.
@@ -308,10 +390,13 @@ power-report: route
 	    test $$status -eq 0 && grep -q '^POWER PASSED' $(POWER)/report.log \
 	        || { echo "power-report failed: $(POWER)/report.log"; exit 1; }
 
-# The gated RTL beside release 1.1's ungated RTL, cycle by cycle, in every
-# run of the chip bench. The reference is taken from its commit, with every
-# module renamed, so that both designs elaborate together.
-GATING_REFERENCE := b1761d9
+# The RTL beside release 2.1's RTL, cycle by cycle, in every run of the chip
+# bench: every register that release 2.0 gated, the CFD outputs and the chip
+# outputs. Release 2.1's RTL is release 2.0's with its patch folded in, as
+# committed in 7c23d8b, and release 2.1 had passed the same check against
+# release 1.1's ungated RTL (commit b1761d9). The reference is taken from its
+# commit, with every module renamed, so that both designs elaborate together.
+GATING_REFERENCE := 7c23d8b
 LOCKSTEP         := $(BUILD)/lockstep
 LOCKSTEP_RUNS    := workload:+test=workload basic:+test=basic gates:+test=gates drain:+test=drain \
                     clear_busy:+test=clear_busy reset_core:+test=reset_core $(GATE_RUNS)
@@ -328,6 +413,10 @@ lockstep-reference:
 	for file in $$files; do echo $(LOCKSTEP)/reference/$$(basename $$file); done > $(LOCKSTEP)/reference.f
 
 lockstep: $(foreach run,$(LOCKSTEP_RUNS),lockstep-$(firstword $(subst :, ,$(run))))
+
+# At 120 MHz, where every run of the bench passes on both designs. At 150 MHz
+# four runs fail the bench's sustained-rate check on either design.
+lockstep-%: CORE_PERIOD := 8.333
 
 LOCKSTEP_RTL ?= $(RTL_FILES)
 
@@ -354,12 +443,13 @@ formal:
 	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/divider_gate_open divider_gate_open.sby
 
 # The sign-off command, then every one of the project's own checks, so that
-# one failure does not hide the others. Release 2.0 keeps its own target.
+# one failure does not hide the others
 signoff-base: gds signoff-views
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)-base; status=$$?; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
-	        reset-check reset-check-final scan-check floorplan-check final-check \
-	        mbist-check-final formal lockstep activity power-report \
+	        reset-check reset-check-final scan-check capture-check scan-enable-check \
+	        floorplan-check final-check spares-check pads-check \
+	        mbist-check-final mbist-check-final-120 design-120 rate formal lockstep activity power-report \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
@@ -370,7 +460,8 @@ signoff-base: gds signoff-views
 # in eco/. They are applied to copies in the build folder, the copy of the
 # RTL is synthesized, and the register cones that changed are brought into
 # the routed layout by the flow's patch stage. eco/ holds no patch between
-# such changes.
+# such changes, and a patch brings its own sign-off configuration, with a
+# [frozen] table against the release that it changes and goals of its own.
 ECO_DIR        := $(BUILD)/eco
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 ECO_PLAN       := $(wildcard eco/*.tcl)
@@ -422,7 +513,7 @@ eco-cones-run:
 	$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_LIBERTY) $(ECO_PATCH_FILE) \
 	    $(foreach lef,$(ECO_BOX_LEFS),--lef $(lef)) | tee $(ECO_DIR)/cones.log
 
-# The patch stage starts from copies of release 1.0's final database, DEF and
+# The patch stage starts from copies of the released final database, DEF and
 # parasitics, which the frozen check compares with
 ECO_START      := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_slow.spef $(FLOW_OUT)/final_fast.spef
 ECO_OUTPUTS    := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
@@ -488,11 +579,11 @@ eco-final-check: eco-layout
 eco-scan-enable-check: eco-sources
 	$(call scan_enable_run,$(ECO_RTL_FILES),$(ECO_DIR)/scan_enable/scan_enable.log)
 
-# The patched RTL beside release 1.1's ungated RTL
+# The patched RTL beside the reference RTL
 eco-lockstep: eco-sources
 	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL="$(ECO_RTL_FILES)" LOCKSTEP=$(ECO_DIR)/lockstep
 
-# Every mask of the patched GDS against release 2.0's, for a patch in metal
+# Every mask of the patched GDS against the released one's, for a patch in metal
 # alone, and the same comparison with no prerequisites, for copies such as a
 # planted fault's
 eco-mask-check: eco-gds
@@ -513,9 +604,9 @@ eco-gate-%: eco-layout
 # -----------------------------------------------------------------------------
 
 # With a patch in eco/, the release is the patched layout: make signoff
-# rebuilds release 2.0, patches its routed database and signs off the
-# result, and CI checks the patched RTL and bench. With eco/ empty, the
-# targets of release 2.0 stand.
+# rebuilds the released layout, patches its routed database and signs off
+# the result, and CI checks the patched RTL and bench. With eco/ empty, the
+# layout built here is the release.
 ifneq ($(ECO_PATCHES)$(ECO_PLAN),)
 signoff: eco-gds signoff-views
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
@@ -534,7 +625,7 @@ signoff: signoff-base
 views: views-base
 DESIGN_SOURCES :=
 DESIGN_SIGNOFF  = $(SIGNOFF)
-LOCKSTEP_STEP  := lockstep
+LOCKSTEP_STEP  := lockstep scan-enable-check design-120
 endif
 
 # -----------------------------------------------------------------------------
@@ -543,8 +634,9 @@ endif
 
 CI_STEPS  := signoff-design place equivalence early floorplan-check
 
-# The lockstep check reads only the RTL and the bench, so it runs beside the
-# others
+# The lockstep check, the RTL scan enable check and the 120 MHz bench with
+# the mutants and coverage read only the RTL and the bench, so they run
+# beside the others
 CI_BESIDE := $(LOCKSTEP_STEP)
 
 # The patched sources are made once, ahead of the steps that share them

@@ -132,12 +132,15 @@ proc clock_cell_driving {net} {
   return NULL
 }
 
-# Each macro gets a tap buffer, driven from a net up to three levels above
-# the leaf of its earliest output register, so that the macro is clocked a
-# little before the registers that take its read data. Only nets of the
-# leaf's own polarity qualify, because the tree may use inverters. A tap
-# stands beside the driver of its net and takes the long wire to the macro
-# on itself, which keeps it off the branch of those registers.
+# Each macro is clocked ahead of the registers that take its read data,
+# because A_DOUT comes about 6.4 to 6.6 ns after A_CLK at the slow corner,
+# nearly a whole period. The macro's tap buffer is driven from the first
+# tree net, walking up from the leaf of its earliest output register, that
+# arrives sram_clock_lead plus the tap's own delay before that register.
+# Only nets of the leaf's own polarity qualify, because the tree may use
+# inverters. A tap stands beside the driver of its net and takes the long
+# wire to the macro on itself, which keeps it off the branch of those
+# registers.
 proc driver_site {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -147,98 +150,50 @@ proc driver_site {net} {
   }
 }
 
-set tap_master sg13g2_buf_4
-set tap_levels 3
+set tap_master sg13g2_buf_16
 foreach inst $sram_insts {
   set registers [output_register_clock_pins [sta::db_to_sta_inst $inst]]
-  set earliest [lindex [lsort -real -index 0 [lmap pin $registers {
-    list [get_property $pin arrival_max_rise] $pin}]] 0 1]
+  lassign [lindex [lsort -real -index 0 [lmap pin $registers {
+    list [get_property $pin arrival_max_rise] $pin}]] 0] register_arrival earliest
+  set wanted [expr {$register_arrival - $sram_clock_lead - $sram_tap_delay}]
   set net [[sta::sta_to_db_pin $earliest] getNet]
 
-  # The output registers take their clock through a gate of their own. A
-  # net below that gate stops with it, so the walk starts again at the
-  # gate's clock input and only ungated nets can feed the macro.
+  # The output registers take their clock through a gate of their own, so
+  # the walk passes the gate to its clock input, and only ungated nets can
+  # feed the macro.
   set source {}
   set inverted 0
-  set level 0
-  while {$level <= $tap_levels} {
-    if {$level > 0 && !$inverted && [llength [loads_of $net]] < $cluster_size} {
-      set source $net
-    }
+  while 1 {
     set cell [clock_cell_driving $net]
     if {$cell eq "NULL"} {
       break
     }
     set master [[$cell getMaster] getName]
     if {[string match sg13g2_*lgcp* $master]} {
-      set source {}
-      set inverted 0
-      set level 1
-      set net [[$cell findITerm CLK] getNet]
-      continue
+      set input [$cell findITerm CLK]
+    } else {
+      set input [$cell findITerm A]
     }
     if {[string match sg13g2_inv_* $master]} {
       set inverted [expr {!$inverted}]
     }
-    set net [[$cell findITerm A] getNet]
-    incr level
+    set net [$input getNet]
+    set arrival [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
+    if {!$inverted && $arrival <= $wanted && [llength [loads_of $net]] < $cluster_size} {
+      set source $net
+      break
+    }
   }
   if {$source eq ""} {
-    flow_fail "no tree net near the output registers of [$inst getName] has room for a clock tap"
+    flow_fail "no tree net arrives $sram_clock_lead ns ahead of the output registers of [$inst getName]"
   }
+  puts [format "CTS: %s tapped from %s at %.3f ns, its earliest output register at %.3f ns" \
+    [$inst getName] [$source getName] $arrival $register_arrival]
   set pins [lmap pin $sram_clock_pins {$inst findITerm $pin}]
   set tap_net [add_buffer $tap_master [added_name [$inst getName] clock_tap] $source $pins \
     {*}[driver_site $source]]
   $tap_net setSigType CLOCK
 }
-
-# -----------------------------------------------------------------------------
-# Status register tap
-# -----------------------------------------------------------------------------
-
-# The status pins are timed from the clk pad with no board margin, and every
-# picosecond of tree insertion comes off that path. The registers behind the
-# pins take their clock from a tap on the first tree net, walking up from
-# their leaf, that arrives at least status_lead earlier than the leaf.
-set status_lead 0.8
-set status_pins [get_pins -of_objects [get_cells -hierarchical -filter "is_sequential == true" u_regs.status*] \
-  -filter "is_clock == true"]
-if {[llength $status_pins] != 8} {
-  flow_fail "[llength $status_pins] status register clock pins found, 8 expected"
-}
-set leaf_net [[sta::sta_to_db_pin [lindex $status_pins 0]] getNet]
-set leaf_arrival [tcl::mathfunc::max {*}[lmap pin $status_pins {get_property $pin arrival_max_rise}]]
-set net $leaf_net
-set inverted 0
-set source {}
-while 1 {
-  set cell [clock_cell_driving $net]
-  if {$cell eq "NULL" || [string match sg13g2_*lgcp* [[$cell getMaster] getName]]} {
-    break
-  }
-  set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set arrival [get_property [sta::db_to_sta_pin $output] arrival_max_rise]
-  if {$net ne $leaf_net && !$inverted && $arrival <= $leaf_arrival - $status_lead} {
-    set source $net
-    break
-  }
-  if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
-    set inverted [expr {!$inverted}]
-  }
-  set net [[$cell findITerm A] getNet]
-}
-if {$source eq ""} {
-  flow_fail "no clk tree net arrives $status_lead ns ahead of the status registers"
-}
-set loads [lmap pin $status_pins {sta::sta_to_db_pin $pin}]
-foreach iterm $loads {
-  $iterm disconnect
-}
-set status_tap [add_buffer sg13g2_buf_16 status_clock_tap $source $loads {*}[centre_of $loads]]
-$status_tap setSigType CLOCK
-puts [format "CTS: status registers tapped from %s, %.3f ns ahead of their leaf at %.3f ns" \
-  [$source getName] [expr {$leaf_arrival - $arrival}] $leaf_arrival]
-
 
 # -----------------------------------------------------------------------------
 # Tie cells and pad drivers

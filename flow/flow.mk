@@ -70,7 +70,7 @@ FLOW_PDN_SETTINGS         := Setup|Power grid
 FLOW_GLOBAL_SETTINGS      := Setup|Scan|Placement
 FLOW_SCAN_ENABLE_SETTINGS := Setup|Scan|Scan enable
 FLOW_PLACE_SETTINGS       := Setup|Scan|Placement
-FLOW_CTS_SETTINGS         := Setup|Floorplan|Scan|Scan enable
+FLOW_CTS_SETTINGS         := Setup|Floorplan|Scan|Scan enable|Clock tree
 FLOW_ROUTE_SETTINGS       := Setup|Scan|Scan enable|Routing
 FLOW_FINISH_SETTINGS      := Setup|Scan|Scan enable
 
@@ -104,7 +104,7 @@ $(FLOW_OUT)/scan_enable.sha: $(FLOW_OUT)/global.odb flow-force
 	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/report.tcl $(FLOW_DIR)/scan_enable.tcl,$(FLOW_SCAN_ENABLE_SETTINGS))
 
 $(FLOW_OUT)/place.sha: $(FLOW_OUT)/scan_enable.odb flow-force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl,$(FLOW_PLACE_SETTINGS))
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl,$(FLOW_PLACE_SETTINGS))
 
 # -----------------------------------------------------------------------------
 # Stages

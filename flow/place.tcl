@@ -13,11 +13,21 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # The scan-out muxes keep their cell, which equivalence and scan tests name
 set_dont_touch [get_cells $scan_out_prefix*]
 
+source $flow_dir/spares.tcl
+
 estimate_parasitics -placement
 puts "PLACE: [unfenced {repair_design}] cells joined the region around them"
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# Spares keep their legal places, so later legalization moves other cells
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal: $message"
 }

@@ -215,12 +215,9 @@ proc report_clock_figures {stage} {
   report_clock_skew -hold -digits 3
   report_clock_latency -digits 3
 
-  # Insertion delay and skew of each tree at its rising-edge registers, the
-  # status registers on their own tap left out
-  set tapped [lmap pin [all_fanin -to [get_ports status*] -startpoints_only -flat] {get_full_name $pin}]
+  # Insertion delay and skew of each tree at its rising-edge registers
   foreach clock {clk adc_clk tck} {
-    set pins [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      expr {[get_full_name $pin] in $tapped ? [continue] : $pin}}]
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
     foreach {side property} {late arrival_max_rise early arrival_min_rise} {
       set values [lmap pin $pins {get_property $pin $property}]
       set low  [tcl::mathfunc::min {*}$values]

@@ -131,6 +131,39 @@ set scan_enable_region_levels 2
 set placement_density   0.62
 set hub_density_limit   0.60
 
+# Spare cells
+# The grid squares cover the core, and no point of a square is more than one
+# pitch of Manhattan wire from its middle, so a fix runs up to 240 um of wire
+# to the spare and 240 um back. At 0.17 fF/um that is about 41 fF a leg,
+# which a _1 cell drives in about 0.3 ns at the slow corner, under a
+# twentieth of the 6.666 ns period. A point on an SRAM, its halo or the
+# keep-out moves to the nearest free rows up to half a pitch away, and
+# clusters are added until the row samples are all within one pitch.
+set spare_prefix        spare
+set spare_pitch         240.0
+set spare_cells         {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1
+                         sg13g2_buf_1 1 sg13g2_dfrbpq_1 1}
+set spare_tie_low       sg13g2_tielo
+set spare_tie_high      sg13g2_tiehi
+set spare_high_pins     {RESET_B}
+set spare_clock_port    clk
+set spare_rows          4
+set spare_slide_limit   120.0
+set spare_sample_step   5.0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# SRAM clock lead. The read path asks A_DOUT at the slow corner (about 6.45 ns
+# into a register's pin, 6.77 ns with the late derate) plus 0.33 ns of
+# setup and 0.2 ns of uncertainty, 0.75 ns more than the 6.666 ns period, so
+# each macro is clocked 1.0 ns before its output registers, which leaves
+# about 0.25 ns. The tap buffer and its wire to the macro take about
+# 0.45 ns of that lead back.
+set sram_clock_lead     1.0
+set sram_tap_delay      0.45
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

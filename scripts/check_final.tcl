@@ -17,6 +17,10 @@ set required_stitch      0.10
 set capture_registers    50
 set capture_spread       0.300
 
+# The SRAM read path at 6.666 ns needs the macro clocked about 0.76 ns
+# before its output registers at the slow corner.
+set required_sram_lead   0.8
+
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
@@ -584,17 +588,14 @@ measure "adc capture $part" {slow fast} {
 # -----------------------------------------------------------------------------
 
 # The specification sets no limit on insertion delay, so the figures are
-# reported alone. The status registers on their own tap are left out, as in
-# the flow's report.
+# reported alone.
 measure "insertion $part" {slow fast} {
-  set tapped [lmap pin [sta::get_fanin -to [get_ports status*] -startpoints_only -flat] {get_full_name $pin}]
   foreach clock {clk adc_clk} {
     if {[llength [get_clocks -quiet $clock]] != 1} {
       result "insertion $clock $part" 0 "the constraints define no clock $clock"
       continue
     }
-    set pins [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      expr {[get_full_name $pin] in $tapped ? [continue] : $pin}}]
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
     foreach {side property} {late arrival_max_rise early arrival_min_rise} {
       set values [lmap pin $pins {get_property $pin $property}]
       if {![numbers $values]} {
@@ -613,8 +614,9 @@ measure "insertion $part" {slow fast} {
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# A macro's clock pins may be earlier than the registers that take its read
-# data, never later, in both the late and the early arrivals.
+# A macro's clock pins are earlier than the registers that take its read
+# data, in both the late and the early arrivals, and by required_sram_lead
+# at least in the slow corner's late arrivals, where the read path binds.
 measure "sram clock $part" {slow fast} {
   set macros [get_cells -hierarchical -filter "ref_name == $sram_master"]
   set sram_faults {}
@@ -640,8 +642,9 @@ measure "sram clock $part" {slow fast} {
       if {$latest_lead eq "" || $lead > $latest_lead} {
         set latest_lead $lead
       }
-      if {$lead > 0.0} {
-        lappend sram_faults [format "%s %.3f ns late" $name $lead]
+      set bar [expr {$::part eq "slow" && $property eq "arrival_max_rise" ? -$required_sram_lead : 0.0}]
+      if {$lead > $bar} {
+        lappend sram_faults [format "%s %+.3f ns against %+.3f" $name $lead $bar]
       }
     }
   }

@@ -179,6 +179,18 @@ names  = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between clk and adc_clk"
 
 # -----------------------------------------------------------------------------
+# Further benches
+# -----------------------------------------------------------------------------
+
+# The histogram's rate while the pending-hit ring drains after a long gate,
+# at the first clock's period, which the command appends
+[[extra_bench]]
+top      = "hist_drain_tb"
+files    = ["model/tdc_model_pkg.sv", "$bench_dir/adc_source.sv", "$bench_dir/spi_master.sv",
+            "tests/rate/hist_drain_tb.sv"]
+plusargs = [""]
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 

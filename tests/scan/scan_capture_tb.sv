@@ -104,7 +104,7 @@ module scan_capture_tb;
   // from the loaded registers as the RTL forms it, never from the gate pin.
   typedef enum int {
     COUNTER, SORTER, HISTOGRAM, SRAM, CHANNEL, STAGE0, STAGE3,
-    OPERAND, CONFIG, SECOND, QUEUE, COUNT, GROUPS
+    OPERAND, CONFIG, SECOND, QUEUE, COUNT, SECOND0, ROOT_SECOND, GROUPS
   } group_t;
 
   localparam string CFD     = "g_cfd[1].u_cfd.";
@@ -112,6 +112,8 @@ module scan_capture_tb;
   localparam string DIVIDER = "g_cfd[1].u_cfd.u_divider.";
   localparam string FIFO    = "u_sorter.g_channel[0].u_fifo.";
   localparam string HEAD    = "u_sorter.u_node_low.u_head1.";
+  localparam string HEAD0   = "u_sorter.u_node_low.u_head0.";
+  localparam string ROOT0   = "u_sorter.u_node_root.u_head0.";
   localparam string EVENTS  = "u_gate.u_events.";
   localparam string RING    = "u_gate.u_ring.";
   localparam string TILE    = "u_hist.g_tile[0].u_tile.";
@@ -124,7 +126,7 @@ module scan_capture_tb;
     "counter 3", "sorter fifo 0", "histogram address 0", "sram output 0",
     "cfd channel 1", "cfd divider 1 stage 0", "cfd divider 1 stage 3",
     "cfd operands 1", "configuration", "low node head 1 second", "event queue",
-    "histogram count 1"
+    "histogram count 1", "low node head 0 second", "root node head 0 second"
   };
   string group_gate [GROUPS] = '{
     "u_regs.g_counter[3].u_clock_gate.u_cell",
@@ -138,14 +140,18 @@ module scan_capture_tb;
     "u_regs.u_config_gate.u_cell",
     {HEAD, "u_second_gate.u_cell"},
     {EVENTS, "u_queue_gate.u_cell"},
-    {TILE1, "u_count_gate.u_cell"}
+    {TILE1, "u_count_gate.u_cell"},
+    {HEAD0, "u_second_gate.u_cell"},
+    {ROOT0, "u_second_gate.u_cell"}
   };
   int group_of_gate [GATES];
 
   // Patterns in which each group's enable is wanted high, pattern 0 on the
   // right. The CFD stages and operands follow the channel, and a
   // configuration write is refused while the run is busy, which also turns
-  // the channel on.
+  // the channel on. Both low node heads hold their node's output with the
+  // root head 0 in_ready low, so that root head is wanted only where
+  // neither of them is.
   localparam int PATTERNS = 16;
   localparam logic [PATTERNS-1:0] WANTED [GROUPS] = '{
     16'b1010_0101_1001_1010, // counter
@@ -159,7 +165,9 @@ module scan_capture_tb;
     16'b0100_1001_0100_1000, // configuration
     16'b1010_1010_1011_0010, // second entry
     16'b0101_0011_0101_0110, // queue
-    16'b1101_1010_0101_1010  // count
+    16'b1101_1010_0101_1010, // count
+    16'b1001_0001_0010_1010, // low second entry 0
+    16'b0100_0000_0100_0001  // root second entry 0
   };
 
   logic loaded [FLOPS];
@@ -231,6 +239,9 @@ module scan_capture_tb;
       end
       SECOND: return state({HEAD, "head_valid"}) & state({HEAD, "in_ready"})
                    & state("u_sorter.g_channel[1].u_fifo.out_valid");
+      SECOND0: return state({HEAD0, "head_valid"}) & state({HEAD0, "in_ready"}) & state({FIFO, "out_valid"});
+      ROOT_SECOND: return state({ROOT0, "head_valid"}) & state({ROOT0, "in_ready"})
+                        & state("u_sorter.u_node_low.out_valid");
       QUEUE: begin
         push        = state({EVENTS, "stage3_valid"}) & state({EVENTS, "stage3_muon"});
         reader_idle = word({RING, "fetch_pointer"}, 13) == word({RING, "fetch_end"}, 13);
@@ -289,6 +300,38 @@ module scan_capture_tb;
     end
   endfunction
 
+  // Half the other sorter FIFOs emptied and half the other head buffers
+  // offered a second entry. Each of these enables needs three registers at
+  // once, which random bits alone set in too few patterns.
+  localparam string OFFERED_HEAD [5] = '{
+    "u_sorter.u_node_high.u_head0.", "u_sorter.u_node_high.u_head1.", "u_sorter.u_node_root.u_head1.",
+    "u_gate.u_merge.u_head0.", "u_gate.u_merge.u_head1."
+  };
+  localparam string OFFERED_BY [5] = '{
+    "u_sorter.g_channel[2].u_fifo.out_valid", "u_sorter.g_channel[3].u_fifo.out_valid",
+    "u_sorter.u_node_high.out_valid", "u_gate.u_muon_fifo.out_valid", "u_sorter.u_node_root.out_valid"
+  };
+
+  function automatic void bias_sorter();
+    string fifo;
+
+    for (int channel = 1; channel < 4; channel++) begin
+      if ($urandom_range(1)) begin
+        fifo = $sformatf("u_sorter.g_channel[%0d].u_fifo.", channel);
+        set({fifo, "store_count[0]"}, 1'b0);
+        set({fifo, "store_count[1]"}, 1'b0);
+        set($sformatf("g_cfd[%0d].u_cfd.hit_valid_q", channel + 1), 1'b0);
+      end
+    end
+    foreach (OFFERED_HEAD[head]) begin
+      if ($urandom_range(1)) begin
+        set({OFFERED_HEAD[head], "head_valid"}, 1'b1);
+        set({OFFERED_HEAD[head], "in_ready"}, 1'b1);
+        set(OFFERED_BY[head], 1'b1);
+      end
+    end
+  endfunction
+
   // Random bits everywhere, then the registers behind each wanted enable.
   // Where a group's enable is wanted low, one of its terms is chosen at
   // random to turn it off.
@@ -299,6 +342,7 @@ module scan_capture_tb;
     foreach (wanted[group]) wanted[group] = WANTED[group][pattern];
     foreach (intended[index]) intended[index] = logic'($urandom_range(1));
     bias_channels();
+    bias_sorter();
 
     set("u_regs.run_start", 1'b0);
     set("u_hist.slot", 1'b0);
@@ -360,6 +404,30 @@ module scan_capture_tb;
     if (wanted[SECOND]) begin
       set("u_sorter.u_node_low.out_valid", 1'b1);
       set("u_sorter.u_node_root.u_head0.in_ready", 1'b0);
+    end
+
+    // Second entry of the low node head 0, held the same way. Its in_ready
+    // is the out_ready of the sorter FIFO, which that group may have raised.
+    term = $urandom_range(wanted[SORTER] ? 1 : 2);
+    set({HEAD0, "head_valid"}, wanted[SECOND0] || term != 0);
+    set({FIFO, "out_valid"}, wanted[SECOND0] || term != 1);
+    if (!wanted[SORTER]) set({HEAD0, "in_ready"}, wanted[SECOND0] || term != 2);
+    if (wanted[SECOND0]) begin
+      set("u_sorter.u_node_low.out_valid", 1'b1);
+      set({ROOT0, "in_ready"}, 1'b0);
+    end
+
+    // Second entry of the root head 0, with the root's output held by the
+    // gate unit's merge
+    term = $urandom_range(2);
+    if (!wanted[SECOND] && !wanted[SECOND0]) begin
+      set({ROOT0, "head_valid"}, wanted[ROOT_SECOND] || term != 0);
+      set("u_sorter.u_node_low.out_valid", wanted[ROOT_SECOND] || term != 1);
+      set({ROOT0, "in_ready"}, wanted[ROOT_SECOND] || term != 2);
+    end
+    if (wanted[ROOT_SECOND]) begin
+      set("u_sorter.u_node_root.out_valid", 1'b1);
+      set("u_gate.u_merge.u_head1.in_ready", 1'b0);
     end
 
     // Event queue, by a push into one of its eight slots or by a pop with
@@ -635,7 +703,7 @@ module scan_capture_tb;
       end
       pulse = gate_clock[gate_index[group_gate[index]]];
       $display("CAPTURE: pattern %0d  %s enable %b  expected %s  seen %s bits %3d  differing %3d  unknown data %2d  wrong %3d  gate pin %b  pulse %b",
-               pattern, pad(group_label[index], 22), enable[index], enable[index] ? "load" : "hold", pad(seen, 7),
+               pattern, pad(group_label[index], 23), enable[index], enable[index] ? "load" : "hold", pad(seen, 7),
                bits[index], differing[index], unknown[index], wrong[index],
                gate_enable[gate_index[group_gate[index]]], pulse);
       if ($isunknown(enable[index])) begin
@@ -711,7 +779,7 @@ module scan_capture_tb;
 
     for (int index = 0; index < GROUPS; index++) begin
       $display("CAPTURE GROUP: %s enable low in %0d and high in %0d patterns, hold seen %0d, load seen %0d, wrong in %0d, pulse wrong in %0d",
-               pad(group_label[index], 22), group_low[index], group_high[index], group_hold_seen[index],
+               pad(group_label[index], 23), group_low[index], group_high[index], group_hold_seen[index],
                group_load_seen[index], group_wrong[index], group_pulse_wrong[index]);
       if (group_low[index] == 0 || group_high[index] == 0) begin
         note($sformatf("%s never saw its enable both low and high", group_label[index]));
