@@ -158,7 +158,7 @@ synth-run:
 # The stages themselves are the flow's own recipes (flow-STAGE in
 # flow/flow.mk), which also name each stage's outputs in FLOW_STAGE_OUTPUTS.
 ECO_FLOW_FILES := flow/patch.tcl flow/rewire.tcl scripts/eco_cones.py scripts/def_changes.py
-CHECK_SCRIPTS  := scripts/scan_order.py scripts/mask_compare.py
+CHECK_SCRIPTS  := scripts/scan_order.py scripts/mask_compare.py scripts/check_final.tcl scripts/check_spares.tcl
 FLOW_FILES     := $(filter-out $(ECO_FLOW_FILES) $(CHECK_SCRIPTS),$(wildcard flow/*) $(wildcard scripts/*.py scripts/*.tcl)) \
                   $(wildcard constraints/*.sdc)
 

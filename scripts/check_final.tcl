@@ -529,18 +529,31 @@ measure "timing $part" {slow fast} {
 }
 
 # Every driver must have its extracted parasitics, or the arrivals below
-# would fall back to no wire at all.
+# would fall back to no wire at all. An output that drives nothing, as the
+# spare cells leave theirs, has no wire to extract and is counted apart.
 measure "parasitics $part" {slow fast} {
   sta::redirect_string_begin
-  set status [catch {report_parasitic_annotation} message]
+  set status [catch {report_parasitic_annotation -report_unannotated} message]
   set annotation [sta::redirect_string_end]
   if {$status} {
     error $message
   }
+  set open_outputs 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [llength [get_pins -quiet $name]] != 1} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] <= 1} {
+      incr open_outputs
+    }
+  }
   if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && \
       [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    set unannotated [expr {$unannotated - $open_outputs}]
     result "parasitics $part" [expr {$unannotated == 0 && $partial == 0}] \
-      "$unannotated drivers without parasitics, $partial in part"
+      "$unannotated drivers without parasitics, $partial in part, $open_outputs outputs that drive nothing"
   } else {
     result "parasitics $part" 0 "annotation report not understood: [string range $annotation 0 80]"
   }
