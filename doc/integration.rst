@@ -19,12 +19,22 @@ BIST and the scan chains through an IEEE 1149.1 TAP.
 
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
-notes give what a board and its firmware must do to use the chip. Figures
-come from run R8, the run of release 2.1 from a clean checkout, which is not
-signed off (section 9). A figure from another run names that run. Release
-2.1 changes only the test enables of the clock gates, in metal, so a board
-built for release 2.0 or 1.1 takes it unchanged, and only the tester sees
-the change (Aberdovey-TDC test description, section 4).
+notes give what a board and its firmware must do to use the chip.
+
+The chip comes in two speed grades. Release 3.0 runs the core clock at
+150 MHz and release 2.1 at 120 MHz. Both have the same die, pad ring and pad
+list, equal line for line, and the same registers, commands and status pins,
+so a board takes either grade. It drives clk at the rate of the grade and
+meets the output timing of section 2.6, and its firmware runs the sequences
+of sections 4 and 5 unchanged, because it waits on status levels rather than
+counting cycles. Release 2.1 changed only the test enables of the clock
+gates, in metal, so a board built for release 2.0 or 1.1 takes it
+unchanged, and only the tester sees the change (Aberdovey-TDC test
+description, section 4).
+
+Figures come from run R8, the run of release 2.1 at 120 MHz from a clean
+checkout, which is not signed off (section 9). A figure from another run
+names that run.
 
 2 Supplies and pads
 ===================
@@ -51,14 +61,14 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R8 gave 64.55 mW at the typical corner in the func
-mode, over the saturated window of the bench's workload run. The window is
-the 50 us from 108.3 us to 158.3 us of the run. In it every positron channel
-pulses at the full rate of one pulse every 6 samples, and a muon every 203
-samples opens a gate of 200 samples, so the gates tile the time and the
-histogram bins one hit every two cycles. Configuration, clearing, readout
-over SPI and the drains lie outside the window. The static drop of section
-2.3 is judged at this power. The following table breaks the figure down.
+The power check of run R8 gave 64.55 mW at 120 MHz at the typical corner in
+the func mode, over the saturated window of the bench's workload run. The
+window is the 50 us from 108.3 us to 158.3 us of the run. In it every positron
+channel pulses at the full rate of one pulse every 6 samples, and a muon every
+203 samples opens a gate of 200 samples, so the gates tile the time and the
+histogram bins one hit every two cycles. Configuration, clearing, readout over
+SPI and the drains lie outside the window. The static drop of section 2.3 is
+judged at this power. The following table breaks the figure down.
 
 ============================  ==========
 part                          power
@@ -105,9 +115,10 @@ figures.
 ------------
 
 The die is 2,993.76 um square with 88 pads, 70 signal pads and 18 supply pads.
-Releases 2.0 and 2.1 keep release 1.1's pad ring, and every pad has the same
-instance, cell, edge, order and centre, so a board built for release 1.1
-takes it unchanged.
+Releases 2.0, 2.1 and 3.0 keep release 1.1's pad ring, and every pad has the
+same instance, cell, edge, order and centre, so a board built for release
+1.1 takes each of them unchanged. ``make pads-check`` compares the pad list
+of a build with the released one line for line.
 The following table lists each edge from its south or west end. The pad list
 among the hand-off views gives the position and instance of each pad.
 
@@ -154,27 +165,39 @@ pads and corners behind this rule.
 -----------------
 
 The outputs are timed against the clock that launches them. The following
-table gives the budget of each output and its worst slack at the slow corner
-in run R8, with the 10 pF board load on every output. The ``spi_miso``
-figure is run R7's, since R8's report names only the worst output of each
-mode, and the patch moved no wire of that path.
+table gives the budget of each output in both grades and its worst slack at
+the slow corner in run R8 of release 2.1, with the 10 pF board load on every
+output. The ``spi_miso`` figure is run R7's, since R8's report names only the
+worst output of each mode, and the patch moved no wire of that path. The
+status figure is R8's slack against one clk period, the budget of release
+2.1's sign-off, which the two-period budget of both grades contains.
 
 ===========  ======================================================  =============
-output       budget                                                  slack
+output       budget                                                  slack, R8
 ===========  ======================================================  =============
 spi_miso     valid 12 ns after the clk edge at its pad, over two      +4.224 ns
              clk cycles
-status[7:0]  settled within one clk period of the clk edge at its     +0.627 ns
-             pad
+status[7:0]  settled within two clk periods of the clk edge at its    +0.627 ns
+             pad, held for at least two clk periods
 jtag_tdo     changes on the falling edge of ``jtag_tck``, valid       +4.850 ns
              35 ns before the next rising edge at 10 MHz
 ===========  ======================================================  =============
 
-The interface specification gives the resulting ``spi_miso`` timing against
-``spi_sclk``. The board reads the status pins as levels through its own
-synchronizers. ``jtag_tdo`` was timed with the 10 pF board load, which puts
-its pad 0.25 pF beyond the end of its tables. A load within the 9.7 pF of
-section 2.5 only shortens the pad delay.
+``spi_miso`` leaves 2 x 6.666 - 12 = 1.332 ns of its two clk periods outside
+the chip at 150 MHz and 4.666 ns at 120 MHz. The board samples it on
+``spi_sclk``, and the interface specification gives the resulting timing
+against ``spi_sclk``, which holds in both grades.
+
+The board reads the status pins as levels through its own synchronizers. It
+may assume that each pin has settled two clk periods after the clk edge at
+the pad at which it changes (13.3 ns at 150 MHz, 16.7 ns at 120 MHz), and
+that a pin holds each value for at least two clk periods. Release 2.1 has
+no status hold, and its status[6] can show a value for one clk period only.
+A board must not sample the status pins on clk.
+
+``jtag_tdo`` was timed with the 10 pF board load, which puts its pad 0.25 pF
+beyond the end of its tables. A load within the 9.7 pF of section 2.5 only
+shortens the pad delay.
 
 3 Clocks
 ========
@@ -184,7 +207,8 @@ The following table lists the clock pins.
 ===========  ========================  ============  ========================================================
 pin          place                     frequency     requirement
 ===========  ========================  ============  ========================================================
-clk          east edge                 120 MHz       runs whenever the chip is used, and faster than adc_clk
+clk          east edge                 150 MHz or    runs whenever the chip is used, and faster than adc_clk
+                                       120 MHz       (150 MHz for release 3.0, 120 MHz for release 2.1)
 adc_clk      middle of the west edge   100 MHz       forwarded with the ADC data, runs through every run and
                                                      its drain
 jtag_tck     east edge                 up to 10 MHz  runs while the TAP is out of reset
@@ -269,9 +293,9 @@ runs without a clear between them add up.
 
 The drain after a stop ends when every stage is empty. It is short unless the
 ring holds a backlog, which the histogram works off at one hit every two
-cycles, so a full ring of 4,096 entries takes about 68 us. Each bin is read by
-one 64-bit SPI frame, so a readout of all 8,192 bins at 10 MHz takes at least
-52 ms.
+cycles, so a full ring of 4,096 entries takes about 55 us at 150 MHz and 68 us
+at 120 MHz. Each bin is read by one 64-bit SPI frame, so a readout of all
+8,192 bins at 10 MHz takes at least 52 ms.
 
 A refused request sets its bit in REFUSED and has no other effect, and
 status[6] shows whether any bit is set. Firmware should therefore check
@@ -299,13 +323,29 @@ gate_start above (4 + 2) x 6 samples at the    muons are dropped at the muon FIF
 full pulse rate on channel 0
 more than eight events pending at once         the merge waits, and hits are lost only if    LOST[1:4]
                                                the sorter input FIFOs fill
-accepted hits above 60 million per second      the backlog fills the ring, and the event     EVENTS_OVERFLOW
-for longer than the ring holds                 that finds it full is vetoed
+accepted hits above 75 million per second      the backlog fills the ring, and the event     EVENTS_OVERFLOW
+(60 million at 120 MHz) for longer than the    that finds it full is vetoed
+ring holds
 two muons closer than the pile-up window       both events are vetoed                        EVENTS_PILEUP
 gate still open at the stop                    the event is vetoed                           EVENTS_EOR
 bin of 2,048 or more                           the hit is dropped                            BIN_OVERFLOW
 a bin reaches 2^32 - 1                         the bin saturates                             HITS_BINNED counts on
 =============================================  ============================================  ===================
+
+Four positron channels at the full pulse rate, with gates that tile the time,
+offer about 66 million accepted hits per second. At 150 MHz the histogram
+takes them all, and a long run at that rate builds no backlog. At 120 MHz it
+takes 60 million, so the backlog in the ring grows through a long run at the
+full rate until events are vetoed for ring overflow. The following table gives
+the endurance bench of the functional specification (section 16.3), 1.3 ms at
+the full pulse rate on every channel with gates of 10 us.
+
+=======  ======  ========  =======================
+grade    events  accepted  vetoed for overflow
+=======  ======  ========  =======================
+150 MHz  129     129       0
+120 MHz  129     121       8
+=======  ======  ========  =======================
 
 At the chosen SORT_FIFO_DEPTH of 4 the lower gate_start limit is -36 samples
 (-360 ns). At lower pulse rates the limits scale with the pulse interval. A
@@ -319,8 +359,9 @@ muon would have vetoed.
 The TAP gives a board three functions besides IDCODE and BYPASS: SCAN_MODE,
 MBIST_RUN and MBIST_STATUS. Their procedures and timing are in the
 Aberdovey-TDC test description. A board can run the memory BIST with the TAP
-pins alone while clk runs and the chip is idle. It takes about 90 us (test
-description, section 3.3), and its result also shows on status[4] (done) and
+pins alone while clk runs and the chip is idle. It takes about 10,800 clk
+cycles (functional specification, section 16.4), which is 72 us at 150 MHz
+and 90 us at 120 MHz, and its result also shows on status[4] (done) and
 status[5] (fail). The BIST leaves March backgrounds in the memories, so a
 clear must follow it before the next run. Scan needs a tester on the ADC and
 status pads and is not used on a board.
@@ -437,3 +478,15 @@ checked.
   corner only.
 - The SRAM's fast view is characterized at -55 C, not at the -40 C of the
   other fast views.
+- At 150 MHz the locked chip bench fails its sustained-rate check in four
+  BIST runs, because its workload offers 65.7 accepted hits a microsecond
+  and no longer saturates the histogram, and its drain run fails, because
+  the backlog that it counts on is gone before its CLEAR arrives. These runs
+  are listed as misses of release 3.0 together with the coverage and mutant
+  checks, which need every run to pass and pass on the same RTL at 120 MHz.
+  The histogram rate is measured instead by the drain bench of the
+  functional specification (section 16.3), whose figure the sign-off command
+  does not take.
+- No formal proof shows that every memory enable is low at the clk edges on
+  either side of a change of ``A_BIST_EN``. The macro model of the chip
+  bench checks it in the runs that the bench makes.

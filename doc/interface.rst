@@ -23,7 +23,8 @@ adc1_data[9:0]     in     north   sg13g2_IOPadIn          positron ADC 1
 adc2_data[9:0]     in     north   sg13g2_IOPadIn          positron ADC 2
 adc3_data[9:0]     in     south   sg13g2_IOPadIn          positron ADC 3
 adc4_data[9:0]     in     south   sg13g2_IOPadIn          positron ADC 4
-clk                in     east    sg13g2_IOPadIn          core clock, 120 MHz
+clk                in     east    sg13g2_IOPadIn          core clock, 150 MHz (120 MHz in
+                                                          release 2.1)
 rst_n              in     east    sg13g2_IOPadIn          chip reset, active low
 spi_sclk           in     east    sg13g2_IOPadIn          SPI clock, up to 10 MHz
 spi_cs_n           in     east    sg13g2_IOPadIn          SPI select, active low
@@ -52,6 +53,14 @@ status[5]  bist_fail, the OR of the ten fail bits
 status[6]  refused, the OR of the REFUSED register
 status[7]  lost, set when a hit is lost or an event overflows the ring, cleared by a clear
 =========  =====================================================================
+
+A status pin settles within two clk periods of the clk edge at its pad at
+which it changes, 13.3 ns at 150 MHz and 16.7 ns at 120 MHz, and then holds
+its value for at least two clk periods. A change of status[6] in the cycle
+after its previous change reaches the pin one cycle later. Release 2.1 has
+no such hold, and its status[6] can show a value for one clk period only. The pins are
+levels to be read through synchronizers, and they are not timed for
+sampling on clk.
 
 The following table gives every pad of the chip with its signal, pad cell and
 centre. The order along an edge counts from the south end on the west and

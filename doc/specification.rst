@@ -14,9 +14,10 @@ Aberdovey-TDC time-stamps pulses from five external 10-bit ADCs with a digital
 constant-fraction discriminator (CFD) and histograms positron times against the
 muon that opened each event. Channel 0 carries the muon start counter and
 channels 1 to 4 the positron counters. The chip is one flat block, ``aberdovey``,
-in IHP SG13G2 with 88 pads, ten 512 x 64 single-port SRAMs and a core clock of
-120 MHz. Production test uses eight scan chains, a March C- memory BIST on every
-SRAM's BIST port and an IEEE 1149.1 TAP.
+in IHP SG13G2 with 88 pads and ten 512 x 64 single-port SRAMs. It is made in
+two speed grades on one die and pad ring. Release 3.0 runs the core clock at
+150 MHz and release 2.1 at 120 MHz. Production test uses eight scan chains, a
+March C- memory BIST on every SRAM's BIST port and an IEEE 1149.1 TAP.
 
 Samples are captured beside their pads on the ADC's forwarded clock and cross
 into the core clock through one sample FIFO per channel. Each CFD channel turns
@@ -31,7 +32,12 @@ interface specification. This document gives the function
 behind them.
 
 Release 2.0 changed the RTL for the register clock gates of section 14.2,
-on the die, core and pad ring of release 1.1. Any further change needs a
+on the die, core and pad ring of release 1.1, and release 2.1 drove their
+test enables from the scan enable in metal alone. Release 3.0 keeps release
+2.1's die, core, keep-out and pad ring and its function, with release 2.1's
+test enables in the RTL. It adds the status hold of section 9.4, the SRAM
+clock lead of section 14.1 and the spare cells of section 13.6. Release 2.1
+stays buildable from its own release commit. Any further change needs a
 reason from a report, a review finding or a failing test, and the outline of
 section 13.1 is fixed with it.
 
@@ -92,10 +98,14 @@ The following table lists the clocks.
 =========  ===========  =========  ===============================================
 clock      source pin   period     use
 =========  ===========  =========  ===============================================
-clk        clk          8.333 ns   core, SPI oversampling, SRAMs, BIST
+clk        clk          6.666 ns   core, SPI oversampling, SRAMs, BIST
 adc_clk    adc_clk      10.0 ns    ADC capture registers and FIFO write side
 tck        jtag_tck     100 ns     TAP
 =========  ===========  =========  ===============================================
+
+The clk period is that of release 3.0 (150 MHz). Release 2.1 runs clk at
+8.333 ns (120 MHz), and every figure below that follows the core period is
+given for 150 MHz unless it names 120 MHz.
 
 The three clocks are asynchronous to one another. The SPI inputs are sampled in
 the clk domain through two-flop synchronizers. Every crossing between clocks
@@ -163,6 +173,16 @@ every clk and adc_clk reset directly, ``scan_en`` opens every clock gate
 status pads carry the scan chains (section 8.2), the SRAM BIST enable is held
 at 0 and, while ``scan_en`` is high, every SRAM enable is held low.
 
+The bounds that follow the core period are derived from it in every mode.
+The crossings between clocks and the asynchronous inputs are bounded to one
+core period, and the ``spi_miso`` budget and the ``A_BIST_EN`` bound are
+those of section 16.1. In scan_shift and scan_capture these bounds take the
+tester's clk period of 40 ns instead, so scan at 25 MHz is timed in the same
+way in both grades. In func and mbist the eight ADC pads that carry
+``scan_in`` are bounded to 40 ns into the scan data pin of the first
+flip-flop of their chains, because the scan enable is held low there and
+that pin is never selected.
+
 4 Sample path
 =============
 
@@ -172,8 +192,8 @@ at 0 and, while ``scan_en`` is high, every SRAM enable is held low.
 Each ``adc_rx`` unit registers its ten data pins on the rising edge of
 ``adc_clk`` and writes the registered sample into an 8-entry asynchronous FIFO
 while the common write enable is high. The FIFO pointers are Gray-coded and
-cross through ``sync_cell`` instances. The core reads at 120 MHz and the ADC
-writes at 100 MHz, so the FIFO never fills while its CFD channel runs. The
+cross through ``sync_cell`` instances. The core reads at 150 MHz (120 MHz in
+release 2.1) and the ADC writes at 100 MHz, so the FIFO never fills while its CFD channel runs. The
 ADCs may also be run slower than 100 MHz, for example to look at a sample
 stream at leisure. Every sample is still taken, because the CFD channel and
 the FIFO never wait on one another, and timestamps then count samples of the
@@ -373,11 +393,12 @@ are not on the scan chains.
 8.2 Scan
 --------
 
-Every clk and adc_clk flip-flop is replaced by ``sg13g2_sdfrbpq_1`` after the
-floorplan and stitched by placement into eight chains whose lengths differ by
+Every clk and adc_clk flip-flop of the RTL is replaced by ``sg13g2_sdfrbpq_1``
+after the floorplan and stitched by placement into eight chains whose lengths differ by
 at most 1%. A lockup latch ``sg13g2_dllrq_1`` follows the last flip-flop of
-each domain where a chain passes from one clock domain to the other. In
-``test_mode`` the pads carry the chains as the following table shows.
+each domain where a chain passes from one clock domain to the other. The
+spare flip-flops of section 13.6 are added after the chains are stitched and
+stay off them. In ``test_mode`` the pads carry the chains as the following table shows.
 
 ================  ====================  =====================================
 scan signal       pad                   edge
@@ -401,8 +422,7 @@ It runs twice, with a solid background (0 = all zeros) and a checkerboard
 background (0 = 0x5555_5555_5555_5555), 10 x 512 operations each, one
 operation a cycle. The write data and the expected data are formed from two
 nets each, one for the even and one for the odd bits, and the bit masks are held
-at all ones. ``A_BIST_EN`` rises and falls with every memory enable low for one
-cycle before and after the change. Each wrapper compares its registered output
+at all ones. Each wrapper compares its registered output
 word with the expected word in the cycle after the output register is loaded,
 and sets its sticky fail bit on a mismatch. The fail bits are cleared when a
 BIST starts. The whole BIST takes 10,240 operation cycles plus at most 32
@@ -412,6 +432,24 @@ A BIST is accepted only while ``run_busy`` and ``clear_busy`` are low. While it
 runs, run start, clear, readout and another BIST are refused. After a BIST the
 macros hold a March background, so ``hist_dirty`` is set and a run start is
 refused until a clear has completed.
+
+The port select ``A_BIST_EN`` changes only in the middle of four guard cycles
+of the controller, in which no port of any macro is enabled. Every change
+therefore has two clk edges without an access before it and two after it,
+where the macro asks for one on each side (section 8.4). The macro model of
+the chip bench checks at every change of ``A_BIST_EN`` that both enables are
+low at the edges on either side.
+
+The kit's Liberty has no timing arc on ``A_BIST_EN``, so its nets are bounded
+to half a core period (3.333 ns), counted from the clock pin of the select
+register. The select has then settled 3.333 ns after that clock pin. Each
+macro is clocked 1.0 ns ahead of its output registers (section 14.1), whose
+clock arrives about when that of the select register does, so the next edge
+at the macro comes about 5.7 ns after the select register's edge. The select
+is then stable more than 2 ns before that idle edge and more than one period
+before the first access. The clock latency is left out of the bound because the macro
+takes its own clock from the same tree, and counting it would charge the
+select path with the whole insertion delay.
 
 8.4 Stopping a BIST
 -------------------
@@ -500,10 +538,25 @@ MBIST_RUN            ``run_busy``, ``clear_busy`` or ``bist_active``
 several commands     always, when one CONTROL write sets more than one command bit
 ===================  ==================================================================
 
-A write frame lasts at least 5.6 us and a clear 4.3 us, so through the SPI
-slave a run start or a second clear cannot arrive while a clear is still
-writing. Their refusal during a clear is kept so that the rule holds whatever
-the frame rate.
+A write frame lasts at least 5.6 us and a clear 3.4 us (4.3 us at 120 MHz),
+so through the SPI slave a run start or a second clear cannot arrive while a
+clear is still writing. Their refusal during a clear is kept so that the rule
+holds whatever the frame rate.
+
+9.4 Status pins
+---------------
+
+The status pins carry eight clk-domain levels from one status register, with
+the meanings given in the interface specification. The register takes the
+new levels at every clk edge, except that a bit that has just changed keeps
+its new value for one more cycle. Every pin therefore holds each value for
+at least two clk cycles, which lets the pins be timed over two core cycles
+(section 16.1). Only REFUSED (status[6]) can otherwise change on two edges in
+a row, when a write clears it and a refused request sets it again in the
+next cycle. Its second change then reaches the pin one cycle later, and a
+level that lasts a single cycle inside the chip shows on the pin for two. An
+assertion in the register file checks the two-cycle hold of every bit in
+every bench run.
 
 10 Unit interfaces
 ==================
@@ -617,8 +670,8 @@ Every macro is an RM_IHPSG13_1P_512x64_c2_bm_bist inside the ``sram_512x64``
 wrapper. The wrapper registers ``A_DOUT`` in flip-flops with no logic in
 between, ties ``A_DLY`` to 1 and drives ``A_CLK`` and ``A_BIST_CLK`` from the
 same clk net. The bit mask of the BIST port is tied to all ones. The kit's
-Liberty has no timing arc on ``A_BIST_EN``, so its nets are bounded to half a
-clk period, which the fixed sequence of section 8.3 leaves to spare.
+Liberty has no timing arc on ``A_BIST_EN``, which is bounded as section 8.3
+describes.
 
 13 Floorplan
 ============
@@ -767,6 +820,68 @@ east   19      6       25     status[0], VSS, status[1:3], IOVSS, status[4:7], V
                               jtag_tdi, jtag_tdo, VDD, jtag_trst_n
 =====  ======  ======  =====  ==========================================================================
 
+13.6 Spare cells
+----------------
+
+Clusters of spare cells are spread over the standard-cell area, so that a
+later metal-only revision can add or change logic without new base layers.
+The clusters start from a square grid of 240 um pitch whose squares cover
+the core, and no point of a square is more than one pitch of Manhattan wire
+from its middle. A fix then runs up to 240 um of wire to a spare cell and
+240 um back, about 41 fF a leg on Metal2 and Metal3, which a _1 cell drives
+in about 0.3 ns at the slow corner, under a twentieth of the core period.
+
+A grid point on an SRAM, its halo or the keep-out is moved to the nearest
+free rows that hold a whole cluster, up to half a pitch away, which brings
+the clusters beside the SRAM columns into the tile channels and the bands.
+A moved cluster is dropped again where the others still reach every row
+point, and a cluster is added wherever a row point is still more than one
+pitch away. On the 2,207.52 um core the 10 x 10 grid gives 83 clusters, 62
+on their grid points, 20 moved and 1 added. Every row point outside the
+halos and the keep-out, sampled every 5 um along the middle of each row, is
+then within 240 um of a cluster.
+
+The following table lists the cells of one cluster. The NAND, NOR and
+inverter cells form any small function, the multiplexer adds a select or a
+bypass, the buffer repairs a slow or long net, and the flip-flop adds a
+pipeline stage or a missing register.
+
+=================  ===========  ==========================================
+cell               per cluster  use
+=================  ===========  ==========================================
+sg13g2_nand2_1     2            logic
+sg13g2_nor2_1      2            logic
+sg13g2_inv_1       2            logic, polarity
+sg13g2_mux2_1      1            select, bypass
+sg13g2_buf_1       1            repeater, delay
+sg13g2_dfrbpq_1    1            register on clk
+sg13g2_tielo       15           one for each data input
+sg13g2_tiehi       1            the flip-flop's RESET_B
+=================  ===========  ==========================================
+
+Every input is held by a tie cell of its own, so that an input is freed by
+cutting one short net, and the outputs are left open. The 83 clusters add
+2,075 cells. The flip-flop is a plain cell, not a scan cell, and lies on no
+scan chain. Its clock pin is joined to clk before the clock tree is built, so
+that it receives a leaf of the clk tree like any register. Every cell is named
+with the prefix ``spare_`` and the x and y position of its cluster in
+micrometres (for example ``spare_2090_646_nand2_1`` in the south band and the
+tie of its first input, ``spare_2090_646_nand2_1_A_tie``). The clusters are
+placed with the other cells and then fixed (FIRM), so that later legalization
+moves other cells around them. The logic cells, the ties and the tie nets are
+dont_touch to keep repair away from them. The flip-flop is not, because the
+clock tree builder refuses a dont_touch sink. ``make spares-check`` checks on
+the final layout that every spare input is alone on its own tie, no output
+drives a load, no spare is on a chain, each flip-flop clock is on the clk
+tree, and every row point lies within one pitch of a cluster.
+
+A metal-only fix takes the nearest cluster, clears dont_touch on the cells and
+tie nets that it rewires, disconnects each input that it uses from its tie and
+connects the new nets. Only the changed nets are routed again. An unused tie
+stays in place with an open output. A new register that needs a reset moves
+its RESET_B from the tie to the reset of its clock domain, and it stays
+outside the scan chains.
+
 14 Clocks and clock trees
 =========================
 
@@ -778,8 +893,9 @@ The following table lists the clock trees.
 =======  ===================  ===================================  ========================================
 clock    entry                sinks                                rule
 =======  ===================  ===================================  ========================================
-clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins no later than the output
-                              ``A_BIST_CLK``, 94 clock gates       registers beside them
+clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins 1.0 ns ahead of their
+                              ``A_BIST_CLK``, 94 clock gates,      output registers, at least 0.8 ns in the
+                              83 spare flip-flops                  routed layout
 adc_clk  adc_clk pad, middle  50 capture registers, FIFO write     balanced trunk to the west, north and
          of the west edge     sides, run enable, reset release     south bands, capture registers within
                                                                    300 ps of their mean
@@ -787,10 +903,25 @@ tck      jtag_tck pad, east   TAP registers on both edges          local to the 
          edge
 =======  ===================  ===================================  ========================================
 
-The SRAM read leaves about 1 ns of the period (section 16.1), and a macro clock
-that arrives later than the clock of its output register takes from it. The
-macro clock pins may therefore be earlier than their output registers but never
-later. They are fed from the ungated tree (section 14.2). An early macro clock also eases the hold time into the macro inputs.
+The macro's clock to ``A_DOUT`` takes nearly a whole period, so the SRAM read
+does not fit in one cycle when the macro and its output registers are
+clocked together. Each macro is therefore clocked ahead of the registers that
+take its read data, by the lead ``sram_clock_lead`` of 1.0 ns, which
+section 16.1 derives. The clock tree is built first without the macros. The
+macro's ``A_CLK`` and ``A_BIST_CLK`` then take a tap buffer (sg13g2_buf_16)
+of their own, driven from the first net of the ungated tree, walking up from
+the leaf of the macro's earliest output register, that has that register's
+polarity and arrives at least 1.45 ns ahead of it. The 0.45 ns beyond the lead is the
+delay of the tap buffer and its wire to the macro. The walk passes the output
+registers' clock gate to its clock input, so a macro is never fed from a gated
+net (section 14.2), and the tap stands beside the driver of its net, which
+keeps the long wire to the macro off the registers' branch.
+
+The routed layout must show every macro clock pin at least 0.8 ns ahead of
+its earliest output register in the late arrivals of the slow corner, where
+the read path binds, and not later than it in every other arrival. The lead
+costs the macro inputs 1.0 ns of setup, of which they have several ns, and
+adds the same to their hold margin at the slow corner.
 
 One window against the adc_clk pin serves all 50 capture registers only if
 their clock latencies agree, so the tree holds them within 300 ps of their mean
@@ -1006,37 +1137,46 @@ The full pulse rate is one pulse every 6 samples on every channel, which is
 16.1 Timing budgets
 -------------------
 
-The following table derives the main timing budgets from the periods, the
-uncertainties and the kit's slow-corner views, with the 5% derate.
+The following table derives the main timing budgets at the 6.666 ns core
+period from the uncertainties and the kit's slow-corner views, with the 5%
+derate.
 
 ====================  ==========================================================================
 item                  derivation
 ====================  ==========================================================================
-SRAM read             8.333 - 0.25 uncertainty - 6.67 x 1.05 (clock to ``A_DOUT``, derated)
-                      leaves 1.08 ns for the wire to the output register, its setup time and
-                      any lateness of the macro clock.
-SRAM input hold       The macro inputs need up to 1.05 ns of hold at the slow corner, so every
-                      functional and BIST input needs delay after its register. The BIST write
-                      data is formed from two nets and the BIST bit mask is tied, so few nets
-                      need that delay.
+SRAM read             Clock to ``A_DOUT`` is 6.42 to 6.59 ns at the slow corner, up to 6.92 ns
+                      derated. With the 0.33 ns setup of the output register and 0.2 ns of
+                      uncertainty the read needs 7.45 ns, 0.78 ns more than the period. The
+                      1.0 ns lead of the macro clock (section 14.1) leaves about 0.2 ns for the
+                      wire and for the two clock branches below their common net, and the
+                      routed layout must show a lead of at least 0.8 ns. At 8.333 ns the read
+                      fits without a lead.
+SRAM inputs           The macro inputs need up to 1.1 ns of hold at the slow corner. The lead
+                      adds 1.0 ns to their hold margin there and takes 1.0 ns of their setup,
+                      of which several ns are spare, because a tile drives the macro from one
+                      register through one gate. The BIST write data is formed from two nets
+                      and the BIST bit mask is tied, so few nets need delay for hold.
 sorter node           One 44-bit modular compare and one 46-bit select run from registered
                       heads and watermarks into the output register within
-                      8.333 - 0.25 = 8.08 ns, less clock to output and setup.
+                      6.666 - 0.2 = 6.47 ns, less clock to output and setup.
 histogram increment   The 64-bit bank select, the 32-bit half select, the forwarding select
                       and the 32-bit saturating increment run from the SRAM output register to
-                      the count register in cycle k + 2, within the same 8.08 ns.
+                      the count register in cycle k + 2, within the same 6.47 ns.
 ADC capture           4.5 ns setup and 1.0 ns hold against the adc_clk pin leave a window
                       for the data delay against the clock latency (section 16.2).
 MISO                  12 ns from the clk pad over two cycles is an output delay of
-                      2 x 8.333 - 12 = 4.666 ns. With the uncertainty 11.75 ns remain, of which
-                      the 16 mA pad takes 4.3 ns into 10 pF (4.5 ns derated) and the clk input
-                      pad 1.1 ns.
+                      2 x 6.666 - 12 = 1.332 ns (4.666 ns at 8.333 ns). With the uncertainty
+                      11.8 ns remain, of which the 16 mA pad takes 4.3 ns into 10 pF (4.5 ns
+                      derated) and the clk input pad 1.1 ns.
 status                The board reads the status bits as levels through synchronizers of its
-                      own, so no board time is reserved and each bit must settle within
-                      8.333 - 0.25 = 8.08 ns of the clk pad edge. The 16 mA pad and the clk
-                      input pad take 5.6 ns of it derated, so about 2.5 ns is left for the
-                      tree, the status register and its wire. A 4 mA pad (8.6 ns) cannot
-                      meet it. A board that samples the status bits on clk has no margin.
+                      own, and each bit must settle within two core cycles of the clk pad edge,
+                      2 x 6.666 - 0.2 = 13.13 ns, with hold at the launching edge. The 16 mA
+                      pad alone takes about 4.4 ns into 10 pF, and with the clk input pad, the
+                      tree and the register the path misses one cycle by about 1 ns. Two
+                      cycles hold because every bit keeps each value for two cycles (section
+                      9.4). A board must not sample the status bits on clk.
+``A_BIST_EN``         Half a core period, 3.333 ns, from the clock pin of the select register
+                      with the clock latency left out, which section 8.3 shows to be safe.
 TAP inputs            TDI and TMS arrive 40 ns after the rising edge of tck and are taken at
                       the next one, which leaves 100 - 40 - 3 = 57 ns.
 TDO                   TDO leaves on the falling edge at 50 ns and is due 35 ns before the next
@@ -1068,13 +1208,34 @@ them.
 16.3 Throughput
 ---------------
 
-The dispatcher issues one hit every two cycles, so the histogram takes 60
-million hits per second at 120 MHz, or 1,000 hits in 2,000 cycles. Four positron
-channels at the full pulse rate deliver 4/6 hits per sample, 66.7 million per
-second, which is more than the histogram takes. The excess waits in the ring,
-and an event that finds the ring full is vetoed and counted in
-EVENTS_OVERFLOW. The sorter and the merge move one hit per cycle and do not
-limit the rate. Emptying a full ring takes 4,096 x 2 cycles, about 68 us.
+The dispatcher issues one hit every two cycles, 1,000 hits in 2,000 cycles,
+so the histogram takes 75 million hits per second at 150 MHz and 60 million
+at 120 MHz. Four positron channels at the full pulse rate deliver 4/6 hits
+per sample, 66.7 million per second, and with gates that tile the time (200
+samples in every 203) 65.7 million of them are accepted. At 150 MHz the
+histogram keeps up with that rate, and the ring holds only the hits of events
+that are still open. At 120 MHz the excess waits in the ring, and in a long
+run at the full rate an event that finds the ring full is vetoed and counted
+in EVENTS_OVERFLOW. The sorter and the merge move one hit per cycle and do not
+limit the rate. Emptying a full ring takes 4,096 x 2 cycles, about 55 us at
+150 MHz and 68 us at 120 MHz.
+
+The rate is measured by two benches on the RTL (``make rate``), whose
+results at both periods are given in the following table. The drain bench
+times the histogram while it works off a ring of about 3,000 hits with
+nothing arriving. The endurance bench offers 1.3 ms of beam at the full
+pulse rate on every channel, with gates of 1,000 samples that tile the run
+(66.5 accepted hits a microsecond).
+
+======================================  ==========  ==========
+result                                  6.666 ns    8.333 ns
+======================================  ==========  ==========
+drain, cycles for 1,000 hits            2,000       2,000
+endurance, events                       129         129
+endurance, events accepted              129         121
+endurance, events vetoed for overflow   0           8
+endurance, hits lost                    0           0
+======================================  ==========  ==========
 
 16.4 BIST and scan
 ------------------
@@ -1083,12 +1244,14 @@ The BIST runs March C- (10 operations per word) over 512 words with two
 backgrounds, one operation a cycle, which takes 2 x 10 x 512 = 10,240 cycles.
 Its sequencing adds 8 cycles before done rises (the start, the four guard
 cycles before the March and three of the four after it), and the request takes
-3 more to cross into clk. The TAP runs at 12 core cycles per tck period. Resetting it,
-loading MBIST_RUN and raising the request take 17 tck periods. MBIST_STATUS is
-loaded while the BIST runs, and reading it afterwards takes 21 tck periods with
-the status synchronizer. The whole test therefore takes about
-38 x 12 + 3 + 10,248 = 10,707 core cycles, far under the limit of 50,000. The
-steps are given in the test description.
+3 more to cross into clk. At 150 MHz one tck period is 15 core cycles.
+Resetting the TAP, loading MBIST_RUN and raising the request take 17 tck
+periods. MBIST_STATUS is loaded while the BIST runs, and reading it afterwards
+takes 21 tck periods with the status synchronizer. The whole test therefore
+takes about 38 x 15 + 3 + 10,248 = 10,821 core cycles, far under the limit of
+50,000, and the chip bench measured 10,816 through the TAP at 6.666 ns. At
+120 MHz, with 12 core cycles per tck period, the estimate is
+38 x 12 + 3 + 10,248 = 10,707. The steps are given in the test description.
 
 About 8,000 flip-flops are planned on the chains (every clk and adc_clk
 flip-flop). Eight chains then hold about 1,000 each, and one load or unload of
