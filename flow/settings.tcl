@@ -155,12 +155,12 @@ set spare_sample_step   5.0
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# SRAM clock lead. The read path asks A_DOUT at the slow corner (about 6.45 ns
-# into a register's pin, 6.77 ns with the late derate) plus 0.33 ns of
-# setup and 0.2 ns of uncertainty, 0.75 ns more than the 6.666 ns period, so
-# each macro is clocked 1.0 ns before its output registers, which leaves
-# about 0.25 ns. The tap buffer and its wire to the macro take about
-# 0.45 ns of that lead back.
+# SRAM clock lead. At the slow corner A_DOUT comes about 6.7 ns after A_CLK
+# at the macro's clock slew, 7.03 ns with the late derate. With 0.33 ns of
+# setup, 0.2 ns of uncertainty and 0.14 ns of reconvergence credit the read
+# path needs 0.75 ns more than the 6.666 ns period, so each macro is clocked
+# 1.0 ns before its output registers, which leaves about 0.25 ns. The tap
+# buffer and its wire to the macro take about 0.45 ns of that lead back.
 set sram_clock_lead     1.0
 set sram_tap_delay      0.45
 
