@@ -312,11 +312,13 @@ scan-enable-check:
 	$(call scan_enable_run,$(RTL_FILES),$(BUILD)/scan_enable/scan_enable.log)
 
 # Spare clusters of the final DEF: every input tied, no output used, none in
-# a chain, and the rows within one pitch of a cluster
+# a chain, and the rows within one pitch of a cluster. SPARES_ITEM=ties, for
+# example, keeps that item alone.
 spares-check:
 	@mkdir -p $(BUILD)/spares-check
-	@CHECK_DEF=$(FLOW_OUT)/final.def $(VIEWER) scripts/check_spares.tcl > $(BUILD)/spares-check/check.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|INFO|CHECK)' $(BUILD)/spares-check/check.log; \
+	@CHECK_DEF=$(FLOW_OUT)/final.def SPARES_ITEM="$(SPARES_ITEM)" $(VIEWER) scripts/check_spares.tcl \
+	    > $(BUILD)/spares-check/check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|SKIP|INFO|CHECK)' $(BUILD)/spares-check/check.log; \
 	    test $$status -eq 0 && grep -q '^CHECK PASSED' $(BUILD)/spares-check/check.log \
 	    || { echo "spares-check failed: $(BUILD)/spares-check/check.log"; exit 1; }
 
@@ -340,8 +342,8 @@ mbist-check-final: $(foreach run,$(GATE_RUNS),gate-$(firstword $(subst :, ,$(run
 gate-%: route
 	$(call gate_bench,$(FINAL_NETLIST),$(GATE_DIR)/$*.log,$(call gate_plusargs,$*))
 
-# The same runs at 120 MHz. At 150 MHz four of them, and the power-up run
-# with clk stopped, also fail the bench's sustained-rate check.
+# The same runs at 120 MHz. At 150 MHz five of them fail the bench's
+# sustained-rate check, which reads the offered rate there.
 mbist-check-final-120:
 	$(MAKE) --no-print-directory --keep-going mbist-check-final CORE_PERIOD=8.333 GATE_DIR=$(BUILD)/gate-120
 
@@ -415,7 +417,7 @@ lockstep-reference:
 lockstep: $(foreach run,$(LOCKSTEP_RUNS),lockstep-$(firstword $(subst :, ,$(run))))
 
 # At 120 MHz, where every run of the bench passes on both designs. At 150 MHz
-# four runs fail the bench's sustained-rate check on either design.
+# the drain run and five BIST runs fail the locked bench on either design.
 lockstep-%: CORE_PERIOD := 8.333
 
 LOCKSTEP_RTL ?= $(RTL_FILES)

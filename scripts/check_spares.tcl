@@ -11,7 +11,14 @@
 
 set failures 0
 
+# SPARES_ITEM, where set, keeps one item, such as "ties" for a planted tie
+# fault, and every other item is printed as skipped.
 proc result {item pass detail} {
+  if {[info exists ::env(SPARES_ITEM)] && $::env(SPARES_ITEM) ne "" && \
+      ![string match "*$::env(SPARES_ITEM)*" $item] && ![string match "input *" $item]} {
+    puts "SKIP $item: not asked for"
+    return
+  }
   if {$pass} {
     puts "PASS $item: $detail"
   } else {

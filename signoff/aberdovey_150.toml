@@ -43,10 +43,12 @@ build   = "python3 tests/faults/slow_histogram.py rtl/histogram.sv rtl/histogram
 command = "make rate-drain"
 says    = "cycles for 1,000 hits in the drain"
 
-# A spare input moved off its tie onto a signal net
+# A spare input moved off its tie onto a signal net. The check keeps its
+# tie item alone, because its coverage item fails on the good layout too
+# (tb/pending).
 [[fault]]
 name    = "spare_input_untied"
 build   = "python3 tests/faults/untie_spare.py build/flow/final.def build/flow/final.def"
-command = "make spares-check"
+command = "make spares-check SPARES_ITEM=ties"
 says    = "CHECK FAILED"
 needs   = ["build/flow/final.def"]
