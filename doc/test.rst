@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. test.rst
-.. TAP, memory BIST, scan and reset tests
+.. TAP, BIST, scan, reset, rate and spare cell tests
 .. ===========================================================================
 
 ==================================
@@ -14,14 +14,21 @@ Aberdovey-TDC is tested through an IEEE 1149.1 test access port (TAP). The TAP
 starts a March C- memory BIST on all ten SRAMs and reads its result, and its
 SCAN_MODE instruction puts the chip into test mode, in which eight scan chains
 load through ADC data pads and unload through the status pads. Every clk and
-adc_clk flip-flop is on a chain. The 79 tck flip-flops of the TAP and its reset
-synchronizer are not, and they are tested through the TAP pins with IDCODE,
-BYPASS and the register lengths.
+adc_clk flip-flop of the logic is on a chain. The 79 tck flip-flops of the TAP
+and its reset synchronizer are not, and they are tested through the TAP pins
+with IDCODE, BYPASS and the register lengths. The 83 spare flip-flops are
+plain cells outside every chain (section 8).
 
-The figures in this document come from run R8, the run of release 2.1 from a
-clean checkout. Chain lengths, lockup latches and the BIST duration were
-measured on its final netlist (Aberdovey-TDC releases, section 1), which
-keeps release 2.0's cells and chains.
+The test procedures are the same in both speed grades. Release 3.0 runs the
+core clock at 6.666 ns (150 MHz) and release 2.1 at 8.333 ns (120 MHz), and a
+figure that follows the core period is given for both where they differ.
+
+The figures in this document come from run R10, the development build of
+release 3.0, whose synthesized netlist and final DEF are byte-identical to
+those of the release run R11 (Runs T5, T6 and R10: the 150 MHz layout,
+section 3). Chain lengths, lockup latches and BIST durations were measured on
+its final netlist. Figures at 8.333 ns come from the same netlist or RTL run
+at release 2.1's core period.
 
 2 Test access port
 ==================
@@ -110,8 +117,9 @@ data scan of n bits                  n + 5   1, 0, 0, then n - 1 periods low and
 
 The BIST runs March C- with a solid and a checkerboard background on all ten
 macros in parallel, as the functional specification describes in section 8.3.
-It needs clk at 120 MHz, ``rst_n`` high, and no run, drain, clear or other BIST
-in progress. The procedure is as follows.
+It needs clk running at the core clock of the grade (6.666 ns or 8.333 ns),
+``rst_n`` high, and no run, drain, clear or other BIST in progress. The
+procedure is as follows.
 
 1. Reset the TAP and move it to Run-Test/Idle.
 2. Load MBIST_RUN. The request is raised on the next rising edge of
@@ -156,42 +164,46 @@ bit  fail  wrapper instance                                    tile       conten
 ===  ====  ==================================================  =========  ============================
 
 Positron channel c is chip channel c + 1, and the macro inside each wrapper
-is ``u_macro``. A finished BIST with macro 3 failing reads 0x0041. Status pin
-status[5] shows the OR of the ten fail bits in functional mode.
+is ``u_macro``. A finished BIST with macro 3 failing reads 0x0041. In
+functional mode status[4] shows done and status[5] the OR of the ten fail
+bits. Like every status pin, each holds a new value for at least two clk
+cycles (functional specification, section 9.4).
 
 3.3 Duration
 ------------
 
-The following table gives the time of each step in core cycles, at 12 core
-cycles per ``jtag_tck`` period, for a single read of MBIST_STATUS after the
-BIST. The load of MBIST_STATUS falls inside the BIST and adds nothing.
+The following table gives the time of each step for a single read of
+MBIST_STATUS after the BIST, in core cycles at 15 core cycles per
+``jtag_tck`` period (150 MHz) and at 12 (120 MHz). The load of MBIST_STATUS
+falls inside the BIST and adds nothing.
 
-=================================================  ===========  ===========
-step                                               tck          core cycles
-=================================================  ===========  ===========
-TAP reset and move to Run-Test/Idle                6            72
-load MBIST_RUN                                     10           120
-raise the request                                  1            12
-request into clk and BIST start                                 3
-March C-, 2 backgrounds x 10 operations x 512                   10,240
-BIST sequencing, start and guard cycles to done                 8
-status into tck                                    3            36
-read MBIST_STATUS                                  18           216
-total                                              38           10,707
-=================================================  ===========  ===========
+=================================================  ===  ===========  ===========
+step                                               tck  150 MHz      120 MHz
+=================================================  ===  ===========  ===========
+TAP reset and move to Run-Test/Idle                6    90           72
+load MBIST_RUN                                     10   150          120
+raise the request                                  1    15           12
+request into clk and BIST start                         3            3
+March C-, 2 backgrounds x 10 operations x 512           10,240       10,240
+BIST sequencing, start and guard cycles to done         8            8
+status into tck                                    3    45           36
+read MBIST_STATUS                                  18   270          216
+total                                              38   10,821       10,707
+=================================================  ===  ===========  ===========
 
-The gate-level run mbist of run R8 measured 10,596 core cycles on the final
-netlist in a four-state simulation, from the start of the MBIST_RUN
-instruction scan to the end of the MBIST_STATUS read that showed done. It
-reads MBIST_STATUS repeatedly and leaves out the TAP reset. The limit is
-50,000 cycles.
+The gate-level run mbist of run R10 measured 10,816 core cycles on the final
+netlist at 6.666 ns and 10,596 at 8.333 ns, in a four-state simulation, from
+the start of the MBIST_RUN instruction scan to the end of the MBIST_STATUS
+read that showed done. It reads MBIST_STATUS repeatedly and leaves out the
+TAP reset. The limit is 50,000 cycles.
 
-The gate-level run mbist_fault of run R8 made one cell (bit 17 of word 300)
+The gate-level run mbist_fault of run R10 made one cell (bit 17 of word 300)
 stuck at 1 in each of the ten macros in turn, one BIST for each, on the final
-netlist. Every BIST showed the fail bit of its faulty macro alone, with done
-set, so that the BIST with macro 3 faulty read 0x0041. The first BIST also
-showed the refused bit, because the run loads MBIST_RUN a second time while
-that BIST is active.
+netlist at both periods. Every BIST showed the fail bit of its faulty macro
+alone, with done set, so that the BIST with macro 3 faulty read 0x0041. The
+first BIST also showed the refused bit and read 0x000d, because the run loads
+MBIST_RUN a second time while that BIST is active. At 6.666 ns that BIST took
+10,846 cycles and each of the other nine 10,816.
 
 3.4 Bench runs
 --------------
@@ -222,6 +234,33 @@ a change of ``A_BIST_EN`` as an error, which fails the run. It judges from the
 first edge at which the select is known and both enables are low, so that a
 random start state before reset has acted is not taken for an access.
 
+The bench's sustained workload must bin 1,000 hits in at most 2,000 cycles,
+the histogram's full rate. At 150 MHz the histogram takes 75 hits a
+microsecond, more than the 65.7 that the workload offers (functional
+specification, section 16.3), so the workload runs at the offered rate and
+reads about 2,290 cycles for 1,000 hits. The five runs that follow a BIST
+with the workload therefore fail that line at 6.666 ns, while every BIST
+check in them passes. The following table gives the runs on the final
+netlist of run R10 at both periods.
+
+============================  ==================================  ====================
+run                           6.666 ns                            8.333 ns
+============================  ==================================  ====================
+mbist                         pass                                pass
+mbist_fault                   pass                                pass
+mbist_reset                   rate line fails, 2,288 cycles       pass, 2,000 cycles
+mbist_tap_reset               rate line fails, 2,290 cycles       pass, 2,000 cycles
+mbist_power_up                rate line fails, 2,289 cycles       pass, 2,000 cycles
+mbist_power_up +clk_stopped   rate line fails, 2,287 cycles       pass, 2,000 cycles
+mbist_scan_mode               rate line fails, 2,290 cycles       pass, 2,000 cycles
+============================  ==================================  ====================
+
+Cycles are those of the workload for 1,000 hits. In every run at 6.666 ns the
+BIST after the workload read 0x0001 after 10,816 cycles, and the workload
+lost no hit and vetoed no event for overflow. These five failures are listed
+as open items of the grade. The drain run of the bench fails at 6.666 ns as
+well, for the cause given in section 9.
+
 4 Scan
 ======
 
@@ -239,41 +278,43 @@ the scan inputs on other ADC data pads, and the scan outputs replace the
 functional values on status[7:0]. The other ADC data pads keep feeding their
 capture registers, so the tester drives them as the patterns give.
 
-Every clk and adc_clk flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1`` or
-``_2``), 9,902 in run R8. A lockup latch (``sg13g2_dllrq_1``) follows the last
-flip-flop of a clock domain wherever a chain passes to the other domain. It is
-transparent while the clock of that flip-flop is low, so it adds no shift
-cycle.
+Every clk and adc_clk flip-flop of the logic is a scan flip-flop
+(``sg13g2_sdfrbpq_1`` or ``_2``), 9,910 in run R10. That is eight more than
+in release 2.1, for the status hold of the functional specification (section
+9.4). A lockup latch (``sg13g2_dllrq_1``) follows the last flip-flop of a
+clock domain wherever a chain passes to the other domain. It is transparent
+while the clock of that flip-flop is low, so it adds no shift cycle.
 
 4.2 Chains
 ----------
 
 The chains are stitched by placement in horizontal stripes from south to
 north, which go to the scan-in pads in the same order. The following table
-lists the chains of run R8. Lengths count flip-flops and equal the number of
+lists the chains of run R10. Lengths count flip-flops and equal the number of
 shift cycles from scan-in to scan-out. The flip-flops per clock and the
-lockup latches were counted by tracing each chain through the final DEF, with
-each flip-flop's clock traced through the tree and the clock gates to its
-pad, and they agree with the stitch report (9,902 flip-flops, 76 lockup
+lockup latches were counted by tracing each chain through the final netlist,
+with each flip-flop's clock traced through the tree and the clock gates to
+its pad, and they agree with the stitch report (9,910 flip-flops, 84 lockup
 latches).
 
 =====  ============  ============  ======  =========  =============  ==============
 chain  scan-in pad   scan-out pad  length  clk flops  adc_clk flops  lockup latches
 =====  ============  ============  ======  =========  =============  ==============
-0      adc0_data[0]  status[0]     1,238   1,238      0              0
-1      adc0_data[1]  status[1]     1,237   1,234      3              4
-2      adc1_data[0]  status[2]     1,238   1,235      3              2
-3      adc1_data[1]  status[3]     1,238   1,234      4              5
-4      adc1_data[2]  status[4]     1,238   1,026      212            32
-5      adc3_data[0]  status[5]     1,237   1,025      212            26
-6      adc3_data[1]  status[6]     1,238   1,235      3              1
-7      adc3_data[2]  status[7]     1,238   1,140      98             6
+0      adc0_data[0]  status[0]     1,239   1,239      0              0
+1      adc0_data[1]  status[1]     1,238   1,235      3              4
+2      adc1_data[0]  status[2]     1,239   1,141      98             5
+3      adc1_data[1]  status[3]     1,239   1,230      9              5
+4      adc1_data[2]  status[4]     1,239   1,034      205            34
+5      adc3_data[0]  status[5]     1,238   1,026      212            28
+6      adc3_data[1]  status[6]     1,239   1,233      6              6
+7      adc3_data[2]  status[7]     1,239   1,237      2              2
 =====  ============  ============  ======  =========  =============  ==============
 
 Chain 0 holds clk flip-flops only. Every other chain passes between clk and
-adc_clk, once for each lockup latch. The clk flip-flops include the 6,729
-clock pins behind the 94 clock gates, which scan enable opens, so every
-flip-flop shifts on every edge. The lengths differ by 0.08%.
+adc_clk, once for each lockup latch. The flow counts 6,729 clock pins behind
+the 94 clock gates, which scan enable opens, so every flip-flop shifts on
+every edge. The lengths differ by 0.08%, and the stitch wire is 4.65% of the
+routed signal wire.
 
 4.3 Tester timing
 -----------------
@@ -282,7 +323,7 @@ The tester drives clk and adc_clk in phase from one 25 MHz clock, so the
 paths between the two domains, lockup latches included, are timed as
 ordinary paths. ``jtag_tck`` keeps its 100 ns period and holds SCAN_MODE. The
 following table gives the tester budgets of the scan_shift and scan_capture
-modes.
+modes, which are the same in both grades.
 
 ================================  ============================================
 item                              budget
@@ -297,11 +338,17 @@ scan outputs (status[7:0])        valid 10 ns before the next rising edge of
 load on each output               10 pF
 ================================  ============================================
 
-In run R8 the sign-off timing of both scan modes met these budgets, with a
-worst setup slack of +1.595 ns at the slow corner and a worst hold slack
-of +0.109 ns at the fast corner. The scan enable reaches the test enables of
-the clock gates with +22.383 ns of setup at the slow corner and +1.333 ns of
-hold at the fast corner in the scan_capture mode (the patch stage's report).
+The bounds that the functional modes derive from the core period take the
+tester's 40 ns in both scan modes. In the functional modes the eight scan-in
+pads are bounded to 40 ns into the scan data pins of the chains' first
+flip-flops, because scan enable is held low there.
+
+In run R10 the sign-off timing of both scan modes met these budgets, with a
+worst setup slack of +4.687 ns at the slow corner and a worst hold slack of
++0.110 ns at the fast corner. In the scan_capture mode the flow's final
+report gives the worst paths through scan enable +25.683 ns of setup at the
+slow corner and +1.246 ns of hold at the fast corner, and those into the
+SRAM enables +24.209 ns and +1.067 ns.
 
 4.4 Procedure
 -------------
@@ -320,7 +367,7 @@ The procedure is as follows.
    scan flip-flop at once in test mode.
 5. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
-   and 1,238 cycles load every chain of run R8.
+   and 1,239 cycles load every chain of run R10.
 6. Capture with scan enable low and one pulse of clk and adc_clk together.
    Scan enable must change within the budget of section 4.3 before the
    capture edge and before the first unload edge, because it opens and
@@ -346,8 +393,8 @@ as many cycles as the longest chain plus 16. The length of a chain is
 measured as the delay of the first bit that leaves it, and every later bit
 must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
-a wrong length fails. In run R8 every chain was measured at its stitched
-length with no mismatch.
+a wrong length fails. In run R10 every chain was measured at its stitched
+length (1,238 or 1,239) with no mismatch.
 
 4.6 Capture check
 -----------------
@@ -377,12 +424,19 @@ CFD divider stages         channel 1, stages 0 and 3
 counters                   counter 3
 configuration              the configuration gate
 sorter and muon FIFOs      sorter FIFO 0
-head second entries        second entry of head 1 of the low sorter node
+head second entries        second entry of heads 1 and 0 of the low sorter node and
+                           of head 0 of the root node
 event queue                the event queue
 histogram counts           tile 1
 histogram addresses        tile 0
 SRAM output registers      ``u_mem0``
 =========================  ==========================================================
+
+The second-entry enables of the two head 0 buffers each need three registers
+at once, which random bits set in too few patterns. The patterns therefore
+also empty half of the other sorter FIFOs and offer a second entry to half
+of the other head buffers. Without these settings 93 of the 94 gates
+reached both enable levels.
 
 Before the capture edge the check records the data input and output of
 every flip-flop and the enable and test enable of every gate. It fails if a
@@ -397,12 +451,53 @@ pulse at the gate shows whether the gate opened. The SRAM output registers
 are loaded with a read of the macro in every capture, so from the second
 pattern on their data input is a known word.
 
-Two planted faults are seen to fail the check: the enable input of counter
-3's gate tied low, and counter 3's test enable left on the ``test_mode``
-net. On release 2.0's wiring, where ``test_mode`` opens every gate in
-capture, the same check fails on the groups without a load condition of
-their own, which load with their enable low, while the counter with its
-enable tied low passes.
+In run R10 the check passed. The following table gives its summary.
+
+===================================  ===========================================
+item                                 result
+===================================  ===========================================
+load and unload                      9,910 flip-flops x 16 patterns, 0 wrong
+ungated flip-flops                   51,392 bits compared, 0 wrong, 0 unknown
+other gated flip-flops               81,616 bits against their gate pin, 0 wrong
+gate enables                         94 of 94 seen both low and high
+test enables                         0 faults of 94 gates x 16 patterns
+capture pulses                       0 wrong of 94 gates x 16 patterns
+===================================  ===========================================
+
+The following table gives the named groups, with the number of patterns in
+which the enable was low and high and in which a hold and a load were seen.
+The registers of a group that keeps its own load condition take their own
+value while the enable is low, so no hold is seen there and the clock pulse
+at the gate is checked instead. No group was wrong in any pattern.
+
+=========================  ===  ====  ====  ====
+group                      low  high  hold  load
+=========================  ===  ====  ====  ====
+counter 3                  8    8     0     8
+sorter FIFO 0              8    8     0     8
+histogram address 0        8    8     0     8
+SRAM output 0              8    8     8     8
+CFD channel 1              6    10    6     10
+CFD divider 1 stage 0      11   5     11    5
+CFD divider 1 stage 3      10   6     10    6
+CFD operands 1             10   6     10    6
+configuration              11   5     0     5
+low node head 1 second     8    8     0     8
+event queue                8    8     0     8
+histogram count 1          7    9     0     9
+low node head 0 second     10   6     0     6
+root node head 0 second    13   3     0     3
+=========================  ===  ====  ====  ====
+
+Five planted faults were seen to fail the check on a placed netlist of
+9,902 flip-flops, which lacks the status hold: the enable input of counter
+3's gate tied low, counter 3's test enable left on the ``test_mode`` net,
+the enable of either head 0 second-entry gate tied low, and the enable of
+the low node's head 0 second-entry gate tied high. The first two are also
+planted faults of the grade's sign-off configuration. On release 2.0's
+wiring, where ``test_mode`` opens every gate in capture, the same check
+fails on the groups without a load condition of their own, which load with
+their enable low, while the counter with its enable tied low passes.
 
 5 Four-state reset check
 ========================
@@ -430,40 +525,133 @@ decision reads them before they are written. They are the ADC capture
 registers, the FIFO storage, the SRAM output registers, the histogram count
 registers and the timestamps held in the pipeline. A clock gate's latch is
 unknown until clk is low with a known enable and a known test enable, and the
-check starts it unknown. In run R8 the check passed on the patched RTL, its
-synthesized netlist and the final netlist.
+check starts it unknown. The flip-flops of the status hold reset with the
+status register, and the check sees them through the status pins. The
+testbench runs clk at 8.333 ns in both grades. In run R10 the check passed
+on the RTL, its synthesized netlist and the final netlist.
 
 6 Clock gate checks
 ===================
 
 A register behind a clock gate keeps its RTL load condition, and the gate's
 enable covers it (functional specification, section 14.2). The lockstep check
-runs each of the 13 runs of the chip bench with the gated RTL (in release 2.1,
-the patched RTL) beside the ungated RTL of release 1.1 and compares, at every clk edge, every register of
-a gate whose enable is its load condition, the CFD channel outputs (the
-timestamp only with a valid hit, since the CFD data registers keep the last
-hit's values) and the chip's outputs. A counter enable without its clear,
-and the event queue bit that the mutant check's survivor holds at 1, each
-fail it in runs where the chip bench passes. In run R8 all 13 runs passed,
-with 3.1 to 11.3 million comparisons each.
+runs each of the 13 runs of the chip bench with release 3.0's RTL beside
+release 2.1's RTL, with its patch folded in, and compares, at every clk
+edge, every register of a gate whose enable is its load condition, the CFD
+channel outputs (the timestamp only with a valid hit, since the CFD data
+registers keep the last hit's values) and the chip's outputs. It runs at
+8.333 ns, because at 6.666 ns the bench's drain run and its sustained-rate
+line do not pass (sections 3.4 and 9). Release 2.1 had passed the same check
+against release 1.1's ungated RTL, and there a counter enable without its
+clear, and the event queue bit that the mutant check's survivor holds at 1,
+each failed it in runs where the chip bench passed. In run R10 all 13 runs
+passed, with 3.1 to 11.3 million comparisons each and no mismatch.
 
 The RTL scan enable check loads SCAN_MODE through the TAP on the RTL and
 checks, at every clk edge, that every gate's test enable is the scan enable,
 that every gate passes clk in shift and only with its enable in capture and
 while the TAP is in reset, and that every SRAM enable is held low in shift.
 It fails on the scan enable held low, the mutant check's survivor, on the pad
-alone driving the scan enable, and on release 2.0's RTL. In run R8 it passed
-on the patched RTL.
+alone driving the scan enable, and on release 2.0's RTL. In run R10 it passed
+on the RTL with the results of the following table.
+
+=================  ================================================================
+phase              result
+=================  ================================================================
+TAP reset          40 clk edges, 3,760 gate edges, every one held
+shift              34 clk edges, 3,196 gate pulses, 94 of 94 gates opened with the
+                   enable low
+capture            23 clk edges, 2,122 gate edges held with the enable low, 40 passed
+                   with it high, 94 of 94 gates held
+SRAM enables       970 wrapper edges, 170 held in shift against forced enables
+=================  ================================================================
 
 The enable duty of every gate over the saturated window of the workload is
 measured on the RTL by a register dump (``make activity``). Setup and hold at
 every gate enable are timed by the sign-off command in every mode at every
 corner, and the flow reports the worst of them at each stage.
 
-7 Not checked
+7 Histogram rate
+================
+
+Two benches on the RTL measure the histogram's rate (``make rate``), each at
+6.666 ns and at 8.333 ns. The drain bench fills the pending-hit ring with
+about 3,000 hits in one long gate, stops the run and reads HITS_BINNED
+through SPI at two clk edges an even number of cycles apart while the ring
+empties with nothing arriving. The hits binned between the reads give the
+histogram's capacity in cycles for 1,000 hits, which must be at most 2,000,
+and every filled bin is then read back against the model. The endurance
+bench offers 1.3 ms of beam at the full pulse rate on every channel, with
+gates of 1,000 samples that tile the run. It checks the event and hit
+counters and the histogram against the model, and at 6.666 ns it requires
+that no event is vetoed for ring overflow. At 8.333 ns it requires that some
+are, and it then checks that HITS_BINNED falls short of the model by no
+more and no less than that many of the model's accepted events can hold.
+
+The following table gives the results of run R10. Both benches passed at
+both periods.
+
+=======================================  ============  ============
+result                                   6.666 ns      8.333 ns
+=======================================  ============  ============
+drain, hits binned between the reads     2,250         1,800
+drain, cycles between the reads          4,500         3,600
+drain, cycles for 1,000 hits             2,000         2,000
+endurance, events                        129           129
+endurance, events accepted               129           121
+endurance, events vetoed for overflow    0             8
+endurance, hits offered                  86,620        86,620
+endurance, hits binned                   86,002        80,668
+endurance, hits counted in LOST          0             0
+endurance, cycles to drain after stop    520           6,626
+=======================================  ============  ============
+
+The drain bench holds 2,992 hits of the model in its gate and reads all 72
+filled bins back. The planted fault histogram_slot_skipped makes the
+dispatcher skip every third issue slot, so that every hit is still binned
+but at two hits in six cycles. The drain bench then reads 3,000 cycles for
+1,000 hits at 6.666 ns and fails. The sign-off command does not take the
+drain figure from this bench, because it reads figures from the chip bench
+alone.
+
+8 Spare cells
 =============
 
-The following items were not checked in run R8.
+The 83 spare clusters of the functional specification (section 13.6) hold
+2,075 cells. Their flip-flops are plain ``sg13g2_dfrbpq_1`` cells placed
+after the chains are stitched, so they lie outside every chain and take no
+scan enable. Every spare input is tied and every output is open, so the
+spares cannot disturb shift or capture, and no test reaches them.
+
+The spare check reads the final DEF and checks the items of the following
+table. It was seen to fail on a spare input moved onto a signal net, on a
+spare input left open, on a layout with one cluster dropped (farthest row
+point 297.8 um) and on a layout without spares.
+
+======================  ==============================================  ==========
+item                    run R10                                         result
+======================  ==============================================  ==========
+clusters                83 clusters of 25 cells each, no scan cell      pass
+placement               every cell within a quarter pitch of its        pass
+                        cluster
+ties                    1,328 inputs, each alone on its own tie         pass
+clocks                  83 flip-flop clock pins below clk               pass
+outputs                 747 outputs, all open                           pass
+scan                    no pin on a scan chain or scan enable net       pass
+coverage                farthest row point 241.2 um from a cluster at   fail
+                        (1738.12, 2458.89) um, against 240 um
+======================  ==============================================  ==========
+
+The flow measures coverage from the cluster anchors and reads 239.8 um for
+the same row point, while the check measures from the middle of the
+cluster's cells. The routed check counts the 747 open spare outputs apart
+from drivers that lack parasitics.
+
+9 Not checked
+=============
+
+The following items were not checked in run R10, or were checked only in
+part.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and the capture check
@@ -472,7 +660,49 @@ The following items were not checked in run R8.
 - The capture check of section 4.6 observes each gate's enable and latch
   in capture, but no pattern set is graded for faults in the enable logic,
   so faults there are covered only as far as the capture check's patterns,
-  the functional bench and the lockstep check of section 6 reach them.
+  the functional bench and the lockstep check of section 6 reach them. The
+  count of gates seen at both enable levels (94 of 94) is reported but does
+  not fail the check when it falls.
+- The planted faults of section 4.6 were seen to fail the capture check on a
+  placed netlist without the status hold, not on the final netlist of run
+  R10.
+- Every simulation of a netlist in this document (shift, capture, reset and
+  the BIST runs) is a zero-delay simulation, in which the period sets only
+  the ratio between the clocks. The capture check shows the gates' logic in
+  capture, not their timing at the tester's edges, which rests on the
+  sign-off timing of section 4.3. The reset check runs clk at 8.333 ns in
+  both grades.
+- No formal property covers the memory enables around a change of
+  ``A_BIST_EN``. The bound of half a core period on its nets rests on the
+  argument of the functional specification (section 8.3) and the sign-off
+  timing, and the bench's macro model checks the enables at zero delay.
+- At 6.666 ns the five BIST runs of section 3.4 fail the chip bench's
+  sustained-rate line on the RTL and on both netlists, so the BIST
+  runs on the final netlist (``make mbist-check-final``) do not pass at the
+  grade's period. Their BIST checks pass, and at 8.333 ns all seven runs
+  pass (``make mbist-check-final-120``).
+- The chip bench's drain run fails at 6.666 ns on the RTL and on both
+  netlists. It counts on at least 1,350 cycles of histogram backlog after
+  its stop, which 150 MHz clears before the bench's CLEAR arrives, so the
+  CLEAR is accepted and the histogram checks after it fail. It passes at
+  8.333 ns. The coverage and mutant checks need every run of the bench to
+  pass, so they were run only at 8.333 ns on the same RTL (``make
+  design-120``). There they pass, with 99.2% of lines and 96.5% of branches
+  covered and 26 of 30 mutants caught.
+- The histogram's drain capacity at 6.666 ns is measured by the drain bench
+  of section 7 (2,000 cycles for 1,000 hits), which the sign-off command
+  does not read, so its goal for that figure stays open.
+- The lockstep check runs at 8.333 ns only. It found no difference on the
+  status pins, so none of its runs changed a status bit on two clk edges in
+  a row, and the status hold was not compared there. The register file's
+  assertion checks the hold in the RTL bench runs, and no netlist run
+  checks it.
+- ``jtag_tdo`` drives 10.25 pF, the 10 pF board load and the pad's own
+  0.25 pF, against the 10 pF end of the tri-state pad's delay tables, and no
+  tri-state pad of the kit has tables beyond 10 pF (TDO pad load against the
+  kit's I/O library).
+- One row point lies 241.2 um from its nearest spare cluster, 1.2 um beyond
+  the 240 um pitch (section 8). No spare cell was used in a trial ECO.
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
 - In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an
@@ -487,6 +717,7 @@ The following items were not checked in run R8.
   chains hold zeros then, so the port select stays low, but the bench does
   not follow the tester rule there.
 - The sign-off command's bench runs mbist_power_up from one random start
-  (seed 1), which powers the port select up at 0. Starts that power it up at
-  1 in every macro (seeds 3, 4 and 8) passed when run by hand, and the
-  gate-level runs start from unknown, all-ones and random states.
+  (seed 1), which powers the port select up at 0. In release 2.1, starts
+  that power it up at 1 in every macro (seeds 3, 4 and 8) passed when run by
+  hand, and the gate-level runs start from unknown, all-ones and random
+  states.

@@ -41,6 +41,9 @@ W2     power on R7            -           -         -          -         -      
 F2     metal-only patch       +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
 R8     patch, sign-off        +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
 R9     repeat of R8           +0.591      0.000     +0.109     -         0         4      54,318          ``r8_release.rst``
+T5     GDS, partial sign-off  +0.243 fl.  0.000     +0.115     0         0         4      54,700          ``r10_speed_grade.rst``
+T6     global route, trial    -           -         -          1         -         4      -               ``r10_speed_grade.rst``
+R10    GDS, sign-off          +0.247      0.000     +0.110     0         0         4      56,380          ``r10_speed_grade.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -68,6 +71,11 @@ metal-only patch on R7's layout, with the sign-off command's slacks on the
 development build, and R8 gives the sign-off command's slacks on the patched
 layout and is release 2.1. R9 repeated R8's ``make signoff`` at a later
 commit on a replaced machine, with the same checksums and figures (record
-R8, section 9). ``signoff.csv`` holds the sign-off figures of
-run R8. It is written by the sign-off command's ``--record`` option and is
+R8, section 9). T5, T6 and R10 developed release 3.0, the 150 MHz grade,
+whose slacks are at the slow corner with the 6.666 ns core period: T5's
+setup is the flow's own (fl.) after the ECO stage, since its sign-off run
+timed only the slack and its neighbours, T6 reached global routing only, and
+R10's sign-off slacks come from the timing checks on its layout with the
+constraints of commit 0cb4643 (record R10). ``signoff.csv`` holds the
+sign-off figures of run R8. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
