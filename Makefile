@@ -359,8 +359,8 @@ activity: synth
 	    +dump_to_ns=$$(awk '/^FIGURE saturated_to_ns/ {print $$3}' $(ACTIVITY)/window.log))
 	$(PYTHON) scripts/register_activity.py --vcd $(ACTIVITY)/workload.vcd \
 	    --registers $(SYNTH_DIR)/registers.tsv --gates --top 60 --csv $(ACTIVITY)/groups.csv \
-	    | tee $(ACTIVITY)/activity.txt
-	rm -f $(ACTIVITY)/workload.vcd
+	    > $(ACTIVITY)/activity.txt; status=$$?; rm -f $(ACTIVITY)/workload.vcd; \
+	    cat $(ACTIVITY)/activity.txt; exit $$status
 
 # Power of the final layout by unit and class over the same window, from a
 # register dump of the workload on the final netlist, at the typical corner

@@ -17,7 +17,7 @@ in which any register of the group loads, which one gate for the whole group
 would have to pass.
 
 With --gates the enable of every clock gate instance (a scope with the
-ports clk, enable, test_mode and gclk) is sampled at each rising clk edge,
+ports clk, enable, scan_en and gclk) is sampled at each rising clk edge,
 and its duty, the share of edges with the enable high, is written out.
 """
 
@@ -96,7 +96,7 @@ def read_vcd(path, scope, clock, wanted, with_gates):
             sys.exit("register_activity: no clock %s in scope %s" % (clock, scope))
 
         # A clock gate instance is a scope with exactly the wrapper's ports
-        gate_ports = {"clk", "enable", "test_mode", "gclk"}
+        gate_ports = {"clk", "enable", "scan_en", "gclk"}
         gates = {name: names["enable"] for name, names in scope_vars.items()
                  if gate_ports <= set(names) and len(set(names) - gate_ports) <= 1}
 
