@@ -160,33 +160,33 @@ DR-36  high      the grade's rate goal names a drain figure that the   the drain
                  locked bench never prints, so the sign-off command    and must refuse a dispatcher that skips every third
                  has no figure to check                                slot; the goal stays listed, because the command takes
                                                                        figures from the design's own bench alone
-DR-37  high      A_DOUT comes 6.42 to 6.59 ns after A_CLK at the slow  each macro is tapped 1.0 ns ahead of its earliest output  sign-off setup at every SRAM output    passes, T5
+DR-37  high      A_DOUT comes 6.42 to 6.59 ns after A_CLK at the slow  each macro is tapped 1.0 ns ahead of its earliest output  sign-off setup at every SRAM output    passes, R10, R11
                  corner, so the read needs the macro clocked nearly    register from the first ungated tree net of that          register, SRAM clock rule of the
                  0.8 ns early, and a tree with run R7's lead of 0.641  register's polarity, and the routed check requires at     routed-design check
                  ns misses by more than 0.1 ns                         least 0.8 ns at the slow corner
-DR-38  medium    the scan modes take the 6.666 ns bound on rst_n and   the bounds that follow the core period take the tester's  sign-off setup in scan_shift and       passes, T5
+DR-38  medium    the scan modes take the 6.666 ns bound on rst_n and   the bounds that follow the core period take the tester's  sign-off setup in scan_shift and       passes, R10, R11
                  the crossings, which cuts scan setup from +1.595 ns   40 ns clk period in scan_shift and scan_capture, so scan  scan_capture at every corner
                  to about -0.07 ns                                     at 25 MHz is timed as before
-DR-39  medium    the two-cycle status path rests on each bit holding   the register file holds a bit that has just changed for   RTL assertion in every bench run,      R11
+DR-39  medium    the two-cycle status path rests on each bit holding   the register file holds a bit that has just changed for   RTL assertion in every bench run,      passes, R11
                  for two cycles, but REFUSED changes on two edges in   one more cycle, so REFUSED's second change waits a        sign-off slack at the status pins
                  a row when a write clears it and a refused MBIST_RUN  cycle, and an RTL assertion checks the hold of every bit
                  sets it in the next cycle
-DR-40  medium    the gate-level BIST runs, the activity runs behind    the simulator runs take the grade's period from the       gate-level BIST runs, activity and     R11
+DR-40  medium    the gate-level BIST runs, the activity runs behind    the simulator runs take the grade's period from the       gate-level BIST runs, activity and     passes, R11
                  power and the lockstep check still run at 8.333 ns,   design description; the lockstep check runs at 120 MHz    power report, lockstep in every bench
                  so they check and measure the 120 MHz clock ratios    against release 2.1's RTL, where every run of the bench   run
                                                                        passes on both designs
-DR-41  medium    the A_BIST_EN bound of half a period counted with     the bound counts from the select register's clock pin,    sign-off setup at A_BIST_EN, bench     passes, T5; no formal
+DR-41  medium    the A_BIST_EN bound of half a period counted with     the bound counts from the select register's clock pin,    sign-off setup at A_BIST_EN, bench     passes, T5, R11; no formal
                  the launching clock's latency misses by about 0.2 ns  and its reason gives the controller's two idle edges on   ``mbist`` and the BIST stop runs with  property over the enables
                  at 6.666 ns, and its safety rests on idle edges that  each side of every change, which the bench's macro model  the macro model's error
                  no check proves                                       checks at every change
-DR-42  low       the specification, interface and integration notes    the documents give both grades, the budgets at 6.666 ns,  this review's tables, the release      R11
+DR-42  low       the specification, interface and integration notes    the documents give both grades, the budgets at 6.666 ns,  this review's tables, the release      done, R11
                  give only the 120 MHz period, budgets, rates and      the rates at 150 MHz and the BIST cycles at 15 core       record
                  BIST time                                             cycles per tck period
-DR-43  medium    spare flip-flops placed before the scan swap would    the clusters are placed after the chains are stitched,    spare check on the final layout, scan  R11
+DR-43  medium    spare flip-flops placed before the scan swap would    the clusters are placed after the chains are stitched,    spare check on the final layout, scan  passes, R11
                  be swapped and stitched into the chains, which the    the flip-flop is a plain dfrbpq cell, and the             shift check through every chain
                  specification's rule for every flip-flop would also   specification keeps spares off the chains
                  ask
-DR-44  medium    spare flip-flops joined to clk after the tree is      the flip-flop clock pins join clk before the tree is      spare check on the final layout,       R11
+DR-44  medium    spare flip-flops joined to clk after the tree is      the flip-flop clock pins join clk before the tree is      spare check on the final layout,       passes, R11
                  built hang long unbuffered wires on its root, which   built, so the builder gives them leaves, and the flip-    sign-off clock slew and skew
                  breaks the clock slew bar and the balance of the      flops are not dont_touch, which the builder refuses
                  tree
@@ -202,8 +202,8 @@ pass from the frozen RTL, C1 the RTL runs of the clock gating change and R7
 the release run of release 2.0, F2 the development of release 2.1's
 patch and R8 the release run of release 2.1. T5 is the trial layout of the
 150 MHz grade with the SRAM clock lead, before the spare cells, whose flow
-and sign-off slack passed in 84 of 84 items, and R11 the release run of
-release 3.0. A row marked listed names a miss that stands in the list of
+and sign-off slack passed in 84 of 84 items, R10 the development build of
+release 3.0 and R11 its release run, whose layouts are byte-identical. A row marked listed names a miss that stands in the list of
 misses of the grade with its figure and cause.
 
 DR-3 passes in R2, where global routing ends without overflow, but with no

@@ -7,10 +7,147 @@
 Aberdovey-TDC releases
 ================================
 
-1 Release 2.1
+1 Release 3.0
 =============
 
 1.1 Build
+---------
+
+Release 3.0 is the 150 MHz speed grade, commit a624907. It is a full-layer
+revision on release 2.1's die, core, keep-out and pad ring: the RTL of
+release 2.1 with its patch folded in, new synthesis, placement, clock tree
+and routing at a 6.666 ns core period, with the changes of section 1.2. Its
+views were built by run R11 from a clean checkout of that commit with an
+empty build folder: one ``make signoff`` with ``--record``, then one ``make
+views``, and the sign-off command's release bars on the same build, started
+once ``make signoff`` had recorded its figures. The synthesized netlist and
+the final DEF have the following checksums, equal to those of the
+development build R10.
+
+======================  ================================================================
+file                    sha256
+======================  ================================================================
+synthesized netlist     7360db83e567eba7af99c3ed00a759acd22a5635320ff414a0c5fc3008eea8bc
+final DEF               ec183d14f01a9fb2f38126efb1d26aa08d54439858b833fcb91aab501c508046
+======================  ================================================================
+
+Later commits change documents, run records, the spare tie fault's command
+(commit 5726020, section 1.5) and a comment in the flow settings, and no
+input of the layout beyond that comment. Release 2.1 stays the 120 MHz
+product and is built from commit 8ae3973 (section 2).
+
+1.2 Changes
+-----------
+
+The following table lists the changes from release 2.1, each with the report
+that called for it.
+
+=====================================  ====================================================
+change                                 reason
+=====================================  ====================================================
+core period 6.666 ns, 0.2 ns setup     the grade; every bound that follows the core period
+uncertainty, in ``grade.sdc``          is derived from it, and the scan modes take the
+                                       tester's 40 ns
+SRAM macros clocked 1.0 ns ahead of    A_DOUT comes 6.4 to 6.6 ns after A_CLK at the slow
+their output registers                 corner; the first tree missed the read by 0.524 ns
+                                       (record R10)
+status pins over two core cycles, and  the 16 mA pad into 10 pF leaves no room in one
+a status bit held one more cycle       cycle; REFUSED could change on two edges in a row
+after it changes (RTL)                 (specification, section 9.4)
+``A_BIST_EN`` bound of half a period   the latency counted in 3.333 ns missed by 0.782 ns;
+from the select register's clock pin   holds by the specification, section 8.3
+scan-in pads bounded by 40 ns into     one core period after 4.5 ns of input delay missed
+the chains' first scan data pins       by 0.791 ns on paths that func never selects
+status registers on the ordinary tree  their early tap broke the port skew bar (0.709 ns)
+83 spare clusters of 25 cells          a full-layer revision; metal-only fixes later
+                                       (specification, section 13.6)
+=====================================  ====================================================
+
+1.3 Views
+---------
+
+``make views`` built the hand-off views of release 3.0 in the build's views
+folder, as for release 2.1 (section 2.3): GDS with seal ring and fill, LEF,
+Liberty and SPEF for each corner, the final netlists and each mode's SDC.
+
+1.4 Figures
+-----------
+
+The following table gives the main figures of run R11 beside those of run
+R8 (release 2.1).
+
+=========================================  ======================  ==============  ==============
+figure                                     limit (3.0)             run R8 (2.1)    run R11 (3.0)
+=========================================  ======================  ==============  ==============
+core period                                6.666 ns                8.333 ns        6.666 ns
+func and mbist setup, slow corner          slack >= 0              +0.591 ns       +0.247 ns
+func and mbist hold, fast corner           slack >= 0              +0.109 ns       +0.110 ns
+scan modes, setup, slow corner             slack >= 0              +1.595 ns       +4.687 ns
+scan modes, hold, fast corner              slack >= 0              +0.109 ns       +0.110 ns
+sign-off slack items                       all pass                84 of 84        84 of 84
+SRAM clock lead, latest macro, slow        >= 0.8 ns (own check)   0.641 ns        1.093 ns
+clock latency, skew (sign-off)             none                    -               2.593, 1.223 ns
+electrical items                           all pass                25 of 37        25 of 37
+power, full-rate window, typical corner    <= 95.0 mW              64.55 mW        77.22 mW
+clock network power                        none                    -               25.25 mW
+static IR drop, VDD and VSS                <= 1.6 %                0.53 / 0.64 %   0.61 / 0.72 %
+DRC, with density and extra rules          no marker               3 of 3 items    3 of 3 items
+LVS                                        pass                    24 of 24        24 of 24
+equivalence, final netlist to RTL          pass                    6 of 6          6 of 6
+cells in the layout                        <= 62,000               54,318          56,380
+utilization, placed / routed               52 % within 3 points    52.5 / 54.7 %   53.0 / 55.0 %
+routed signal wire                         none                    -               3,450,243 um
+scan chains                                8, within 1 %           1,237 to 1,238  1,238 to 1,239
+routed stitch wire                         < 10 %                  4.74 %          4.65 %
+spare clusters                             -                       none            83 (2,075 cells)
+pad list                                   equal to 2.1's          -               88 of 88
+BIST cycles through the TAP                < 50,000                10,596          10,816
+drain rate (own bench)                     <= 2,000 cycles/khit    -               2,000
+=========================================  ======================  ==============  ==============
+
+R8's routed check asked only that each macro be clocked ahead of its output
+registers. At 6.666 ns the read path needs about 0.75 ns, which release
+2.1's tree rule does not give (record R10, section 1).
+
+1.5 Open items
+--------------
+
+The following items are open at this release, each listed in
+``tb/pending`` with its figure and cause and in record R11 with the
+reports' lines.
+
+- Electrical: the TDO pad's load of 10.25 pF against the 10 pF end of the
+  tri-state pad's tables (25 of 37 items), as in release 2.1.
+- The locked bench at 6.666 ns: the drain run and four BIST runs, which read
+  the offered rate because the histogram no longer saturates, fail there on
+  the RTL (12 of 17 items) and on both netlists (gate-level simulation, 14 of
+  24 items). The mutant and coverage checks need every run to pass and
+  report an error; on the same RTL at 8.333 ns they pass (87 % and 95 % of
+  mutants caught, 99 % of lines and 97 % of branches).
+- The drain goal has no figure, because the sign-off command takes FIGURE
+  lines from the design's own bench alone; the drain bench reads 2,000
+  cycles for 1,000 hits.
+- The faults check of ``make signoff`` in R11 ended in an error on the spare
+  tie fault, whose command ran the whole spare check. Commit 5726020 runs the
+  tie item alone, and the faults check of that commit passed 4 of 4 on R11's
+  build.
+- Own checks: five BIST runs at 6.666 ns fail only the locked bench's rate
+  line; routed utilization is 55.0 %; one row point lies 241.2 um from a
+  spare cluster against the 240 um pitch; and global routing with 0.05 more
+  reserve overflows by 14 tracks (record R10).
+
+
+1.6 Tester rules
+----------------
+
+The tester rules of release 2.1 (section 2.6) stand. Scan runs at 25 MHz in
+both grades, and the BIST runs at the grade's clk, 10,816 cycles at
+150 MHz.
+
+2 Release 2.1
+=============
+
+2.1 Build
 ---------
 
 Release 2.1 is commit 8ae3973. It drives the test enable of every clock gate
@@ -27,9 +164,9 @@ checkout of commit 374bfcd on a replaced machine and printed the same
 checksums and figures (record R8, section 9). The sign-off command's verdict
 in R8 is SIGNOFF OPEN, so the chip is not signed off. The release bars ended
 SIGNOFF FAIL on that item alone, with 31 checks passing, the frozen, faults
-and record checks among them (section 1.5).
+and record checks among them (section 2.5).
 
-1.2 Patch
+2.2 Patch
 ---------
 
 The patch lies in ``eco/`` and is applied by ``make signoff`` to release
@@ -66,7 +203,7 @@ two GDS files in run R8: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
 Metal5. Metal1, Activ, GatPoly, the implants, Cont, TopVia1, TopMetal1,
 TopMetal2 and every other layer are unchanged.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -95,7 +232,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The following table gives the main figures of run R8 beside those of run R7
@@ -135,7 +272,7 @@ The capture check fails on release 2.0's netlist, because ``test_mode``
 opens every gate in capture (record R8, section 5). The mutant figures are
 drawn afresh from the patched RTL, so their numbers differ from R7's.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -158,20 +295,20 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R8's
   own recorded figures.
 
-1.6 Tester rules
+2.6 Tester rules
 ----------------
 
-The tester rules of release 2.0 (section 2.7) stand, with one change. Scan
+The tester rules of release 2.0 (section 3.7) stand, with one change. Scan
 enable now opens the clock gates in shift and lets them follow their enables
 in capture, so it must meet the tester budget of 1 ns to 10 ns after the
 adc_clk edge before both the capture edge and the first unload edge, and the
 patterns must take a gated group's hold in capture into account. The test
 description (section 4.4) gives the procedure.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 2.0 is commit 482593a. It adds register clock gating to release 1.1's
@@ -184,9 +321,9 @@ had recorded its figures. Later commits add the proof of mutant 10 and change
 documents and run records, and no input of the layout. The sign-off command's
 verdict in R7 is SIGNOFF OPEN: 28 checks pass and the electrical check is open
 on the TDO load alone, so the chip is not signed off. The release bars ended
-SIGNOFF FAIL on the TDO load alone (section 2.5).
+SIGNOFF FAIL on the TDO load alone (section 3.5).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Release 1.1's RTL and bench patches are folded into ``rtl/`` and ``tb/``, and
@@ -216,7 +353,7 @@ The floorplan check of run R7 compared every pad of the placed design with
 ``doc/pads.csv`` in instance, cell, centre and order, and found 88 of 88
 equal.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -244,7 +381,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The following table gives the main figures of run R7 beside those of run R6
@@ -284,7 +421,7 @@ The synthesized netlist of R7 has the sha256 ``52a125089d37c70fee6c669a4f6852f6d
 ``e1dae5fdcca8ec04717b72c7436387840a50056ff4da71f8c896575130d92ce4``, so that a later patch can show its base rebuilt byte for byte.
 The development build of the same commit gave the same checksums.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -310,27 +447,27 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R7's
   own recorded figures.
 
-2.6 Rebuilding release 1.1
+3.6 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from commit 050b43b by that commit's
 own ``make signoff``, which rebuilds release 1.0 and applies the patches of
-its ``eco/``. Its figures are those of section 3. Against today's locked
+its ``eco/``. Its figures are those of section 4. Against today's locked
 limits the rebuild would not meet the power goal (94.99 mW against at most
 76.0 mW over the saturated window), and the lock check would fail too,
 because that commit's limits file lacks the goal and its ``tb/`` holds
 release 1.0's bench, which its build patches in a copy.
 
-2.7 Tester rules
+3.7 Tester rules
 ----------------
 
 Release 2.0 adds no pin, register or TAP instruction, and the tester rules
-of release 1.1 (section 3.6) stand. Test mode opens every clock gate.
+of release 1.1 (section 4.6) stand. Test mode opens every clock gate.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Build
+4.1 Build
 ---------
 
 Release 1.1 is commit 050b43b. It is release 1.0's routed layout with one
@@ -343,9 +480,9 @@ with ``--record``, one ``make views`` and, beside them, the sign-off
 command's release bars. Later commits change only documents and run records.
 The sign-off command's verdict in R6 is SIGNOFF OPEN: 29 checks pass and
 the electrical check is open on the TDO load alone, so the chip is not
-signed off. The release bars ended SIGNOFF FAIL (section 3.5).
+signed off. The release bars ended SIGNOFF FAIL (section 4.5).
 
-3.2 Patch
+4.2 Patch
 ---------
 
 Release 1.0's RTL, testbench, constraints and flow stay frozen, and make
@@ -386,7 +523,7 @@ The sign-off command's frozen check compared the patched layout with
 release 1.0's final DEF and found no change in ports, pins, pin order,
 outline, placement or clock tree.
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -418,7 +555,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list ``doc/pads.csv`` is unchanged
 from release 1.0, because the patch moves no pad.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The following table gives the main figures of run R6 beside those of run R4
@@ -455,7 +592,7 @@ of the endpoints under the asynchronous-input exceptions, so 4 fewer
 endpoints are excepted. R4's gate-level runs are those of release 1.0's
 bench list, R6's those of the patched list.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -478,7 +615,7 @@ cause.
   exactly), changed by the patch itself. R6's own ``--record`` has since
   renewed ``runs/signoff.csv``.
 
-3.6 Tester rules
+4.6 Tester rules
 ----------------
 
 Release 1.1 adds no pin, register or TAP instruction. A tester must not load
@@ -486,10 +623,10 @@ Release 1.1 adds no pin, register or TAP instruction. A tester must not load
 low across at least one clk edge (functional specification, section 8.4).
 The test description (section 4.4) gives the procedure.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Build
+5.1 Build
 ---------
 
 Release 1.0 is commit f4defce. Its views were built by run
@@ -499,9 +636,9 @@ command's release bars (``signoff run signoff/aberdovey.toml --release``).
 Later commits change only documents, run records and the wording of the
 open-item list. The sign-off command's verdict in R4 is SIGNOFF OPEN: 28
 checks pass and the electrical check is open on the TDO load alone, so the
-chip is not signed off. The release bars ended SIGNOFF FAIL (section 4.4).
+chip is not signed off. The release bars ended SIGNOFF FAIL (section 5.4).
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -534,7 +671,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list is ``doc/pads.csv``, written by
 ``make pads`` from the final DEF of run R4.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The following table gives the main figures of run R4.
@@ -560,7 +697,7 @@ scan chains                                     8, within 1 %           1,236 to
 scan stitch wire, routed                        < 10 % of signal wire   4.53 %
 ==============================================  ======================  =========================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following items are open at this release, each with its figure and

@@ -44,6 +44,7 @@ R9     repeat of R8           +0.591      0.000     +0.109     -         0      
 T5     GDS, partial sign-off  +0.243 fl.  0.000     +0.115     0         0         4      54,700          ``r10_speed_grade.rst``
 T6     global route, trial    -           -         -          1         -         4      -               ``r10_speed_grade.rst``
 R10    GDS, sign-off          +0.247      0.000     +0.110     0         0         4      56,380          ``r10_speed_grade.rst``
+R11    GDS, sign-off, views   +0.247      0.000     +0.110     0         0         4      56,380          ``r11_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -76,6 +77,8 @@ whose slacks are at the slow corner with the 6.666 ns core period: T5's
 setup is the flow's own (fl.) after the ECO stage, since its sign-off run
 timed only the slack and its neighbours, T6 reached global routing only, and
 R10's sign-off slacks come from the timing checks on its layout with the
-constraints of commit 0cb4643 (record R10). ``signoff.csv`` holds the
-sign-off figures of run R8. It is written by the sign-off command's ``--record`` option and is
+constraints of commit 0cb4643 (record R10). R11 is release 3.0, whose
+synthesized netlist and final DEF equal R10's byte for byte.
+``signoff.csv`` holds the sign-off figures of run R8 under ``aberdovey`` and
+those of run R11 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
