@@ -135,6 +135,11 @@ reports' lines.
   line; routed utilization is 55.0 %; one row point lies 241.2 um from a
   spare cluster against the 240 um pitch; and global routing with 0.05 more
   reserve overflows by 14 tracks (record R10).
+- The release bars (``signoff run --release``) on R11's build ended SIGNOFF
+  FAIL with 24 checks passing, the record check among them (21 of 21 against
+  R11's recorded figures): a release may leave nothing open, so every listed
+  item fails there (bench, coverage, mutants, gate-level simulation,
+  electrical, goals), with the faults check's error on the spare tie fault.
 
 
 1.6 Tester rules

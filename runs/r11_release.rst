@@ -149,7 +149,25 @@ because it uses the slow parasitics.
 - One row point at 1738.12, 2458.89 um lies 241.2 um from the middle of the
   nearest spare cluster's cells, against the 240 um pitch.
 
-5 Not done
+5 Release bars and CI
+=====================
+
+The release bars started at 21:35 UTC, once the recorded sign-off had
+written its report, and ended at 22:49 UTC. ``make views`` ran beside them
+and ended with exit status 0. The verdict reads::
+
+   SIGNOFF FAIL aberdovey_150 (not signed off): 24 passed; failed: bench, coverage,
+   mutants, gatesim, electrical, goals, faults; not applicable: frozen, rebuilt, levels
+
+The record check passed 21 of 21 against the figures that ``--record`` had
+just written. Every other failure is a listed item, which a release may not
+leave open, and the faults check's error on the spare tie fault (section 2).
+
+CI (``make ci``, a fresh clone with an empty HOME) passed 8 of 8 at commit
+128f61d in 9 minutes 10 seconds and at commit cf9fc1b in 9 minutes 45
+seconds.
+
+6 Not done
 ==========
 
 - The route margin at 0.05 more reserve was measured on R10's identical
