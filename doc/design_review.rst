@@ -171,8 +171,8 @@ DR-39  medium    the two-cycle status path rests on each bit holding   the regis
                  for two cycles, but REFUSED changes on two edges in   one more cycle, so REFUSED's second change waits a        sign-off slack at the status pins
                  a row when a write clears it and a refused MBIST_RUN  cycle, and an RTL assertion checks the hold of every bit
                  sets it in the next cycle
-DR-40  medium    the gate-level BIST runs, the activity runs behind    the simulator runs take the grade's period from the       gate-level BIST runs, activity and     passes, R11
-                 power and the lockstep check still run at 8.333 ns,   design description; the lockstep check runs at 120 MHz    power report, lockstep in every bench
+DR-40  medium    the gate-level BIST runs, the activity runs behind    the simulator runs take the grade's period from the       gate-level BIST runs, activity and     passes, R11; activity
+                 power and the lockstep check still run at 8.333 ns,   design description; the lockstep check runs at 120 MHz    power report, lockstep in every bench  after commit 7d8d4ea
                  so they check and measure the 120 MHz clock ratios    against release 2.1's RTL, where every run of the bench   run
                                                                        passes on both designs
 DR-41  medium    the A_BIST_EN bound of half a period counted with     the bound counts from the select register's clock pin,    sign-off setup at A_BIST_EN, bench     passes, T5, R11; no formal
