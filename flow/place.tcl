@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+cover_after_legalization
 
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal: $message"

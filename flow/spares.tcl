@@ -69,6 +69,17 @@ foreach member $spare_members {
 }
 set block_height [expr {$offset_y + $row_height}]
 
+# A cluster stands where the middle of its cells is, as the spare check
+# measures it on the final layout; the block's corner is offset from it.
+set sum_x 0
+set sum_y 0
+foreach member $spare_members offset $offsets {
+  incr sum_x [expr {[lindex $offset 0] + [[lindex $member 1] getWidth] / 2}]
+  incr sum_y [expr {[lindex $offset 1] + $row_height / 2}]
+}
+set centre_x [expr {$sum_x / [llength $spare_members]}]
+set centre_y [expr {$sum_y / [llength $spare_members]}]
+
 # -----------------------------------------------------------------------------
 # Free row area
 # -----------------------------------------------------------------------------
@@ -243,8 +254,10 @@ proc cluster_name {x0 y0} {
 }
 
 proc nearer {distances x0 y0} {
-  set x [expr {$x0 + $::block_width / 2}]
-  set y [expr {$y0 + $::block_height / 2}]
+  return [nearer_point $distances [expr {$x0 + $::centre_x}] [expr {$y0 + $::centre_y}]]
+}
+
+proc nearer_point {distances x y} {
   set result {}
   foreach {sample_x sample_y} $::sample_points distance $distances {
     lappend result [expr {min($distance, abs($sample_x - $x) + abs($sample_y - $y))}]
@@ -294,8 +307,8 @@ set dropped 0
 set slide_limit [to_dbu $spare_slide_limit]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    set x0 [expr {$first_x + $column * $pitch - $block_width / 2}]
-    set y0 [expr {$first_y + $row * $pitch - $block_height / 2}]
+    set x0 [expr {$first_x + $column * $pitch - $centre_x}]
+    set y0 [expr {$first_y + $row * $pitch - $centre_y}]
     set slot [nearest_slot $x0 $y0 $slide_limit]
     if {$slot eq ""} {
       incr dropped
@@ -335,9 +348,9 @@ while {[lindex [coverage] 0] > $pitch} {
   set step [expr {$reach > 0 ? min(1.0, $pitch / 2.0 / $reach) : 0.0}]
   set target_x [expr {round($x + $step * ($middle_x - $x))}]
   set target_y [expr {round($y + $step * ($middle_y - $y))}]
-  set slot [nearest_slot [expr {$target_x - $block_width / 2}] [expr {$target_y - $block_height / 2}] $pitch]
-  if {$slot eq "" || abs([lindex $slot 0] + $block_width / 2 - $x) + abs([lindex $slot 1] + $block_height / 2 - $y) > $pitch} {
-    set slot [nearest_slot [expr {$x - $block_width / 2}] [expr {$y - $block_height / 2}] $pitch]
+  set slot [nearest_slot [expr {$target_x - $centre_x}] [expr {$target_y - $centre_y}] $pitch]
+  if {$slot eq "" || abs([lindex $slot 0] + $centre_x - $x) + abs([lindex $slot 1] + $centre_y - $y) > $pitch} {
+    set slot [nearest_slot [expr {$x - $centre_x}] [expr {$y - $centre_y}] $pitch]
   }
   if {$slot eq ""} {
     flow_fail [format "no spare cluster fits within one pitch of row point %.2f %.2f um" [to_um $x] [to_um $y]]
@@ -381,42 +394,104 @@ proc output_pin {inst} {
   return NULL
 }
 
-set spare_insts {}
-foreach cluster $clusters {
-  lassign $cluster prefix x0 y0
-  foreach member $spare_members offset $offsets {
-    lassign $member name master
-    set inst [odb::dbInst_create $block $master ${prefix}_$name]
-    $inst setLocation [expr {$x0 + [lindex $offset 0]}] [expr {$y0 + [lindex $offset 1]}]
-    $inst setPlacementStatus PLACED
-    lappend spare_insts $inst
-  }
-
-  foreach member $spare_members {
-    lassign $member name master cell_name pin
-    set cell [$block findInst ${prefix}_$name]
-    if {$pin ne ""} {
-      set net [odb::dbNet_create $block ${prefix}_${cell_name}_$pin]
-      [output_pin $cell] connect $net
-      [[$block findInst ${prefix}_$cell_name] findITerm $pin] connect $net
-    } elseif {[$cell findITerm CLK] ne "NULL"} {
-      [$cell findITerm CLK] connect $clock_net
-    }
-  }
+# Each cell takes its row's orientation. The cells are legalized with the
+# others, which moves them a few micrometres, and fixed (FIRM) afterwards.
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
 # A dont_touch flop stops the tree builder, so the flops stay free. Repair
 # has no reason to touch them, because their data is constant and their
 # output open. The tie nets are held too, and an ECO clears the flag of the
 # net and the cell that it rewires, because dont_touch refuses connections.
-foreach inst $spare_insts {
-  if {[$inst findITerm CLK] eq "NULL"} {
-    $inst setDoNotTouch 1
+proc create_cluster {prefix x0 y0 status} {
+  set insts {}
+  foreach member $::spare_members offset $::offsets {
+    lassign $member name master
+    set inst [odb::dbInst_create $::block $master ${prefix}_$name]
+    set y [expr {$y0 + [lindex $offset 1]}]
+    $inst setOrient [dict get $::row_orients $y]
+    $inst setLocation [expr {$x0 + [lindex $offset 0]}] $y
+    $inst setPlacementStatus $status
+    lappend insts $inst
   }
-  set output [output_pin $inst]
-  if {[$output getNet] ne "NULL"} {
-    [$output getNet] setDoNotTouch 1
+
+  foreach member $::spare_members {
+    lassign $member name master cell_name pin
+    set cell [$::block findInst ${prefix}_$name]
+    if {$pin ne ""} {
+      set net [odb::dbNet_create $::block ${prefix}_${cell_name}_$pin]
+      [output_pin $cell] connect $net
+      [[$::block findInst ${prefix}_$cell_name] findITerm $pin] connect $net
+    } elseif {[$cell findITerm CLK] ne "NULL"} {
+      [$cell findITerm CLK] connect $::clock_net
+    }
   }
+
+  foreach inst $insts {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      $inst setDoNotTouch 1
+    }
+    set output [output_pin $inst]
+    if {[$output getNet] ne "NULL"} {
+      [$output getNet] setDoNotTouch 1
+    }
+  }
+  return $insts
+}
+
+set spare_insts {}
+foreach cluster $clusters {
+  lassign $cluster prefix x0 y0
+  lappend spare_insts {*}[create_cluster $prefix $x0 $y0 PLACED]
+}
+
+# After legalization a cluster stands where the middle of its placed cells
+# is, as the spare check measures it on the final layout. While a row point
+# is then further than one pitch from every cluster, a cluster is added,
+# fixed, on the free rows nearest to that point, and the other cells are
+# legalized around it. Called by the placement stage once the spares are
+# fixed.
+proc legal_coverage {} {
+  set distances [lrepeat [llength $::sample_distances] [expr {1 << 40}]]
+  foreach cluster $::clusters {
+    set prefix [lindex $cluster 0]
+    set sum_x 0
+    set sum_y 0
+    foreach member $::spare_members {
+      set box [[$::block findInst ${prefix}_[lindex $member 0]] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set distances [nearer_point $distances [expr {$sum_x / [llength $::spare_members]}] \
+                     [expr {$sum_y / [llength $::spare_members]}]]
+  }
+  return [coverage $distances]
+}
+
+proc cover_after_legalization {} {
+  set pitch [to_dbu $::spare_pitch]
+  set added 0
+  while {[lindex [set measured [legal_coverage]] 0] > $pitch} {
+    lassign $measured worst x y
+    set slot [nearest_slot [expr {$x - $::centre_x}] [expr {$y - $::centre_y}] $pitch]
+    if {$slot eq ""} {
+      flow_fail [format "no spare cluster fits within one pitch of row point %.2f %.2f um" [to_um $x] [to_um $y]]
+    }
+    set prefix [cluster_name {*}$slot]
+    puts [format "SPARE: row point %.2f %.2f um is %.1f um from the legalized clusters, %s added" \
+            [to_um $x] [to_um $y] [to_um $worst] $prefix]
+    lappend ::clusters [list $prefix {*}$slot "added after legalization"]
+    lappend ::spare_insts {*}[create_cluster $prefix {*}$slot FIRM]
+    adopt_region_cells
+    detailed_placement
+    incr added
+  }
+  lassign $measured worst x y share
+  puts [format "SPARE: %d clusters after legalization, %d added; coverage %.1f um at %.2f %.2f um, %.1f%% of %d row points within %.1f um" \
+          [llength $::clusters] $added [to_um $worst] [to_um $x] [to_um $y] $share \
+          [llength $::sample_distances] $::spare_pitch]
 }
 
 # -----------------------------------------------------------------------------
