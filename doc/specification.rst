@@ -831,15 +831,20 @@ from its middle. A fix then runs up to 240 um of wire to a spare cell and
 240 um back, about 41 fF a leg on Metal2 and Metal3, which a _1 cell drives
 in about 0.3 ns at the slow corner, under a twentieth of the core period.
 
-A grid point on an SRAM, its halo or the keep-out is moved to the nearest
-free rows that hold a whole cluster, up to half a pitch away, which brings
-the clusters beside the SRAM columns into the tile channels and the bands.
-A moved cluster is dropped again where the others still reach every row
-point, and a cluster is added wherever a row point is still more than one
-pitch away. On the 2,207.52 um core the 10 x 10 grid gives 83 clusters, 62
-on their grid points, 20 moved and 1 added. Every row point outside the
-halos and the keep-out, sampled every 5 um along the middle of each row, is
-then within 240 um of a cluster.
+A cluster stands where the middle of its cells is. A grid point on an SRAM,
+its halo or the keep-out is moved to the nearest free rows that hold a whole
+cluster, up to half a pitch away, which brings the clusters beside the SRAM
+columns into the tile channels and the bands. A moved cluster is dropped
+again where the others still reach every row point, and a cluster is added
+wherever a row point is still more than one pitch away. Legalization then
+moves the spare cells a few micrometres with the other cells, so the flow
+measures the legalized clusters again, and wherever a row point is beyond
+one pitch it adds a cluster, fixed, on the nearest free rows and legalizes
+the other cells around it. On the 2,207.52 um core the 10 x 10 grid gives
+82 clusters, 62 on their grid points and 20 moved, and legalization brought
+9 more, 91 in all. Every row point outside the halos and the keep-out,
+sampled every 5 um along the middle of each row, is then within 240 um of a
+cluster.
 
 The following table lists the cells of one cluster. The NAND, NOR and
 inverter cells form any small function, the multiplexer adds a select or a
@@ -860,15 +865,16 @@ sg13g2_tiehi       1            the flip-flop's RESET_B
 =================  ===========  ==========================================
 
 Every input is held by a tie cell of its own, so that an input is freed by
-cutting one short net, and the outputs are left open. The 83 clusters add
-2,075 cells. The flip-flop is a plain cell, not a scan cell, and lies on no
+cutting one short net, and the outputs are left open. The 91 clusters add
+2,275 cells. The flip-flop is a plain cell, not a scan cell, and lies on no
 scan chain. Its clock pin is joined to clk before the clock tree is built, so
 that it receives a leaf of the clk tree like any register. Every cell is named
 with the prefix ``spare_`` and the x and y position of its cluster in
-micrometres (for example ``spare_2090_646_nand2_1`` in the south band and the
-tie of its first input, ``spare_2090_646_nand2_1_A_tie``). The clusters are
+micrometres (for example ``spare_2089_650_nand2_1`` in the south band and the
+tie of its first input, ``spare_2089_650_nand2_1_A_tie``). The clusters are
 placed with the other cells and then fixed (FIRM), so that later legalization
-moves other cells around them. The logic cells, the ties and the tie nets are
+moves other cells around them; a cluster added after legalization is fixed
+from the start. The logic cells, the ties and the tie nets are
 dont_touch to keep repair away from them. The flip-flop is not, because the
 clock tree builder refuses a dont_touch sink. ``make spares-check`` checks on
 the final layout that every spare input is alone on its own tie, no output
@@ -895,7 +901,7 @@ clock    entry                sinks                                rule
 =======  ===================  ===================================  ========================================
 clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins 1.0 ns ahead of their
                               ``A_BIST_CLK``, 94 clock gates,      output registers, at least 0.8 ns in the
-                              83 spare flip-flops                  routed layout
+                              91 spare flip-flops                  routed layout
 adc_clk  adc_clk pad, middle  50 capture registers, FIFO write     balanced trunk to the west, north and
          of the west edge     sides, run enable, reset release     south bands, capture registers within
                                                                    300 ps of their mean
