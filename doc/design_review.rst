@@ -203,8 +203,11 @@ the release run of release 2.0, F2 the development of release 2.1's
 patch and R8 the release run of release 2.1. T5 is the trial layout of the
 150 MHz grade with the SRAM clock lead, before the spare cells, whose flow
 and sign-off slack passed in 84 of 84 items, R10 the development build of
-release 3.0 and R11 its release run, whose layouts are byte-identical. A row marked listed names a miss that stands in the list of
-misses of the grade with its figure and cause.
+release 3.0 and R11 its first release run, whose layouts are
+byte-identical. R12 is the release run of release 3.0, with spare clusters
+added after legalization; the tests of the rows that name R10 or R11 gave
+the same result on its build (record R12). A row marked listed names a miss
+that stands in the list of misses of the grade with its figure and cause.
 
 DR-3 passes in R2, where global routing ends without overflow, but with no
 margin at the mouth of the tile 2 channel. DR-14's run start during a clear

@@ -32,7 +32,7 @@ gates, in metal, so a board built for release 2.0 or 1.1 takes it
 unchanged, and only the tester sees the change (Aberdovey-TDC test
 description, section 4).
 
-Figures of release 3.0 come from run R11, its run from a clean checkout,
+Figures of release 3.0 come from run R12, its run from a clean checkout,
 and figures of release 2.1 from run R8. Neither is signed off (section 9).
 A figure from another run names that run.
 
@@ -61,7 +61,7 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R11 gave 77.22 mW at 150 MHz at the typical corner in
+The power check of run R12 gave 77.13 mW at 150 MHz at the typical corner in
 the func mode, over the full-rate window of the bench's workload run, and
 that of run R8 64.55 mW at 120 MHz. The window is the 50 us from 107.4 us to
 157.4 us of the run at 150 MHz (108.3 us to 158.3 us at 120 MHz). In it every positron
@@ -73,14 +73,14 @@ SPI and the drains lie outside the window. The static drop of section 2.3 is
 judged at this power. The following table breaks the figure down.
 
 ============================  =============  =============
-part                          R11, 150 MHz   R8, 120 MHz
+part                          R12, 150 MHz   R8, 120 MHz
 ============================  =============  =============
-clock network                 25.25 mW       19.94 mW
-sequential cells              40.64 mW       34.06 mW
-combinational cells           6.47 mW        5.38 mW
+clock network                 25.07 mW       19.94 mW
+sequential cells              40.68 mW       34.06 mW
+combinational cells           6.53 mW        5.38 mW
 SRAM macros                   4.77 mW        5.08 mW
 pad cells                     0.09 mW        0.09 mW
-total                         77.22 mW       64.54 mW
+total                         77.13 mW       64.54 mW
 of which leakage              0.02 mW        0.02 mW
 ============================  =============  =============
 
@@ -95,7 +95,7 @@ figure above is the one for every channel at its full rate.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of runs R11 and R8 at the power
+current. The following table gives the drop of runs R12 and R8 at the power
 of the window of section 2.2, with ideal supplies at the five feed straps
 of each rail. Several cells share the worst voltage, and the table gives
 the position of one of them in die coordinates.
@@ -103,14 +103,14 @@ the position of one of them in die coordinates.
 =====  ====  ===============  ===================  ==========================
 rail   run   worst drop       at 1.25 x workload   worst point (um)
 =====  ====  ===============  ===================  ==========================
-VDD    R11   7.30 mV, 0.61%   9.1 mV, 0.76%        (940.8, 1984.1)
-VSS    R11   8.65 mV, 0.72%   10.8 mV, 0.90%       (977.7, 1466.8)
+VDD    R12   7.37 mV, 0.61%   9.2 mV, 0.77%        (951.5, 1984.6)
+VSS    R12   8.81 mV, 0.73%   11.0 mV, 0.92%       (1034.6, 1466.9)
 VDD    R8    6.41 mV, 0.53%   8.0 mV, 0.67%        (1000.8, 1462.4)
 VSS    R8    7.63 mV, 0.64%   9.5 mV, 0.80%        (1213.4, 1988.6)
 =====  ====  ===============  ===================  ==========================
 
 For the same reason the 1.6% limit holds for a sustained power of up to
-2.2 times release 3.0's figure of section 2.2 (about 170 mW). The current of the pads
+2.2 times release 3.0's figure of section 2.2 (about 168 mW). The current of the pads
 themselves is left out, and IOVDD and IOVSS were not analysed because they
 feed no core cell. The drop in the package and the board adds to these
 figures.
@@ -461,16 +461,13 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-The chip is not signed off. Run R11 (release 3.0) ended SIGNOFF FAIL on
-the planted faults check alone, whose spare tie fault ran a check that also
-fails on the good layout. The faults check of commit 5726020, which runs
-the tie item alone, passed 4 of 4 on R11's build. The electrical check on
-the TDO load and the listed items of the 150 MHz grade (the README) stay
-open. Run R8 (release 2.1) ended SIGNOFF OPEN with the electrical check open
+The chip is not signed off. Run R12 (release 3.0) ended SIGNOFF OPEN, with
+the electrical check on the TDO load and the listed items of the 150 MHz
+grade (the README) open. Run R8 (release 2.1) ended SIGNOFF OPEN with the electrical check open
 on the TDO load. The following items are open or were not checked.
 
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5). Runs R8 and R11
+  the 10 pF board load of the requirements (section 2.5). Runs R8 and R12
   found 10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
   leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad

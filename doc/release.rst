@@ -13,27 +13,30 @@ Aberdovey-TDC releases
 1.1 Build
 ---------
 
-Release 3.0 is the 150 MHz speed grade, commit a624907. It is a full-layer
+Release 3.0 is the 150 MHz speed grade, commit 3964073. It is a full-layer
 revision on release 2.1's die, core, keep-out and pad ring: the RTL of
 release 2.1 with its patch folded in, new synthesis, placement, clock tree
 and routing at a 6.666 ns core period, with the changes of section 1.2. Its
-views were built by run R11 from a clean checkout of that commit with an
+views were built by run R12 from a clean checkout of that commit with an
 empty build folder: one ``make signoff`` with ``--record``, then one ``make
 views``, and the sign-off command's release bars on the same build, started
 once ``make signoff`` had recorded its figures. The synthesized netlist and
-the final DEF have the following checksums, equal to those of the
-development build R10.
+the final DEF have the following checksums; the final DEF equals that of the
+development build T9.
 
 ======================  ================================================================
 file                    sha256
 ======================  ================================================================
 synthesized netlist     7360db83e567eba7af99c3ed00a759acd22a5635320ff414a0c5fc3008eea8bc
-final DEF               ec183d14f01a9fb2f38126efb1d26aa08d54439858b833fcb91aab501c508046
+final DEF               d68bb4e7c312438a3f3e21e0cbb32832a786e97de4dc24388d6027654c3900f3
 ======================  ================================================================
 
-Later commits change documents, run records, the spare tie fault's command
-(commit 5726020, section 1.5) and a comment in the flow settings, and no
-input of the layout beyond that comment. Release 2.1 stays the 120 MHz
+An earlier build of the grade, run R11 at commit a624907, had the same
+synthesized netlist and a layout whose spare clusters left one row point
+241.2 um from the nearest cluster, and its faults check ended in an error on
+the configuration (record R11). Commit 5726020 mended the faults check and
+commit 6845706 the spare clusters (Runs T7 to T10: spare cluster coverage
+after legalization). Later commits change documents and run records only. Release 2.1 stays the 120 MHz
 product and is built from commit 8ae3973 (section 2).
 
 1.2 Changes
@@ -59,8 +62,10 @@ from the select register's clock pin   holds by the specification, section 8.3
 scan-in pads bounded by 40 ns into     one core period after 4.5 ns of input delay missed
 the chains' first scan data pins       by 0.791 ns on paths that func never selects
 status registers on the ordinary tree  their early tap broke the port skew bar (0.709 ns)
-83 spare clusters of 25 cells          a full-layer revision; metal-only fixes later
-                                       (specification, section 13.6)
+91 spare clusters of 25 cells, nine    a full-layer revision; metal-only fixes later
+of them added after legalization       (specification, section 13.6); legalization moved
+                                       the planned clusters by up to 3.7 um (record T7
+                                       to T10)
 =====================================  ====================================================
 
 1.3 Views
@@ -73,37 +78,40 @@ Liberty and SPEF for each corner, the final netlists and each mode's SDC.
 1.4 Figures
 -----------
 
-The following table gives the main figures of run R11 beside those of run
-R8 (release 2.1).
+The following table gives the main figures of run R12 beside those of run
+R8 (release 2.1). Record R12 also gives R11's.
 
-=========================================  ======================  ==============  ==============
-figure                                     limit (3.0)             run R8 (2.1)    run R11 (3.0)
-=========================================  ======================  ==============  ==============
-core period                                6.666 ns                8.333 ns        6.666 ns
-func and mbist setup, slow corner          slack >= 0              +0.591 ns       +0.247 ns
-func and mbist hold, fast corner           slack >= 0              +0.109 ns       +0.110 ns
-scan modes, setup, slow corner             slack >= 0              +1.595 ns       +4.687 ns
-scan modes, hold, fast corner              slack >= 0              +0.109 ns       +0.110 ns
-sign-off slack items                       all pass                84 of 84        84 of 84
-SRAM clock lead, latest macro, slow        >= 0.8 ns (own check)   0.641 ns        1.093 ns
-clock latency, skew (sign-off)             none                    -               2.593, 1.223 ns
-electrical items                           all pass                25 of 37        25 of 37
-power, full-rate window, typical corner    <= 95.0 mW              64.55 mW        77.22 mW
-clock network power                        none                    -               25.25 mW
-static IR drop, VDD and VSS                <= 1.6 %                0.53 / 0.64 %   0.61 / 0.72 %
-DRC, with density and extra rules          no marker               3 of 3 items    3 of 3 items
-LVS                                        pass                    24 of 24        24 of 24
-equivalence, final netlist to RTL          pass                    6 of 6          6 of 6
-cells in the layout                        <= 62,000               54,318          56,380
-utilization, placed / routed               52 % within 3 points    52.5 / 54.7 %   53.0 / 55.0 %
-routed signal wire                         none                    -               3,450,243 um
-scan chains                                8, within 1 %           1,237 to 1,238  1,238 to 1,239
-routed stitch wire                         < 10 %                  4.74 %          4.65 %
-spare clusters                             -                       none            83 (2,075 cells)
-pad list                                   equal to 2.1's          -               88 of 88
-BIST cycles through the TAP                < 50,000                10,596          10,816
-drain rate (own bench)                     <= 2,000 cycles/khit    -               2,000
-=========================================  ======================  ==============  ==============
+=======================================  =====================  ==============  ================
+figure                                   limit (3.0)            run R8 (2.1)    run R12 (3.0)
+=======================================  =====================  ==============  ================
+core period                              6.666 ns               8.333 ns        6.666 ns
+func and mbist setup, slow corner        slack >= 0             +0.591 ns       +0.462 ns
+func and mbist hold, fast corner         slack >= 0             +0.109 ns       +0.110 ns
+scan modes, setup, slow corner           slack >= 0             +1.595 ns       +4.828 ns
+scan modes, hold, fast corner            slack >= 0             +0.109 ns       +0.110 ns
+status outputs, setup, slow corner       slack >= 0             +0.627 ns       +3.572 ns
+sign-off slack items                     all pass               84 of 84        84 of 84
+SRAM clock lead, latest macro, slow      >= 0.8 ns (own check)  0.641 ns        1.119 ns
+clock latency, skew (sign-off)           none                   -               2.490, 1.243 ns
+electrical items                         all pass               25 of 37        25 of 37
+power, full-rate window, typical corner  <= 95.0 mW             64.55 mW        77.13 mW
+clock network power                      none                   -               25.07 mW
+static IR drop, VDD and VSS              <= 1.6 %               0.53 / 0.64 %   0.61 / 0.73 %
+DRC, with density and extra rules        no marker              3 of 3 items    3 of 3 items
+LVS                                      pass                   24 of 24        24 of 24
+equivalence, final netlist to RTL        pass                   6 of 6          6 of 6
+planted faults                           all caught             3 of 3          4 of 4
+cells in the layout                      <= 62,000              54,318          56,717
+utilization, placed / routed             52 % within 3 points   52.5 / 54.7 %   53.0 / 55.1 %
+routed signal wire                       none                   -               3,451,743 um
+scan chains                              8, within 1 %          1,237 to 1,238  1,238 to 1,239
+routed stitch wire                       < 10 %                 4.74 %          4.67 %
+spare clusters                           -                      none            91 (2,275 cells)
+spare coverage, farthest row point       <= 240 um              -               239.8 um
+pad list                                 equal to 2.1's         -               88 of 88
+BIST cycles through the TAP              < 50,000               10,596          10,816
+drain rate (own bench)                   <= 2,000 cycles/khit   -               2,000
+=======================================  =====================  ==============  ================
 
 R8's routed check asked only that each macro be clocked ahead of its output
 registers. At 6.666 ns the read path needs about 0.75 ns, which release
@@ -113,8 +121,8 @@ registers. At 6.666 ns the read path needs about 0.75 ns, which release
 --------------
 
 The following items are open at this release, each listed in
-``tb/pending`` with its figure and cause and in record R11 with the
-reports' lines.
+``tb/pending`` with its figure and cause and in record R12 with the
+reports' lines. The verdict of ``make signoff`` in R12 is SIGNOFF OPEN.
 
 - Electrical: the TDO pad's load of 10.25 pF against the 10 pF end of the
   tri-state pad's tables (25 of 37 items), as in release 2.1.
@@ -127,20 +135,14 @@ reports' lines.
 - The drain goal has no figure, because the sign-off command takes FIGURE
   lines from the design's own bench alone; the drain bench reads 2,000
   cycles for 1,000 hits.
-- The faults check of ``make signoff`` in R11 ended in an error on the spare
-  tie fault, whose command ran the whole spare check. Commit 5726020 runs the
-  tie item alone, and the faults check of that commit passed 4 of 4 on R11's
-  build.
 - Own checks: five BIST runs at 6.666 ns fail only the locked bench's rate
-  line; routed utilization is 55.0 %; one row point lies 241.2 um from a
-  spare cluster against the 240 um pitch; and global routing with 0.05 more
-  reserve overflows by 14 tracks (record R10).
-- The release bars (``signoff run --release``) on R11's build ended SIGNOFF
-  FAIL with 24 checks passing, the record check among them (21 of 21 against
-  R11's recorded figures): a release may leave nothing open, so every listed
-  item fails there (bench, coverage, mutants, gate-level simulation,
-  electrical, goals), with the faults check's error on the spare tie fault.
-
+  line; routed utilization is 55.1 %; and global routing with 0.05 more
+  reserve overflows by 10 tracks (record T7 to T10).
+- The release bars (``signoff run --release``) on R12's build ended SIGNOFF
+  FAIL with 25 checks passing, the record check (21 of 21 against R12's
+  recorded figures) and the faults check among them: a release may leave
+  nothing open, so every listed item fails there (bench, coverage, mutants,
+  gate-level simulation, electrical, goals).
 
 1.6 Tester rules
 ----------------

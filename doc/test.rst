@@ -16,7 +16,7 @@ SCAN_MODE instruction puts the chip into test mode, in which eight scan chains
 load through ADC data pads and unload through the status pads. Every clk and
 adc_clk flip-flop of the logic is on a chain. The 79 tck flip-flops of the TAP
 and its reset synchronizer are not, and they are tested through the TAP pins
-with IDCODE, BYPASS and the register lengths. The 83 spare flip-flops are
+with IDCODE, BYPASS and the register lengths. The 91 spare flip-flops are
 plain cells outside every chain (section 8).
 
 The test procedures are the same in both speed grades. Release 3.0 runs the
@@ -24,11 +24,18 @@ core clock at 6.666 ns (150 MHz) and release 2.1 at 8.333 ns (120 MHz), and a
 figure that follows the core period is given for both where they differ.
 
 The figures in this document come from run R10, the development build of
-release 3.0, whose synthesized netlist and final DEF are byte-identical to
-those of the release run R11 (Runs T5, T6 and R10: the 150 MHz layout,
-section 3). Chain lengths, lockup latches and BIST durations were measured on
-its final netlist. Figures at 8.333 ns come from the same netlist or RTL run
-at release 2.1's core period.
+release 3.0's first layout, whose synthesized netlist and final DEF are
+byte-identical to those of run R11 (Runs T5, T6 and R10: the 150 MHz layout,
+section 3), unless they name run R12. Chain lengths, lockup latches and BIST
+durations were measured on its final netlist. Figures at 8.333 ns come from
+the same netlist or RTL run at release 2.1's core period. Release 3.0 is run
+R12, which keeps R10's synthesized netlist, scan chains and RTL and adds
+spare clusters after legalization (section 8). On R12's build the own checks
+gave the same chain lengths and lockup latches, BIST cycles, capture
+summary, reset, lockstep and rate bench results as R10 (record R12), and
+its sign-off timing of the scan modes gave +4.828 ns of setup at the slow
+corner and +0.110 ns of hold at the fast corner; the flow's scan enable
+figures of section 4.3 were not taken again.
 
 2 Test access port
 ==================
@@ -617,8 +624,8 @@ alone.
 8 Spare cells
 =============
 
-The 83 spare clusters of the functional specification (section 13.6) hold
-2,075 cells. Their flip-flops are plain ``sg13g2_dfrbpq_1`` cells placed
+The 91 spare clusters of the functional specification (section 13.6) hold
+2,275 cells. Their flip-flops are plain ``sg13g2_dfrbpq_1`` cells placed
 after the chains are stitched, so they lie outside every chain and take no
 scan enable. Every spare input is tied and every output is open, so the
 spares cannot disturb shift or capture, and no test reaches them.
@@ -629,29 +636,32 @@ spare input left open, on a layout with one cluster dropped (farthest row
 point 297.8 um) and on a layout without spares.
 
 ======================  ==============================================  ==========
-item                    run R10                                         result
+item                    run R12                                         result
 ======================  ==============================================  ==========
-clusters                83 clusters of 25 cells each, no scan cell      pass
+clusters                91 clusters of 25 cells each, no scan cell      pass
 placement               every cell within a quarter pitch of its        pass
                         cluster
-ties                    1,328 inputs, each alone on its own tie         pass
-clocks                  83 flip-flop clock pins below clk               pass
-outputs                 747 outputs, all open                           pass
+ties                    1,456 inputs, each alone on its own tie         pass
+clocks                  91 flip-flop clock pins below clk               pass
+outputs                 819 outputs, all open                           pass
 scan                    no pin on a scan chain or scan enable net       pass
-coverage                farthest row point 241.2 um from a cluster at   fail
-                        (1738.12, 2458.89) um, against 240 um
+coverage                farthest row point 239.8 um from a cluster at   pass
+                        (1978.00, 2216.97) um, against 240 um
 ======================  ==============================================  ==========
 
-The flow measures coverage from the cluster anchors and reads 239.8 um for
-the same row point, while the check measures from the middle of the
-cluster's cells. The routed check counts the 747 open spare outputs apart
-from drivers that lack parasitics.
+Release 3.0's first build (run R11) failed the coverage item: one row point
+lay 241.2 um from its nearest cluster, because legalization moved the spare
+cells a few micrometres after the flow had planned the clusters. The flow now
+measures the legalized clusters as this check does and adds a cluster where
+a row point is beyond one pitch, nine in run R12 (Runs T7 to T10: spare
+cluster coverage after legalization). The routed check counts the 819 open
+spare outputs apart from drivers that lack parasitics.
 
 9 Not checked
 =============
 
-The following items were not checked in run R10, or were checked only in
-part.
+The following items were not checked in runs R10 and R12, or were checked
+only in part.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and the capture check
@@ -701,8 +711,7 @@ part.
   0.25 pF, against the 10 pF end of the tri-state pad's delay tables, and no
   tri-state pad of the kit has tables beyond 10 pF (TDO pad load against the
   kit's I/O library).
-- One row point lies 241.2 um from its nearest spare cluster, 1.2 um beyond
-  the 240 um pitch (section 8). No spare cell was used in a trial ECO.
+- No spare cell was used in a trial ECO (section 8).
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
 - In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an

@@ -14,6 +14,10 @@ with an empty build folder at 4 threads: one ``make signoff`` with
 the same build, started once the recorded figures were written. It started
 at 19:37 UTC; the recorded sign-off ended at 21:34 UTC.
 
+Release 3.0 was later rebuilt by run R12 at commit 3964073, with the faults
+check mended and the spare clusters added after legalization (record R12);
+this record stands as it was run.
+
 1 Checksums
 ===========
 

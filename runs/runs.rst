@@ -45,6 +45,11 @@ T5     GDS, partial sign-off  +0.243 fl.  0.000     +0.115     0         0      
 T6     global route, trial    -           -         -          1         -         4      -               ``r10_speed_grade.rst``
 R10    GDS, sign-off          +0.247      0.000     +0.110     0         0         4      56,380          ``r10_speed_grade.rst``
 R11    GDS, sign-off, views   +0.247      0.000     +0.110     0         0         4      56,380          ``r11_release.rst``
+T7     global route, trial    -           -         -          2         -         4      -               ``t7_spare_coverage.rst``
+T8     GDS, trial             +0.231 fl.  0.000     +0.110     0         -         4      -               ``t7_spare_coverage.rst``
+T9     GDS, trial             +0.161 fl.  0.000     +0.109     0         -         4      -               ``t7_spare_coverage.rst``
+T10    GDS, trial             +0.182 fl.  0.000     +0.109     0         -         4      -               ``t7_spare_coverage.rst``
+R12    GDS, sign-off, views   +0.462      0.000     +0.110     0         0         4      56,717          ``r12_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -77,8 +82,11 @@ whose slacks are at the slow corner with the 6.666 ns core period: T5's
 setup is the flow's own (fl.) after the ECO stage, since its sign-off run
 timed only the slack and its neighbours, T6 reached global routing only, and
 R10's sign-off slacks come from the timing checks on its layout with the
-constraints of commit 0cb4643 (record R10). R11 is release 3.0, whose
-synthesized netlist and final DEF equal R10's byte for byte.
-``signoff.csv`` holds the sign-off figures of run R8 under ``aberdovey`` and
-those of run R11 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
+constraints of commit 0cb4643 (record R10). R11 was the first release run
+of 3.0, whose synthesized netlist and final DEF equal R10's byte for byte.
+T7 to T10 tried ways to keep the spare clusters within one pitch after
+legalization, with the flow's own slacks after the ECO stage (fl.); T9's
+flow was kept. R12 is release 3.0, whose final DEF equals T9's byte for
+byte. ``signoff.csv`` holds the sign-off figures of run R8 under
+``aberdovey`` and those of run R12 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
