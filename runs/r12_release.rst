@@ -164,7 +164,8 @@ just written, and the faults check 4 of 4. Every failure is a listed item,
 which a release may not leave open.
 
 CI (``make ci``, a fresh clone with an empty HOME) passed 8 of 8 at commit
-3964073 in 8 minutes 18 seconds.
+3964073 in 8 minutes 18 seconds, and at commit 79d3bb9, which adds this
+record and the documents' figures, in 8 minutes 18 seconds.
 
 The layout picture ``doc/layout.png`` was drawn from the development build of
 run T9, whose final DEF equals R12's, by ``scripts/layout_picture.tcl`` at a
