@@ -377,6 +377,59 @@ on one word in consecutive slots count two.
 Histogram channel ``c`` (0 to 3) is held in macros ``2c`` (bank 0) and ``2c + 1``
 (bank 1).
 
+7.5 Dropped muons
+-----------------
+
+Release 3.1 makes a muon that is dropped at the full muon FIFO (section 11.2)
+take part in the pile-up rule through the events around it. Releases 2.1 and
+3.0 leave it out, so that a dropped muon opens no event and vetoes none. The
+gate unit cannot compare the time of a dropped muon with the others, so the
+rule below vetoes the events next to it instead, and some more.
+
+The gate unit keeps two flags, ``drop_flag`` and ``drop_armed``. Reset and
+run_start clear both. In each cycle:
+
+- a muon offered to the muon FIFO and dropped sets both flags;
+- otherwise a muon offered and taken into the FIFO clears ``drop_armed``;
+- otherwise ``drop_flag`` is cleared when ``drop_armed`` is clear and no muon
+  is held in the muon FIFO, in the merge's muon head buffer, in the merge's
+  output register or in the classification stage that follows the merge
+  (the first pipeline stage of section 7.2).
+
+Every muon that enters the pending-event queue while ``drop_flag`` is set is
+marked for pile-up, as a muon closer than ``W`` to the one before it is. An
+event is vetoed for pile-up when its own mark or the mark of the next event
+in the queue is set, so a marked event is vetoed, and so is the event before
+it if that event is still pending. A marked event writes no entries to the
+ring. Unlike a mark from the time compare, a drop mark does not move the
+write pointer back over the entries of the event before it, because that
+event may already be decided and accepted; if it is still pending, the
+entries are skipped when it is decided as vetoed. The mark is held off while
+test_mode is set, since the two flags lie outside the scan chains.
+
+Which events are vetoed. When a muon is dropped the FIFO is full, so the four
+muons taken just before it are still in the FIFO, and these, together with
+any muon between the FIFO and the queue at that time, enter the queue while
+``drop_flag`` is set. The first muon taken after the last of a run of drops
+keeps ``drop_flag`` set until it has passed the classification stage, so it
+is marked too, as is any muon that is taken behind it before the muon path
+from the FIFO to the queue has emptied. The events on both sides of every
+dropped muon are therefore vetoed. A muon further away on either side and
+closer than ``W`` to the dropped muon is closer than ``W`` to the muon next
+to the dropped one on its side, so the time compare vetoes it. No accepted
+event then has its muon closer than ``W`` to a dropped muon, for either sign
+of ``gs``. The cost is that the events of up to about seven muons before a
+drop and of the muons that follow it closely are vetoed even when they lie
+more than ``W`` from it.
+
+Every event vetoed by a drop mark is counted once, in ``EVENTS_PILEUP``, with
+the priority of section 7.1. ``LOST[0]`` counts each dropped muon as before.
+Each event is still decided exactly once, so ``EVENTS_ACCEPTED``,
+``EVENTS_PILEUP``, ``EVENTS_EOR`` and ``EVENTS_OVERFLOW`` add up to the number
+of muons taken into the FIFO. In a run in which no muon is dropped,
+``drop_flag`` never rises and the gate unit works as in release 3.0, cycle
+for cycle.
+
 8 Test
 ======
 
