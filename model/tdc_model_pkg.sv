@@ -82,6 +82,12 @@ package tdc_model_pkg;
     longint          positron_ts[POSITRON_CHANNELS][$];
     event_record_t   events[$];
 
+    // Muons that the chip dropped at its full muon FIFO, and muons whose events
+    // a drop mark vetoes, by index into muon_ts. A test sets them between the
+    // last push_samples and stop_run.
+    bit              muon_lost[int];
+    bit              muon_marked[int];
+
     longint          cfd_history[CHANNELS][DELAY_DEPTH];
     longint          cfd_x[CHANNELS];
     longint          cfd_y[CHANNELS];
@@ -158,6 +164,8 @@ package tdc_model_pkg;
       for (int channel = 0; channel < POSITRON_CHANNELS; channel++)
         positron_ts[channel].delete();
       events.delete();
+      muon_lost.delete();
+      muon_marked.delete();
       reset_cfd();
     endfunction
 
@@ -191,6 +199,39 @@ package tdc_model_pkg;
       run_active     = 0;
       last_sample_ts = (sample_count - 1) << 8;
       decide_events();
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Dropped muons
+    // ---------------------------------------------------------------------------
+
+    function void lose_muon(int index);
+      muon_lost[index] = 1;
+    endfunction
+
+    function void mark_muon(int index);
+      muon_marked[index] = 1;
+    endfunction
+
+    // Index into muon_ts of the muon whose gate holds the positron hit t, or -1.
+    // The hit belongs to the latest muon not lost whose key tm + gs is not later
+    // than t, as in decide_events, and bin is returned even at 2,048 or more.
+    function int gate_of_hit(longint t, output longint bin);
+      int latest;
+
+      latest = -1;
+      bin    = 0;
+      foreach (muon_ts[index]) begin
+        if (muon_lost.exists(index))
+          continue;
+        if (muon_ts[index] + longint'(gate_start) > t)
+          break;
+        latest = index;
+      end
+      if (latest < 0 || t >= muon_ts[latest] + longint'(gate_end))
+        return -1;
+      bin = (t - muon_ts[latest] - longint'(gate_start)) >> bin_shift;
+      return latest;
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -312,29 +353,38 @@ package tdc_model_pkg;
       longint ge;
       longint window;
       int     muon_count;
+      longint kept[$];
+      bit     marked[$];
+
+      // muons lost at the full muon FIFO open no event
+      foreach (muon_ts[index])
+        if (!muon_lost.exists(index)) begin
+          kept.push_back(muon_ts[index]);
+          marked.push_back(muon_marked.exists(index));
+        end
 
       gs         = longint'(gate_start);
       ge         = longint'(gate_end);
       window     = (ge > ge - gs) ? ge : ge - gs;
-      muon_count = muon_ts.size();
+      muon_count = kept.size();
 
       // pile-up, then end of run
       for (int index = 0; index < muon_count; index++) begin
         event_record_t record;
         bit            pileup;
 
-        pileup = 0;
-        if (index > 0 && muon_ts[index] - muon_ts[index - 1] < window)
+        pileup = marked[index];
+        if (index > 0 && kept[index] - kept[index - 1] < window)
           pileup = 1;
-        if (index + 1 < muon_count && muon_ts[index + 1] - muon_ts[index] < window)
+        if (index + 1 < muon_count && kept[index + 1] - kept[index] < window)
           pileup = 1;
 
-        record.muon_ts         = muon_ts[index];
+        record.muon_ts         = kept[index];
         record.hits_binned     = 0;
         record.hits_over_range = 0;
         if (pileup)
           record.outcome = EVENT_PILEUP;
-        else if (muon_ts[index] + ge > last_sample_ts)
+        else if (kept[index] + ge > last_sample_ts)
           record.outcome = EVENT_EOR;
         else
           record.outcome = EVENT_ACCEPTED;
@@ -353,14 +403,14 @@ package tdc_model_pkg;
           longint bin;
 
           t = positron_ts[channel][hit];
-          while (latest + 1 < muon_count && muon_ts[latest + 1] + gs <= t)
+          while (latest + 1 < muon_count && kept[latest + 1] + gs <= t)
             latest++;
           if (latest < 0)
             continue;
-          if (t >= muon_ts[latest] + ge)
+          if (t >= kept[latest] + ge)
             continue;
 
-          bin = (t - muon_ts[latest] - gs) >> bin_shift;
+          bin = (t - kept[latest] - gs) >> bin_shift;
           if (bin >= longint'(BINS)) begin
             bin_overflow = add_saturated(bin_overflow, 1);
             events[latest].hits_over_range++;
