@@ -1,7 +1,14 @@
 # =============================================================================
 # rewire.tcl
-# Metal-only patch that reconnects pins on the routed database
+# Metal-only patch that follows a plan on the routed database
 # =============================================================================
+
+# The plan in eco/ names every pin that changes. spare_plan takes spare cells
+# into use: each input leaves its own tie for a net, each output drives a net
+# of its own. rewire_plan moves pins of the released cells from one net to
+# another. No cell is added, removed, moved or resized, and only the nets
+# whose pins change are routed again. The equivalence checks prove the
+# result against the patched RTL; this stage checks the plan's form.
 
 set stage_input start
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -11,24 +18,15 @@ read_corner_spef start
 add_modes start
 report_corner_slack start
 
-# The plan names each pin to move with its net before and after, and the
-# point list of the netlist comparison says which pins changed function
+set spare_plan  {}
+set rewire_plan {}
 source $::env(REWIRE_PLAN)
-source $::env(PATCH_FILE)
 
 set max_fanout 8
 
 # -----------------------------------------------------------------------------
-# Tracing through buffers
+# Lookups
 # -----------------------------------------------------------------------------
-
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
-}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -39,62 +37,11 @@ proc net_driver {net} {
   return NULL
 }
 
-# The driving pin of a load behind every buffer and inverter, with the
-# number of inversions on the way
-proc source_of {iterm} {
-  set inversions 0
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return [list "[$net getName] (no driver)" $inversions]
-    }
-    set inst [$driver getInst]
-    if {[is_buffer $inst] || [is_inverter $inst]} {
-      if {[is_inverter $inst]} {
-        incr inversions
-      }
-      set net [[$inst findITerm A] getNet]
-      continue
-    }
-    return [list "[box_name $inst]/[[$driver getMTerm] getName]" [expr {$inversions % 2}]]
-  }
-  return [list "unconnected" 0]
-}
-
-# An instance by the name that synthesis gave it, without the suffix that it
-# adds to a register's name
-proc box_name {inst} {
-  return [regsub {\$_[A-Za-z0-9_]+_$} [plain_name [$inst getName]] {}]
-}
-
-proc pin_name {iterm} {
-  return "[box_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-}
-
-# Loads that are not buffers or inverters, behind the given nets
-proc end_loads {nets} {
+proc net_loads {net} {
   set loads {}
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst] || [is_inverter $inst]} {
-        set output [[$inst findITerm [expr {[is_buffer $inst] ? "X" : "Y"}]] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } else {
-        lappend loads $iterm
-      }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
   return $loads
@@ -103,7 +50,7 @@ proc end_loads {nets} {
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    flow_fail "the plan names net $name, which the database does not hold"
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
   }
   return $net
 }
@@ -120,84 +67,107 @@ proc find_pin {instance pin} {
   return $iterm
 }
 
-# -----------------------------------------------------------------------------
-# Pins that change function
-# -----------------------------------------------------------------------------
-
-# Every changed point of the comparison must be a clock gate's test enable
-# whose new logic is the scan enable: the AND of the test mode register and
-# the scan enable pad, with buffers only
-set scan_net    [scan_enable_net]
-set scan_driver [net_driver $scan_net]
-set scan_inputs [lsort [lmap pin {A B} {lindex [source_of [[$scan_driver getInst] findITerm $pin]] 0}]]
-puts "REWIRE: scan enable [pin_name $scan_driver] from [join $scan_inputs { and }]"
-
-set changed_pins [dict create]
-foreach entry $eco_patch {
-  lassign $entry box pin source gates
-  set cone_inputs {}
-  set cone_cells {}
-  foreach gate $gates {
-    lassign $gate master connections
-    lappend cone_cells $master
-    foreach {gate_pin reference} $connections {
-      if {[lindex $reference 0] eq "pin"} {
-        lappend cone_inputs "[lindex $reference 1]/[lindex $reference 2]"
-      }
-    }
-  }
-  set logic {}
-  foreach cell $cone_cells {
-    if {![string match sg13g2_buf_* $cell]} {
-      lappend logic $cell
-    }
-  }
-  if {$pin ne "SCE" || $logic ne "sg13g2_and2_1" || [lsort $cone_inputs] ne $scan_inputs} {
-    flow_fail "$box/$pin changes to $logic of [join $cone_inputs {, }], which is not the scan enable"
-  }
-  dict set changed_pins "$box/$pin" 1
-}
-puts "REWIRE: [dict size $changed_pins] test enables change to the scan enable"
-
-# -----------------------------------------------------------------------------
-# Sources before the change
-# -----------------------------------------------------------------------------
-
-set planned_nets {}
-foreach move $rewire_plan {
-  lassign $move instance pin before after
-  lappend planned_nets [find_net $before] [find_net $after]
-}
-set planned_nets [lsort -unique $planned_nets]
-
-# Every load behind a net of the plan, before and after, keeps its source
-# unless it is a changed test enable, which must come from the scan enable
-proc trees_of {nets} {
-  set roots {}
-  foreach net $nets {
-    set driver [net_driver $net]
-    while {$driver ne "NULL" && ([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
-      set upper [net_driver [[[$driver getInst] findITerm A] getNet]]
-      if {$upper eq "NULL"} {
-        break
-      }
-      set driver $upper
-    }
-    if {$driver ne "NULL"} {
-      lappend roots [$driver getNet]
-    }
-  }
-  return [lsort -unique $roots]
+proc pin_name {iterm} {
+  return "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
-set sources_before [dict create]
-foreach iterm [end_loads [trees_of $planned_nets]] {
-  dict set sources_before [pin_name $iterm] [source_of $iterm]
+proc is_tie {inst} {
+  return [string match sg13g2_tie* [[$inst getMaster] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# The database before the patch
+# -----------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus]]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
 }
 
 set nets_before [dict create]
-foreach net $planned_nets {
-  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# The plan's form
+# -----------------------------------------------------------------------------
+
+# A spare is a cell of the spare clusters. Each pin appears once. An input
+# must be alone on its own tie, an output open, before the patch. A new net
+# is made for a name that the database does not hold, and it must be driven
+# by a spare output of the plan.
+set failures {}
+set planned_pins [dict create]
+set new_nets [dict create]
+foreach entry $spare_plan {
+  lassign $entry instance pin net_name
+  if {![string match "${spare_prefix}_*" $instance]} {
+    lappend failures "$instance is not a spare cell"
+    continue
+  }
+  set iterm [find_pin $instance $pin]
+  if {[dict exists $planned_pins "$instance/$pin"]} {
+    lappend failures "$instance/$pin is planned twice"
+  }
+  dict set planned_pins "$instance/$pin" $net_name
+  set net [$iterm getNet]
+  if {[$iterm isOutputSignal]} {
+    if {$net ne "NULL"} {
+      lappend failures "$instance/$pin already drives [$net getName]"
+    }
+    if {[find_net $net_name] ne "NULL"} {
+      lappend failures "$instance/$pin would drive $net_name, which has a driver"
+    }
+    if {[dict exists $new_nets $net_name]} {
+      lappend failures "$net_name is driven twice"
+    }
+    dict set new_nets $net_name "$instance/$pin"
+  } elseif {$pin eq "CLK"} {
+    lappend failures "$instance/CLK stays on its clock tree leaf"
+  } else {
+    set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$driver eq "NULL" || ![is_tie [$driver getInst]] || [llength [net_loads $net]] != 1} {
+      lappend failures "$instance/$pin is not alone on a tie"
+    }
+  }
+}
+foreach entry $spare_plan {
+  lassign $entry instance pin net_name
+  if {![[find_pin $instance $pin] isOutputSignal] && [find_net $net_name] eq "NULL" \
+      && ![dict exists $new_nets $net_name]} {
+    lappend failures "$instance/$pin takes $net_name, which nothing drives"
+  }
+}
+foreach move $rewire_plan {
+  lassign $move instance pin before after
+  set iterm [find_pin $instance $pin]
+  if {[string match "${spare_prefix}_*" $instance]} {
+    lappend failures "$instance belongs in the spare plan"
+  }
+  if {[$iterm getNet] eq "NULL" || [plain_name [[$iterm getNet] getName]] ne $before} {
+    lappend failures "$instance/$pin is not on $before as planned"
+  }
+  if {[find_net $after] eq "NULL" && ![dict exists $new_nets $after]} {
+    lappend failures "$instance/$pin moves to $after, which nothing drives"
+  }
+}
+foreach failure $failures {
+  puts "REWIRE: $failure"
+}
+if {[llength $failures] > 0} {
+  flow_fail "the plan does not fit the database"
 }
 
 # -----------------------------------------------------------------------------
@@ -206,90 +176,129 @@ foreach net $planned_nets {
 
 global_route -start_incremental
 
-# The scan enable tree is dont_touch, so that repair leaves it alone. Its
-# nets and cells are opened for the reconnection and closed again.
+# Spare cells, tie nets and some released nets are dont_touch, which refuses
+# connections. The flags are cleared on what the plan touches, and set again
+# on the nets and cells that had them.
+set locked {}
+proc open_object {object} {
+  if {[$object isDoNotTouch]} {
+    lappend ::locked $object
+    $object setDoNotTouch 0
+  }
+}
+
+proc plan_net {name} {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    puts "REWIRE: new net $name"
+  }
+  open_object $net
+  return $net
+}
+
+set touched [dict create]
+set freed_ties {}
+foreach entry $spare_plan {
+  lassign $entry instance pin net_name
+  set iterm [find_pin $instance $pin]
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+  if {![$iterm isOutputSignal]} {
+    set tie_net [$iterm getNet]
+    open_object $tie_net
+    $iterm disconnect
+    lappend freed_ties $tie_net
+  }
+  set net [plan_net $net_name]
+  $iterm connect $net
+  dict set touched [$net getName] 1
+  puts "REWIRE: spare $instance/$pin on $net_name"
+}
+
 foreach move $rewire_plan {
   lassign $move instance pin before after
   set iterm [find_pin $instance $pin]
-  if {[[$iterm getNet] getName] ne $before} {
-    flow_fail "$instance/$pin is on [[$iterm getNet] getName], not on $before as planned"
-  }
-  set locked {}
-  foreach object [list [$iterm getInst] [find_net $before] [find_net $after]] {
-    if {[$object isDoNotTouch]} {
-      lappend locked $object
-      $object setDoNotTouch 0
-    }
-  }
+  set old_net [$iterm getNet]
+  open_object $old_net
+  open_object [$iterm getInst]
   $iterm disconnect
-  $iterm connect [find_net $after]
-  foreach object $locked {
-    $object setDoNotTouch 1
-  }
+  set net [plan_net $after]
+  $iterm connect $net
+  dict set touched [$old_net getName] 1
+  dict set touched [$net getName] 1
   puts "REWIRE: $instance/$pin from $before to $after"
 }
 
+# A tie whose input has gone keeps its place and its net, which then has no
+# load and no wire
+foreach tie_net $freed_ties {
+  if {[$tie_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$tie_net getWire]
+  }
+}
+puts "REWIRE: [llength $freed_ties] ties left without a load"
+
+foreach object $locked {
+  $object setDoNotTouch 1
+}
+
 # -----------------------------------------------------------------------------
-# Sources after the change
+# Form after the change
 # -----------------------------------------------------------------------------
 
-set failures {}
-set sources_after [dict create]
-foreach iterm [end_loads [trees_of $planned_nets]] {
-  dict set sources_after [pin_name $iterm] [source_of $iterm]
-}
-set scan_source [list [pin_name $scan_driver] 0]
-
-dict for {name source} $sources_before {
-  if {![dict exists $sources_after $name]} {
-    lappend failures "$name lost its source"
-  }
-}
-set moved 0
-dict for {name source} $sources_after {
-  if {[dict exists $changed_pins $name]} {
-    if {$source ne $scan_source} {
-      lappend failures "$name is driven from $source, not from the scan enable"
-    }
-    incr moved
-  } elseif {![dict exists $sources_before $name]} {
-    lappend failures "$name joined a changed tree"
-  } elseif {[dict get $sources_before $name] ne $source} {
-    lappend failures "$name changed from [dict get $sources_before $name] to $source"
-  }
-}
-
-# Every changed test enable, anywhere in the design, must now be reached
-dict for {name unused} $changed_pins {
-  lassign [split $name /] instance pin
-  set source [source_of [find_pin $instance $pin]]
-  if {$source ne $scan_source} {
-    lappend failures "$name is driven from $source, not from the scan enable"
-  }
-}
-
-foreach net $planned_nets {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
+# Every net of the plan has one driver and at least one load, no more than
+# max_fanout new loads, and every input of a used spare is on a net of the
+# plan or still on its own tie
+dict for {name unused} $touched {
+  set net [find_net $name]
+  set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? 1 : [continue]}}]]
+  set loads [llength [net_loads $net]]
+  if {$drivers != 1} {
+    lappend failures "$name has $drivers drivers"
   }
   if {$loads == 0} {
-    lappend failures "[$net getName] is left without a load"
-  } elseif {$loads > $max_fanout} {
-    lappend failures "[$net getName] drives $loads loads, more than $max_fanout"
+    lappend failures "$name is left without a load"
   }
+  if {[dict exists $new_nets $name] && $loads > $max_fanout} {
+    lappend failures "$name drives $loads loads, more than $max_fanout"
+  }
+}
+set used_spares [lsort -unique [lmap entry $spare_plan {lindex $entry 0}]]
+foreach instance $used_spares {
+  foreach iterm [[find_instance $instance] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name "$instance/[[$iterm getMTerm] getName]"
+    if {[dict exists $planned_pins $name] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [net_driver $net] eq "NULL" || ![is_tie [[net_driver $net] getInst]]} {
+      lappend failures "$name is neither planned nor on its tie"
+    }
+  }
+}
+
+# No cell was added, removed, moved or resized
+set cells_after [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_after [$inst getName] [cell_state $inst]
+}
+if {$cells_after ne $cells_before} {
+  lappend failures "the cells differ from those of the start database"
 }
 
 foreach failure $failures {
   puts "REWIRE: $failure"
 }
 if {[llength $failures] > 0} {
-  flow_fail "the reconnection does not do what the netlist comparison asks"
+  flow_fail "the patched netlist does not keep the plan's form"
 }
-puts "REWIRE: $moved test enables on the scan enable behind the changed nets,\
-  every other load keeps its source"
+puts "REWIRE: [llength $used_spares] spare cells in use, [llength $rewire_plan] pins of released cells moved"
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -299,15 +308,69 @@ puts "REWIRE: $moved test enables on the scan enable behind the changed nets,\
 # routed net is marked special while the router works, so that its wires
 # stay as they are.
 set rerouted {}
-foreach net $planned_nets {
-  set pins [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
-  if {$pins ne [dict get $nets_before [$net getName]]} {
-    lappend rerouted [$net getName]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    lappend rerouted $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
+
+# A spare output was open when the layout was routed, so wires of other nets
+# may cover it on the lower layers and leave the router no access to it.
+# Those nets are routed again as well. A clock net there stops the stage.
+set opened_pins {}
+foreach entry $spare_plan {
+  lassign $entry instance pin
+  if {[[find_pin $instance $pin] isOutputSignal]} {
+    lappend opened_pins [find_pin $instance $pin]
+  }
+}
+set access_layers {Metal1 Via1 Metal2}
+set margin [to_dbu 0.3]
+set boxes {}
+foreach iterm $opened_pins {
+  set box [$iterm getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set cleared {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $rerouted [$net getName]] >= 0} {
+    continue
+  }
+  set covers 0
+  $iterator begin [$net getWire]
+  while {!$covers && [$iterator next $shape]} {
+    if {[$shape getTechLayer] eq "NULL" || [lsearch -exact $access_layers [[$shape getTechLayer] getName]] < 0} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+        set covers 1
+        break
+      }
+    }
+  }
+  if {$covers} {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+      flow_fail "clock net [$net getName] covers a spare output"
+    }
+    lappend cleared [$net getName]
+    lappend rerouted [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "REWIRE: [llength $cleared] nets over spare outputs routed again: [join [lsort $cleared] {, }]"
 puts "REWIRE: [llength $rerouted] nets to route: [join [lsort $rerouted] {, }]"
 
 global_route -end_incremental
@@ -329,7 +392,8 @@ foreach net $held {
 }
 
 foreach name $rerouted {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [find_net $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     flow_fail "$name was not routed"
   }
 }
@@ -353,21 +417,33 @@ extract_corners rewire
 report_corner_slack rewire
 report_gating_slack rewire
 
-# Setup and hold at the test enables, in each scene that times them
-set test_enables {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
-  lappend test_enables [get_pins [get_full_name $gate]/SCE]
+# The new paths: setup and hold at the spare flip-flops and at the moved
+# pins' cells, in each scene
+set ends {}
+foreach instance $used_spares {
+  if {[string match sg13g2_dfr* [[[find_instance $instance] getMaster] getName]]} {
+    lappend ends [get_pins [plain_name $instance]/D]
+  }
+}
+set through {}
+foreach move $rewire_plan {
+  lappend through [get_pins [plain_name [lindex $move 0]]/[lindex $move 1]]
 }
 foreach scene [sta::scenes] {
-  set line [format "REWIRE: test enable %-18s" [$scene name]]
+  set line [format "REWIRE: new paths %-18s" [$scene name]]
   foreach {check side} {setup max hold min} {
-    set ends [find_timing_paths -to $test_enables -path_delay $side -scenes [$scene name] \
-      -group_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} {
-      append line [format "  %s %7s" $check "-"]
-    } else {
-      append line [format "  %s %7.3f" $check [get_property [lindex $ends 0] slack]]
+    set worst {}
+    foreach group [list [list -to $ends] [list -through $through]] {
+      set paths [find_timing_paths {*}$group -path_delay $side -scenes [$scene name] \
+        -group_path_count 1 -sort_by_slack]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
     }
+    append line [format "  %s %7s" $check [expr {$worst eq "" ? "-" : [format %.3f $worst]}]]
   }
   puts "$line ns"
 }
