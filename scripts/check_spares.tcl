@@ -3,7 +3,8 @@
 # Spare cell clusters against the spare settings
 # =============================================================================
 
-# Run in openroad with CHECK_DEF naming a placed or final DEF
+# Run in openroad with CHECK_DEF naming a placed or final DEF, and with
+# SPARES_PLAN naming the plan of a metal fix once spare cells are in use
 
 # -----------------------------------------------------------------------------
 # Results
@@ -52,6 +53,19 @@ proc faults {list} {
 if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
   result "input CHECK_DEF" 0 "no readable file"
   verdict
+}
+
+# The plan is read in an interpreter of its own, so that its variables
+# cannot replace the settings or the check's own
+set plan_file [expr {[info exists ::env(SPARES_PLAN)] ? $::env(SPARES_PLAN) : ""}]
+set spare_plan {}
+if {$plan_file ne ""} {
+  set reader [interp create]
+  if {[catch {$reader eval [list source $plan_file]; $reader eval {set spare_plan}} spare_plan]} {
+    result "input SPARES_PLAN" 0 "$plan_file gives no spare_plan ($spare_plan)"
+    verdict
+  }
+  interp delete $reader
 }
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
@@ -300,6 +314,42 @@ if {[dict size $centres] == 0} {
 result "spare coverage" [expr {$sample_count > 0 && [dict size $centres] > 0 && $worst <= $pitch}] $coverage_text
 
 # -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+
+# Each pin that the plan takes into use, with the net that it must be on
+set spare_insts [dict create]
+dict for {cluster members} $found {
+  dict for {member inst} $members {
+    dict set spare_insts ${cluster}_$member $inst
+  }
+}
+set planned [dict create]
+set plan_faults {}
+foreach entry $spare_plan {
+  if {[llength $entry] != 3} {
+    lappend plan_faults "entry {$entry} is not an instance, pin and net"
+    continue
+  }
+  lassign $entry instance pin net_name
+  if {![dict exists $spare_insts $instance]} {
+    lappend plan_faults "$instance is no spare cell of the layout"
+  } elseif {[string match *_tie $instance]} {
+    lappend plan_faults "$instance is a tie"
+  } elseif {[[dict get $spare_insts $instance] findITerm $pin] eq "NULL"} {
+    lappend plan_faults "$instance has no pin $pin"
+  } elseif {$pin eq "CLK"} {
+    lappend plan_faults "$instance/CLK must stay on its clock tree leaf"
+  } elseif {[dict exists $planned $instance/$pin]} {
+    lappend plan_faults "$instance/$pin is planned twice"
+  } else {
+    dict set planned $instance/$pin $net_name
+  }
+}
+set plan_cells [lsort -unique [lmap key [dict keys $planned] {lindex [split $key /] 0}]]
+set unplanned [expr {$plan_file eq "" ? "" : " (not in the plan)"}]
+
+# -----------------------------------------------------------------------------
 # Connections
 # -----------------------------------------------------------------------------
 
@@ -347,13 +397,14 @@ proc clock_path_fault {net} {
 }
 
 # Nets of the scan chains and the scan enable tree carry SCD or SCE pins
-proc scan_net {net} {
+proc scan_pins {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {SCD SCE}} {
-      return 1
+      lappend pins [[$iterm getMTerm] getName]
     }
   }
-  return 0
+  return [lsort -unique $pins]
 }
 
 set tie_faults    {}
@@ -361,8 +412,11 @@ set clock_faults  {}
 set output_faults {}
 set scan_faults   {}
 set tied 0
+set opened 0
 set clocked 0
 set outputs 0
+set checked [dict create]
+set in_use [dict create]
 dict for {cluster members} $found {
   dict for {member inst} $members {
     set name ${cluster}_$member
@@ -377,24 +431,59 @@ dict for {cluster members} $found {
       if {[$iterm getSigType] ne "SIGNAL"} {
         continue
       }
-      if {$net ne "NULL" && $pin ne "CLK" && [scan_net $net]} {
-        lappend scan_faults "$name/$pin is on scan net [plain_name [$net getName]]"
+      set is_planned [dict exists $planned $name/$pin]
+      if {$is_planned} {
+        set target [dict get $planned $name/$pin]
+        dict set checked $name/$pin 1
+        dict set in_use $name 1
+      }
+
+      # A planned input may load a register output that also feeds the next
+      # scan data input, since that leaves the chain as it is
+      if {$net ne "NULL" && $pin ne "CLK"} {
+        set scan [scan_pins $net]
+        if {"SCE" in $scan || ([llength $scan] > 0 && !($is_planned && [$iterm isInputSignal]))} {
+          lappend scan_faults "$name/$pin is on scan net [plain_name [$net getName]]"
+        }
       }
 
       if {[$iterm isOutputSignal]} {
-        # A tie drives exactly its own pin, and a cell output drives nothing
         set loads [expr {$net eq "NULL" ? {} : [loads_of $net]}]
         set ports [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]]}]
+        set names [lmap load $loads {expr {"[plain_name [[$load getInst] getName]]/[[$load getMTerm] getName]"}}]
+        set driven [expr {[llength $names] ? [join $names {, }] : {nothing}}]
+
+        # A tie drives exactly its own pin, or nothing once the plan takes
+        # that pin into use
         if {[lindex $entry 1] ne ""} {
-          set held [lindex $entry 1]/[lindex $entry 2]
-          set names [lmap load $loads {expr {"[plain_name [[$load getInst] getName]]/[[$load getMTerm] getName]"}}]
-          if {$names ne [list ${cluster}_$held] || $ports > 0} {
-            lappend tie_faults "$name drives [expr {[llength $names] ? [join $names {, }] : {nothing}}]"
+          set held ${cluster}_[lindex $entry 1]/[lindex $entry 2]
+          if {[dict exists $planned $held]} {
+            incr opened
+            dict set in_use $name 1
+            if {[llength $names] > 0 || $ports > 0} {
+              lappend tie_faults "$name drives $driven, though $held is planned"
+            }
+          } elseif {$names ne [list $held] || $ports > 0} {
+            lappend tie_faults "$name drives $driven"
+            dict set in_use $name 1
+          }
+          continue
+        }
+
+        # A planned output drives its own net, every other output nothing
+        if {$is_planned} {
+          if {$net eq "NULL" || [plain_name [$net getName]] ne $target} {
+            lappend plan_faults "$name/$pin drives [expr {$net eq "NULL" ? "no net" : [plain_name [$net getName]]}], not $target"
+          } elseif {[llength $names] == 0 && $ports == 0} {
+            lappend plan_faults "$name/$pin drives $target, which has no load"
+          } elseif {[llength [drivers_of $net]] != 1} {
+            lappend plan_faults "$name/$pin drives $target with [llength [drivers_of $net]] drivers"
           }
         } else {
           incr outputs
           if {[llength $loads] > 0 || $ports > 0} {
-            lappend output_faults "$name/$pin drives [llength $loads] pins and $ports ports"
+            lappend output_faults "$name/$pin drives [llength $loads] pins and $ports ports$unplanned"
+            dict set in_use $name 1
           }
         }
         continue
@@ -409,31 +498,59 @@ dict for {cluster members} $found {
         continue
       }
 
+      # A planned input is on its planned net, which has one driver
+      if {$is_planned} {
+        if {$net eq "NULL" || [plain_name [$net getName]] ne $target} {
+          lappend plan_faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [plain_name [$net getName]]}], not $target"
+        } elseif {[llength [drivers_of $net]] != 1} {
+          lappend plan_faults "$name/$pin is on $target with [llength [drivers_of $net]] drivers"
+        }
+        continue
+      }
+
       # Every other input hangs alone on the output of its own tie
       incr tied
       set wanted [expr {$pin in $spare_high_pins ? $spare_tie_high : $spare_tie_low}]
       if {$net eq "NULL"} {
-        lappend tie_faults "$name/$pin is on no net"
+        lappend tie_faults "$name/$pin is on no net$unplanned"
+        dict set in_use $name 1
         continue
       }
       set drivers [drivers_of $net]
       set loads [loads_of $net]
       set tie_name ${name}_${pin}_tie
+      set fault ""
       if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
-        lappend tie_faults "$name/$pin is on [plain_name [$net getName]] with [llength $drivers] drivers and [llength [$net getBTerms]] ports"
+        set fault "is on [plain_name [$net getName]] with [llength $drivers] drivers and [llength [$net getBTerms]] ports"
       } elseif {[[[[lindex $drivers 0] getInst] getMaster] getName] ne $wanted} {
-        lappend tie_faults "$name/$pin is driven by [plain_name [[[lindex $drivers 0] getInst] getName]], not a $wanted"
+        set fault "is driven by [plain_name [[[lindex $drivers 0] getInst] getName]], not a $wanted"
       } elseif {[plain_name [[[lindex $drivers 0] getInst] getName]] ne $tie_name} {
-        lappend tie_faults "$name/$pin is tied by [plain_name [[[lindex $drivers 0] getInst] getName]], not its own tie"
+        set fault "is tied by [plain_name [[[lindex $drivers 0] getInst] getName]], not its own tie"
       } elseif {[llength $loads] != 1} {
-        lappend tie_faults "$name/$pin shares its tie with [expr {[llength $loads] - 1}] other pins"
+        set fault "shares its tie with [expr {[llength $loads] - 1}] other pins"
+      }
+      if {$fault ne ""} {
+        lappend tie_faults "$name/$pin $fault$unplanned"
+        dict set in_use $name 1
       }
     }
   }
 }
 
+dict for {key net_name} $planned {
+  if {![dict exists $checked $key]} {
+    lappend plan_faults "$key is no signal pin"
+  }
+}
+
+if {$plan_file ne ""} {
+  result "spare plan" [expr {[llength $plan_faults] == 0}] \
+    [expr {[llength $plan_faults] ? [faults $plan_faults] : \
+      "[dict size $planned] pins of [llength $plan_cells] spare cells on their planned nets"}]
+}
 result "spare ties" [expr {[llength $tie_faults] == 0 && $tied > 0}] \
-  [expr {[llength $tie_faults] ? [faults $tie_faults] : "$tied inputs each on its own tie"}]
+  [expr {[llength $tie_faults] ? [faults $tie_faults] : \
+    "$tied inputs each on its own tie[expr {$opened ? ", $opened ties of planned inputs open" : ""}]"}]
 result "spare clocks" [expr {[llength $clock_faults] == 0 && $clocked > 0}] \
   [expr {[llength $clock_faults] ? [faults $clock_faults] : "$clocked flip-flop clock pins below $spare_clock_port"}]
 result "spare outputs" [expr {[llength $output_faults] == 0 && $outputs > 0}] \
@@ -442,24 +559,81 @@ result "spare scan" [expr {[llength $scan_faults] == 0}] \
   [expr {[llength $scan_faults] ? [faults $scan_faults] : "no scan cell, no pin on a scan chain or scan enable net"}]
 
 # -----------------------------------------------------------------------------
-# Counts by kind
+# Spares used and left
 # -----------------------------------------------------------------------------
 
-puts [format "%-16s %9s %9s %6s" cell "a cluster" expected found]
+# A cell is used once any of its pins is off its tie or drives a load, and a
+# tie once the pin that it held is taken into use
+set kinds {}
+foreach {master_name count} $spare_cells {
+  lappend kinds [regsub {^sg13g2_(.*)_[0-9]+$} $master_name {\1}]
+}
+set kind_width [lmap kind $kinds {expr {max(5, [string length $kind] + 2)}}]
+
+set used_clusters 0
+set logic_total 0
+set logic_used 0
+set header [format "INFO   %-16s" cluster]
+foreach kind $kinds width $kind_width {
+  append header [format " %*s" $width $kind]
+}
+puts "INFO spares in use by cluster, cells used and ties open of each kind"
+puts "$header [format %9s ties]"
+dict for {cluster members} $found {
+  set line [format "INFO   %-16s" $cluster]
+  set cluster_used 0
+  foreach kind $kinds width $kind_width {
+    set used 0
+    set count 0
+    dict for {member inst} $members {
+      if {[regexp "^${kind}_\[0-9\]+\$" $member]} {
+        incr count
+        incr used [dict exists $in_use ${cluster}_$member]
+      }
+    }
+    incr cluster_used $used
+    incr logic_used $used
+    incr logic_total $count
+    append line [format " %*s" $width $used/$count]
+  }
+  set ties_open 0
+  set ties 0
+  dict for {member inst} $members {
+    if {[string match *_tie $member]} {
+      incr ties
+      incr ties_open [dict exists $in_use ${cluster}_$member]
+    }
+  }
+  if {$cluster_used > 0 || $ties_open > 0} {
+    incr used_clusters
+    puts "$line [format %9s $ties_open/$ties]"
+  }
+}
+puts "INFO   $logic_used of $logic_total logic cells used, [expr {$logic_total - $logic_used}] left,\
+  in $used_clusters of [dict size $found] clusters"
+
+puts "INFO spares by kind"
+puts [format "INFO   %-16s %9s %9s %6s %6s %6s" cell "a cluster" expected found used left]
 set by_kind [dict create]
-set counted [dict create]
 dict for {member entry} $expected {
   dict incr by_kind [lindex $entry 0]
 }
+set counted [dict create]
+set used_by_kind [dict create]
 dict for {cluster members} $found {
   dict for {member inst} $members {
-    dict incr counted [[$inst getMaster] getName]
+    set master_name [[$inst getMaster] getName]
+    dict incr counted $master_name
+    dict incr used_by_kind $master_name [dict exists $in_use ${cluster}_$member]
   }
 }
 dict for {master_name count} $by_kind {
   set seen [expr {[dict exists $counted $master_name] ? [dict get $counted $master_name] : 0}]
-  puts [format "%-16s %9d %9d %6d" $master_name $count [expr {$count * [dict size $found]}] $seen]
+  set used [expr {[dict exists $used_by_kind $master_name] ? [dict get $used_by_kind $master_name] : 0}]
+  puts [format "INFO   %-16s %9d %9d %6d %6d %6d" $master_name $count \
+    [expr {$count * [dict size $found]}] $seen $used [expr {$seen - $used}]]
 }
+
 puts "INFO dont_touch: a DEF does not hold it, so it is not checked here"
 
 verdict
