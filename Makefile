@@ -7,7 +7,9 @@ TOP             := aberdovey
 SORT_FIFO_DEPTH ?= 4
 BUILD           := build
 STAMPS          ?= $(BUILD)/stamps
-SIGNOFF_CONFIG  := signoff/aberdovey_150.toml
+# The sign-off of the layout built here, release 3.0's. A patch in eco/
+# brings the release's own configuration (ECO_CONFIG below).
+SIGNOFF_CONFIG  := signoff/aberdovey_150_base.toml
 SIGNOFF         := signoff run $(SIGNOFF_CONFIG) -j 4
 PYTHON          ?= python3
 
@@ -15,6 +17,22 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 
 # The core period of the grade, as the sign-off command gives it to the bench
 CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# A functional change to a released layout goes as patches and a plan in
+# eco/ (see Functional patch below). The RTL and bench checks then read the
+# patched copies in the build folder.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PLAN    := $(wildcard eco/*.tcl)
+
+ifneq ($(ECO_PATCHES)$(ECO_PLAN),)
+DESIGN_SOURCES := eco-sources
+DESIGN_JSON    := $(BUILD)/eco/design.json
+GRADE_120_VARS := -D bench_dir=$(BUILD)/eco/tb
+else
+DESIGN_SOURCES :=
+DESIGN_JSON    := design.json
+GRADE_120_VARS :=
+endif
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -92,12 +110,12 @@ bench:
 # and coverage checks need every run to pass.
 GRADE_120 := $(BUILD)/grade-120
 
-design-120:
+design-120: $(DESIGN_SOURCES)
 	mkdir -p $(GRADE_120)
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["clocks"][0].update(period_ns=8.333, target_ns=8.333); json.dump(d, sys.stdout, indent=2)' \
-	    > $(GRADE_120)/design.json
-	signoff run signoff/aberdovey.toml --only lock,design,bench,mutants,coverage -j 4 --out $(GRADE_120)/signoff
+	    $(DESIGN_JSON) > $(GRADE_120)/design.json
+	signoff run signoff/aberdovey.toml $(GRADE_120_VARS) --only lock,design,bench,mutants,coverage -j 4 --out $(GRADE_120)/signoff
 
 # -----------------------------------------------------------------------------
 # Histogram rate
@@ -314,13 +332,15 @@ scan-enable-check:
 # Spare clusters of the final DEF: every input tied, no output used, none in
 # a chain, and the rows within one pitch of a cluster. SPARES_ITEM=ties, for
 # example, keeps that item alone.
+SPARES_CHECK_DIR ?= $(BUILD)/spares-check
+
 spares-check:
-	@mkdir -p $(BUILD)/spares-check
-	@CHECK_DEF=$(FLOW_OUT)/final.def SPARES_ITEM="$(SPARES_ITEM)" $(VIEWER) scripts/check_spares.tcl \
-	    > $(BUILD)/spares-check/check.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|SKIP|INFO|CHECK)' $(BUILD)/spares-check/check.log; \
-	    test $$status -eq 0 && grep -q '^CHECK PASSED' $(BUILD)/spares-check/check.log \
-	    || { echo "spares-check failed: $(BUILD)/spares-check/check.log"; exit 1; }
+	@mkdir -p $(SPARES_CHECK_DIR)
+	@CHECK_DEF=$(FLOW_OUT)/final.def SPARES_ITEM="$(SPARES_ITEM)" SPARES_PLAN="$(SPARES_PLAN)" \
+	    $(VIEWER) scripts/check_spares.tcl > $(SPARES_CHECK_DIR)/check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|SKIP|INFO|CHECK)' $(SPARES_CHECK_DIR)/check.log; \
+	    test $$status -eq 0 && grep -q '^CHECK PASSED' $(SPARES_CHECK_DIR)/check.log \
+	    || { echo "spares-check failed: $(SPARES_CHECK_DIR)/check.log"; exit 1; }
 
 # Every BIST run of the chip bench on the final netlist: each macro faulted
 # in turn, rst_n in every March element, the TAP reset, power-up with clk
@@ -398,7 +418,7 @@ power-report: route
 # committed in 7c23d8b, and release 2.1 had passed the same check against
 # release 1.1's ungated RTL (commit b1761d9). The reference is taken from its
 # commit, with every module renamed, so that both designs elaborate together.
-GATING_REFERENCE := 7c23d8b
+GATING_REFERENCE ?= 7c23d8b
 LOCKSTEP         := $(BUILD)/lockstep
 LOCKSTEP_RUNS    := workload:+test=workload basic:+test=basic gates:+test=gates drain:+test=drain \
                     clear_busy:+test=clear_busy reset_core:+test=reset_core $(GATE_RUNS)
@@ -465,8 +485,6 @@ signoff-base: gds signoff-views
 # such changes, and a patch brings its own sign-off configuration, with a
 # [frozen] table against the release that it changes and goals of its own.
 ECO_DIR        := $(BUILD)/eco
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
-ECO_PLAN       := $(wildcard eco/*.tcl)
 ECO_TREE       := $(ECO_DIR)/tree
 ECO_RTL_FILES  := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
@@ -475,7 +493,7 @@ ECO_PATCH_FILE := $(ECO_DIR)/patch.tcl
 ECO_FLOW       := $(ECO_DIR)/flow
 ECO_FINAL      := $(ECO_FLOW)/final.v
 ECO_LISTS      := $(ECO_DIR)/lists
-ECO_CONFIG     := signoff/aberdovey_eco.toml
+ECO_CONFIG     := signoff/aberdovey_150.toml
 ECO_SIGNOFF    := signoff run $(ECO_CONFIG) -j 4
 ECO_SOURCES    := $(sort $(wildcard rtl/*.sv) $(shell find tb tests -type f -name '*.sv*' -o -type f -name '*.f'))
 ECO_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -521,12 +539,17 @@ ECO_START      := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final_
 ECO_OUTPUTS    := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
                   $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef
 
-# A patch in metal alone comes with a plan in eco/ that names each pin to
-# reconnect. The rewire stage then follows the plan and adds no cell.
+# A patch in metal alone comes with a plan in eco/ that names each spare
+# cell and pin to connect. The rewire stage then follows the plan and adds
+# no cell, and the register cones of the two netlists are not compared,
+# since the patched RTL's new registers lie in spare flip-flops; the
+# equivalence checks prove the result against the patched RTL instead.
 ECO_STAGE      := $(if $(ECO_PLAN),flow/rewire.tcl,flow/patch.tcl)
+ECO_INPUT      := $(if $(ECO_PLAN),eco-synth,eco-cones)
+ECO_STEP_FILES := $(if $(ECO_PLAN),$(ECO_PLAN),$(ECO_PATCH_FILE))
 
-eco-layout: route eco-cones
-	$(call stage,eco-layout,$(STAMPS)/eco-layout.sha,$(ECO_START) $(ECO_PATCH_FILE) $(ECO_PLAN) $(FLOW_FILES) $(ECO_FLOW_FILES) $(PNR_HOOK),$(ECO_OUTPUTS),)
+eco-layout: route $(ECO_INPUT)
+	$(call stage,eco-layout,$(STAMPS)/eco-layout.sha,$(ECO_START) $(ECO_STEP_FILES) $(FLOW_FILES) $(ECO_FLOW_FILES) $(PNR_HOOK),$(ECO_OUTPUTS),)
 
 eco-layout-run:
 	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)
@@ -537,7 +560,7 @@ eco-layout-run:
 	@sha256sum $(SYNTH_NETLIST) $(FLOW_OUT)/final.def | sed 's/^/BASE: /'
 	@echo "flow: patch ($(ECO_STAGE))"
 	@FLOW_OUT=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC=$(SYNTH_SDC) FLOW_MODES=$(FLOW_MODE_DIR) \
-	    FLOW_HOOK=$(PNR_HOOK) PATCH_FILE=$(ECO_PATCH_FILE) REWIRE_PLAN=$(ECO_PLAN) \
+	    FLOW_HOOK=$(PNR_HOOK) PATCH_FILE=$(if $(ECO_PLAN),,$(ECO_PATCH_FILE)) REWIRE_PLAN=$(ECO_PLAN) \
 	    $(PNR) $(ECO_STAGE) > $(ECO_FLOW)/patch.log 2>&1 \
 	    || { tail -30 $(ECO_FLOW)/patch.log; exit 1; }
 	@grep -E '^(PATCH|REWIRE|START): ' $(ECO_FLOW)/patch.log
@@ -583,7 +606,8 @@ eco-scan-enable-check: eco-sources
 
 # The patched RTL beside the reference RTL
 eco-lockstep: eco-sources
-	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL="$(ECO_RTL_FILES)" LOCKSTEP=$(ECO_DIR)/lockstep
+	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL="$(ECO_RTL_FILES)" LOCKSTEP=$(ECO_DIR)/lockstep \
+	    GATING_REFERENCE=$(ECO_REFERENCE)
 
 # Every mask of the patched GDS against the released one's, for a patch in metal
 # alone, and the same comparison with no prerequisites, for copies such as a
@@ -601,6 +625,40 @@ eco-mbist-check-final: $(foreach run,$(GATE_RUNS),eco-gate-$(firstword $(subst :
 eco-gate-%: eco-layout
 	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/$*.log,$(call gate_plusargs,$*),$(ECO_LISTS)/chip_bench.f)
 
+# The spare check with the plan: the spares that it names are in use, every
+# other spare input stays on its tie
+eco-spares-check:
+	$(MAKE) --no-print-directory spares-check FLOW_OUT=$(ECO_FLOW) SPARES_PLAN=$(abspath $(ECO_PLAN)) \
+	    SPARES_CHECK_DIR=$(ECO_DIR)/spares-check
+
+# The histogram rate benches on the patched RTL
+eco-rate: eco-sources
+	$(MAKE) --no-print-directory rate RATE_RTL="$(ECO_RTL_FILES)" RATE=$(ECO_DIR)/rate
+
+# The lockstep reference is release 3.0's RTL, from its release commit
+ECO_REFERENCE := 3964073
+
+# The dropped-muon bench on the patched RTL and final netlist, and on
+# release 3.0's RTL, where it must fail on an accepted event beside a
+# dropped muon
+DROP     := $(ECO_DIR)/drop
+DROP_BAD := has dropped muon .* within W
+
+drop-bench: eco-sources
+	$(MAKE) --no-print-directory drop-run DROP_SOURCES="$(ECO_RTL_FILES)" DROP_LOG=$(DROP)/rtl.log
+
+drop-bench-final: eco-layout
+	$(MAKE) --no-print-directory drop-run DROP_SOURCES=$(ECO_FINAL) DROP_LOG=$(DROP)/final.log
+
+drop-bench-base:
+	@if $(MAKE) --no-print-directory drop-run DROP_SOURCES="$(RTL_FILES)" DROP_LOG=$(DROP)/base.log; then \
+	    echo "drop-bench-base: the bench passed on release 3.0's RTL"; exit 1; fi
+	@grep -m 1 "$(DROP_BAD)" $(DROP)/base.log \
+	    || { echo "drop-bench-base: no '$(DROP_BAD)' line in $(DROP)/base.log"; exit 1; }
+
+drop-run:
+	$(call rate_run,tests/drop/drop_tb.f,$(DROP_SOURCES),$(DROP_LOG),$(CORE_PERIOD),)
+
 # -----------------------------------------------------------------------------
 # Release in build
 # -----------------------------------------------------------------------------
@@ -613,19 +671,17 @@ ifneq ($(ECO_PATCHES)$(ECO_PLAN),)
 signoff: eco-gds signoff-views
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
-	        eco-reset-check eco-scan-check floorplan-check eco-final-check \
+	        eco-reset-check eco-scan-check floorplan-check eco-final-check eco-spares-check pads-check \
 	        eco-mbist-check-final eco-capture-check eco-mask-check eco-scan-enable-check \
-	        eco-lockstep formal \
+	        eco-lockstep formal design-120 eco-rate drop-bench drop-bench-final drop-bench-base \
 	    && exit $$status
 
 views: eco-views
-DESIGN_SOURCES := eco-sources
 DESIGN_SIGNOFF  = $(ECO_SIGNOFF)
-LOCKSTEP_STEP  := eco-lockstep eco-scan-enable-check
+LOCKSTEP_STEP  := eco-lockstep eco-scan-enable-check design-120 drop-bench drop-bench-base
 else
 signoff: signoff-base
 views: views-base
-DESIGN_SOURCES :=
 DESIGN_SIGNOFF  = $(SIGNOFF)
 LOCKSTEP_STEP  := lockstep scan-enable-check design-120
 endif

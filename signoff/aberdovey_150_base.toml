@@ -1,8 +1,11 @@
 # =============================================================================
-# aberdovey_150.toml
-# Sign-off configuration of the 150 MHz speed grade
+# aberdovey_150_base.toml
+# Sign-off of release 3.0's own layout
 # =============================================================================
 
+# Release 3.0 is the base of release 3.1's metal-only patch. Its figures are
+# recorded under the grade's name, as the patched chip's are.
+name    = "aberdovey_150"
 include = ["signoff/aberdovey_150.limits.toml", "signoff/chip.toml"]
 design  = "design.json"
 
@@ -43,9 +46,7 @@ build   = "python3 tests/faults/slow_histogram.py rtl/histogram.sv rtl/histogram
 command = "make rate-drain"
 says    = "cycles for 1,000 hits in the drain"
 
-# A spare input moved off its tie onto a signal net. The check keeps its
-# tie item alone, because its coverage item fails on the good layout too
-# (tb/pending).
+# A spare input moved off its tie onto a signal net, for the tie item alone
 [[fault]]
 name    = "spare_input_untied"
 build   = "python3 tests/faults/untie_spare.py build/flow/final.def build/flow/final.def"
