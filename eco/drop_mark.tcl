@@ -19,11 +19,13 @@
 #
 # drop is the muon FIFO's drop in this cycle, the D input of its in_lost
 # register. Both registers reset with the core reset of the gate unit's
-# other registers. Each input takes the nearest copy of its signal behind
-# the released buffers and inverters, away from the paths to stage2_flag
-# and latest_decide, which have the least setup slack: merge_side comes
-# inverted from a side branch of its inverter tree (_014930_), not from its
-# register.
+# other registers. The drop's own gate is weak, so a spare buffer beside it
+# drives the logic of both flags. Each other input takes a nearby copy of its
+# signal behind the released buffers and inverters. merge_side also feeds
+# the adders on the way to stage2_flag and latest_decide, the paths with the
+# least setup slack, so it comes inverted from a side branch of its
+# inverter tree (_014930_, 0.40 ns of setup slack in release 3.0) rather
+# than from its register's own net.
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -38,7 +40,9 @@ set spare_plan {
   {spare_1609_1848_mux2_1     A0      u_gate.u_events.drop_armed}
   {spare_1609_1848_mux2_1     S       u_gate.muon_in_valid}
   {spare_1609_1848_mux2_1     X       eco_drop_armed_held}
-  {spare_1609_1848_nor2_1     A       _034715_}
+  {spare_1609_1848_buf_1      A       _034715_}
+  {spare_1609_1848_buf_1      X       eco_drop_now}
+  {spare_1609_1848_nor2_1     A       eco_drop_now}
   {spare_1609_1848_nor2_1     B       eco_drop_armed_held}
   {spare_1609_1848_nor2_1     Y       eco_drop_armed_set_n}
   {spare_1609_1848_nor2_2     A       net49451}
@@ -67,7 +71,7 @@ set spare_plan {
   {spare_1755_1704_mux2_1     A0      u_gate.u_events.drop_flag}
   {spare_1755_1704_mux2_1     S       eco_drop_clear}
   {spare_1755_1704_mux2_1     X       eco_drop_flag_held}
-  {spare_1755_1704_nor2_1     A       _034715_}
+  {spare_1755_1704_nor2_1     A       eco_drop_now}
   {spare_1755_1704_nor2_1     B       eco_drop_flag_held}
   {spare_1755_1704_nor2_1     Y       eco_drop_flag_set_n}
   {spare_1755_1704_nor2_2     A       net48789}
@@ -97,7 +101,7 @@ set spare_plan {
   {spare_1369_1368_nor2_2     Y       eco_drop_push_mark}
   {spare_1369_1368_mux2_1     S       eco_drop_push_mark}
   {spare_1369_1368_mux2_1     A0      _033528_}
-  {spare_1369_1368_mux2_1     A1      net47894}
+  {spare_1369_1368_mux2_1     A1      net54405}
   {spare_1369_1368_mux2_1     X       eco_drop_vetoed_next}
 }
 
@@ -111,7 +115,7 @@ set spare_plan {
 # rewind, the start of a pushed event and the ring write, stay on it.
 # latest_vetoed shares its logic with the write pointer, so its D input
 # takes the released logic's value, or a push with the mark sets it
-# outside run_start (net47894 is run_start inverted).
+# outside run_start (net54405 is a short copy of run_start inverted).
 set rewire_plan {
   {_036031_  B1  net47205  eco_drop_pile}
   {_063344_  A2  net47205  eco_drop_pile}

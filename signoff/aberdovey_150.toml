@@ -45,11 +45,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The 39 nets whose pins the plan changes, the 40 tie nets that lose their
-# load and the 27 nets that ran over a spare output and were routed again
+# The 40 nets whose pins the plan changes, the 41 tie nets that lose their
+# load and the 28 nets that ran over a spare output and were routed again
 [[goal]]
 figure = "nets_rerouted"
-max    = 106
+max    = 109
 
 # The dropped-muon bench, beside the design's own bench for coverage and
 # mutants
