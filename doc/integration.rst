@@ -323,8 +323,9 @@ adc_clk faster than clk                        the sample FIFOs overflow and sam
                                                lost without notice
 gate_start below -(SORT_FIFO_DEPTH + 2) x 6    positron hits are dropped at the sorter       LOST[1:4]
 samples at the full pulse rate                 input, and the hits that pass stay in order
-gate_start above (4 + 2) x 6 samples at the    muons are dropped at the muon FIFO            LOST[0]
-full pulse rate on channel 0
+gate_start above (4 + 2) x 6 samples at the    muons are dropped at the muon FIFO; in        LOST[0]; the vetoed
+full pulse rate on channel 0                   release 3.1 the events around each dropped    events in
+                                               muon are vetoed (below)                       EVENTS_PILEUP
 more than eight events pending at once         the merge waits, and hits are lost only if    LOST[1:4]
                                                the sorter input FIFOs fill
 accepted hits above 75 million per second      the backlog fills the ring, and the event     EVENTS_OVERFLOW
@@ -352,10 +353,26 @@ grade    events  accepted  vetoed for overflow
 =======  ======  ========  =======================
 
 At the chosen SORT_FIFO_DEPTH of 4 the lower gate_start limit is -36 samples
-(-360 ns). At lower pulse rates the limits scale with the pulse interval. A
-muon that is dropped opens no event and takes no part in the pile-up rule, so
-a run with LOST[0] above zero may contain accepted events that the dropped
-muon would have vetoed.
+(-360 ns). At lower pulse rates the limits scale with the pulse interval.
+
+A muon that is dropped at the muon FIFO opens no event. In releases 2.1 and
+3.0 it also takes no part in the pile-up rule, so a run with LOST[0] above
+zero may contain accepted events that the dropped muon would have vetoed,
+and firmware must discard such a run or treat its histogram as suspect.
+Release 3.1 closes this (functional specification, section 7.5). A board
+may then assume that no accepted event has its muon closer than W to a
+dropped muon, for either sign of gate_start, and that every event is still
+counted once. The rule is conservative: the muons waiting in the FIFO when a
+muon is dropped and the first muon taken after it are vetoed however far
+they lie from it, and counted in EVENTS_PILEUP. A drop therefore costs up to nine events before
+it and the events of the muons that follow it until the muon path is empty
+again, even when they lie more than W away.
+The dropped-muon bench measures this cost (Aberdovey-TDC test description,
+section 9): of the two events that release 3.0 accepted beside its drops,
+one lies more than W from every dropped muon and is vetoed only by the
+conservative rule. A beam that drops muons often loses events at that rate
+in addition to its pile-up, so gate_start should stay within the limit of
+the table above.
 
 7 Test access
 =============

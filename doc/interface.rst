@@ -120,7 +120,7 @@ address    name                 access  reset         content
 0x0020+c   HITS[c]              RO      0             hits found by CFD channel c
 0x0028+c   LOST[c]              RO      0             hits of channel c dropped at a full FIFO
 0x0030     EVENTS_ACCEPTED      RO      0             accepted events
-0x0031     EVENTS_PILEUP        RO      0             events vetoed for pile-up
+0x0031     EVENTS_PILEUP        RO      0             events vetoed for pile-up, beside a dropped muon too (3.1)
 0x0032     EVENTS_EOR           RO      0             events vetoed at the end of run
 0x0033     EVENTS_OVERFLOW      RO      0             events vetoed for ring overflow
 0x0034     BIN_OVERFLOW         RO      0             hits dropped with a bin of 2,048 or more
@@ -180,7 +180,8 @@ TAP reset during a BIST                          the BIST continues; its status 
 rst_n during a BIST                              the BIST stops; done and fail are cleared; a request held across the reset is dropped
 readout and MBIST_RUN in one cycle               the readout is served and MBIST_RUN is refused
 two muons within the pile-up window              both events vetoed
-full sorter FIFO or muon FIFO                    the hit is dropped and counted in LOST
+full sorter FIFO or muon FIFO                    the hit is dropped and counted in LOST; in release 3.1 a dropped muon
+                                                 vetoes the events around it, counted in EVENTS_PILEUP
 full pending-event queue                         the merge waits; no hit is dropped unless a FIFO fills
 full ring                                        the event is vetoed for ring overflow
 stop and start in one CONTROL write              refused as several commands

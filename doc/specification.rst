@@ -315,7 +315,9 @@ event is counted once, in ``EVENTS_ACCEPTED`` or, in this order of priority, in
 ``EVENTS_PILEUP``, ``EVENTS_EOR`` or ``EVENTS_OVERFLOW``. Every hit of an accepted
 event whose bin is below 2,048 increments ``hist[c][bin]`` by one, saturating at
 2^32 - 1, and is counted in ``HITS_BINNED`` even when its bin is saturated. A
-configuration with ``W <= 0`` has no pile-up.
+configuration with ``W <= 0`` has no pile-up from the time compare. In release
+3.1 a dropped muon still vetoes events (section 7.5) for any ``W``, which with
+``W <= 0`` changes only the event counters, because no gate opens.
 
 7.2 Merge and decision
 ----------------------
@@ -394,7 +396,7 @@ run_start clear both. In each cycle:
 - otherwise ``drop_flag`` is cleared when ``drop_armed`` is clear and no muon
   is held in the muon FIFO, in the merge's muon head buffer, in the merge's
   output register or in the classification stage that follows the merge
-  (the first pipeline stage of section 7.2).
+  (the classification register of the merge-to-ring path, section 11.1).
 
 Every muon that enters the pending-event queue while ``drop_flag`` is set is
 marked for pile-up, as a muon closer than ``W`` to the one before it is. An
@@ -418,9 +420,15 @@ dropped muon are therefore vetoed. A muon further away on either side and
 closer than ``W`` to the dropped muon is closer than ``W`` to the muon next
 to the dropped one on its side, so the time compare vetoes it. No accepted
 event then has its muon closer than ``W`` to a dropped muon, for either sign
-of ``gs``. The cost is that the events of up to about seven muons before a
-drop and of the muons that follow it closely are vetoed even when they lie
-more than ``W`` from it.
+of ``gs``. The cost is that events are vetoed that lie more than ``W`` from
+any dropped muon. Before a drop these are the events of up to eight muons
+between the FIFO and the queue (four in the FIFO, two in the merge's head
+buffer, one in its output register and one in the classification stage),
+and the pending event before the first of them, nine in all. A muon in the
+bin register at the drop is pushed unmarked. After a drop
+the first muon taken is vetoed however late it comes, and so is every muon
+taken before the path from the FIFO to the queue next empties, which has no
+fixed bound while the queue is full.
 
 Every event vetoed by a drop mark is counted once, in ``EVENTS_PILEUP``, with
 the priority of section 7.1. ``LOST[0]`` counts each dropped muon as before.
@@ -451,7 +459,10 @@ after the floorplan and stitched by placement into eight chains whose lengths di
 at most 1%. A lockup latch ``sg13g2_dllrq_1`` follows the last flip-flop of
 each domain where a chain passes from one clock domain to the other. The
 spare flip-flops of section 13.6 are added after the chains are stitched and
-stay off them. In ``test_mode`` the pads carry the chains as the following table shows.
+stay off them. In release 3.1 two of them hold ``drop_flag`` and
+``drop_armed`` of section 7.5, the only RTL flip-flops outside the chains.
+Their mark is held off in ``test_mode``, so they cannot disturb capture, and
+no scan pattern observes them. In ``test_mode`` the pads carry the chains as the following table shows.
 
 ================  ====================  =====================================
 scan signal       pad                   edge
@@ -932,7 +943,10 @@ dont_touch to keep repair away from them. The flip-flop is not, because the
 clock tree builder refuses a dont_touch sink. ``make spares-check`` checks on
 the final layout that every spare input is alone on its own tie, no output
 drives a load, no spare is on a chain, each flip-flop clock is on the clk
-tree, and every row point lies within one pitch of a cluster.
+tree, and every row point lies within one pitch of a cluster. Given the plan
+of a metal-only revision, it takes the spares that the plan names as used,
+each planned pin on its planned net, and fails on any other spare that has
+left its ties or drives a load.
 
 A metal-only fix takes the nearest cluster, clears dont_touch on the cells and
 tie nets that it rewires, disconnects each input that it uses from its tie and

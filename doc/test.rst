@@ -627,11 +627,19 @@ alone.
 The 91 spare clusters of the functional specification (section 13.6) hold
 2,275 cells. Their flip-flops are plain ``sg13g2_dfrbpq_1`` cells placed
 after the chains are stitched, so they lie outside every chain and take no
-scan enable. Every spare input is tied and every output is open, so the
-spares cannot disturb shift or capture, and no test reaches them.
+scan enable. In release 3.0 every spare input is tied and every output is
+open, so the spares cannot disturb shift or capture, and no test reaches
+them. Release 3.1 uses 21 of them for the dropped-muon rule (section 9), two
+flip-flops among them. Their mark is held off in ``test_mode``, so capture
+sees release 3.0's logic, and no scan pattern observes the new logic, which
+only the functional benches test.
 
 The spare check reads the final DEF and checks the items of the following
-table. It was seen to fail on a spare input moved onto a signal net, on a
+table. With the plan of a metal-only revision (``make eco-spares-check``) it
+also checks that every pin of the plan is on its planned net, takes the
+plan's spares as used and fails on any other spare that has left its ties
+or drives a load; it was seen to fail on a spare input moved off its tie
+outside the plan and on a spare output joined to a net outside the plan. It was seen to fail on a spare input moved onto a signal net, on a
 spare input left open, on a layout with one cluster dropped (farthest row
 point 297.8 um) and on a layout without spares.
 
@@ -657,8 +665,69 @@ a row point is beyond one pitch, nine in run R12 (Runs T7 to T10: spare
 cluster coverage after legalization). The routed check counts the 819 open
 spare outputs apart from drivers that lack parasitics.
 
-9 Not checked
-=============
+9 Dropped muons
+===============
+
+The dropped-muon bench (``tests/drop``) offers muon bursts that fill the
+muon FIFO at chosen times and checks the rule of the functional
+specification (section 7.5). It takes the dropped muons from its own
+stimulus, with the muon path's six places of sections 11.2 and 16, and
+checks that LOST[0] counts exactly those. Each event's positron hits fall
+in bins of their own, so the histogram shows which events were accepted.
+The bench puts every event in one class, to be accepted, to be vetoed for
+pile-up, to be vetoed at the end of run, or free to be vetoed by the
+conservative rule, and checks each event against its class, that no
+accepted event has its muon closer than W to a dropped muon, the histogram
+and every counter against the model, and that the event counters add up to
+HITS[0] less LOST[0].
+
+The following table lists its runs.
+
+=====  ==============================================  =============================================
+run    gates                                           cases
+=====  ==============================================  =============================================
+1      gs 6 us, ge 10 us, W 10 us                      two drops in a row, the first muon after
+                                                       them beyond W from the last kept muon but
+                                                       within W of a drop (M1), a muon 1.2 W after
+                                                       a drop (M2), a drop at the stop with no muon
+                                                       after it, an event beside a drop that the rule
+                                                       may veto
+2      as run 1, started with the drop flags set       no drop; the first muon must be accepted, a
+                                                       burst of exactly six loses nothing
+3      gs -300 ns, ge 3.7 us, W 4 us                   a burst of twelve muons loses none
+4      as run 1                                        a drop, then a muon still open at the stop,
+                                                       which the drop mark counts as pile-up
+=====  ==============================================  =============================================
+
+The bench passes on the patched RTL at 6.666 ns and at 8.333 ns and on the
+patched final netlist at 6.666 ns (``make drop-bench``, ``make
+drop-bench-final``), and fails on release 3.0's RTL (``make
+drop-bench-base``, which passes only when the bench fails there) with::
+
+   CHECK FAILED  first run: accepted event of muon M1 at sample 2391.57 has
+   dropped muon D1 at sample 1541.57 within W (850.00 < 1000.00 samples)
+
+The following table gives its figures, the same on the RTL and on the final
+netlist.
+
+===========================================================  ===========  =============
+figure                                                       release 3.1  release 3.0
+===========================================================  ===========  =============
+muons dropped                                                5            5
+events that release 3.0 accepts and the rule vetoes (M1, M2) 2            0
+of which more than W from every dropped muon (M2)            1            0
+events the rule may veto, vetoed                             0 of 2       0 of 2
+events open at the stop counted as pile-up (M4)              1            0
+===========================================================  ===========  =============
+
+The sign-off command runs the bench with the chip bench for coverage and
+mutants (an extra bench), at 8.333 ns, where the chip bench's runs all pass.
+In runs without a drop, the lockstep check compares the patched RTL with
+release 3.0's RTL (commit 3964073) at every clk edge in the chip bench's 13
+runs.
+
+10 Not checked
+==============
 
 The following items were not checked in runs R10 and R12, or were checked
 only in part.
@@ -711,7 +780,16 @@ only in part.
   0.25 pF, against the 10 pF end of the tri-state pad's delay tables, and no
   tri-state pad of the kit has tables beyond 10 pF (TDO pad load against the
   kit's I/O library).
-- No spare cell was used in a trial ECO (section 8).
+- The dropped-muon bench leaves open when an event before a marked one is
+  decided relative to the marked push, so it accepts either outcome for two
+  events, and in every run both were accepted. No drop was made with a
+  negative gate_start, because the muons then leave the path at once and
+  a drop needs a full pending-event queue, which the bench does not build.
+- The new logic of release 3.1 is outside the scan chains and held off in
+  ``test_mode``, so production test does not cover it: a stuck drop flag
+  would veto every event or none and pass scan and BIST.
+- No bench run makes a drop in a test mode, so the test_mode hold-off of
+  the drop mark rests on the netlist equivalence with the patched RTL.
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
 - In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an
