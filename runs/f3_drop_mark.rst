@@ -63,7 +63,7 @@ plan                                  flow setup     new paths, setup  outcome
                                       slow
 ====================================  =============  ================  ====================================
 release 3.0's layout                  +0.161 ns      none              start
-merge_side, register and inverter    +0.079 ns      +0.530 / +0.172   the register's own net feeds the
+merge_side, register and inverter     +0.079 ns      +0.530 / +0.172   the register's own net feeds the
                                                                        adders to stage2_flag
 flag into ring write ``_036765_``     -0.216 ns      -0.216 / +0.312   a false path from drop_flag through
                                                                        the positron write to
