@@ -13,8 +13,8 @@ Aberdovey-TDC design review
 The implementation plan was reviewed against the requirements before design
 work, by reviewers who had no part in it and worked concrete cases through it.
 A second reading of the plan added four cases on the gate unit, the drain and
-the clear. The clock gating change, release 2.1 and the 150 MHz grade were
-each reviewed in the same way. Every finding below changed the specification, and each is covered by
+the clear. The clock gating change, release 2.1, the 150 MHz grade and
+release 3.1's patch were each reviewed in the same way. Every finding below changed the specification, and each is covered by
 a testbench run (named by its ``+test`` plusarg), a timing check or a layout
 run. The status column says whether that coverage has been run on the current
 design and passed.
@@ -193,6 +193,53 @@ DR-44  medium    spare flip-flops joined to clk after the tree is      the flip-
 =====  ========  ====================================================  ========================================================  =====================================  ============================
 
 
+The following table lists the findings of the review of release 3.1's
+patch, made before its layout from the requirements, the specification with
+section 7.5, the RTL patch, the plan of spare cells and the patch stage,
+with trial patches of release 3.0's routed database and simulations of the
+patched RTL. The review found the specification's claim held in every
+patched run and release 3.0's RTL failing it in 530 of 810 random runs.
+
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+id     severity  failing case                                          fix                                                       covered by                             status
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+DR-45  high      a plan took merge_side from net49000, which is        merge_side comes inverted from ``_014930_``, three        sign-off equiv and rtl on the patched  passes, F3, R13
+                 merge_side itself behind two inverters, so            inverters from the register, and the flip-flop outputs    layout (the faulty plan failed
+                 drop_flag fell while a muon waited in the merge's     carry the RTL's register names                            both), dropped-muon bench on the
+                 output register and the first muon after a drop                                                                 final netlist
+                 was accepted
+DR-46  medium    nothing before the sign-off checks ties the plan      the sign-off equivalence and RTL checks run on every      sign-off equiv and rtl in make         passes, R13; listed
+                 to the RTL patch: the patch stage checks the          patched layout in ``make signoff``, and CI runs the       signoff
+                 plan's form only, and CI does not build the           dropped-muon bench on the patched RTL; the patched
+                 patched layout                                        layout itself is outside CI
+DR-47  medium    the merge_side tap loads the adder paths to           the tap is a side branch with 0.40 ns of slack in         sign-off setup at the slow corner      passes, F3, R13
+                 stage2_flag, which have the least setup slack         release 3.0, not the register's own net; the worst path
+                                                                       now runs through it
+DR-48  medium    the drop's own nor3_1 drives the new logic of both    a spare buffer beside it drives the new loads             sign-off electrical slew, flow timing  passes, F3, R13
+                 flags at a 2.26 ns slew against the 2.507 ns limit
+DR-49  low       section 7.1 says W <= 0 has no pile-up, but a drop    section 7.1 gives the exception; with W <= 0 only the     this review                            done
+                 still vetoes events                                   counters change
+DR-50  low       the integration notes, the interface, the test        each document gives release 3.1's rule and the spares     this review                            done
+                 description and section 8.2 describe release 3.0      in use
+DR-51  medium    the two new flip-flops and their logic are outside    none in metal; the test description lists the gap         dropped-muon bench (function only)     listed
+                 the chains and held off in test_mode, so a stuck
+                 drop flag passes scan and BIST
+DR-52  low       the cost statement of section 7.5 is loose            section 7.5 gives up to nine events before a drop and no  dropped-muon bench's figures           done
+                                                                       bound after it while the queue is full
+DR-53  medium    a plan added a load to a 1 mm copy of run_start       the multiplexer takes ``net54405``, a short copy          global route with 0.05 more reserve    R13
+                 that crosses the ring channel, whose reserve
+                 already overflows
+DR-54  medium    the new wires sit closer to clock wires than their    the router's own spacing rules and sign-off DRC bound     sign-off drc and clocks                R13
+                 non-default rule asks at 9 to 12 places, and 28       them; the other nets keep their function and are timed
+                 unrelated nets are routed again
+DR-55  low       the lockstep check against release 3.0 shows          the dropped-muon bench covers drops; the 13 lockstep      lockstep check, dropped-muon bench     passes, F3, R13
+                 nothing about drops and would fail on a run that      runs drop no muon
+                 drops a muon
+DR-56  low       the patched merge sorter leaves two new outputs       none; the outputs are unused in the sorter                lint of the patched RTL                passes, F3
+                 unconnected, four lint warnings
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+
+
 3 Status
 ========
 
@@ -206,7 +253,8 @@ and sign-off slack passed in 84 of 84 items, R10 the development build of
 release 3.0 and R11 its first release run, whose layouts are
 byte-identical. R12 is the release run of release 3.0, with spare clusters
 added after legalization; the tests of the rows that name R10 or R11 gave
-the same result on its build (record R12). A row marked listed names a miss
+the same result on its build (record R12). F3 is the development of release
+3.1's patch on release 3.0's layout and R13 the release run of release 3.1. A row marked listed names a miss
 that stands in the list of misses of the grade with its figure and cause.
 
 DR-3 passes in R2, where global routing ends without overflow, but with no

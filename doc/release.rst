@@ -7,16 +7,16 @@
 Aberdovey-TDC releases
 ================================
 
-1 Release 3.0
+2 Release 3.0
 =============
 
-1.1 Build
+2.1 Build
 ---------
 
 Release 3.0 is the 150 MHz speed grade, commit 3964073. It is a full-layer
 revision on release 2.1's die, core, keep-out and pad ring: the RTL of
 release 2.1 with its patch folded in, new synthesis, placement, clock tree
-and routing at a 6.666 ns core period, with the changes of section 1.2. Its
+and routing at a 6.666 ns core period, with the changes of section 2.2. Its
 views were built by run R12 from a clean checkout of that commit with an
 empty build folder: one ``make signoff`` with ``--record``, then one ``make
 views``, and the sign-off command's release bars on the same build, started
@@ -37,9 +37,9 @@ synthesized netlist and a layout whose spare clusters left one row point
 the configuration (record R11). Commit 5726020 mended the faults check and
 commit 6845706 the spare clusters (Runs T7 to T10: spare cluster coverage
 after legalization). Later commits change documents and run records only. Release 2.1 stays the 120 MHz
-product and is built from commit 8ae3973 (section 2).
+product and is built from commit 8ae3973 (section 3).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The following table lists the changes from release 2.1, each with the report
@@ -68,14 +68,14 @@ of them added after legalization       (specification, section 13.6); legalizati
                                        to T10)
 =====================================  ====================================================
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make views`` built the hand-off views of release 3.0 in the build's views
-folder, as for release 2.1 (section 2.3): GDS with seal ring and fill, LEF,
+folder, as for release 2.1 (section 3.3): GDS with seal ring and fill, LEF,
 Liberty and SPEF for each corner, the final netlists and each mode's SDC.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The following table gives the main figures of run R12 beside those of run
@@ -117,7 +117,7 @@ R8's routed check asked only that each macro be clocked ahead of its output
 registers. At 6.666 ns the read path needs about 0.75 ns, which release
 2.1's tree rule does not give (record R10, section 1).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The following items are open at this release, each listed in
@@ -144,17 +144,17 @@ reports' lines. The verdict of ``make signoff`` in R12 is SIGNOFF OPEN.
   nothing open, so every listed item fails there (bench, coverage, mutants,
   gate-level simulation, electrical, goals).
 
-1.6 Tester rules
+2.6 Tester rules
 ----------------
 
-The tester rules of release 2.1 (section 2.6) stand. Scan runs at 25 MHz in
+The tester rules of release 2.1 (section 3.6) stand. Scan runs at 25 MHz in
 both grades, and the BIST runs at the grade's clk, 10,816 cycles at
 150 MHz.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 2.1 is commit 8ae3973. It drives the test enable of every clock gate
@@ -171,9 +171,9 @@ checkout of commit 374bfcd on a replaced machine and printed the same
 checksums and figures (record R8, section 9). The sign-off command's verdict
 in R8 is SIGNOFF OPEN, so the chip is not signed off. The release bars ended
 SIGNOFF FAIL on that item alone, with 31 checks passing, the frozen, faults
-and record checks among them (section 2.5).
+and record checks among them (section 3.5).
 
-2.2 Patch
+3.2 Patch
 ---------
 
 The patch lies in ``eco/`` and is applied by ``make signoff`` to release
@@ -210,7 +210,7 @@ two GDS files in run R8: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
 Metal5. Metal1, Activ, GatPoly, the implants, Cont, TopVia1, TopMetal1,
 TopMetal2 and every other layer are unchanged.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -239,7 +239,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The following table gives the main figures of run R8 beside those of run R7
@@ -279,7 +279,7 @@ The capture check fails on release 2.0's netlist, because ``test_mode``
 opens every gate in capture (record R8, section 5). The mutant figures are
 drawn afresh from the patched RTL, so their numbers differ from R7's.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -302,20 +302,20 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R8's
   own recorded figures.
 
-2.6 Tester rules
+3.6 Tester rules
 ----------------
 
-The tester rules of release 2.0 (section 3.7) stand, with one change. Scan
+The tester rules of release 2.0 (section 4.7) stand, with one change. Scan
 enable now opens the clock gates in shift and lets them follow their enables
 in capture, so it must meet the tester budget of 1 ns to 10 ns after the
 adc_clk edge before both the capture edge and the first unload edge, and the
 patterns must take a gated group's hold in capture into account. The test
 description (section 4.4) gives the procedure.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Build
+4.1 Build
 ---------
 
 Release 2.0 is commit 482593a. It adds register clock gating to release 1.1's
@@ -328,9 +328,9 @@ had recorded its figures. Later commits add the proof of mutant 10 and change
 documents and run records, and no input of the layout. The sign-off command's
 verdict in R7 is SIGNOFF OPEN: 28 checks pass and the electrical check is open
 on the TDO load alone, so the chip is not signed off. The release bars ended
-SIGNOFF FAIL on the TDO load alone (section 3.5).
+SIGNOFF FAIL on the TDO load alone (section 4.5).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Release 1.1's RTL and bench patches are folded into ``rtl/`` and ``tb/``, and
@@ -360,7 +360,7 @@ The floorplan check of run R7 compared every pad of the placed design with
 ``doc/pads.csv`` in instance, cell, centre and order, and found 88 of 88
 equal.
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -388,7 +388,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The following table gives the main figures of run R7 beside those of run R6
@@ -428,7 +428,7 @@ The synthesized netlist of R7 has the sha256 ``52a125089d37c70fee6c669a4f6852f6d
 ``e1dae5fdcca8ec04717b72c7436387840a50056ff4da71f8c896575130d92ce4``, so that a later patch can show its base rebuilt byte for byte.
 The development build of the same commit gave the same checksums.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -454,27 +454,27 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R7's
   own recorded figures.
 
-3.6 Rebuilding release 1.1
+4.6 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from commit 050b43b by that commit's
 own ``make signoff``, which rebuilds release 1.0 and applies the patches of
-its ``eco/``. Its figures are those of section 4. Against today's locked
+its ``eco/``. Its figures are those of section 5. Against today's locked
 limits the rebuild would not meet the power goal (94.99 mW against at most
 76.0 mW over the saturated window), and the lock check would fail too,
 because that commit's limits file lacks the goal and its ``tb/`` holds
 release 1.0's bench, which its build patches in a copy.
 
-3.7 Tester rules
+4.7 Tester rules
 ----------------
 
 Release 2.0 adds no pin, register or TAP instruction, and the tester rules
-of release 1.1 (section 4.6) stand. Test mode opens every clock gate.
+of release 1.1 (section 5.6) stand. Test mode opens every clock gate.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Build
+5.1 Build
 ---------
 
 Release 1.1 is commit 050b43b. It is release 1.0's routed layout with one
@@ -487,9 +487,9 @@ with ``--record``, one ``make views`` and, beside them, the sign-off
 command's release bars. Later commits change only documents and run records.
 The sign-off command's verdict in R6 is SIGNOFF OPEN: 29 checks pass and
 the electrical check is open on the TDO load alone, so the chip is not
-signed off. The release bars ended SIGNOFF FAIL (section 4.5).
+signed off. The release bars ended SIGNOFF FAIL (section 5.5).
 
-4.2 Patch
+5.2 Patch
 ---------
 
 Release 1.0's RTL, testbench, constraints and flow stay frozen, and make
@@ -524,13 +524,13 @@ following lines are from run R6::
 
 The removed cell is the fill cell under the tie cell. The router found the
 tie cell's pin shut in by the held wires at the three nearest fill places,
-and routed it at the fourth (record ``f1_functional_patch.rst``).
+and routed it at the fourth (Run F1: functional patch stage on release 1.0).
 
 The sign-off command's frozen check compared the patched layout with
 release 1.0's final DEF and found no change in ports, pins, pin order,
 outline, placement or clock tree.
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -562,7 +562,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list ``doc/pads.csv`` is unchanged
 from release 1.0, because the patch moves no pad.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The following table gives the main figures of run R6 beside those of run R4
@@ -599,7 +599,7 @@ of the endpoints under the asynchronous-input exceptions, so 4 fewer
 endpoints are excepted. R4's gate-level runs are those of release 1.0's
 bench list, R6's those of the patched list.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -622,7 +622,7 @@ cause.
   exactly), changed by the patch itself. R6's own ``--record`` has since
   renewed ``runs/signoff.csv``.
 
-4.6 Tester rules
+5.6 Tester rules
 ----------------
 
 Release 1.1 adds no pin, register or TAP instruction. A tester must not load
@@ -630,10 +630,10 @@ Release 1.1 adds no pin, register or TAP instruction. A tester must not load
 low across at least one clk edge (functional specification, section 8.4).
 The test description (section 4.4) gives the procedure.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Build
+6.1 Build
 ---------
 
 Release 1.0 is commit f4defce. Its views were built by run
@@ -643,9 +643,9 @@ command's release bars (``signoff run signoff/aberdovey.toml --release``).
 Later commits change only documents, run records and the wording of the
 open-item list. The sign-off command's verdict in R4 is SIGNOFF OPEN: 28
 checks pass and the electrical check is open on the TDO load alone, so the
-chip is not signed off. The release bars ended SIGNOFF FAIL (section 5.4).
+chip is not signed off. The release bars ended SIGNOFF FAIL (section 6.4).
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -678,7 +678,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list is ``doc/pads.csv``, written by
 ``make pads`` from the final DEF of run R4.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The following table gives the main figures of run R4.
@@ -704,7 +704,7 @@ scan chains                                     8, within 1 %           1,236 to
 scan stitch wire, routed                        < 10 % of signal wire   4.53 %
 ==============================================  ======================  =========================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following items are open at this release, each with its figure and
