@@ -659,6 +659,11 @@ drop-bench-base:
 drop-run:
 	$(call rate_run,tests/drop/drop_tb.f,$(DROP_SOURCES),$(DROP_LOG),$(CORE_PERIOD),)
 
+# Twelve mutants of the dropped-muon logic, each of which the bench must
+# catch
+drop-mutants: eco-sources
+	tests/drop/mutants.sh $(ECO_DIR)/rtl $(DROP)/mutants
+
 # -----------------------------------------------------------------------------
 # Release in build
 # -----------------------------------------------------------------------------
@@ -673,7 +678,7 @@ signoff: eco-gds signoff-views
 	    $(MAKE) --no-print-directory --keep-going \
 	        eco-reset-check eco-scan-check floorplan-check eco-final-check eco-spares-check pads-check \
 	        eco-mbist-check-final eco-capture-check eco-mask-check eco-scan-enable-check \
-	        eco-lockstep formal design-120 eco-rate drop-bench drop-bench-final drop-bench-base \
+	        eco-lockstep formal design-120 eco-rate drop-bench drop-bench-final drop-bench-base drop-mutants \
 	    && exit $$status
 
 views: eco-views
