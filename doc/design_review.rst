@@ -226,10 +226,10 @@ DR-51  medium    the two new flip-flops and their logic are outside    none in m
                  drop flag passes scan and BIST
 DR-52  low       the cost statement of section 7.5 is loose            section 7.5 gives up to nine events before a drop and no  dropped-muon bench's figures           done
                                                                        bound after it while the queue is full
-DR-53  medium    a plan added a load to a 1 mm copy of run_start       the multiplexer takes ``net54405``, a short copy          global route with 0.05 more reserve    R13
+DR-53  medium    a plan added a load to a 1 mm copy of run_start       the multiplexer takes ``net54405``, a short copy          global route with 0.05 more reserve    passes, F3
                  that crosses the ring channel, whose reserve
                  already overflows
-DR-54  medium    the new wires sit closer to clock wires than their    the router's own spacing rules and sign-off DRC bound     sign-off drc and clocks                R13
+DR-54  medium    the new wires sit closer to clock wires than their    the router's own spacing rules and sign-off DRC bound     sign-off drc and clocks                passes, R13; listed
                  non-default rule asks at 9 to 12 places, and 28       them; the other nets keep their function and are timed
                  unrelated nets are routed again
 DR-55  low       the lockstep check against release 3.0 shows          the dropped-muon bench covers drops; the 13 lockstep      lockstep check, dropped-muon bench     passes, F3, R13

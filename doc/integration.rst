@@ -21,10 +21,12 @@ The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip.
 
-The chip comes in two speed grades. Release 3.0 runs the core clock at
-150 MHz and release 2.1 at 120 MHz. Both have the same die, pad ring and pad
-list, equal line for line, and the same registers, commands and status pins,
-so a board takes either grade. It drives clk at the rate of the grade and
+The chip comes in two speed grades. Releases 3.0 and 3.1 run the core clock
+at 150 MHz and release 2.1 at 120 MHz. All have the same die, pad ring and
+pad list, equal line for line, and the same registers, commands and status
+pins, so a board takes any of them. Release 3.1 changes only the events
+vetoed beside a dropped muon (section 6), in metal on release 3.0. A board
+drives clk at the rate of the grade and
 meets the output timing of section 2.6, and its firmware runs the sequences
 of sections 4 and 5 unchanged, because it waits on status levels rather than
 counting cycles. Release 2.1 changed only the test enables of the clock
@@ -32,9 +34,9 @@ gates, in metal, so a board built for release 2.0 or 1.1 takes it
 unchanged, and only the tester sees the change (Aberdovey-TDC test
 description, section 4).
 
-Figures of release 3.0 come from run R12, its run from a clean checkout,
-and figures of release 2.1 from run R8. Neither is signed off (section 9).
-A figure from another run names that run.
+Figures of release 3.1 come from run R13, its run from a clean checkout,
+those of release 3.0 from run R12 and those of release 2.1 from run R8.
+None is signed off (section 9). A figure from another run names that run.
 
 2 Supplies and pads
 ===================
@@ -61,9 +63,9 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R12 gave 77.13 mW at 150 MHz at the typical corner in
-the func mode, over the full-rate window of the bench's workload run, and
-that of run R8 64.55 mW at 120 MHz. The window is the 50 us from 107.4 us to
+The power check of run R13 gave 77.16 mW at 150 MHz at the typical corner in
+the func mode, over the full-rate window of the bench's workload run (run
+R12, release 3.0: 77.13 mW), and that of run R8 64.55 mW at 120 MHz. The window is the 50 us from 107.4 us to
 157.4 us of the run at 150 MHz (108.3 us to 158.3 us at 120 MHz). In it every positron
 channel pulses at the full rate of one pulse every 6 samples, and a muon every
 203 samples opens a gate of 200 samples, so the gates tile the time and the
@@ -73,14 +75,14 @@ SPI and the drains lie outside the window. The static drop of section 2.3 is
 judged at this power. The following table breaks the figure down.
 
 ============================  =============  =============
-part                          R12, 150 MHz   R8, 120 MHz
+part                          R13, 150 MHz   R8, 120 MHz
 ============================  =============  =============
-clock network                 25.07 mW       19.94 mW
+clock network                 25.09 mW       19.94 mW
 sequential cells              40.68 mW       34.06 mW
 combinational cells           6.53 mW        5.38 mW
 SRAM macros                   4.77 mW        5.08 mW
 pad cells                     0.09 mW        0.09 mW
-total                         77.13 mW       64.54 mW
+total                         77.16 mW       64.54 mW
 of which leakage              0.02 mW        0.02 mW
 ============================  =============  =============
 
@@ -95,7 +97,7 @@ figure above is the one for every channel at its full rate.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of runs R12 and R8 at the power
+current. The following table gives the drop of runs R13 and R8 at the power
 of the window of section 2.2, with ideal supplies at the five feed straps
 of each rail. Several cells share the worst voltage, and the table gives
 the position of one of them in die coordinates.
@@ -103,14 +105,14 @@ the position of one of them in die coordinates.
 =====  ====  ===============  ===================  ==========================
 rail   run   worst drop       at 1.25 x workload   worst point (um)
 =====  ====  ===============  ===================  ==========================
-VDD    R12   7.37 mV, 0.61%   9.2 mV, 0.77%        (951.5, 1984.6)
-VSS    R12   8.81 mV, 0.73%   11.0 mV, 0.92%       (1034.6, 1466.9)
+VDD    R13   7.38 mV, 0.61%   9.2 mV, 0.77%        (970.1, 1984.3)
+VSS    R13   8.81 mV, 0.73%   11.0 mV, 0.92%       (1034.6, 1466.9)
 VDD    R8    6.41 mV, 0.53%   8.0 mV, 0.67%        (1000.8, 1462.4)
 VSS    R8    7.63 mV, 0.64%   9.5 mV, 0.80%        (1213.4, 1988.6)
 =====  ====  ===============  ===================  ==========================
 
 For the same reason the 1.6% limit holds for a sustained power of up to
-2.2 times release 3.0's figure of section 2.2 (about 168 mW). The current of the pads
+2.2 times release 3.1's figure of section 2.2 (about 168 mW). The current of the pads
 themselves is left out, and IOVDD and IOVSS were not analysed because they
 feed no core cell. The drop in the package and the board adds to these
 figures.
@@ -119,7 +121,7 @@ figures.
 ------------
 
 The die is 2,993.76 um square with 88 pads, 70 signal pads and 18 supply pads.
-Releases 2.0, 2.1 and 3.0 keep release 1.1's pad ring, and every pad has the
+Releases 2.0 to 3.1 keep release 1.1's pad ring, and every pad has the
 same instance, cell, edge, order and centre, so a board built for release
 1.1 takes each of them unchanged. ``make pads-check`` compares the pad list
 of a build with the released one line for line.
@@ -212,7 +214,7 @@ The following table lists the clock pins.
 pin          place                     frequency     requirement
 ===========  ========================  ============  ========================================================
 clk          east edge                 150 MHz or    runs whenever the chip is used, and faster than adc_clk
-                                       120 MHz       (150 MHz for release 3.0, 120 MHz for release 2.1)
+                                       120 MHz       (150 MHz for releases 3.0 and 3.1, 120 MHz for release 2.1)
 adc_clk      middle of the west edge   100 MHz       forwarded with the ADC data, runs through every run and
                                                      its drain
 jtag_tck     east edge                 up to 10 MHz  runs while the TAP is out of reset
@@ -478,13 +480,13 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-The chip is not signed off. Run R12 (release 3.0) ended SIGNOFF OPEN, with
-the electrical check on the TDO load and the listed items of the 150 MHz
-grade (the README) open. Run R8 (release 2.1) ended SIGNOFF OPEN with the electrical check open
+The chip is not signed off. Runs R13 (release 3.1) and R12 (release 3.0)
+ended SIGNOFF OPEN, with the electrical check on the TDO load and the
+listed items of the 150 MHz grade (the README) open. Run R8 (release 2.1) ended SIGNOFF OPEN with the electrical check open
 on the TDO load. The following items are open or were not checked.
 
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5). Runs R8 and R12
+  the 10 pF board load of the requirements (section 2.5). Runs R8, R12 and R13
   found 10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
   leaves the electrical check open in every mode and corner.
 - The slew at the pad pins that face the board is not judged, and the pad
@@ -504,7 +506,7 @@ on the TDO load. The following items are open or were not checked.
   BIST runs, because its workload offers 65.7 accepted hits a microsecond
   and no longer saturates the histogram, and its drain run fails, because
   the backlog that it counts on is gone before its CLEAR arrives. These runs
-  are listed as misses of release 3.0 together with the coverage and mutant
+  are listed as misses of releases 3.0 and 3.1 together with the coverage and mutant
   checks, which need every run to pass and pass on the same RTL at 120 MHz.
   The histogram rate is measured instead by the drain bench of the
   functional specification (section 16.3), whose figure the sign-off command

@@ -15,8 +15,8 @@ constant-fraction discriminator (CFD) and histograms positron times against the
 muon that opened each event. Channel 0 carries the muon start counter and
 channels 1 to 4 the positron counters. The chip is one flat block, ``aberdovey``,
 in IHP SG13G2 with 88 pads and ten 512 x 64 single-port SRAMs. It is made in
-two speed grades on one die and pad ring. Release 3.0 runs the core clock at
-150 MHz and release 2.1 at 120 MHz. Production test uses eight scan chains, a
+two speed grades on one die and pad ring. Releases 3.0 and 3.1 run the core
+clock at 150 MHz and release 2.1 at 120 MHz. Production test uses eight scan chains, a
 March C- memory BIST on every SRAM's BIST port and an IEEE 1149.1 TAP.
 
 Samples are captured beside their pads on the ADC's forwarded clock and cross
@@ -36,8 +36,10 @@ on the die, core and pad ring of release 1.1, and release 2.1 drove their
 test enables from the scan enable in metal alone. Release 3.0 keeps release
 2.1's die, core, keep-out and pad ring and its function, with release 2.1's
 test enables in the RTL. It adds the status hold of section 9.4, the SRAM
-clock lead of section 14.1 and the spare cells of section 13.6. Release 2.1
-stays buildable from its own release commit. Any further change needs a
+clock lead of section 14.1 and the spare cells of section 13.6. Release 3.1
+adds the dropped-muon rule of section 7.5 to release 3.0 in metal alone,
+through its spare cells. Release 2.1 stays buildable from its own release
+commit. Any further change needs a
 reason from a report, a review finding or a failing test, and the outline of
 section 13.1 is fixed with it.
 

@@ -665,6 +665,12 @@ a row point is beyond one pitch, nine in run R12 (Runs T7 to T10: spare
 cluster coverage after legalization). The routed check counts the 819 open
 spare outputs apart from drivers that lack parasitics.
 
+On release 3.1's layout (run R13) the check with the plan read 62 pins of
+21 spare cells on their planned nets, 1,415 inputs each on its own tie, 41
+ties of planned inputs left without a load and 798 outputs open, with every
+other item as in run R12. The routed check then counts 839 outputs that
+drive nothing: the 798 open spare outputs and the 41 ties.
+
 9 Dropped muons
 ===============
 
@@ -714,7 +720,7 @@ netlist.
 figure                                                       release 3.1  release 3.0
 ===========================================================  ===========  =============
 muons dropped                                                5            5
-events that release 3.0 accepts and the rule vetoes (M1, M2) 2            0
+events accepted by release 3.0, vetoed by the rule (M1, M2)  2            0
 of which more than W from every dropped muon (M2)            1            0
 events the rule may veto, vetoed                             0 of 2       0 of 2
 events open at the stop counted as pile-up (M4)              1            0

@@ -107,3 +107,12 @@ check with the plan passed, and failed on a spare used off the plan; the
 mask comparison of an earlier plan's GDS listed Metal2, Via1, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 as changed and passed. Run R13 repeats every
 one of them on the kept plan from a clean clone.
+
+Global routing of the routed databases with 0.05 more reserve on every
+layer (``flow/congestion.tcl`` with CONGESTION_STAGE=final on copies of the
+final databases) overflowed nowhere on either: release 3.0's had 778 gcells
+at 90 % use or more and the patched one 800. The clock-tree database of
+release 3.0, on which the same reserve overflows by 10 tracks (Runs T7 to
+T10: spare cluster coverage after legalization), is not routed again by the
+patch. ``make drop-mutants`` (commit fa9ddd4) ran twelve mutants of the
+dropped-muon logic on the patched RTL, and the bench caught each.
