@@ -622,8 +622,14 @@ mask-compare:
 # Every BIST run of the patched bench on the patched final netlist
 eco-mbist-check-final: $(foreach run,$(GATE_RUNS),eco-gate-$(firstword $(subst :, ,$(run))))
 
+ECO_GATE_DIR ?= $(ECO_DIR)/gate
+
 eco-gate-%: eco-layout
-	$(call gate_bench,$(ECO_FINAL),$(ECO_DIR)/gate/$*.log,$(call gate_plusargs,$*),$(ECO_LISTS)/chip_bench.f)
+	$(call gate_bench,$(ECO_FINAL),$(ECO_GATE_DIR)/$*.log,$(call gate_plusargs,$*),$(ECO_LISTS)/chip_bench.f)
+
+# The same runs at 120 MHz, where all seven pass on release 3.0
+eco-mbist-check-final-120:
+	$(MAKE) --no-print-directory --keep-going eco-mbist-check-final CORE_PERIOD=8.333 ECO_GATE_DIR=$(ECO_DIR)/gate-120
 
 # The spare check with the plan: the spares that it names are in use, every
 # other spare input stays on its tie
@@ -677,7 +683,7 @@ signoff: eco-gds signoff-views
 	$(ECO_SIGNOFF) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	    $(MAKE) --no-print-directory --keep-going \
 	        eco-reset-check eco-scan-check floorplan-check eco-final-check eco-spares-check pads-check \
-	        eco-mbist-check-final eco-capture-check eco-mask-check eco-scan-enable-check \
+	        eco-mbist-check-final eco-mbist-check-final-120 eco-capture-check eco-mask-check eco-scan-enable-check \
 	        eco-lockstep formal design-120 eco-rate drop-bench drop-bench-final drop-bench-base drop-mutants \
 	    && exit $$status
 

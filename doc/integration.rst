@@ -34,9 +34,13 @@ gates, in metal, so a board built for release 2.0 or 1.1 takes it
 unchanged, and only the tester sees the change (Aberdovey-TDC test
 description, section 4).
 
-Figures of release 3.1 come from run R13, its run from a clean checkout,
-those of release 3.0 from run R12 and those of release 2.1 from run R8.
-None is signed off (section 9). A figure from another run names that run.
+Release 3.1 is commit a747067, release 3.0 commit 3964073 and release 2.1
+commit 8ae3973, and each is rebuilt from its own commit (the README,
+section 3). Figures of release 3.1 come from run R13, its run from a clean
+checkout, those of release 3.0 from run R12 and those of release 2.1 from
+run R8. None is signed off (section 9). A figure from another run names that
+run. Releases 3.0 and 2.1 keep the limit of section 6 that a dropped muon
+vetoes no event.
 
 2 Supplies and pads
 ===================

@@ -17,11 +17,19 @@ load through ADC data pads and unload through the status pads. Every clk and
 adc_clk flip-flop of the logic is on a chain. The 79 tck flip-flops of the TAP
 and its reset synchronizer are not, and they are tested through the TAP pins
 with IDCODE, BYPASS and the register lengths. The 91 spare flip-flops are
-plain cells outside every chain (section 8).
+plain cells outside every chain (section 8); release 3.1 uses two of them
+for the dropped-muon rule.
 
-The test procedures are the same in both speed grades. Release 3.0 runs the
-core clock at 6.666 ns (150 MHz) and release 2.1 at 8.333 ns (120 MHz), and a
-figure that follows the core period is given for both where they differ.
+The test procedures are the same in both speed grades and in all three
+releases. Release 3.1 (commit a747067, run R13) and release 3.0 (commit
+3964073, run R12) run the core clock at 6.666 ns (150 MHz) and release 2.1
+(commit 8ae3973, run R8) at 8.333 ns (120 MHz), and a figure that follows
+the core period is given for both where they differ. Release 3.1 is release
+3.0 patched in metal, with the same chains, lockup latches, BIST and scan
+procedures; only its dropped-muon rule is new (section 9), and releases
+3.0 and 2.1 keep the limit that a dropped muon vetoes nothing. On R13's
+build the own checks gave the same chain lengths, BIST cycles, capture
+summary, reset, lockstep and rate bench results as R12 (record R13).
 
 The figures in this document come from run R10, the development build of
 release 3.0's first layout, whose synthesized netlist and final DEF are
