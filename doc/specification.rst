@@ -952,10 +952,13 @@ left its ties or drives a load.
 
 A metal-only fix takes the nearest cluster, clears dont_touch on the cells and
 tie nets that it rewires, disconnects each input that it uses from its tie and
-connects the new nets. Only the changed nets are routed again. An unused tie
-stays in place with an open output. A new register that needs a reset moves
-its RESET_B from the tie to the reset of its clock domain, and it stays
-outside the scan chains.
+connects the new nets. A tie whose input is used stays in place, its net left
+without a load. Only the changed nets are routed again, and with them the
+nets whose wires cover a spare output that the fix opens, since that output
+had no access when the layout was routed. A new register that needs a reset
+moves its RESET_B from the tie to the reset of its clock domain, and it stays
+outside the scan chains. Release 3.1 uses 21 cells of five clusters round the
+gate unit in this way (section 7.5).
 
 14 Clocks and clock trees
 =========================
