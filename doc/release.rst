@@ -7,6 +7,150 @@
 Aberdovey-TDC releases
 ================================
 
+1 Release 3.1
+=============
+
+1.1 Build
+---------
+
+Release 3.1 is release 3.0 with the dropped-muon rule of the functional
+specification (section 7.5), made in metal alone through release 3.0's
+spare cells, commit a747067. ``make signoff`` rebuilds release 3.0 from the
+committed files, applies ``eco/rtl.patch`` to copies of its RTL, and then
+the patch stage follows the plan ``eco/drop_mark.tcl`` on release 3.0's
+routed database: 21 spare cells in five clusters round the gate unit take
+the two new registers and their logic, nine pins of released cells move to
+the new nets, and 109 nets are routed again. No cell is added, removed,
+moved or resized. Run R13 built the commit from a clean clone with an empty
+build folder: one ``make signoff`` with ``--record``, one ``make views``
+and the sign-off command's release bars on the same build. The following
+table gives the checksums; the base equals release 3.0's run R12 and the
+patched DEF that of the development build (run F3).
+
+========================  ================================================================
+file                      sha256
+========================  ================================================================
+base synthesized netlist  7360db83e567eba7af99c3ed00a759acd22a5635320ff414a0c5fc3008eea8bc
+base final DEF            d68bb4e7c312438a3f3e21e0cbb32832a786e97de4dc24388d6027654c3900f3
+patched final DEF         64e9dfbe12d4eb254635cc2ca628799a95a520567e32632dcbe0af1d9dc34007
+patched final netlist     44457a9f100d2dd0a0f3b6982fe4e2917eeeb4070e3683387fea3fb94312403d
+========================  ================================================================
+
+Release 3.0 stays buildable from its own commit 3964073 and release 2.1 from
+commit 8ae3973. Both keep the limit of use that release 3.1 closes: a
+dropped muon vetoes no event there.
+
+1.2 Patch
+---------
+
+The patch changes only the base layers' wiring above Metal1. The mask
+comparison of the patched GDS with release 3.0's lists Metal2, Via1, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5 as changed, and no layer below
+Metal2 or on TopMetal1 and TopMetal2. It was seen to fail on a copy with
+one cell moved by a site and on one with a cell added. The metal fill is
+done again; the Activ, GatPoly and top-metal fill are release 3.0's.
+
+The following table lists the spares in use, by cluster and kind. Every
+other spare input stays on its own tie, and the spare check with the plan
+fails on a spare used outside it.
+
+=================  =====  ====  ===  ====  ===  ======  ====
+cluster            nand2  nor2  inv  mux2  buf  dfrbpq  ties
+=================  =====  ====  ===  ====  ===  ======  ====
+spare_1369_1368    2      1     1    1     0    0       10
+spare_1609_1368    1      0     0    1     0    0       4
+spare_1609_1610    2      2     0    1     0    0       10
+spare_1609_1848    0      2     0    1     1    1       9
+spare_1755_1704    0      2     0    1     0    1       8
+used               5      7     1    5     1    2       41
+left               177    175   181  86    90   89      1,415
+=================  =====  ====  ===  ====  ===  ======  ====
+
+1.3 Views
+---------
+
+``make views`` built the hand-off views of release 3.1 from the patched
+database, as for release 2.1 (section 3.3): GDS with seal ring and fill,
+LEF, Liberty and SPEF for each corner, the final netlists and each mode's
+SDC. The pins, the abstract and the pad list are release 3.0's.
+
+1.4 Figures
+-----------
+
+The following table gives the main figures of run R13 beside those of run
+R12 (release 3.0).
+
+=======================================  =====================  ================  ================
+figure                                   limit                  run R12 (3.0)     run R13 (3.1)
+=======================================  =====================  ================  ================
+func and mbist setup, slow corner        slack >= 0             +0.462 ns         +0.406 ns
+func and mbist hold, fast corner         slack >= 0             +0.110 ns         +0.110 ns
+scan modes, setup, slow corner           slack >= 0             +4.828 ns         +4.828 ns
+scan modes, hold, fast corner            slack >= 0             +0.110 ns         +0.110 ns
+sign-off slack items                     all pass               84 of 84          84 of 84
+new paths, setup slow and hold fast      slack >= 0             -                 +0.859 / +0.309
+                                                                                  ns (flow)
+SRAM clock lead, latest macro, slow      >= 0.8 ns (own check)  1.119 ns          1.119 ns
+clock latency, skew (sign-off)           none                   2.490, 1.243 ns   2.491, 1.244 ns
+electrical items                         all pass               25 of 37          25 of 37
+power, full-rate window, typical corner  <= 95.0 mW             77.13 mW          77.16 mW
+static IR drop, VDD and VSS              <= 1.6 %               0.61 / 0.73 %     0.61 / 0.73 %
+DRC, with density and extra rules        no marker              3 of 3 items      3 of 3 items
+LVS                                      pass                   24 of 24          24 of 24
+equivalence to the synthesized patch     pass                   6 of 6            6 of 6
+final netlist to the RTL                 pass                   6 of 6            6 of 6
+frozen against release 3.0               base layers kept       -                 7 of 7
+cells added, removed, moved, resized     0                      -                 0, 0, 0, 0
+nets routed again                        <= 109                 -                 109
+planted faults                           all caught             4 of 4            6 of 6
+cells in the layout                      <= 62,000              56,717            56,717
+routed signal wire                       none                   3,451,743 um      3,455,413 um
+scan chains                              8, within 1 %          1,238 to 1,239    1,238 to 1,239
+spare cells in use                       -                      none              21 of 819, 41 ties
+BIST cycles through the TAP              < 50,000               10,816            10,816
+=======================================  =====================  ================  ================
+
+The worst setup path of release 3.1 runs from ``u_gate.u_merge.out_side``
+to ``u_gate.u_events.stage2_flag`` through the inverter branch that the
+plan taps for merge_side, 56 ps less than release 3.0's worst path.
+
+1.5 Open items
+--------------
+
+The items open at release 3.0 stay open, each listed in ``tb/pending``
+with its figure and cause and in record R13 with the reports' lines, and
+no new item appeared. The verdict of ``make signoff`` in R13 is SIGNOFF
+OPEN, with 25 checks passing.
+
+- Electrical: the TDO pad's load of 10.25 pF against the 10 pF end of the
+  tri-state pad's tables (25 of 37 items).
+- The locked bench at 6.666 ns: the drain run and four BIST runs fail on the
+  patched RTL (12 of 17 items) and on both netlists (gate-level simulation,
+  14 of 24 items), for the causes of section 2.5. The mutant and coverage
+  checks need every run to pass; on the patched RTL at 8.333 ns, with the
+  dropped-muon bench beside the locked bench, they pass (87 % and 95 % of
+  mutants caught, 99 % of lines and 97 % of branches).
+- The drain goal has no figure in the sign-off command; the drain bench on
+  the patched RTL reads 2,000 cycles for 1,000 hits.
+- Own checks: five BIST runs at 6.666 ns on the patched final netlist fail
+  only the locked bench's rate line, and all seven pass on it at 8.333 ns; routed utilization is 55.1 %; and
+  global routing of release 3.0's clock-tree database with 0.05 more
+  reserve overflows by 10 tracks. The patch routes only its own nets, and
+  on the patched routed database the same reserve leaves no overflow.
+- The release bars (``signoff run --release``) on R13's build ended SIGNOFF
+  FAIL with 26 checks passing, the frozen, faults and record checks (21 of
+  21 against R13's recorded figures) among them: a release may leave
+  nothing open, so every listed item fails there (bench, coverage,
+  mutants, gate-level simulation, electrical, goals).
+
+1.6 Tester rules
+----------------
+
+The tester rules of release 3.0 (section 2.6) stand. The two new registers
+lie outside the scan chains and their mark is held off in test mode, so
+scan patterns for release 3.0 serve release 3.1 unchanged and do not test
+the new logic.
+
 2 Release 3.0
 =============
 

@@ -50,6 +50,8 @@ T8     GDS, trial             +0.231 fl.  0.000     +0.110     0         -      
 T9     GDS, trial             +0.161 fl.  0.000     +0.109     0         -         4      -               ``t7_spare_coverage.rst``
 T10    GDS, trial             +0.182 fl.  0.000     +0.109     0         -         4      -               ``t7_spare_coverage.rst``
 R12    GDS, sign-off, views   +0.462      0.000     +0.110     0         0         4      56,717          ``r12_release.rst``
+F3     metal-only patch       +0.406      0.000     +0.110     -         0         4      56,717          ``f3_drop_mark.rst``
+R13    patch, sign-off        +0.406      0.000     +0.110     -         0         4      56,717          ``r13_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -87,6 +89,11 @@ of 3.0, whose synthesized netlist and final DEF equal R10's byte for byte.
 T7 to T10 tried ways to keep the spare clusters within one pitch after
 legalization, with the flow's own slacks after the ECO stage (fl.); T9's
 flow was kept. R12 is release 3.0, whose final DEF equals T9's byte for
-byte. ``signoff.csv`` holds the sign-off figures of run R8 under
-``aberdovey`` and those of run R12 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
+byte. F3 developed release 3.1's metal-only patch through spare cells on
+R12's layout, with the sign-off command's slacks on the development build
+of the kept plan, and R13 is release 3.1, whose base layout equals R12's
+and whose patched DEF equals F3's byte for byte; the patch stage routes
+only its own nets (no global route of its own, hence no overflow figure).
+``signoff.csv`` holds the sign-off figures of run R8 under ``aberdovey``
+and those of run R13 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
