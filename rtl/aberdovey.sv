@@ -184,6 +184,7 @@ module aberdovey (
   logic core_rst_n;
   logic adc_rst_n;
   logic tck_rst_n;
+  logic tck_core_rst_n;
   logic test_mode;
   logic scan_shift;
 
@@ -196,7 +197,8 @@ module aberdovey (
     .test_mode  (test_mode),
     .rst_n      (core_rst_n),
     .adc_rst_n  (adc_rst_n),
-    .tck_rst_n  (tck_rst_n)
+    .tck_rst_n      (tck_rst_n),
+    .tck_core_rst_n (tck_core_rst_n)
   );
 
   // Scan enable enters on adc0_data[9] in test_mode
@@ -554,6 +556,7 @@ module aberdovey (
   jtag_tap u_tap (
     .tck           (tck),
     .tck_rst_n     (tck_rst_n),
+    .core_rst_n    (tck_core_rst_n),
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),

@@ -9,6 +9,7 @@ module gate_events #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        run_start,
 
     input  logic [31:0] gate_start,
@@ -17,6 +18,9 @@ module gate_events #(
     input  logic [4:0]  bin_shift,
     input  logic [43:0] muon_wm,
     input  logic        muon_eor,
+    input  logic        muon_offered,
+    input  logic        muon_dropped,
+    input  logic        muon_waiting,
 
     input  logic        merge_valid,
     input  logic        merge_side,
@@ -202,6 +206,41 @@ module gate_events #(
     end
 
     // -----------------------------------------------------------------------
+    // Dropped muons
+    // ------------------------------------------------------------------------
+
+    // A muon dropped at the full muon FIFO sets drop_flag and drop_armed.
+    // drop_armed falls when the next muon is taken into the FIFO, and
+    // drop_flag once that muon has left the merge and the first
+    // classification stage, that is when no muon waits in the FIFO, in the
+    // merge's head buffer or output register, or in stage 2. Every muon
+    // pushed while drop_flag is set is marked for pile-up, which vetoes its
+    // own event and the pending event before it, so the events on both
+    // sides of a dropped muon are vetoed. The mark is held off in the test
+    // modes.
+    logic drop_armed;
+    logic drop_flag;
+    logic drop_clear;
+    logic drop_mark;
+
+    assign drop_clear = !drop_armed & !muon_waiting & !(merge_valid & !merge_side)
+                      & !(stage2_valid & stage2_muon);
+    assign drop_mark = drop_flag & !test_mode;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_armed <= 1'b0;
+            drop_flag <= 1'b0;
+        end else if (run_start) begin
+            drop_armed <= 1'b0;
+            drop_flag <= 1'b0;
+        end else begin
+            drop_armed <= muon_dropped | (drop_armed & !muon_offered);
+            drop_flag <= muon_dropped | (drop_flag & !drop_clear);
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Ring write and event push
     // ------------------------------------------------------------------------
 
@@ -211,6 +250,12 @@ module gate_events #(
     logic        latest_vetoed;
     logic [12:0] latest_start;
     logic [12:0] push_start;
+    logic        push_pile;
+
+    // A marked event writes no entries and piles up the event before it, but
+    // keeps the entries before its own start, since that event may already
+    // be decided
+    assign push_pile = stage3_flag | drop_mark;
 
     // Entries of an event that is already vetoed are not written
     assign push = stage3_valid & stage3_muon;
@@ -239,7 +284,7 @@ module gate_events #(
         end else if (run_start) begin
             latest_vetoed <= 1'b0;
         end else if (push) begin
-            latest_vetoed <= stage3_flag;
+            latest_vetoed <= push_pile;
         end else if (mark_overflow) begin
             latest_vetoed <= 1'b1;
         end
@@ -291,7 +336,7 @@ module gate_events #(
             if (push && push_slot == 4'(slot)) begin
                 next_decide[slot] = stage3_value;
                 next_start[slot] = push_start;
-                next_pile[slot] = stage3_flag;
+                next_pile[slot] = push_pile;
                 next_overflow[slot] = 1'b0;
             end
         end

@@ -116,8 +116,9 @@ module gate_unit (
     logic [43:0] key_wm;
     logic        key_eor;
     logic        key_ready;
+    logic        muon_drop;
 
-    sort_fifo #(.DEPTH(4), .START_WM(KEY_START_WM)) u_muon_fifo (
+    sort_fifo #(.DEPTH(5), .START_WM(KEY_START_WM)) u_muon_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_shift),
@@ -127,6 +128,7 @@ module gate_unit (
         .in_wm     (muon_key_wm),
         .in_eor    (muon_in_eor),
         .in_lost   (muon_lost),
+        .in_drop   (muon_drop),
         .out_valid (key_valid),
         .out_ts    (key_ts),
         .out_wm    (key_wm),
@@ -144,6 +146,7 @@ module gate_unit (
     logic [43:0] merge_wm;
     logic        merge_eor;
     logic        merge_ready;
+    logic        muon_held;
 
     sort_node #(.WIDTH0(44), .WIDTH1(46), .START_WM(KEY_START_WM)) u_merge (
         .clk       (clk),
@@ -155,6 +158,7 @@ module gate_unit (
         .in0_wm    (key_wm),
         .in0_eor   (key_eor),
         .in0_ready (key_ready),
+        .in0_held  (muon_held),
         .in1_valid (pos_valid),
         .in1_data  ({pos_ch, pos_ts}),
         .in1_wm    (pos_wm),
@@ -189,6 +193,7 @@ module gate_unit (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_shift),
+        .test_mode      (test_mode),
         .run_start      (run_start),
         .gate_start     (gate_start),
         .gate_end       (gate_end),
@@ -196,6 +201,9 @@ module gate_unit (
         .bin_shift      (bin_shift),
         .muon_wm        (muon_in_wm),
         .muon_eor       (muon_in_eor),
+        .muon_offered   (muon_in_valid),
+        .muon_dropped   (muon_drop),
+        .muon_waiting   (key_valid | muon_held),
         .merge_valid    (merge_valid),
         .merge_side     (merge_side),
         .merge_data     (merge_data),

@@ -1,11 +1,12 @@
 // =============================================================================
 // jtag_tap.sv
-// IEEE 1149.1 test access port
+// JTAG test access port, no boundary scan
 // =============================================================================
 
 module jtag_tap (
   input  logic       tck,
   input  logic       tck_rst_n,
+  input  logic       core_rst_n,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -194,7 +195,9 @@ module jtag_tap (
   // -------------------------------------------------------------------------
 
   // A new request is raised only once the acknowledge of the previous one
-  // has fallen, so that a stale acknowledge is never taken for it.
+  // has fallen, so that a stale acknowledge is never taken for it. While the
+  // core is in reset (core_rst_n, rst_n in tck's domain) the TAP drops a
+  // request, pending or raised, and takes none.
   logic request_pending;
   logic request_raise;
 
@@ -204,7 +207,7 @@ module jtag_tap (
     if (!tck_rst_n) begin
       request_pending <= 1'b0;
       mbist_req       <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if ((state == TEST_LOGIC_RESET) | ~core_rst_n) begin
       request_pending <= 1'b0;
       mbist_req       <= 1'b0;
     end else begin

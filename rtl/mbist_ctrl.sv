@@ -195,16 +195,23 @@ module mbist_ctrl (
         end
     end
 
-    // The port select has no asynchronous reset. rst_n clears every memory
-    // enable at once, in whatever cycle it arrives, and the phase with them.
-    // The select then falls at the first clk edge of the reset, so the edge
-    // before its change and the two after it see no access, as the macro
-    // requires. With clk stopped it holds its level, and no edge can start
-    // an access.
+    // The port select has no asynchronous reset and is registered twice, from
+    // the state one cycle ahead, so that it changes at the same edges as if
+    // it were decoded from the present state. rst_n clears every memory
+    // enable at once, in whatever cycle it arrives, and the phase with them;
+    // the select then falls at the second clk edge of the reset. Each macro
+    // is clocked ahead of the core registers (functional specification,
+    // section 14.1), so a macro edge just before the first edge of the reset
+    // can still carry an access; the macro edges on both sides of the second
+    // edge carry none. With clk stopped the select holds its level, and no
+    // edge can start an access.
+    logic select_ahead;
+
     always_ff @(posedge clk) begin
-        bist_en <= (phase == ENTER && guard[1])
-                || phase == MARCH
-                || (phase == LEAVE && !guard[1]);
+        select_ahead <= (phase == ENTER && guard != 2'd0)
+                     || phase == MARCH
+                     || (phase == LEAVE && guard == 2'd0);
+        bist_en      <= select_ahead;
     end
 
 endmodule

@@ -12,7 +12,8 @@ module reset_ctrl (
   input  logic test_mode,
   output logic rst_n,
   output logic adc_rst_n,
-  output logic tck_rst_n
+  output logic tck_rst_n,
+  output logic tck_core_rst_n
 );
 
   logic core_release;
@@ -43,6 +44,15 @@ module reset_ctrl (
   // Test mode bypass
   // The pad drives the clk and adc_clk resets directly in test_mode, so that
   // scan capture controls them. The TAP reset is never bypassed.
+  // rst_n seen from the TAP's clock: low at once with rst_n, high two tck
+  // edges after it
+  sync_cell #(.RESET_VALUE(1'b0)) u_tck_core_sync (
+    .clk   (tck),
+    .rst_n (rst_n_pad),
+    .d     (1'b1),
+    .q     (tck_core_rst_n)
+  );
+
   scan_mux u_core_bypass (
     .functional (core_release),
     .scan       (rst_n_pad),

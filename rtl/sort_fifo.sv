@@ -17,6 +17,7 @@ module sort_fifo #(
     input  logic [43:0] in_wm,
     input  logic        in_eor,
     output logic        in_lost,
+    output logic        in_drop,
 
     output logic        out_valid,
     output logic [43:0] out_ts,
@@ -64,6 +65,9 @@ module sort_fifo #(
     assign store_write = in_valid & !bypass & (!store_full | load_from_store);
 
     assign valid_next = load_output ? (!store_empty | in_valid) : 1'b1;
+
+    // A hit offered to a full FIFO is dropped in this cycle
+    assign in_drop = in_valid & !bypass & !store_write;
 
     // Read by comparison so that no index can pass the end of the array
     always_comb begin
@@ -152,7 +156,7 @@ module sort_fifo #(
             out_valid <= valid_next;
             out_wm <= valid_next ? ts_next : in_wm;
             out_eor <= in_eor & !valid_next;
-            in_lost <= in_valid & !bypass & !store_write;
+            in_lost <= in_drop;
         end
     end
 

@@ -20,6 +20,7 @@ module sort_node #(
     input  logic [43:0]       in0_wm,
     input  logic              in0_eor,
     output logic              in0_ready,
+    output logic              in0_held,
 
     input  logic              in1_valid,
     input  logic [WIDTH1-1:0] in1_data,
@@ -106,6 +107,8 @@ module sort_node #(
 
     // An empty side is represented by its watermark, and a finished side
     // (eor with nothing held) counts as later than any key.
+    assign in0_held = head0_valid;
+
     assign key0 = head0_valid ? head0_data[43:0] : side0_wm;
     assign key1 = head1_valid ? head1_data[43:0] : side1_wm;
     assign side0_first = !earlier(key1, key0);
