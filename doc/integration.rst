@@ -15,7 +15,8 @@ the time of every pulse with a digital constant-fraction discriminator, and
 histograms positron times against the muon that opened each event in 2,048
 bins of 32 bits for each of four positron channels. A host configures the chip
 and reads the histograms over SPI between runs. A tester reaches the memory
-BIST and the scan chains through an IEEE 1149.1 TAP.
+BIST and the scan chains through a JTAG test access port (TAP), which has no
+boundary scan and does not conform to IEEE 1149.1.
 
 The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
@@ -201,9 +202,10 @@ against ``spi_sclk``, which holds in both grades.
 The board reads the status pins as levels through its own synchronizers. It
 may assume that each pin has settled two clk periods after the clk edge at
 the pad at which it changes (13.3 ns at 150 MHz, 16.7 ns at 120 MHz), and
-that a pin holds each value for at least two clk periods. Release 2.1 has
-no status hold, and its status[6] can show a value for one clk period only.
-A board must not sample the status pins on clk.
+that a pin holds each value for at least two clk periods. rst_n clears the
+status pins at once, whatever their hold. Release 2.1 has no status hold, and
+its status[6] can show a value for one clk period only. A board must not
+sample the status pins on clk.
 
 ``jtag_tdo`` was timed with the 10 pF board load, which puts its pad 0.25 pF
 beyond the end of its tables. A load within the 9.7 pF of section 2.5 only
@@ -223,7 +225,9 @@ adc_clk      middle of the west edge   100 MHz       forwarded with the ADC data
                                                      its drain
 jtag_tck     east edge                 up to 10 MHz  runs while the TAP is out of reset
 spi_sclk     east edge                 up to 10 MHz  each level at least 50 ns, first rise at least 20 ns
-                                                     after the fall of spi_cs_n
+                                                     after the fall of spi_cs_n. spi_cs_n stays high for at
+                                                     least 50 ns between frames, and rises at least 50 ns
+                                                     after the last fall of spi_sclk.
 ===========  ========================  ============  ========================================================
 
 The three clocks are asynchronous to one another. All five ADCs use the one

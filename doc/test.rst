@@ -10,7 +10,9 @@ Aberdovey-TDC test description
 1 Design for test
 =================
 
-Aberdovey-TDC is tested through an IEEE 1149.1 test access port (TAP). The TAP
+Aberdovey-TDC is tested through a JTAG test access port (TAP), which uses the
+TAP controller, instruction-register capture, BYPASS and IDCODE rules of IEEE
+1149.1. It has no boundary scan, so it does not conform to the standard. The TAP
 starts a March C- memory BIST on all ten SRAMs and reads its result, and its
 SCAN_MODE instruction puts the chip into test mode, in which eight scan chains
 load through ADC data pads and unload through the status pads. Every clk and
@@ -105,7 +107,8 @@ bits     name        content
 =======  ==========  =====================================================
 0        done        the last accepted BIST has finished
 1        active      a BIST is running
-2        refused     the last MBIST_RUN was refused
+2        refused     the last MBIST_RUN was refused, cleared by an accepted
+                     MBIST_RUN and by rst_n, not by a TAP reset
 12:3     fail[9:0]   bit 3 + i is set when macro i failed in the last BIST
 =======  ==========  =====================================================
 

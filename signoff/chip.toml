@@ -72,7 +72,7 @@ lib   = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P
 # Port budgets of the project's own choosing
 # -----------------------------------------------------------------------------
 
-# Status levels settle within one core cycle of the clk pad edge, because
+# Status levels settle within two core cycles of the clk pad edge, because
 # the board reads them through its own synchronizers.
 [[timing.port]]
 name      = ["status*"]
