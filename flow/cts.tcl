@@ -132,11 +132,11 @@ proc clock_cell_driving {net} {
   return NULL
 }
 
-# Each macro is clocked ahead of the registers that take its read data,
-# because A_DOUT comes about 6.4 to 6.6 ns after A_CLK at the slow corner,
-# nearly a whole period. The macro's tap buffer is driven from the first
-# tree net, walking up from the leaf of its earliest output register, that
-# arrives sram_clock_lead plus the tap's own delay before that register.
+# Each macro is clocked sram_clock_lead ahead of the registers that take its
+# read data (SRAM read budget, functional specification, section 16.1). The
+# macro's tap buffer is driven from the first tree net, walking up from the
+# leaf of its earliest output register, that arrives sram_clock_lead plus
+# the tap's own delay before that register.
 # Only nets of the leaf's own polarity qualify, because the tree may use
 # inverters. A tap stands beside the driver of its net and takes the long
 # wire to the macro on itself, which keeps it off the branch of those

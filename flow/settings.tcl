@@ -155,12 +155,8 @@ set spare_sample_step   5.0
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# SRAM clock lead. At the slow corner A_DOUT comes about 6.7 ns after A_CLK
-# at the macro's clock slew, 7.03 ns with the late derate. With 0.33 ns of
-# setup, 0.2 ns of uncertainty and 0.14 ns of reconvergence credit the read
-# path needs 0.75 ns more than the 6.666 ns period, so each macro is clocked
-# 1.0 ns before its output registers, which leaves about 0.25 ns. The tap
-# buffer and its wire to the macro take about 0.45 ns of that lead back.
+# SRAM clock lead and the delay of the macro's tap buffer and wire, as the
+# SRAM read budget of the functional specification (section 16.1) gives them
 set sram_clock_lead     1.0
 set sram_tap_delay      0.45
 

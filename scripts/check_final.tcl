@@ -17,8 +17,8 @@ set required_stitch      0.10
 set capture_registers    50
 set capture_spread       0.300
 
-# The SRAM read path at 6.666 ns needs the macro clocked about 0.76 ns
-# before its output registers at the slow corner.
+# Least routed SRAM clock lead (SRAM read budget, functional specification,
+# section 16.1)
 set required_sram_lead   0.8
 
 # -----------------------------------------------------------------------------
