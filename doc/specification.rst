@@ -15,9 +15,10 @@ constant-fraction discriminator (CFD) and histograms positron times against the
 muon that opened each event. Channel 0 carries the muon start counter and
 channels 1 to 4 the positron counters. The chip is one flat block, ``aberdovey``,
 in IHP SG13G2 with 88 pads and ten 512 x 64 single-port SRAMs. It is made in
-two speed grades on one die and pad ring. Releases 3.0 and 3.1 run the core
+two speed grades on one die and pad ring. Releases 3.0 to 3.2 run the core
 clock at 150 MHz and release 2.1 at 120 MHz. Production test uses eight scan chains, a
-March C- memory BIST on every SRAM's BIST port and an IEEE 1149.1 TAP.
+March C- memory BIST on every SRAM's BIST port and a JTAG test access port
+(TAP) without boundary scan.
 
 Samples are captured beside their pads on the ADC's forwarded clock and cross
 into the core clock through one sample FIFO per channel. Each CFD channel turns
@@ -37,9 +38,12 @@ test enables from the scan enable in metal alone. Release 3.0 keeps release
 2.1's die, core, keep-out and pad ring and its function, with release 2.1's
 test enables in the RTL. It adds the status hold of section 9.4, the SRAM
 clock lead of section 14.1 and the spare cells of section 13.6. Release 3.1
-adds the dropped-muon rule of section 7.5 to release 3.0 in metal alone,
-through its spare cells. Release 2.1 stays buildable from its own release
-commit. Any further change needs a
+added the dropped-muon rule of section 7.5 to release 3.0 in metal alone,
+through its spare cells. Release 3.2 is a new layout of release 3.0's die,
+core, keep-out and pad ring, with that rule in the RTL, the 5-entry muon FIFO
+of section 16.5, the BIST request dropped during ``rst_n`` (section 8.1) and
+the port select of section 8.4. Releases 2.1 and 3.1 stay buildable from
+their own release commits. Any further change needs a
 reason from a report, a review finding or a failing test, and the outline of
 section 13.1 is fixed with it.
 
@@ -215,6 +219,10 @@ two-flop synchronizers from registers that changed no later than the adc_clk
 edge that ended the run, and the extra cycle covers a write pointer that settles
 one cycle after the acknowledge.
 
+The first sample of a run, and the last after a stop, is captured on one
+adc_clk edge within the first ten after the spi_sclk rise of the command's
+last bit; which of them is free.
+
 5 CFD channel
 =============
 
@@ -317,8 +325,8 @@ event is counted once, in ``EVENTS_ACCEPTED`` or, in this order of priority, in
 ``EVENTS_PILEUP``, ``EVENTS_EOR`` or ``EVENTS_OVERFLOW``. Every hit of an accepted
 event whose bin is below 2,048 increments ``hist[c][bin]`` by one, saturating at
 2^32 - 1, and is counted in ``HITS_BINNED`` even when its bin is saturated. A
-configuration with ``W <= 0`` has no pile-up from the time compare. In release
-3.1 a dropped muon still vetoes events (section 7.5) for any ``W``, which with
+configuration with ``W <= 0`` has no pile-up from the time compare. A dropped
+muon still vetoes events (section 7.5) for any ``W``, which with
 ``W <= 0`` changes only the event counters, because no gate opens.
 
 7.2 Merge and decision
@@ -327,7 +335,7 @@ configuration with ``W <= 0`` has no pile-up from the time compare. In release
 The gate unit merges the muon stream (the lower side), keyed at ``tm + gs``,
 with the sorted positron stream by the node rule of section 6, so that a hit before its muon is
 seen in order when ``gs`` is negative. At equal keys the muon is merged first,
-so a hit at exactly ``tm + gs`` belongs to that muon's gate. Muons enter through a 4-entry muon FIFO.
+so a hit at exactly ``tm + gs`` belongs to that muon's gate. Muons enter through a 5-entry muon FIFO.
 A merged muon opens a new pending event and is compared with the previous muon
 for pile-up, which marks both events. A merged positron hit is classified
 against the latest muon's gate and, when inside it, written to the ring under
@@ -384,11 +392,10 @@ Histogram channel ``c`` (0 to 3) is held in macros ``2c`` (bank 0) and ``2c + 1`
 7.5 Dropped muons
 -----------------
 
-Release 3.1 makes a muon that is dropped at the full muon FIFO (section 11.2)
-take part in the pile-up rule through the events around it. Releases 2.1 and
-3.0 leave it out, so that a dropped muon opens no event and vetoes none. The
-gate unit cannot compare the time of a dropped muon with the others, so the
-rule below vetoes the events next to it instead, and some more.
+A muon that is dropped at the full muon FIFO (section 11.2) takes part in
+the pile-up rule through the events around it. The gate unit cannot compare
+the time of a dropped muon with the others, so the rule below vetoes the
+events next to it instead, and some more.
 
 The gate unit keeps two flags, ``drop_flag`` and ``drop_armed``. Reset and
 run_start clear both. In each cycle:
@@ -409,9 +416,9 @@ ring. Unlike a mark from the time compare, a drop mark does not move the
 write pointer back over the entries of the event before it, because that
 event may already be decided and accepted; if it is still pending, the
 entries are skipped when it is decided as vetoed. The mark is held off while
-test_mode is set, since the two flags lie outside the scan chains.
+test_mode is set.
 
-Which events are vetoed. When a muon is dropped the FIFO is full, so the four
+Which events are vetoed. When a muon is dropped the FIFO is full, so the five
 muons taken just before it are still in the FIFO, and these, together with
 any muon between the FIFO and the queue at that time, enter the queue while
 ``drop_flag`` is set. The first muon taken after the last of a run of drops
@@ -423,10 +430,10 @@ closer than ``W`` to the dropped muon is closer than ``W`` to the muon next
 to the dropped one on its side, so the time compare vetoes it. No accepted
 event then has its muon closer than ``W`` to a dropped muon, for either sign
 of ``gs``. The cost is that events are vetoed that lie more than ``W`` from
-any dropped muon. Before a drop these are the events of up to eight muons
-between the FIFO and the queue (four in the FIFO, two in the merge's head
+any dropped muon. Before a drop these are the events of up to nine muons
+between the FIFO and the queue (five in the FIFO, two in the merge's head
 buffer, one in its output register and one in the classification stage),
-and the pending event before the first of them, nine in all. A muon in the
+and the pending event before the first of them, ten in all. A muon in the
 bin register at the drop is pushed unmarked. After a drop
 the first muon taken is vetoed however late it comes, and so is every muon
 taken before the path from the FIFO to the queue next empties, which has no
@@ -437,8 +444,7 @@ the priority of section 7.1. ``LOST[0]`` counts each dropped muon as before.
 Each event is still decided exactly once, so ``EVENTS_ACCEPTED``,
 ``EVENTS_PILEUP``, ``EVENTS_EOR`` and ``EVENTS_OVERFLOW`` add up to the number
 of muons taken into the FIFO. In a run in which no muon is dropped,
-``drop_flag`` never rises and the gate unit works as in release 3.0, cycle
-for cycle.
+``drop_flag`` never rises and no event is marked by it.
 
 8 Test
 ======
@@ -446,12 +452,17 @@ for cycle.
 8.1 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions and data registers are listed in the interface specification.
+The TAP uses the TAP controller, instruction-register capture, BYPASS and
+IDCODE rules of IEEE 1149.1 with a 4-bit instruction register. It has no
+boundary scan, so it does not conform to the standard. Its instructions and
+data registers are listed in the interface specification.
 ``SCAN_MODE`` sets ``test_mode`` from Update-IR until another instruction is
 loaded or the TAP is reset. ``MBIST_RUN`` raises a request at Update-IR, which
-crosses into the clk domain by a four-phase handshake. The TAP's own registers
-are not on the scan chains.
+crosses into the clk domain by a four-phase handshake. ``rst_n`` reaches the
+TAP through a reset synchronizer on tck (low at once, high two tck edges
+after ``rst_n`` rises), and while it is low the TAP drops a request, pending
+or raised, and raises none. The TAP's own registers are not on the scan
+chains.
 
 8.2 Scan
 --------
@@ -461,10 +472,7 @@ after the floorplan and stitched by placement into eight chains whose lengths di
 at most 1%. A lockup latch ``sg13g2_dllrq_1`` follows the last flip-flop of
 each domain where a chain passes from one clock domain to the other. The
 spare flip-flops of section 13.6 are added after the chains are stitched and
-stay off them. In release 3.1 two of them hold ``drop_flag`` and
-``drop_armed`` of section 7.5, the only RTL flip-flops outside the chains.
-Their mark is held off in ``test_mode``, so they cannot disturb capture, and
-no scan pattern observes them. In ``test_mode`` the pads carry the chains as the following table shows.
+stay off them. In ``test_mode`` the pads carry the chains as the following table shows.
 
 ================  ====================  =====================================
 scan signal       pad                   edge
@@ -486,7 +494,8 @@ BIST ports::
 
 It runs twice, with a solid background (0 = all zeros) and a checkerboard
 background (0 = 0x5555_5555_5555_5555), 10 x 512 operations each, one
-operation a cycle. The write data and the expected data are formed from two
+operation a cycle. The solid background runs first, so after a BIST every bin
+reads 0x55555555. The write data and the expected data are formed from two
 nets each, one for the even and one for the odd bits, and the bit masks are held
 at all ones. Each wrapper compares its registered output
 word with the expected word in the cycle after the output register is loaded,
@@ -530,13 +539,15 @@ event                          behaviour
 =============================  ===========================================================
 ``rst_n`` low, in any cycle    The sequencer and both memory enables are cleared at once.
                                The port select has no asynchronous reset and falls at the
-                               first clk edge of the reset, so that edge and the two after
-                               it carry no access.
+                               second clk edge of the reset. The macro edge just before the
+                               first edge may still carry an access, because the macros
+                               are clocked ahead of the core registers (section 14.1), and
+                               the macro edges on both sides of the second edge carry none.
 ``jtag_trst_n`` low, or        The BIST is not stopped. Only the TAP's own registers are
 Test-Logic-Reset               reset, the BIST request among them. The BIST runs to its
                                end, and ``A_BIST_EN`` falls in the normal sequence.
 power-up                       ``rst_n`` is low from power-up. The port select powers up at
-                               an unknown level and is cleared at the first clk edge of the
+                               an unknown level and is cleared at the second clk edge of the
                                reset, while the memory enables are already low.
 ``SCAN_MODE`` loaded           Not allowed, as described below.
 =============================  ===========================================================
@@ -545,7 +556,7 @@ power-up                       ``rst_n`` is low from power-up. The port select p
 within it. If clk does not run while ``rst_n`` is low, the port select keeps
 its level until clk starts. No access can take place without a clk edge, and
 the release synchronizer holds the core in reset for two more edges after
-``rst_n`` rises, so the first edge clears the select with the memory enables
+``rst_n`` rises, so the second edge clears the select with the memory enables
 low on both sides. The SRAM contents are undefined after ``rst_n``, and
 ``hist_dirty`` requires a clear before the next run.
 
@@ -555,10 +566,10 @@ comes from the TAP on ``jtag_tck``, asynchronous to clk, and gates
 select. Ordering it against the BIST accesses would need a clk-domain
 handshake in the path of ``test_mode``, on which scan capture would then
 depend. The tester reads ``bist_active`` low through ``MBIST_STATUS``, or
-stops the BIST with ``rst_n`` and at least one clk edge, before it loads
+stops the BIST with ``rst_n`` and at least two clk edges, before it loads
 ``SCAN_MODE``. In ``test_mode`` the port select holds scan data, so
 ``SCAN_MODE`` is also left with ``rst_n`` low, and ``rst_n`` is released only
-after at least one clk edge has cleared the select.
+after at least two clk edges have cleared the select.
 
 9 Run control
 =============
@@ -582,10 +593,10 @@ active is ignored. ``adc_clk`` must run throughout a run and its drain.
 9.2 Clear and readout
 ---------------------
 
-A clear writes zero to all eight histogram banks in parallel over 512 cycles
-and zeroes the event and hit counters. ``clear_busy`` is set from the accepted
-command until the last write, and ``hist_dirty`` is cleared when it ends. A
-readout reads one 32-bit bin through the tile's port.
+A clear writes zero to all eight histogram banks in parallel and zeroes the
+event and hit counters. ``clear_busy`` is high for 514 clk cycles, and
+``hist_dirty`` is cleared when it ends. A readout reads one 32-bit bin through
+the tile's port.
 
 9.3 Refusals
 ------------
@@ -600,7 +611,8 @@ configuration write  ``run_busy``
 run start            ``run_busy``, ``clear_busy``, ``bist_active`` or ``hist_dirty``
 clear                ``run_busy``, ``clear_busy`` or ``bist_active``
 histogram readout    ``run_busy``, ``clear_busy`` or ``bist_active``
-MBIST_RUN            ``run_busy``, ``clear_busy`` or ``bist_active``
+MBIST_RUN            ``run_busy``, ``clear_busy`` or ``bist_active``, or while a readout waits
+                     for its word, up to 8 clk cycles after it is issued
 several commands     always, when one CONTROL write sets more than one command bit
 ===================  ==================================================================
 
@@ -698,7 +710,7 @@ buffer               depth                 place               when full
 sample FIFO          8 samples             each adc_rx         never while its CFD channel runs
 sorter input FIFO    SORT_FIFO_DEPTH hits  its channel's band  the hit is dropped and counted in LOST of its channel
 head buffer          2 entries             each node input     the FIFO or node behind it is held
-muon FIFO            4 hits                gate unit           the muon is dropped and counted in LOST[0]
+muon FIFO            5 hits                gate unit           the muon is dropped and counted in LOST[0]
 pending-event queue  8 events              gate unit           the merge waits (section 7.2)
 pending-hit ring     4,096 entries         macros 8 and 9      the event is vetoed for ring overflow
 ring word buffer     2 words               gate unit           the ring fetch waits
@@ -957,8 +969,7 @@ without a load. Only the changed nets are routed again, and with them the
 nets whose wires cover a spare output that the fix opens, since that output
 had no access when the layout was routed. A new register that needs a reset
 moves its RESET_B from the tie to the reset of its clock domain, and it stays
-outside the scan chains. Release 3.1 uses 21 cells of five clusters round the
-gate unit in this way (section 7.5).
+outside the scan chains.
 
 14 Clocks and clock trees
 =========================
@@ -971,9 +982,9 @@ The following table lists the clock trees.
 =======  ===================  ===================================  ========================================
 clock    entry                sinks                                rule
 =======  ===================  ===================================  ========================================
-clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins 1.0 ns ahead of their
-                              ``A_BIST_CLK``, 94 clock gates,      output registers, at least 0.8 ns in the
-                              91 spare flip-flops                  routed layout
+clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins ahead of their output
+                              ``A_BIST_CLK``, 94 clock gates,      registers by the lead of section 16.1
+                              91 spare flip-flops
 adc_clk  adc_clk pad, middle  50 capture registers, FIFO write     balanced trunk to the west, north and
          of the west edge     sides, run enable, reset release     south bands, capture registers within
                                                                    300 ps of their mean
@@ -984,22 +995,21 @@ tck      jtag_tck pad, east   TAP registers on both edges          local to the 
 The macro's clock to ``A_DOUT`` takes nearly a whole period, so the SRAM read
 does not fit in one cycle when the macro and its output registers are
 clocked together. Each macro is therefore clocked ahead of the registers that
-take its read data, by the lead ``sram_clock_lead`` of 1.0 ns, which
-section 16.1 derives. The clock tree is built first without the macros. The
+take its read data, by the lead that section 16.1 derives. The clock tree
+is built first without the macros. The
 macro's ``A_CLK`` and ``A_BIST_CLK`` then take a tap buffer (sg13g2_buf_16)
 of their own, driven from the first net of the ungated tree, walking up from
 the leaf of the macro's earliest output register, that has that register's
-polarity and arrives at least 1.45 ns ahead of it. The 0.45 ns beyond the lead is the
-delay of the tap buffer and its wire to the macro. The walk passes the output
+polarity and arrives ahead of it by at least the lead and the tap's own
+delay (section 16.1). The walk passes the output
 registers' clock gate to its clock input, so a macro is never fed from a gated
 net (section 14.2), and the tap stands beside the driver of its net, which
 keeps the long wire to the macro off the registers' branch.
 
-The routed layout must show every macro clock pin at least 0.8 ns ahead of
-its earliest output register in the late arrivals of the slow corner, where
-the read path binds, and not later than it in every other arrival. The lead
-costs the macro inputs 1.0 ns of setup, of which they have several ns, and
-adds the same to their hold margin at the slow corner.
+The routed layout must show every macro clock pin ahead of its earliest
+output register by at least the routed lead of section 16.1 in the late
+arrivals of the slow corner, where the read path binds, and not later than it
+in every other arrival.
 
 One window against the adc_clk pin serves all 50 capture registers only if
 their clock latencies agree, so the tree holds them within 300 ps of their mean
@@ -1009,7 +1019,8 @@ edge, which is the middle of the ADC pads that run along the north, west and
 south edges.
 
 The 94 clock gates (the five CFD channel gates and those of section 14.2)
-are latch-based cells in the clk tree, which ``test_mode`` holds open. The TDO register of the TAP uses the falling edge of
+are latch-based cells in the clk tree, which the scan enable (``test_mode``
+AND ``adc0_data[9]``) holds open. The TDO register of the TAP uses the falling edge of
 tck. In scan_shift and scan_capture the tester drives clk and adc_clk in phase
 at 25 MHz, so every path between the two trees, lockup latches included, is
 timed as an ordinary path and their latencies must agree to within the hold
@@ -1224,10 +1235,13 @@ item                  derivation
 ====================  ==========================================================================
 SRAM read             Clock to ``A_DOUT`` is 6.42 to 6.59 ns at the slow corner, up to 6.92 ns
                       derated. With the 0.33 ns setup of the output register and 0.2 ns of
-                      uncertainty the read needs 7.45 ns, 0.78 ns more than the period. The
-                      1.0 ns lead of the macro clock (section 14.1) leaves about 0.2 ns for the
-                      wire and for the two clock branches below their common net, and the
-                      routed layout must show a lead of at least 0.8 ns. At 8.333 ns the read
+                      uncertainty the read needs 7.45 ns, 0.78 ns more than the period, so
+                      each macro is clocked 1.0 ns ahead of its output registers (section
+                      14.1, ``sram_clock_lead``). That leaves about 0.2 ns for the wire and for
+                      the two clock branches below their common net, and the routed layout
+                      must show a lead of at least 0.8 ns. The tap buffer and its wire to the
+                      macro take about 0.45 ns (``sram_tap_delay``), so the tap is driven from
+                      a net at least 1.45 ns ahead of the registers. At 8.333 ns the read
                       fits without a lead.
 SRAM inputs           The macro inputs need up to 1.1 ns of hold at the slow corner. The lead
                       adds 1.0 ns to their hold margin there and takes 1.0 ns of their setup,
@@ -1357,10 +1371,14 @@ counted in the channel's LOST counter. The hits that pass are still emitted in
 time order, so none is mis-sorted. The bound leaves out the shared head
 buffers of the root node and of the merge, which add a little room.
 
-With a positive ``gs`` the muons wait in the same way, in the 4-entry muon FIFO
-and the merge's head buffer, which hold (4 + 2) x 6 = 36 samples (360 ns) at the
-full pulse rate on channel 0. Beyond that the muons are dropped and counted in
-LOST[0].
+With a positive ``gs`` the muons wait in the muon FIFO and the merge's head
+buffer. A muon key leaves the merge only once the positron watermark has
+passed it, and that watermark reaches the merge 5 clk after its CFD channel
+(section 11.1), against 2 clk for a muon, and trails its last hit by up to a
+sample, so a muon waits up to about ``gs`` + 5 samples. The 5-entry muon FIFO
+and the two-entry head buffer hold (5 + 2) x 6 = 42 samples at the full pulse
+rate on channel 0, which covers a ``gs`` of 36 samples (360 ns). Beyond that
+the muons are dropped and counted in LOST[0].
 
 16.6 Cell count and FIFO depth
 ------------------------------
