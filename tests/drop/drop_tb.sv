@@ -14,10 +14,10 @@ module drop_tb;
   localparam longint SAMPLE    = 256;
   localparam int     HEIGHT    = 400;
 
-  // The muon FIFO holds four muons with its output register and the merge's
-  // head buffer two more, so a seventh muon that finds six waiting for their
-  // keys is dropped.
-  localparam int     MUON_PATH = 6;
+  // The muon FIFO holds five muons with its output register and the merge's
+  // head buffer two more, so an eighth muon that finds seven waiting for
+  // their keys is dropped.
+  localparam int     MUON_PATH = 7;
 
   // Latencies that the specification leaves open (how long a muon stays after
   // the positron watermark passes its key, how far a decision trails its
@@ -233,8 +233,8 @@ module drop_tb;
     end
 
     // A muon waits in the path until the positron watermark passes its key,
-    // or the end of run, and leaves in FIFO order. One that arrives while six
-    // wait is dropped.
+    // or the end of run, and leaves in FIFO order. One that arrives while
+    // seven wait is dropped.
     for (int index = 0; index < count; index++) begin
       int     surely;
       int     possibly;
@@ -643,10 +643,10 @@ module drop_tb;
     // muons of the first burst enter the queue behind it
     loaded("E0", 200);
 
-    // Two drops in a row behind six muons. M1 is the first muon taken after
-    // them, more than W after K6 but within W of D2, and N1 is more than W
+    // Two drops in a row behind seven muons. M1 is the first muon taken after
+    // them, more than W after K7 but within W of D2, and N1 is more than W
     // after M1 and not marked.
-    burst("K", 1240, 6, 6);
+    burst("K", 1240, 7, 7);
     muon("D1", 1540, 1'b1);
     muon("D2", 1546, 1'b1);
     single("M1", 2390);
@@ -656,7 +656,7 @@ module drop_tb;
     // pending when L1 enters the queue. M2 is more than W from every other
     // muon and dropped muon, and is vetoed as the first muon after a drop.
     single("E2", 4610);
-    burst("L", 5611, 6, 6);
+    burst("L", 5611, 7, 7);
     muon("D3", 5911, 1'b1);
     single("M2", 7111);
     single("N2", 8211);
@@ -667,10 +667,10 @@ module drop_tb;
     // run together with the marked muons of the last burst, so it may be
     // vetoed although every muon lies more than W from it.
     single("E3", 9300);
-    burst("P", 10310, 6, 6);
-    muon("D4", 10346, 1'b1);
-    stop_at(10348);
-    check(10346 + 2 + CFD_LAG > run_last - run_first,
+    burst("P", 10310, 7, 7);
+    muon("D4", 10352, 1'b1);
+    stop_at(10354);
+    check(10352 + 2 + CFD_LAG > run_last - run_first,
           $sformatf("D4 leaves its CFD channel after the last sample %0d", run_last - run_first));
 
     check_run("first run");
@@ -678,11 +678,11 @@ module drop_tb;
 
   // Same gates straight after the first run, without a clear. F1 would be
   // marked if the run start left D4's flags set, and Q fills the muon path
-  // to exactly six without a drop.
+  // to exactly seven without a drop.
   task automatic second_run();
     start_run();
     single("F1", 150);
-    burst("Q", 1250, 6, 6);
+    burst("Q", 1250, 7, 7);
     single("F2", 2380);
     single("F3", 3480);
     stop_at(4180);
@@ -713,7 +713,7 @@ module drop_tb;
     gate_end   = 1000 * 256;
     configure();
     start_run();
-    burst("S", 200, 6, 6);
+    burst("S", 200, 7, 7);
     muon("D5", 300, 1'b1);
     single("M4", 1400);
     stop_at(2100);

@@ -4,8 +4,8 @@
 # Mutants of the dropped-muon logic against its bench
 # =============================================================================
 
-# usage: tests/drop/mutants.sh PATCHED_RTL_DIR OUT_DIR
-# Each mutant is one edit of a copy of the patched RTL. The dropped-muon
+# usage: tests/drop/mutants.sh RTL_DIR OUT_DIR
+# Each mutant is one edit of a copy of the RTL. The dropped-muon
 # bench must fail on every one; an edit that does not apply fails the check.
 
 set -u

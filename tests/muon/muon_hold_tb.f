@@ -1,0 +1,14 @@
+// =============================================================================
+// muon_hold_tb.f
+// Sources of the muon hold bench beside the design
+// =============================================================================
+
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+tb/models/sram_macro_model.sv
+model/tdc_model_pkg.sv
+tb/adc_source.sv
+tb/spi_master.sv
++incdir+.
+tests/muon/muon_hold_tb.sv
