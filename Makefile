@@ -7,9 +7,9 @@ TOP             := aberdovey
 SORT_FIFO_DEPTH ?= 4
 BUILD           := build
 STAMPS          ?= $(BUILD)/stamps
-# The sign-off of the layout built here, release 3.0's. A patch in eco/
-# brings the release's own configuration (ECO_CONFIG below).
-SIGNOFF_CONFIG  := signoff/aberdovey_150_base.toml
+# The sign-off of the layout built here. A patch in eco/ brings the
+# release's own configuration (ECO_CONFIG below).
+SIGNOFF_CONFIG  := signoff/aberdovey_150.toml
 SIGNOFF         := signoff run $(SIGNOFF_CONFIG) -j 4
 PYTHON          ?= python3
 
@@ -36,6 +36,7 @@ endif
 
 include tools/tools.mk
 -include flow/flow.mk
+include tests/tests.mk
 
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
@@ -412,13 +413,11 @@ power-report: route
 	    test $$status -eq 0 && grep -q '^POWER PASSED' $(POWER)/report.log \
 	        || { echo "power-report failed: $(POWER)/report.log"; exit 1; }
 
-# The RTL beside release 2.1's RTL, cycle by cycle, in every run of the chip
-# bench: every register that release 2.0 gated, the CFD outputs and the chip
-# outputs. Release 2.1's RTL is release 2.0's with its patch folded in, as
-# committed in 7c23d8b, and release 2.1 had passed the same check against
-# release 1.1's ungated RTL (commit b1761d9). The reference is taken from its
-# commit, with every module renamed, so that both designs elaborate together.
-GATING_REFERENCE ?= 7c23d8b
+# The RTL beside release 3.0's RTL (commit 3964073), cycle by cycle, in every
+# run of the chip bench: every register that release 2.0 gated, the CFD
+# outputs and the chip outputs. The reference is taken from its commit, with
+# every module renamed, so that both designs elaborate together.
+GATING_REFERENCE ?= 3964073
 LOCKSTEP         := $(BUILD)/lockstep
 LOCKSTEP_RUNS    := workload:+test=workload basic:+test=basic gates:+test=gates drain:+test=drain \
                     clear_busy:+test=clear_busy reset_core:+test=reset_core $(GATE_RUNS)
@@ -464,6 +463,38 @@ formal:
 	! grep -q 'assert property' $(FORMAL_SOURCES)/cfd_divider.sv
 	cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/divider_gate_open divider_gate_open.sby
 
+# The dropped-muon bench on the RTL and the final netlist, and on release
+# 3.0's RTL (commit 3964073), which has no dropped-muon rule, where it must
+# fail on an accepted event beside a dropped muon
+DROP           := $(BUILD)/drop
+DROP_BAD       := has dropped muon .* within W
+DROP_REFERENCE := 3964073
+
+drop-bench:
+	$(MAKE) --no-print-directory drop-run DROP_SOURCES="$(RTL_FILES)" DROP_LOG=$(DROP)/rtl.log
+
+drop-bench-final: route
+	$(MAKE) --no-print-directory drop-run DROP_SOURCES=$(FINAL_NETLIST) DROP_LOG=$(DROP)/final.log
+
+drop-reference:
+	rm -rf $(DROP)/reference && mkdir -p $(DROP)/reference/rtl
+	for file in $(RTL_FILES); do git show $(DROP_REFERENCE):$$file > $(DROP)/reference/$$file || exit 1; done
+
+drop-bench-base: drop-reference
+	@if $(MAKE) --no-print-directory drop-run DROP_SOURCES="$(addprefix $(DROP)/reference/,$(RTL_FILES))" \
+	    DROP_LOG=$(DROP)/base.log; then \
+	    echo "drop-bench-base: the bench passed on release 3.0's RTL"; exit 1; fi
+	@grep -m 1 "$(DROP_BAD)" $(DROP)/base.log \
+	    || { echo "drop-bench-base: no '$(DROP_BAD)' line in $(DROP)/base.log"; exit 1; }
+
+drop-run:
+	$(call rate_run,tests/drop/drop_tb.f,$(DROP_SOURCES),$(DROP_LOG),$(CORE_PERIOD),)
+
+# Twelve mutants of the dropped-muon logic, each of which the bench must
+# catch
+drop-mutants:
+	tests/drop/mutants.sh rtl $(DROP)/mutants
+
 # The sign-off command, then every one of the project's own checks, so that
 # one failure does not hide the others
 signoff-base: gds signoff-views
@@ -472,6 +503,7 @@ signoff-base: gds signoff-views
 	        reset-check reset-check-final scan-check capture-check scan-enable-check \
 	        floorplan-check final-check spares-check pads-check \
 	        mbist-check-final mbist-check-final-120 design-120 rate formal lockstep activity power-report \
+	        drop-bench drop-bench-final drop-bench-base drop-mutants mends \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
@@ -493,7 +525,7 @@ ECO_PATCH_FILE := $(ECO_DIR)/patch.tcl
 ECO_FLOW       := $(ECO_DIR)/flow
 ECO_FINAL      := $(ECO_FLOW)/final.v
 ECO_LISTS      := $(ECO_DIR)/lists
-ECO_CONFIG     := signoff/aberdovey_150.toml
+ECO_CONFIG     := signoff/aberdovey_150_patch.toml
 ECO_SIGNOFF    := signoff run $(ECO_CONFIG) -j 4
 ECO_SOURCES    := $(sort $(wildcard rtl/*.sv) $(shell find tb tests -type f -name '*.sv*' -o -type f -name '*.f'))
 ECO_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -641,34 +673,8 @@ eco-spares-check:
 eco-rate: eco-sources
 	$(MAKE) --no-print-directory rate RATE_RTL="$(ECO_RTL_FILES)" RATE=$(ECO_DIR)/rate
 
-# The lockstep reference is release 3.0's RTL, from its release commit
-ECO_REFERENCE := 3964073
-
-# The dropped-muon bench on the patched RTL and final netlist, and on
-# release 3.0's RTL, where it must fail on an accepted event beside a
-# dropped muon
-DROP     := $(ECO_DIR)/drop
-DROP_BAD := has dropped muon .* within W
-
-drop-bench: eco-sources
-	$(MAKE) --no-print-directory drop-run DROP_SOURCES="$(ECO_RTL_FILES)" DROP_LOG=$(DROP)/rtl.log
-
-drop-bench-final: eco-layout
-	$(MAKE) --no-print-directory drop-run DROP_SOURCES=$(ECO_FINAL) DROP_LOG=$(DROP)/final.log
-
-drop-bench-base:
-	@if $(MAKE) --no-print-directory drop-run DROP_SOURCES="$(RTL_FILES)" DROP_LOG=$(DROP)/base.log; then \
-	    echo "drop-bench-base: the bench passed on release 3.0's RTL"; exit 1; fi
-	@grep -m 1 "$(DROP_BAD)" $(DROP)/base.log \
-	    || { echo "drop-bench-base: no '$(DROP_BAD)' line in $(DROP)/base.log"; exit 1; }
-
-drop-run:
-	$(call rate_run,tests/drop/drop_tb.f,$(DROP_SOURCES),$(DROP_LOG),$(CORE_PERIOD),)
-
-# Twelve mutants of the dropped-muon logic, each of which the bench must
-# catch
-drop-mutants: eco-sources
-	tests/drop/mutants.sh $(ECO_DIR)/rtl $(DROP)/mutants
+# The lockstep reference of a patch, the released RTL that it changes
+ECO_REFERENCE ?= $(GATING_REFERENCE)
 
 # -----------------------------------------------------------------------------
 # Release in build
@@ -684,17 +690,17 @@ signoff: eco-gds signoff-views
 	    $(MAKE) --no-print-directory --keep-going \
 	        eco-reset-check eco-scan-check floorplan-check eco-final-check eco-spares-check pads-check \
 	        eco-mbist-check-final eco-mbist-check-final-120 eco-capture-check eco-mask-check eco-scan-enable-check \
-	        eco-lockstep formal design-120 eco-rate drop-bench drop-bench-final drop-bench-base drop-mutants \
+	        eco-lockstep formal design-120 eco-rate \
 	    && exit $$status
 
 views: eco-views
 DESIGN_SIGNOFF  = $(ECO_SIGNOFF)
-LOCKSTEP_STEP  := eco-lockstep eco-scan-enable-check design-120 drop-bench drop-bench-base
+LOCKSTEP_STEP  := eco-lockstep eco-scan-enable-check design-120
 else
 signoff: signoff-base
 views: views-base
 DESIGN_SIGNOFF  = $(SIGNOFF)
-LOCKSTEP_STEP  := lockstep scan-enable-check design-120
+LOCKSTEP_STEP  := lockstep scan-enable-check design-120 drop-bench drop-bench-base mends
 endif
 
 # -----------------------------------------------------------------------------

@@ -1,58 +1,24 @@
 # =============================================================================
 # aberdovey_150.toml
-# Sign-off of the 150 MHz grade, release 3.1
+# Sign-off of the 150 MHz grade
 # =============================================================================
 
-# Release 3.1 is release 3.0's routed layout with the patch of eco/ made in
-# metal through spare cells. make signoff rebuilds release 3.0 from the
-# committed files, patches its routed database and signs off the result.
 include = ["signoff/aberdovey_150.limits.toml", "signoff/chip.toml"]
-design  = "build/eco/design.json"
+design  = "design.json"
 
 [vars]
-bench_dir = "build/eco/tb"
+bench_dir = "tb"
 
 [files]
-synth = "build/eco/synth/aberdovey.v"
-def   = "build/eco/flow/final.def"
-gds   = "build/eco/flow/final.gds"
+synth = "build/synth/aberdovey.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # -----------------------------------------------------------------------------
-# Patch
+# Benches beside the design's own
 # -----------------------------------------------------------------------------
 
-# The plan connects spare cells and moves pins of released cells. Every
-# cell keeps its master, place and orientation, so the base layers and the
-# clock tree's cells stay as they are.
-[frozen]
-start  = "build/eco/flow/start.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "release 3.1 changes release 3.0's routed layout in metal alone"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The 40 nets whose pins the plan changes, the 41 tie nets that lose their
-# load and the 28 nets that ran over a spare output and were routed again
-[[goal]]
-figure = "nets_rerouted"
-max    = 109
-
-# The dropped-muon bench, beside the design's own bench for coverage and
-# mutants
+# Run for coverage and mutants
 [[extra_bench]]
 top      = "drop_tb"
 files    = ["model/tdc_model_pkg.sv", "$bench_dir/adc_source.sv", "$bench_dir/spi_master.sv",
@@ -67,18 +33,18 @@ plusargs = [""]
 # check, which drives the test enables from the scan enable
 [[fault]]
 name    = "gate_enable_tied_low"
-build   = "python3 tests/faults/tie_gate_enable.py build/eco/flow/final.v build/eco/flow/final.v"
-command = "make scan-capture NETLIST=build/eco/flow/final.v CAPTURE_DIR=build/eco/fault-capture"
+build   = "python3 tests/faults/tie_gate_enable.py build/flow/final.v build/flow/final.v"
+command = "make scan-capture NETLIST=build/flow/final.v CAPTURE_DIR=build/fault-capture"
 says    = "CAPTURE FAIL"
-needs   = ["build/eco/flow/final.v"]
+needs   = ["build/flow/final.v"]
 
 # A test enable left on test_mode opens its gate in capture
 [[fault]]
 name    = "test_enable_on_test_mode"
-build   = "python3 tests/faults/test_enable_on_test_mode.py build/eco/flow/final.v build/eco/flow/final.v"
-command = "make scan-capture NETLIST=build/eco/flow/final.v CAPTURE_DIR=build/eco/fault-capture"
+build   = "python3 tests/faults/test_enable_on_test_mode.py build/flow/final.v build/flow/final.v"
+command = "make scan-capture NETLIST=build/flow/final.v CAPTURE_DIR=build/fault-capture"
 says    = "CAPTURE FAIL"
-needs   = ["build/eco/flow/final.v"]
+needs   = ["build/flow/final.v"]
 
 # A dispatcher that skips every third issue slot bins every hit, but at
 # 3,000 cycles for 1,000 hits, which the drain bench must refuse
@@ -88,26 +54,10 @@ build   = "python3 tests/faults/slow_histogram.py rtl/histogram.sv rtl/histogram
 command = "make rate-drain"
 says    = "cycles for 1,000 hits in the drain"
 
-# A spare cell taken into use outside the plan
+# A spare input moved off its tie onto a signal net, for the tie item alone
 [[fault]]
-name    = "spare_used_off_plan"
-build   = "python3 tests/faults/use_spare.py build/eco/flow/final.def build/eco/flow/final.def --plan eco/drop_mark.tcl"
-command = "make eco-spares-check"
+name    = "spare_input_untied"
+build   = "python3 tests/faults/untie_spare.py build/flow/final.def build/flow/final.def"
+command = "make spares-check SPARES_ITEM=ties"
 says    = "CHECK FAILED"
-needs   = ["build/eco/flow/final.def"]
-
-# A standard cell moved by one site, and one cell added, change the base
-# layers, which the mask comparison must show
-[[fault]]
-name    = "cell_moved_in_gds"
-build   = "klayout -zz -r tests/faults/move_cell.py -rd input_file=build/eco/flow/final.gds -rd output_file=build/eco/flow/final.gds"
-command = "make mask-compare"
-says    = "MASKS FAIL"
-needs   = ["build/flow/final.gds", "build/eco/flow/final.gds"]
-
-[[fault]]
-name    = "cell_added_in_gds"
-build   = "klayout -zz -r tests/faults/add_cell.py -rd input_file=build/eco/flow/final.gds -rd output_file=build/eco/flow/final.gds"
-command = "make mask-compare"
-says    = "MASKS FAIL"
-needs   = ["build/flow/final.gds", "build/eco/flow/final.gds"]
+needs   = ["build/flow/final.def"]
