@@ -122,7 +122,7 @@ module cfd_tb;
   cfd_channel u_cfd (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (1'b0),
+    .scan_en    (1'b0),
     .run_start  (run_start),
     .run_busy   (run_busy),
     .run_wr_ack (run_wr_ack),

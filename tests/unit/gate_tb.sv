@@ -178,9 +178,13 @@ module gate_tb;
     int expected_channel [$];
     int expected_bin [$];
     int expected_bin_overflow;
+    int errors;
 
-    function automatic void build_reference(input bit lost [$]);
+    function automatic void build_reference(input string name, input bit lost [$]);
         longint kept [$];
+        int     position [$];
+        bit     marked [$];
+        bit     open [$];
         int     entries [$];
         int     entry_channel [$][$];
         int     entry_bin [$][$];
@@ -194,11 +198,50 @@ module gate_tb;
         expected_bin_overflow = 0;
 
         foreach (muon_time[index]) begin
+            position.push_back(lost[index] ? -1 : kept.size());
             if (!lost[index]) begin
                 kept.push_back(muon_time[index]);
+                marked.push_back(1'b0);
+                open.push_back(1'b0);
             end
         end
         count = kept.size();
+
+        // Drop marks of the functional specification, section 7.5. The five
+        // muons in the full FIFO and the first muon taken after a drop are
+        // marked. Whether the four before them in the merge and the
+        // classification stage are marked, the pending event before those is
+        // vetoed, or a muon taken behind the first one is marked depends on
+        // timing, so each of these must be a pile-up by time.
+        foreach (lost[index]) begin
+            if (lost[index]) begin
+                int earlier;
+                int later;
+                earlier = 0;
+                for (int other = index - 1; other >= 0 && earlier < 10; other--) begin
+                    if (!lost[other]) begin
+                        if (earlier < 5) begin
+                            marked[position[other]] = 1'b1;
+                        end else begin
+                            open[position[other]] = 1'b1;
+                        end
+                        earlier++;
+                    end
+                end
+                later = 0;
+                for (int other = index + 1; other < lost.size(); other++) begin
+                    if (!lost[other]) begin
+                        if (later == 0) begin
+                            marked[position[other]] = 1'b1;
+                        end else begin
+                            open[position[other]] = 1'b1;
+                        end
+                        later++;
+                    end
+                end
+            end
+        end
+
         window = (end_value > end_value - start_value) ? end_value : end_value - start_value;
 
         for (int index = 0; index < count; index++) begin
@@ -231,6 +274,11 @@ module gate_tb;
             bit pile;
             pile = (index > 0 && kept[index] - kept[index - 1] < window)
                 || (index + 1 < count && kept[index + 1] - kept[index] < window);
+            if (open[index] && !pile && !marked[index]) begin
+                $error("%s: event %0d is left open by the dropped-muon rule", name, index);
+                errors++;
+            end
+            pile = pile || marked[index];
             if (pile) begin
                 expected_outcome.push_back(PILEUP);
             end else if (kept[index] + end_value > last_time) begin
@@ -261,7 +309,6 @@ module gate_tb;
     int     seen_channel [$];
     int     seen_bin [$];
     int     seen_bin_overflow;
-    int     errors;
 
     initial begin
         clk = 1'b0;
@@ -452,7 +499,7 @@ module gate_tb;
             errors++;
         end
 
-        build_reference(muon_lost_mark);
+        build_reference(name, muon_lost_mark);
 
         foreach (muon_lost_mark[index]) begin
             if (muon_lost_mark[index] && !lost_allowed) begin
@@ -689,9 +736,32 @@ module gate_tb;
         last_time = 300000;
         positron_lag = 150000;
         run_case("muon FIFO overflow", 44'd0, 1'b1);
-        if (muon_lost_mark.size() < 9 || !muon_lost_mark[8]) begin
-            $error("muon FIFO overflow: the last muon of the burst was not lost");
-            errors++;
+
+        // Seven muons wait for the lagging positron watermark, five in the
+        // muon FIFO and two in the merge's head buffer, so muons 7 and 8 are
+        // dropped. The events of muons 0 to 6 pile up by time and are drop
+        // marked as well. The muon at 200,000 is far outside W of every other
+        // muon, but it is the first taken after the drop, so it is marked and
+        // vetoed too. All eight decided events are pile-ups and the ring
+        // releases nothing.
+        begin
+            int pileups;
+            foreach (muon_lost_mark[index]) begin
+                if (muon_lost_mark[index] != (index == 7 || index == 8)) begin
+                    $error("muon FIFO overflow: muon %0d lost %0d, expected %0d", index,
+                           muon_lost_mark[index], index == 7 || index == 8);
+                    errors++;
+                end
+            end
+            pileups = 0;
+            foreach (seen_outcome[index]) begin
+                pileups += int'(seen_outcome[index] == PILEUP);
+            end
+            if (seen_outcome.size() != 8 || pileups != 8 || seen_bin.size() != 0) begin
+                $error("muon FIFO overflow: %0d events, %0d pile-ups, %0d entries released, expected 8, 8 and 0",
+                       seen_outcome.size(), pileups, seen_bin.size());
+                errors++;
+            end
         end
 
         // a muon and hits in the first cycles of a run after one that

@@ -107,7 +107,7 @@ module regs_tb;
   reg_file u_regs (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (1'b0),
+    .scan_en       (1'b0),
     .bus_wr        (bus_wr),
     .bus_rd        (bus_rd),
     .bus_addr      (bus_addr),

@@ -27,7 +27,7 @@ module sorter_tb;
     merge_sorter #(.SORT_FIFO_DEPTH(DEPTH)) dut (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (1'b0),
+        .scan_en   (1'b0),
         .run_start (run_start),
         .in_valid  (in_valid),
         .in_ts     (in_ts),
