@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include tests/tests.mk
 
+.PHONY: pending-scope pending-scope-planted drop-bench drop-bench-final drop-reference drop-bench-base drop-run drop-mutants
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
         power-report signoff-base views-base eco-lockstep eco-capture-check scan-capture \
@@ -368,6 +369,34 @@ gate-%: route
 mbist-check-final-120:
 	$(MAKE) --no-print-directory --keep-going mbist-check-final CORE_PERIOD=8.333 GATE_DIR=$(BUILD)/gate-120
 
+# The open BIST runs may fail only their sustained-rate line, and the open
+# capacitance items only the TDO pad, in the sign-off run of make signoff
+# and in the own gate-level BIST logs. SCOPE_ONLY=gate, for example, reads
+# one kind. The planted target shows the check refusing one more failure of
+# each kind in a copy, after it passes the clean copy.
+SCOPE_RUN     ?= $(BUILD)/signoff/$(TOP)
+SCOPE_GATE    ?= $(GATE_DIR)
+SCOPE_ONLY    ?= bench,gatesim,gate,electrical
+SCOPE_PLANTED ?= $(BUILD)/pending-scope
+
+pending-scope:
+	$(PYTHON) scripts/pending_scope.py --only $(SCOPE_ONLY) --bench $(SCOPE_RUN) --gatesim $(SCOPE_RUN) \
+	    --electrical $(SCOPE_RUN) --gate $(SCOPE_GATE)
+
+pending-scope-planted:
+	@mkdir -p $(SCOPE_PLANTED); for kind in $(subst $(comma), ,$(SCOPE_ONLY)); do \
+	    source=$(SCOPE_RUN); test $$kind = gate && source=$(SCOPE_GATE); \
+	    copy=$(SCOPE_PLANTED)/$$kind; rm -rf $$copy; \
+	    $(PYTHON) scripts/pending_scope.py --only $$kind --bench $$source --gatesim $$source \
+	        --electrical $$source --gate $$source > $$copy.clean.log \
+	        || { cat $$copy.clean.log; echo "pending scope fails on the clean $$kind copy"; exit 1; }; \
+	    $(PYTHON) tests/faults/plant_scope.py $$kind $$source $$copy || exit 1; \
+	    $(PYTHON) scripts/pending_scope.py --only $$kind --bench $$copy --gatesim $$copy \
+	        --electrical $$copy --gate $$copy > $$copy.log \
+	        && { cat $$copy.log; echo "pending scope passes the planted $$kind failure"; exit 1; }; \
+	    grep -E '^FAIL|^PENDING' $$copy.log; \
+	done; echo "PLANTED SCOPE FAILURES CAUGHT"
+
 # Register loads and clock gate duties over the saturated window of the
 # workload, from a register dump of the RTL. A first run gives the window.
 ACTIVITY := $(BUILD)/activity
@@ -503,7 +532,7 @@ signoff-base: gds signoff-views
 	        reset-check reset-check-final scan-check capture-check scan-enable-check \
 	        floorplan-check final-check spares-check pads-check \
 	        mbist-check-final mbist-check-final-120 design-120 rate formal lockstep activity power-report \
-	        drop-bench drop-bench-final drop-bench-base drop-mutants mends \
+	        drop-bench drop-bench-final drop-bench-base drop-mutants mends unit pending-scope pending-scope-planted \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
@@ -700,7 +729,7 @@ else
 signoff: signoff-base
 views: views-base
 DESIGN_SIGNOFF  = $(SIGNOFF)
-LOCKSTEP_STEP  := lockstep scan-enable-check design-120 drop-bench drop-bench-base mends
+LOCKSTEP_STEP  := lockstep scan-enable-check design-120 drop-bench drop-bench-base mends unit
 endif
 
 # -----------------------------------------------------------------------------
