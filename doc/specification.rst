@@ -402,10 +402,11 @@ run_start clear both. In each cycle:
 
 - a muon offered to the muon FIFO and dropped sets both flags;
 - otherwise a muon offered and taken into the FIFO clears ``drop_armed``;
-- otherwise ``drop_flag`` is cleared when ``drop_armed`` is clear and no muon
-  is held in the muon FIFO, in the merge's muon head buffer, in the merge's
-  output register or in the classification stage that follows the merge
-  (the classification register of the merge-to-ring path, section 11.1).
+- in a cycle without a drop, ``drop_flag`` is cleared when ``drop_armed`` is
+  clear and no muon is held in the muon FIFO, in the merge's muon head
+  buffer, in the merge's output register or in the classification stage that
+  follows the merge (the classification register of the merge-to-ring path,
+  section 11.1), also when a muon is taken in that cycle.
 
 Every muon that enters the pending-event queue while ``drop_flag`` is set is
 marked for pile-up, as a muon closer than ``W`` to the one before it is. An
