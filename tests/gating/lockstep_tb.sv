@@ -74,7 +74,8 @@ module lockstep_tb;
     compare("fifo 1 output", bench.dut.u_sorter.g_channel[1].u_fifo.out_ts, reference.u_sorter.g_channel[1].u_fifo.out_ts);
     compare("fifo 2 output", bench.dut.u_sorter.g_channel[2].u_fifo.out_ts, reference.u_sorter.g_channel[2].u_fifo.out_ts);
     compare("fifo 3 output", bench.dut.u_sorter.g_channel[3].u_fifo.out_ts, reference.u_sorter.g_channel[3].u_fifo.out_ts);
-    compare("muon fifo array", bench.dut.u_gate.u_muon_fifo.store_ts, reference.u_gate.u_muon_fifo.store_ts);
+    // The muon FIFO holds one entry more than the reference's, so its array
+    // is laid out otherwise; only its output register is compared
     compare("muon fifo output", bench.dut.u_gate.u_muon_fifo.out_ts, reference.u_gate.u_muon_fifo.out_ts);
 
     compare("low head 0", bench.dut.u_sorter.u_node_low.u_head0.second_data, reference.u_sorter.u_node_low.u_head0.second_data);

@@ -22,8 +22,8 @@ module muon_hold_tb;
   localparam int     LAST       = 1080;
   localparam int     STOP       = 1300;
 
-  // The muon FIFO and the merge's head buffer hold (4 + 2) x 6 samples at
-  // the full pulse rate (functional specification, section 16.5)
+  // A positive gate_start of up to 36 samples loses no muon at the full
+  // pulse rate (functional specification, section 16.5)
   localparam int     HOLD_LIMIT = 36;
   localparam int     GATE_END   = 60;
 
