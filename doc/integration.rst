@@ -22,26 +22,28 @@ The function is given in the Aberdovey-TDC functional specification and the
 pins, registers and TAP in the Aberdovey-TDC interface specification. These
 notes give what a board and its firmware must do to use the chip.
 
-The chip comes in two speed grades. Releases 3.0 and 3.1 run the core clock
+The chip comes in two speed grades. Releases 3.0 to 3.2 run the core clock
 at 150 MHz and release 2.1 at 120 MHz. All have the same die, pad ring and
 pad list, equal line for line, and the same registers, commands and status
-pins, so a board takes any of them. Release 3.1 changes only the events
-vetoed beside a dropped muon (section 6), in metal on release 3.0. A board
-drives clk at the rate of the grade and
-meets the output timing of section 2.6, and its firmware runs the sequences
-of sections 4 and 5 unchanged, because it waits on status levels rather than
-counting cycles. Release 2.1 changed only the test enables of the clock
-gates, in metal, so a board built for release 2.0 or 1.1 takes it
-unchanged, and only the tester sees the change (Aberdovey-TDC test
-description, section 4).
+pins, so a board takes any of them. A board drives clk at the rate of the
+grade and meets the output timing of section 2.6, and its firmware runs the
+sequences of sections 4 and 5 unchanged, because it waits on status levels
+rather than counting cycles. The releases differ in the limits of section 6
+and in the handling of a BIST request during ``rst_n`` (section 4). Release
+2.1 changed only the test enables of the clock gates, in metal, so a board
+built for release 2.0 or 1.1 takes it unchanged, and only the tester sees the
+change (Aberdovey-TDC test description, section 4).
 
-Release 3.1 is commit a747067, release 3.0 commit 3964073 and release 2.1
-commit 8ae3973, and each is rebuilt from its own commit (the README,
-section 3). Figures of release 3.1 come from run R13, its run from a clean
-checkout, those of release 3.0 from run R12 and those of release 2.1 from
-run R8. None is signed off (section 9). A figure from another run names that
-run. Releases 3.0 and 2.1 keep the limit of section 6 that a dropped muon
-vetoes no event.
+Release 3.2 is a new layout on release 3.0's die, core, keep-out and pad
+ring, built from the RTL by ``make signoff``, and its release run R14 built
+commit e5d506f from a clean clone. Release 3.1 is release 3.0 patched in
+metal, commit a747067 (run R13), and its patch, plan and sign-off
+configurations are kept in ``eco/release_3.1``, where they run at that
+commit. Release 3.0 is commit 3964073 (run R12) and release 2.1 commit
+8ae3973 (run R8), and each release is rebuilt from its own commit (the
+README, section 3). Figures of release 3.2 come from run R14 and those of
+release 2.1 from run R8. A figure from another run names that run. None of
+the releases is signed off (section 9).
 
 2 Supplies and pads
 ===================
@@ -68,26 +70,26 @@ static drop of section 2.3 comes on top of the supply tolerance.
 2.2 Power
 ---------
 
-The power check of run R13 gave 77.16 mW at 150 MHz at the typical corner in
-the func mode, over the full-rate window of the bench's workload run (run
-R12, release 3.0: 77.13 mW), and that of run R8 64.55 mW at 120 MHz. The window is the 50 us from 107.4 us to
-157.4 us of the run at 150 MHz (108.3 us to 158.3 us at 120 MHz). In it every positron
-channel pulses at the full rate of one pulse every 6 samples, and a muon every
-203 samples opens a gate of 200 samples, so the gates tile the time and the
-histogram bins every accepted hit (one every two cycles at 120 MHz, where it
-saturates). Configuration, clearing, readout over
-SPI and the drains lie outside the window. The static drop of section 2.3 is
-judged at this power. The following table breaks the figure down.
+The power check of run R14 gave the total of the following table at 150 MHz
+at the typical corner in the func mode, over the full-rate window of the
+bench's workload run, and that of run R8 64.55 mW at 120 MHz. The window is
+50 us long. In it every
+positron channel pulses at the full rate of one pulse every 6 samples, and a
+muon every 203 samples opens a gate of 200 samples, so the gates tile the
+time and the histogram bins every accepted hit (one every two cycles at 120
+MHz, where it saturates). Configuration, clearing, readout over SPI and the
+drains lie outside the window. The static drop of section 2.3 is judged at
+this power. The following table breaks the figures down.
 
 ============================  =============  =============
-part                          R13, 150 MHz   R8, 120 MHz
+part                          R14, 150 MHz   R8, 120 MHz
 ============================  =============  =============
-clock network                 25.09 mW       19.94 mW
-sequential cells              40.68 mW       34.06 mW
-combinational cells           6.53 mW        5.38 mW
+clock network                 24.70 mW       19.94 mW
+sequential cells              40.61 mW       34.06 mW
+combinational cells           6.38 mW        5.38 mW
 SRAM macros                   4.77 mW        5.08 mW
 pad cells                     0.09 mW        0.09 mW
-total                         77.16 mW       64.54 mW
+total                         76.55 mW       64.54 mW
 of which leakage              0.02 mW        0.02 mW
 ============================  =============  =============
 
@@ -102,22 +104,21 @@ figure above is the one for every channel at its full rate.
 
 The static drop is limited to 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power because the drop is linear in
-current. The following table gives the drop of runs R13 and R8 at the power
-of the window of section 2.2, with ideal supplies at the five feed straps
-of each rail. Several cells share the worst voltage, and the table gives
-the position of one of them in die coordinates.
+current. The following table gives the worst drop of runs R14 and R8 at the
+power of the window of section 2.2, with ideal supplies at the five feed
+straps of each rail.
 
-=====  ====  ===============  ===================  ==========================
-rail   run   worst drop       at 1.25 x workload   worst point (um)
-=====  ====  ===============  ===================  ==========================
-VDD    R13   7.38 mV, 0.61%   9.2 mV, 0.77%        (970.1, 1984.3)
-VSS    R13   8.81 mV, 0.73%   11.0 mV, 0.92%       (1034.6, 1466.9)
-VDD    R8    6.41 mV, 0.53%   8.0 mV, 0.67%        (1000.8, 1462.4)
-VSS    R8    7.63 mV, 0.64%   9.5 mV, 0.80%        (1213.4, 1988.6)
-=====  ====  ===============  ===================  ==========================
+=====  ====  ===================
+rail   run   worst drop
+=====  ====  ===================
+VDD    R14   7.20 mV, 0.60%
+VSS    R14   9.15 mV, 0.76%
+VDD    R8    6.41 mV, 0.53%
+VSS    R8    7.63 mV, 0.64%
+=====  ====  ===================
 
 For the same reason the 1.6% limit holds for a sustained power of up to
-2.2 times release 3.1's figure of section 2.2 (about 168 mW). The current of the pads
+about 2.1 times release 3.2's figure of section 2.2. The current of the pads
 themselves is left out, and IOVDD and IOVSS were not analysed because they
 feed no core cell. The drop in the package and the board adds to these
 figures.
@@ -126,7 +127,7 @@ figures.
 ------------
 
 The die is 2,993.76 um square with 88 pads, 70 signal pads and 18 supply pads.
-Releases 2.0 to 3.1 keep release 1.1's pad ring, and every pad has the
+Releases 2.0 to 3.2 keep release 1.1's pad ring, and every pad has the
 same instance, cell, edge, order and centre, so a board built for release
 1.1 takes each of them unchanged. ``make pads-check`` compares the pad list
 of a build with the released one line for line.
@@ -220,7 +221,7 @@ The following table lists the clock pins.
 pin          place                     frequency     requirement
 ===========  ========================  ============  ========================================================
 clk          east edge                 150 MHz or    runs whenever the chip is used, and faster than adc_clk
-                                       120 MHz       (150 MHz for releases 3.0 and 3.1, 120 MHz for release 2.1)
+                                       120 MHz       (150 MHz for releases 3.0 to 3.2, 120 MHz for release 2.1)
 adc_clk      middle of the west edge   100 MHz       forwarded with the ADC data, runs through every run and
                                                      its drain
 jtag_tck     east edge                 up to 10 MHz  runs while the TAP is out of reset
@@ -242,9 +243,10 @@ window.
 
 The chip has two resets. ``rst_n`` resets the clk and adc_clk logic, and
 ``jtag_trst_n`` resets the TAP alone. Neither resets the other's logic, so a
-TAP reset during a run, a clear or a BIST leaves it running. Both assert
-asynchronously, and the following table gives the minimum low time of each,
-which the functional specification derives in section 3.2.
+TAP reset during a run, a clear or a BIST leaves it running, and ``rst_n``
+touches only the TAP's BIST request (below). Both assert asynchronously, and
+the following table gives the minimum low time of each, which the functional
+specification derives in section 3.2.
 
 ============  ================
 reset         minimum low time
@@ -276,7 +278,18 @@ The TAP leaves reset on the second rising edge of ``jtag_tck`` and takes its
 first TMS value on the third.
 
 A later ``rst_n`` stops a run, a clear or a BIST at once. The histogram is then
-undefined and ``hist_dirty`` is set again.
+undefined and ``hist_dirty`` is set again. The SRAMs' BIST port select falls
+at the second clk edge of the reset, so to stop a BIST ``rst_n`` must be low
+over at least two clk edges, which its minimum low time gives while clk
+runs. With clk stopped, the select falls at the second clk edge after clk
+starts, while the core is still held in reset (functional specification,
+section 8.4).
+
+In release 3.2 ``rst_n`` also drops a BIST request in the TAP. An MBIST_RUN
+loaded while ``rst_n`` is low, or within two rising edges of ``jtag_tck``
+after it rises, starts no BIST and must be loaded again (interface
+specification, section 4). Earlier releases keep such a request and start a
+whole BIST after the release.
 
 5 Run sequence
 ==============
@@ -288,8 +301,8 @@ bit set.
 ==========  ====================================================  ==============================================
 step        SPI access                                            wait for
 ==========  ====================================================  ==============================================
-clear       CONTROL = 0x4                                         ``clear_busy`` low on status[2], after 512
-                                                                  clk cycles and more
+clear       CONTROL = 0x4                                         ``clear_busy`` low on status[2], after 514
+                                                                  clk cycles
 configure   GATE_START, GATE_END, BIN_SHIFT, CFD_SHAPE,           none
             THRESHOLD[0:4], BASELINE[0:4]
 start       CONTROL = 0x1                                         ``run_active`` high on status[0]
@@ -333,9 +346,9 @@ adc_clk faster than clk                        the sample FIFOs overflow and sam
                                                lost without notice
 gate_start below -(SORT_FIFO_DEPTH + 2) x 6    positron hits are dropped at the sorter       LOST[1:4]
 samples at the full pulse rate                 input, and the hits that pass stay in order
-gate_start above (4 + 2) x 6 samples at the    muons are dropped at the muon FIFO; in        LOST[0]; the vetoed
-full pulse rate on channel 0                   release 3.1 the events around each dropped    events in
-                                               muon are vetoed (below)                       EVENTS_PILEUP
+gate_start above +36 samples at the            muons are dropped at the muon FIFO, and the   LOST[0]; the vetoed
+full pulse rate on channel 0                   events around each dropped muon are vetoed    events in
+                                               (below)                                       EVENTS_PILEUP
 more than eight events pending at once         the merge waits, and hits are lost only if    LOST[1:4]
                                                the sorter input FIFOs fill
 accepted hits above 75 million per second      the backlog fills the ring, and the event     EVENTS_OVERFLOW
@@ -363,26 +376,32 @@ grade    events  accepted  vetoed for overflow
 =======  ======  ========  =======================
 
 At the chosen SORT_FIFO_DEPTH of 4 the lower gate_start limit is -36 samples
-(-360 ns). At lower pulse rates the limits scale with the pulse interval.
+(-360 ns). The 5-entry muon FIFO sets the upper limit at +36 samples
+(+360 ns), up to which no muon is dropped at the full pulse rate (functional
+specification, section 16.5). At lower pulse rates the limits scale with the
+pulse interval. Releases 3.0 and 3.1 have a 4-entry muon FIFO and hold
+fewer muons: the muon hold bench loses 23 of 164 muons from +32 samples on
+release 3.1's RTL (Aberdovey-TDC test description, section 9.1).
 
-A muon that is dropped at the muon FIFO opens no event. In releases 2.1 and
-3.0 it also takes no part in the pile-up rule, so a run with LOST[0] above
-zero may contain accepted events that the dropped muon would have vetoed,
-and firmware must discard such a run or treat its histogram as suspect.
-Release 3.1 closes this (functional specification, section 7.5). A board
-may then assume that no accepted event has its muon closer than W to a
-dropped muon, for either sign of gate_start, and that every event is still
-counted once. The rule is conservative: the muons waiting in the FIFO when a
-muon is dropped and the first muon taken after it are vetoed however far
-they lie from it, and counted in EVENTS_PILEUP. A drop therefore costs up to nine events before
-it and the events of the muons that follow it until the muon path is empty
-again, even when they lie more than W away.
-The dropped-muon bench measures this cost (Aberdovey-TDC test description,
-section 9): of the two events that release 3.0 accepted beside its drops,
-one lies more than W from every dropped muon and is vetoed only by the
-conservative rule. A beam that drops muons often loses events at that rate
-in addition to its pile-up, so gate_start should stay within the limit of
-the table above.
+A muon that is dropped at the muon FIFO opens no event, and the events
+around it are vetoed (functional specification, section 7.5). A board may
+assume that no accepted event has its muon closer than W to a dropped muon,
+for either sign of gate_start, and that every event is still counted once.
+The rule is conservative: the muons waiting in the FIFO when a muon is
+dropped and the first muon taken after it are vetoed however far they lie
+from it, and counted in EVENTS_PILEUP. A drop therefore costs up to ten
+events before it and the events of the muons that follow it until the muon
+path is empty again, even when they lie more than W away. The dropped-muon
+bench measures this cost (Aberdovey-TDC test description, section 9.2): of
+the two events that release 3.0 accepted beside its drops, one lies more
+than W from every dropped muon and is vetoed only by the conservative rule.
+A beam that drops muons often loses events at that rate in addition to its
+pile-up, so gate_start should stay within the limit of the table above.
+
+Releases 2.1 and 3.0 have no such rule. There a dropped muon takes no part
+in the pile-up rule, so a run with LOST[0] above zero may contain accepted
+events that the dropped muon would have vetoed, and firmware must discard
+such a run or treat its histogram as suspect.
 
 7 Test access
 =============
@@ -390,10 +409,11 @@ the table above.
 The TAP gives a board three functions besides IDCODE and BYPASS: SCAN_MODE,
 MBIST_RUN and MBIST_STATUS. Their procedures and timing are in the
 Aberdovey-TDC test description. A board can run the memory BIST with the TAP
-pins alone while clk runs and the chip is idle. It takes about 10,800 clk
-cycles (functional specification, section 16.4), which is 72 us at 150 MHz
-and 90 us at 120 MHz, and its result also shows on status[4] (done) and
-status[5] (fail). The BIST leaves March backgrounds in the memories, so a
+pins alone while clk runs, ``rst_n`` is high and the chip is idle, and a
+request loaded during ``rst_n`` is dropped (section 4). It takes about
+10,800 clk cycles (functional specification, section 16.4), which is 72 us
+at 150 MHz and 90 us at 120 MHz, and its result also shows on status[4]
+(done) and status[5] (fail). The BIST leaves March backgrounds in the memories, so a
 clear must follow it before the next run. Scan needs a tester on the ADC and
 status pads and is not used on a board.
 
@@ -488,15 +508,18 @@ fast ones are scaled, rather than an extraction of its own.
 9 Not checked
 =============
 
-The chip is not signed off. Runs R13 (release 3.1) and R12 (release 3.0)
-ended SIGNOFF OPEN, with the electrical check on the TDO load and the
-listed items of the 150 MHz grade (the README) open. Run R8 (release 2.1) ended SIGNOFF OPEN with the electrical check open
-on the TDO load. The following items are open or were not checked.
+The chip is not signed off. Run R14 (release 3.2) ended SIGNOFF OPEN, with the
+electrical check on the TDO load and the listed items of the 150 MHz grade
+(the README) open. Run R8 (release 2.1) ended SIGNOFF OPEN with the
+electrical check open on the TDO load. The following items are open or were
+not checked.
 
 - The load on ``jtag_tdo`` exceeds the end of the pad's tables by 0.25 pF at
-  the 10 pF board load of the requirements (section 2.5). Runs R8, R12 and R13
-  found 10.25 pF on the pad pin at the slow corner against the 10 pF limit, which
-  leaves the electrical check open in every mode and corner.
+  the 10 pF board load of the requirements (section 2.5). The sign-off runs
+  of both grades find 10.25 pF on the pad pin at the slow corner against the
+  10 pF limit, which leaves the electrical check open in every mode and
+  corner. ``make pending-scope`` fails when any other pin exceeds its
+  capacitance limit.
 - The slew at the pad pins that face the board is not judged, and the pad
   delays beyond 10 pF are not given by the kit.
 - The inputs of the output pads were not checked for antenna rules, because
@@ -514,11 +537,16 @@ on the TDO load. The following items are open or were not checked.
   BIST runs, because its workload offers 65.7 accepted hits a microsecond
   and no longer saturates the histogram, and its drain run fails, because
   the backlog that it counts on is gone before its CLEAR arrives. These runs
-  are listed as misses of releases 3.0 and 3.1 together with the coverage and mutant
-  checks, which need every run to pass and pass on the same RTL at 120 MHz.
+  are listed as open items of the 150 MHz grade together with the coverage
+  and mutant checks, which need every run to pass and run on the same RTL at
+  120 MHz. ``make pending-scope`` fails when a BIST run fails on anything
+  but its sustained-rate check (Aberdovey-TDC test description, section
+  3.6).
   The histogram rate is measured instead by the drain bench of the
   functional specification (section 16.3), whose figure the sign-off command
   does not take.
 - No formal proof shows that every memory enable is low at the clk edges on
   either side of a change of ``A_BIST_EN``. The macro model of the chip
-  bench checks it in the runs that the bench makes.
+  bench checks it at the core edges in the runs that the bench makes, and
+  the port select bench at the macro edges, 1.0 ns ahead, over 41 resets
+  (Aberdovey-TDC test description, section 3.5).

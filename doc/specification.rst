@@ -920,8 +920,8 @@ moves the spare cells a few micrometres with the other cells, so the flow
 measures the legalized clusters again, and wherever a row point is beyond
 one pitch it adds a cluster, fixed, on the nearest free rows and legalizes
 the other cells around it. On the 2,207.52 um core the 10 x 10 grid gives
-82 clusters, 62 on their grid points and 20 moved, and legalization brought
-9 more, 91 in all. Every row point outside the halos and the keep-out,
+82 clusters, 62 on their grid points and 20 moved, and the legalized layout
+of release 3.2 needed 7 more, 89 in all. Every row point outside the halos and the keep-out,
 sampled every 5 um along the middle of each row, is then within 240 um of a
 cluster.
 
@@ -944,8 +944,8 @@ sg13g2_tiehi       1            the flip-flop's RESET_B
 =================  ===========  ==========================================
 
 Every input is held by a tie cell of its own, so that an input is freed by
-cutting one short net, and the outputs are left open. The 91 clusters add
-2,275 cells. The flip-flop is a plain cell, not a scan cell, and lies on no
+cutting one short net, and the outputs are left open. The 89 clusters add
+2,225 cells. The flip-flop is a plain cell, not a scan cell, and lies on no
 scan chain. Its clock pin is joined to clk before the clock tree is built, so
 that it receives a leaf of the clk tree like any register. Every cell is named
 with the prefix ``spare_`` and the x and y position of its cluster in
@@ -985,7 +985,7 @@ clock    entry                sinks                                rule
 =======  ===================  ===================================  ========================================
 clk      clk pad, east edge   core registers, SRAM ``A_CLK`` and   SRAM clock pins ahead of their output
                               ``A_BIST_CLK``, 94 clock gates,      registers by the lead of section 16.1
-                              91 spare flip-flops
+                              89 spare flip-flops
 adc_clk  adc_clk pad, middle  50 capture registers, FIFO write     balanced trunk to the west, north and
          of the west edge     sides, run enable, reset release     south bands, capture registers within
                                                                    300 ps of their mean
