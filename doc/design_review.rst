@@ -239,6 +239,34 @@ DR-56  low       the patched merge sorter leaves two new outputs       none; the
                  unconnected, four lint warnings
 =====  ========  ====================================================  ========================================================  =====================================  ============================
 
+The following table lists the findings on release 3.1 that release 3.2
+mends or lists, each with the test that fails on release 3.1.
+
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+id     severity  failing case                                          fix                                                       covered by                             status
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+DR-57  medium    muons every 6 samples on channel 0 with gate_start    the muon FIFO holds 5 entries, which with the head        muon hold bench (``make mends``),      passes, N1, R14
+                 +32 to +36 samples lose 23 muons, below the 36        buffer covers a muon's wait of up to about gs + 5         fails on release 3.1's RTL
+                 samples of section 16.5, because a muon waits for     samples (sections 11.2, 16.5)
+                 the positron watermark about 5 samples beyond gs
+DR-58  high      MBIST_RUN loaded while rst_n is low starts a whole    rst_n synchronized into tck drops a request, pending or   BIST request bench (``make mends``),   passes, N1, R14
+                 BIST after the release, since the TAP keeps the       raised, while it is low (section 8.1)                     fails on release 3.1's RTL
+                 request and takes the reset acknowledge for that of
+                 an earlier one
+DR-59  high      rst_n within the SRAM clock lead before a register    the port select is registered twice from the state one    port select bench with the lead        passes, N1, R14
+                 edge changes A_BIST_EN in a macro cycle that began    cycle ahead and falls at the second edge of a reset       (``make mends``), fails on release
+                 with an access                                        (section 8.4)                                             3.1's RTL in 13 of 41 resets
+DR-60  medium    the pending rows of four BIST runs and of every       an own check reads those runs and the capacitance items   ``make pending-scope`` and its         passes, N1, R14
+                 capacitance item waive every other failure under      and fails on any other failure                            planted failures
+                 their keys
+DR-61  low       three unit benches had not compiled since the test    the benches tie scan_en low; the gate unit bench expects  ``make unit`` in CI and make signoff,  passes, R14
+                 enables moved to the scan enable, and the gate unit   the rule of section 7.5 with the 5-entry FIFO             each seen to fail on a planted fault
+                 bench expected a dropped muon to veto nothing
+DR-62  low       section 7.5 read as if drop_flag could not clear in   the section says that it clears also when a muon is       gate unit bench, dropped-muon bench    done
+                 a cycle in which a muon is taken, as the RTL lets     taken; the muon then lies behind the first muon after
+                 it                                                    the drop, and the time compare covers it
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+
 
 3 Status
 ========
@@ -254,7 +282,9 @@ release 3.0 and R11 its first release run, whose layouts are
 byte-identical. R12 is the release run of release 3.0, with spare clusters
 added after legalization; the tests of the rows that name R10 or R11 gave
 the same result on its build (record R12). F3 is the development of release
-3.1's patch on release 3.0's layout and R13 the release run of release 3.1. A row marked listed names a miss
+3.1's patch on release 3.0's layout and R13 the release run of release 3.1.
+N1 is the development build of release 3.2 and R14 its release run, whose
+layouts are byte-identical. A row marked listed names a miss
 that stands in the list of misses of the grade with its figure and cause.
 
 DR-3 passes in R2, where global routing ends without overflow, but with no

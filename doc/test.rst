@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. test.rst
-.. TAP, BIST, scan, reset, rate and spare cell tests
+.. TAP, BIST, scan, reset, rate and muon tests
 .. ===========================================================================
 
 ==================================
@@ -16,36 +16,30 @@ TAP controller, instruction-register capture, BYPASS and IDCODE rules of IEEE
 starts a March C- memory BIST on all ten SRAMs and reads its result, and its
 SCAN_MODE instruction puts the chip into test mode, in which eight scan chains
 load through ADC data pads and unload through the status pads. Every clk and
-adc_clk flip-flop of the logic is on a chain. The 79 tck flip-flops of the TAP
-and its reset synchronizer are not, and they are tested through the TAP pins
-with IDCODE, BYPASS and the register lengths. The 91 spare flip-flops are
-plain cells outside every chain (section 8); release 3.1 uses two of them
-for the dropped-muon rule.
+adc_clk flip-flop of the logic is on a chain. The 81 tck flip-flops of the TAP
+and of its two reset synchronizers (``jtag_trst_n``, and ``rst_n`` on tck) are
+not, and they are tested through the TAP pins with IDCODE, BYPASS, the
+register lengths and a BIST. The 89 spare flip-flops are plain cells outside
+every chain, and no spare cell is in use (section 8).
 
-The test procedures are the same in both speed grades and in all three
-releases. Release 3.1 (commit a747067, run R13) and release 3.0 (commit
-3964073, run R12) run the core clock at 6.666 ns (150 MHz) and release 2.1
-(commit 8ae3973, run R8) at 8.333 ns (120 MHz), and a figure that follows
-the core period is given for both where they differ. Release 3.1 is release
-3.0 patched in metal, with the same chains, lockup latches, BIST and scan
-procedures; only its dropped-muon rule is new (section 9), and releases
-3.0 and 2.1 keep the limit that a dropped muon vetoes nothing. On R13's
-build the own checks gave the same chain lengths, BIST cycles, capture
-summary, reset, lockstep and rate bench results as R12 (record R13).
+Release 3.2 runs the core clock at 6.666 ns (150 MHz). It is a layout of its
+own on release 3.0's die, core, keep-out and pad ring, built from the RTL by
+``make signoff``, and its release run R14 built it from a clean clone of
+commit e5d506f. Release 3.1 (commit a747067, run R13) and release 3.0 (commit
+3964073, run R12) run at the same period, and release 2.1 (commit 8ae3973,
+run R8) at 8.333 ns (120 MHz). A figure that follows the core period is given
+for both where they differ. The procedures of this document serve all four
+releases. Scan patterns belong to one layout: release 3.2 has chains of its
+own (section 4.2), and release 3.1 keeps those of release 3.0.
 
-The figures in this document come from run R10, the development build of
-release 3.0's first layout, whose synthesized netlist and final DEF are
-byte-identical to those of run R11 (Runs T5, T6 and R10: the 150 MHz layout,
-section 3), unless they name run R12. Chain lengths, lockup latches and BIST
-durations were measured on its final netlist. Figures at 8.333 ns come from
-the same netlist or RTL run at release 2.1's core period. Release 3.0 is run
-R12, which keeps R10's synthesized netlist, scan chains and RTL and adds
-spare clusters after legalization (section 8). On R12's build the own checks
-gave the same chain lengths and lockup latches, BIST cycles, capture
-summary, reset, lockstep and rate bench results as R10 (record R12), and
-its sign-off timing of the scan modes gave +4.828 ns of setup at the slow
-corner and +0.110 ns of hold at the fast corner; the flow's scan enable
-figures of section 4.3 were not taken again.
+The figures in this document come from run N1, the development build of
+release 3.2, whose synthesized netlist, final DEF and final netlist are
+byte-identical to those of run R14 (Run N1: development build of release
+3.2), unless they name another run. A table that names run R10, the
+development build of release 3.0, gives that release's result of a check
+that release 3.2 runs unchanged, and the sentence before it gives the result
+of run R14. Figures at 8.333 ns come from the same netlist or RTL run at
+release 2.1's core period.
 
 2 Test access port
 ==================
@@ -61,6 +55,12 @@ TAP asynchronously and is released through a two-flop synchronizer on tck, so
 the TAP leaves reset on the second rising edge of ``jtag_tck`` after
 ``jtag_trst_n`` rises. It must be low for at least 100 ns, and high while the
 TAP is used.
+
+``rst_n`` reaches the TAP through a two-flop synchronizer on tck as well.
+While ``rst_n`` is low, and until the second rising edge of ``jtag_tck``
+after it rises, the TAP drops a BIST request, pending or raised, and takes
+none (functional specification, section 8.1). ``rst_n`` resets no other TAP
+register.
 
 2.2 Instructions
 ----------------
@@ -136,8 +136,11 @@ data scan of n bits                  n + 5   1, 0, 0, then n - 1 periods low and
 The BIST runs March C- with a solid and a checkerboard background on all ten
 macros in parallel, as the functional specification describes in section 8.3.
 It needs clk running at the core clock of the grade (6.666 ns or 8.333 ns),
-``rst_n`` high, and no run, drain, clear or other BIST in progress. The
-procedure is as follows.
+``rst_n`` high from at least two rising edges of ``jtag_tck`` before the
+Update-IR of MBIST_RUN, and no run, drain, clear or other BIST in progress. A
+request loaded earlier is dropped (section 2.1), starts no BIST and sets no
+status bit, so MBIST_RUN must then be loaded again. The procedure is as
+follows.
 
 1. Reset the TAP and move it to Run-Test/Idle.
 2. Load MBIST_RUN. The request is raised on the next rising edge of
@@ -155,9 +158,11 @@ procedure is as follows.
 
 The fail bits are cleared when a BIST starts and by ``rst_n``. A TAP reset
 during a BIST leaves it running, and MBIST_STATUS is then read again after
-the reset. ``rst_n`` stops a BIST in any cycle. From release 1.1 the BIST port
-select then falls at the first clk edge of the reset, so no access lies next
-to its change (functional specification, section 8.4).
+the reset. ``rst_n`` stops a BIST in any cycle. The BIST port select then
+falls at the second clk edge of the reset, and the macro edges on both sides
+of that edge carry no access (functional specification, section 8.4). To
+stop a BIST, ``rst_n`` must therefore be low over at least two clk edges,
+which its minimum low time of 20 ns gives while clk runs.
 
 3.2 Fail bits
 -------------
@@ -209,18 +214,18 @@ read MBIST_STATUS                                  18   270          216
 total                                              38   10,821       10,707
 =================================================  ===  ===========  ===========
 
-The gate-level run mbist of run R10 measured 10,816 core cycles on the final
-netlist at 6.666 ns and 10,596 at 8.333 ns, in a four-state simulation, from
-the start of the MBIST_RUN instruction scan to the end of the MBIST_STATUS
-read that showed done. It reads MBIST_STATUS repeatedly and leaves out the
-TAP reset. The limit is 50,000 cycles.
+The sign-off command's gate-level run mbist measured 10,816 core cycles at
+6.666 ns on the synthesized and the final netlist of run N1, from each of its
+four start states, from the start of the MBIST_RUN instruction scan to the
+end of the MBIST_STATUS read that showed done. It reads MBIST_STATUS
+repeatedly and leaves out the TAP reset. The limit is 50,000 cycles.
 
-The gate-level run mbist_fault of run R10 made one cell (bit 17 of word 300)
-stuck at 1 in each of the ten macros in turn, one BIST for each, on the final
-netlist at both periods. Every BIST showed the fail bit of its faulty macro
-alone, with done set, so that the BIST with macro 3 faulty read 0x0041. The
-first BIST also showed the refused bit and read 0x000d, because the run loads
-MBIST_RUN a second time while that BIST is active. At 6.666 ns that BIST took
+The gate-level run mbist_fault makes one cell (bit 17 of word 300) stuck at 1
+in each of the ten macros in turn, one BIST for each. On both netlists of run
+N1, from every start state, every BIST showed the fail bit of its faulty
+macro alone, with done set, so that the BIST with macro 3 faulty read 0x0041.
+The first BIST also showed the refused bit and read 0x000d, because the run
+loads MBIST_RUN a second time while that BIST is active. That BIST took
 10,846 cycles and each of the other nine 10,816.
 
 3.4 Bench runs
@@ -259,25 +264,110 @@ specification, section 16.3), so the workload runs at the offered rate and
 reads about 2,290 cycles for 1,000 hits. The five runs that follow a BIST
 with the workload therefore fail that line at 6.666 ns, while every BIST
 check in them passes. The following table gives the runs on the final
-netlist of run R10 at both periods.
+netlist of run N1 at 6.666 ns, mbist and mbist_fault from the sign-off
+command's gate-level runs and the others from the own runs (``make
+mbist-check-final``).
 
-============================  ==================================  ====================
-run                           6.666 ns                            8.333 ns
-============================  ==================================  ====================
-mbist                         pass                                pass
-mbist_fault                   pass                                pass
-mbist_reset                   rate line fails, 2,288 cycles       pass, 2,000 cycles
-mbist_tap_reset               rate line fails, 2,290 cycles       pass, 2,000 cycles
-mbist_power_up                rate line fails, 2,289 cycles       pass, 2,000 cycles
-mbist_power_up +clk_stopped   rate line fails, 2,287 cycles       pass, 2,000 cycles
-mbist_scan_mode               rate line fails, 2,290 cycles       pass, 2,000 cycles
-============================  ==================================  ====================
+============================  ==================================
+run                           final netlist, 6.666 ns
+============================  ==================================
+mbist                         pass
+mbist_fault                   pass
+mbist_reset                   rate line fails, 2,288 cycles
+mbist_tap_reset               rate line fails, 2,290 cycles
+mbist_power_up                rate line fails, 2,289 cycles
+mbist_power_up +clk_stopped   rate line fails, 2,287 cycles
+mbist_scan_mode               rate line fails, 2,290 cycles
+============================  ==================================
 
-Cycles are those of the workload for 1,000 hits. In every run at 6.666 ns the
-BIST after the workload read 0x0001 after 10,816 cycles, and the workload
-lost no hit and vetoed no event for overflow. These five failures are listed
-as open items of the grade. The drain run of the bench fails at 6.666 ns as
-well, for the cause given in section 9.
+Cycles are those of the workload for 1,000 hits. In every own run the BIST
+after the workload read 0x0001 after 10,816 cycles, and the workload lost no
+hit and vetoed no event for overflow. These five failures are listed as open
+items of the grade, and the scope check of section 3.6 holds each to its
+rate line. At 8.333 ns the seven runs on the same netlist (``make
+mbist-check-final-120``) all passed in run R14. The drain run of the bench
+fails at 6.666 ns as well, for the cause given in section 10.
+
+3.5 BIST request and port select benches
+----------------------------------------
+
+Two benches of their own check the BIST against ``rst_n`` on the RTL at
+6.666 ns (``make bist-request`` and ``make bist-select``). They drive the
+chip's pins alone, with the ADC inputs at zero. Each must pass on the RTL and
+fail on release 3.1's RTL (commit a747067 with its patch, taken from git)
+with a message of its own, which a failure for any other reason leaves out.
+``make mends`` runs both on both RTLs, with the muon hold bench of section
+9.1, in CI and in ``make signoff``.
+
+The request bench (``tests/bist/bist_request_tb.sv``) loads MBIST_RUN while
+``rst_n`` is low and releases ``rst_n`` 0, 50, 200, 1,000 or 3,000 ns after
+its Update-IR. In three more cases a first MBIST_RUN is loaded with ``rst_n``
+high, ``rst_n`` falls 150, 250 or 450 ns after its Update-IR, and a second
+MBIST_RUN is loaded in the reset, behind the acknowledge that the reset
+holds. In each case no BIST may start within 20 us of the release, status[4:3]
+and MBIST_STATUS must read 0, and the next MBIST_RUN must run a whole BIST
+that reads 0x0001. Release 3.1 starts a BIST 271 to 326 ns after each
+release, and the bench fails there with ``BIST started after the release of
+rst_n``.
+
+The port select bench (``tests/bist/bist_select_tb.sv``) binds a monitor to
+every macro. The RTL clocks the macros on the core edge, so the monitor takes
+each macro edge 1.0 ns ahead of it, the lead of the SRAM clock (functional
+specification, section 14.1). Every change of ``A_BIST_EN`` must have no
+access (``A_MEN`` or ``A_BIST_MEN`` high or unknown) at the macro edges on
+both sides of it. After a whole BIST the bench applies ``rst_n`` for 30 ns in
+41 BISTs, as the following table shows, and checks after each that the BIST
+has stopped with ``A_BIST_EN`` low. A last whole BIST must pass.
+
+=============================  ======  ===============================================
+phase                          resets  fall of ``rst_n``
+=============================  ======  ===============================================
+March element                  20      1.45 ns before to 0.45 ns after a core edge, in
+                                       steps of 0.1 ns
+entry guard                    13      each cycle from the rise of status[3] to three
+                                       cycles after the rise of ``A_BIST_EN``, 0.5 ns
+                                       before and 0.3 ns after the core edge
+leave guard                    8       three cycles before to two after the normal fall
+                                       of ``A_BIST_EN``
+=============================  ======  ===============================================
+
+Release 3.1 fails 13 of the 41 resets with ``A_BIST_EN changed at ... next
+to the access edge``, because its port select falls at the first clk edge of
+the reset, beside a macro edge that still carries an access.
+
+3.6 Scope of the open BIST runs
+-------------------------------
+
+The open items of the sign-off configuration waive whole bench runs and
+every pin of a capacitance item. ``make pending-scope``
+(``scripts/pending_scope.py``) holds them to their miss. It reads the
+following logs and report items:
+
+- mbist_reset, mbist_tap_reset, mbist_power_up and mbist_scan_mode in the
+  sign-off command's bench on the RTL, and in its gate-level runs on the
+  synthesized and the final netlist from each of the four start states;
+- the five own gate-level runs of section 3.4 that fail their rate line, on
+  the final netlist;
+- the capacitance items of the sign-off command's electrical check.
+
+Each BIST run must fail exactly once, on the locked bench's sustained-rate
+line at more than 2,000 cycles for 1,000 hits, and its log may hold only
+lines of known forms, one verdict and, from the sign-off command, the
+simulator's end of run and the grade's clk period. Each failing capacitance
+item must name ``u_pad_jtag_tdo/pad`` alone. Another failed check, a
+simulator error, an unread line, a missing or cut log, a report item that is
+not open, and a run or item that no longer fails each fail the check.
+
+``make pending-scope-planted`` passes clean copies of each kind and then
+plants one more failure of each kind in a copy (``tests/faults/plant_scope.py``),
+which the check must refuse: a failed status pin check in the RTL bench's
+mbist_reset log, one in the mbist_scan_mode log of the synthesized netlist
+from all ones, a failed MBIST_STATUS check in the own mbist_tap_reset log,
+and a second pin over its limit in the first failing capacitance item. Both
+targets run in ``make signoff`` after the gate-level BIST runs, and in run
+R14 the sign-off report and the own gate-level logs passed the check in 65
+of 65 items, and each of the four planted failures was refused (run on
+R14's files from the development folder).
 
 4 Scan
 ======
@@ -297,9 +387,8 @@ functional values on status[7:0]. The other ADC data pads keep feeding their
 capture registers, so the tester drives them as the patterns give.
 
 Every clk and adc_clk flip-flop of the logic is a scan flip-flop
-(``sg13g2_sdfrbpq_1`` or ``_2``), 9,910 in run R10. That is eight more than
-in release 2.1, for the status hold of the functional specification (section
-9.4). A lockup latch (``sg13g2_dllrq_1``) follows the last flip-flop of a
+(``sg13g2_sdfrbpq_1`` or ``_2``), 9,958 in run N1, ``drop_flag`` and
+``drop_armed`` of the dropped-muon rule among them. A lockup latch (``sg13g2_dllrq_1``) follows the last flip-flop of a
 clock domain wherever a chain passes to the other domain. It is transparent
 while the clock of that flip-flop is low, so it adds no shift cycle.
 
@@ -308,31 +397,27 @@ while the clock of that flip-flop is low, so it adds no shift cycle.
 
 The chains are stitched by placement in horizontal stripes from south to
 north, which go to the scan-in pads in the same order. The following table
-lists the chains of run R10. Lengths count flip-flops and equal the number of
-shift cycles from scan-in to scan-out. The flip-flops per clock and the
-lockup latches were counted by tracing each chain through the final netlist,
-with each flip-flop's clock traced through the tree and the clock gates to
-its pad, and they agree with the stitch report (9,910 flip-flops, 84 lockup
-latches).
+lists the chains of run N1 from the stitch report. Lengths count flip-flops
+and equal the number of shift cycles from scan-in to scan-out.
 
-=====  ============  ============  ======  =========  =============  ==============
-chain  scan-in pad   scan-out pad  length  clk flops  adc_clk flops  lockup latches
-=====  ============  ============  ======  =========  =============  ==============
-0      adc0_data[0]  status[0]     1,239   1,239      0              0
-1      adc0_data[1]  status[1]     1,238   1,235      3              4
-2      adc1_data[0]  status[2]     1,239   1,141      98             5
-3      adc1_data[1]  status[3]     1,239   1,230      9              5
-4      adc1_data[2]  status[4]     1,239   1,034      205            34
-5      adc3_data[0]  status[5]     1,238   1,026      212            28
-6      adc3_data[1]  status[6]     1,239   1,233      6              6
-7      adc3_data[2]  status[7]     1,239   1,237      2              2
-=====  ============  ============  ======  =========  =============  ==============
+=====  ============  ============  ======
+chain  scan-in pad   scan-out pad  length
+=====  ============  ============  ======
+0      adc0_data[0]  status[0]     1,245
+1      adc0_data[1]  status[1]     1,244
+2      adc1_data[0]  status[2]     1,245
+3      adc1_data[1]  status[3]     1,245
+4      adc1_data[2]  status[4]     1,245
+5      adc3_data[0]  status[5]     1,244
+6      adc3_data[1]  status[6]     1,245
+7      adc3_data[2]  status[7]     1,245
+=====  ============  ============  ======
 
-Chain 0 holds clk flip-flops only. Every other chain passes between clk and
-adc_clk, once for each lockup latch. The flow counts 6,729 clock pins behind
-the 94 clock gates, which scan enable opens, so every flip-flop shifts on
-every edge. The lengths differ by 0.08%, and the stitch wire is 4.65% of the
-routed signal wire.
+The chains hold 9,958 flip-flops and 73 lockup latches, one for each passage
+between clk and adc_clk. The flow counts 6,771 clock pins behind the 94 clock
+gates, which scan enable opens, so every flip-flop shifts on every edge. The
+lengths differ by 0.08%, and the stitch wire is 4.71% of the routed signal
+wire.
 
 4.3 Tester timing
 -----------------
@@ -361,12 +446,12 @@ tester's 40 ns in both scan modes. In the functional modes the eight scan-in
 pads are bounded to 40 ns into the scan data pins of the chains' first
 flip-flops, because scan enable is held low there.
 
-In run R10 the sign-off timing of both scan modes met these budgets, with a
-worst setup slack of +4.687 ns at the slow corner and a worst hold slack of
-+0.110 ns at the fast corner. In the scan_capture mode the flow's final
-report gives the worst paths through scan enable +25.683 ns of setup at the
-slow corner and +1.246 ns of hold at the fast corner, and those into the
-SRAM enables +24.209 ns and +1.067 ns.
+In run R14 the sign-off timing of both scan modes gave a worst setup slack
+of +4.867 ns at the slow corner and a worst hold slack of +0.109 ns at the
+fast corner. In the scan_capture mode the flow's final report of run N1 gives the
+worst paths through scan enable +25.795 ns of setup at the slow corner and
++1.302 ns of hold at the fast corner, and those into the SRAM enables
++25.340 ns and +1.098 ns.
 
 4.4 Procedure
 -------------
@@ -376,7 +461,7 @@ The procedure is as follows.
 1. Power up with ``rst_n`` and ``jtag_trst_n`` low, then release
    ``jtag_trst_n`` with ``jtag_tck`` running at 10 MHz.
 2. Make sure that no BIST runs. Either read active (bit 1) of MBIST_STATUS
-   as 0, or stop the BIST with ``rst_n`` low across at least one clk edge.
+   as 0, or stop the BIST with ``rst_n`` low across at least two clk edges.
    SCAN_MODE must never be loaded during a BIST, because ``test_mode`` is
    asynchronous to clk and can cut the port select next to an access.
 3. Load SCAN_MODE. Keep TMS low afterwards so that the TAP stays in
@@ -385,7 +470,7 @@ The procedure is as follows.
    scan flip-flop at once in test mode.
 5. Shift with scan enable high, driving the eight scan-in pads and pulsing
    clk and adc_clk together. A chain of L flip-flops is loaded in L cycles,
-   and 1,239 cycles load every chain of run R10.
+   and 1,245 cycles load every chain of release 3.2.
 6. Capture with scan enable low and one pulse of clk and adc_clk together.
    Scan enable must change within the budget of section 4.3 before the
    capture edge and before the first unload edge, because it opens and
@@ -394,10 +479,10 @@ The procedure is as follows.
    output, which the patterns must treat as unknown.
 7. Unload each pattern while the next one is loaded.
 8. Pull ``rst_n`` low, leave test mode by resetting the TAP or loading
-   another instruction, and release ``rst_n`` only after at least one clk
-   edge. The port select holds scan data, which reaches ``A_BIST_EN`` when
-   ``test_mode`` falls, and that edge clears it while every memory enable is
-   held low. The SRAMs may have been written in capture cycles, so a clear
+   another instruction, and release ``rst_n`` only after at least two clk
+   edges. The port select holds scan data, which reaches ``A_BIST_EN`` when
+   ``test_mode`` falls, and the second of those edges clears it while every
+   memory enable is held low. The SRAMs may have been written in capture cycles, so a clear
    must precede the next run.
 
 4.5 Shift check
@@ -411,8 +496,8 @@ as many cycles as the longest chain plus 16. The length of a chain is
 measured as the delay of the first bit that leaves it, and every later bit
 must be the bit sent that many cycles earlier. The measured lengths must
 equal the lengths of the stitch report, so a cut chain, two crossed chains or
-a wrong length fails. In run R10 every chain was measured at its stitched
-length (1,238 or 1,239) with no mismatch.
+a wrong length fails. In run R14 every chain measured its described length
+with no mismatch.
 
 4.6 Capture check
 -----------------
@@ -469,7 +554,10 @@ pulse at the gate shows whether the gate opened. The SRAM output registers
 are loaded with a read of the macro in every capture, so from the second
 pattern on their data input is a known word.
 
-In run R10 the check passed. The following table gives its summary.
+In run R14 the check passed on the final netlist of release 3.2, with 94
+of 94 gates seen both low and high and no wrong bit. The
+following table gives its summary in run R10, on release 3.0's final
+netlist.
 
 ===================================  ===========================================
 item                                 result
@@ -482,8 +570,8 @@ test enables                         0 faults of 94 gates x 16 patterns
 capture pulses                       0 wrong of 94 gates x 16 patterns
 ===================================  ===========================================
 
-The following table gives the named groups, with the number of patterns in
-which the enable was low and high and in which a hold and a load were seen.
+The following table gives the named groups in the same run, with the number
+of patterns in which the enable was low and high and in which a hold and a load were seen.
 The registers of a group that keeps its own load condition take their own
 value while the enable is low, so no hold is seen there and the clock pulse
 at the gate is checked instead. No group was wrong in any pattern.
@@ -545,33 +633,38 @@ registers and the timestamps held in the pipeline. A clock gate's latch is
 unknown until clk is low with a known enable and a known test enable, and the
 check starts it unknown. The flip-flops of the status hold reset with the
 status register, and the check sees them through the status pins. The
-testbench runs clk at 8.333 ns in both grades. In run R10 the check passed
-on the RTL, its synthesized netlist and the final netlist.
+testbench runs clk at 8.333 ns in both grades. In run R14 the check gave
+a pass on the RTL, its synthesized netlist and the final netlist.
 
 6 Clock gate checks
 ===================
 
 A register behind a clock gate keeps its RTL load condition, and the gate's
 enable covers it (functional specification, section 14.2). The lockstep check
-runs each of the 13 runs of the chip bench with release 3.0's RTL beside
-release 2.1's RTL, with its patch folded in, and compares, at every clk
-edge, every register of a gate whose enable is its load condition, the CFD
-channel outputs (the timestamp only with a valid hit, since the CFD data
-registers keep the last hit's values) and the chip's outputs. It runs at
+(``make lockstep``) runs each of the 13 runs of the chip bench with the RTL
+beside release 3.0's RTL (commit 3964073, taken from git), and compares, at
+every clk edge, every register of a gate whose enable is its load condition,
+the CFD channel outputs (the timestamp only with a valid hit, since the CFD
+data registers keep the last hit's values) and the chip's outputs. It runs at
 8.333 ns, because at 6.666 ns the bench's drain run and its sustained-rate
-line do not pass (sections 3.4 and 9). Release 2.1 had passed the same check
+line do not pass (sections 3.4 and 10). Release 2.1 passed the same check
 against release 1.1's ungated RTL, and there a counter enable without its
 clear, and the event queue bit that the mutant check's survivor holds at 1,
-each failed it in runs where the chip bench passed. In run R10 all 13 runs
-passed, with 3.1 to 11.3 million comparisons each and no mismatch.
+each failed it in runs where the chip bench passed. The muon FIFO of
+release 3.2 holds one entry more than release 3.0's, so its array is laid
+out otherwise and is not compared; its output register is. In run R14, at
+commit e5d506f, which still compared the array, the workload run failed
+with 66,972 mismatches, all in that array. At commit f3c845e all 13 runs
+passed with no mismatch (on the development folder).
 
 The RTL scan enable check loads SCAN_MODE through the TAP on the RTL and
 checks, at every clk edge, that every gate's test enable is the scan enable,
 that every gate passes clk in shift and only with its enable in capture and
 while the TAP is in reset, and that every SRAM enable is held low in shift.
 It fails on the scan enable held low, the mutant check's survivor, on the pad
-alone driving the scan enable, and on release 2.0's RTL. In run R10 it passed
-on the RTL with the results of the following table.
+alone driving the scan enable, and on release 2.0's RTL. In run R14 it passed
+on the RTL. The following table gives its results in run R10, on
+release 3.0's RTL.
 
 =================  ================================================================
 phase              result
@@ -606,8 +699,12 @@ that no event is vetoed for ring overflow. At 8.333 ns it requires that some
 are, and it then checks that HITS_BINNED falls short of the model by no
 more and no less than that many of the model's accepted events can hold.
 
-The following table gives the results of run R10. Both benches passed at
-both periods.
+In run R14 the four benches passed on the RTL: the drain bench read 2,000
+cycles for 1,000 hits at both periods, and the endurance bench lost no hit,
+with no event vetoed for ring overflow at 6.666 ns and 8 at 8.333 ns. The
+following table gives the
+results of run R10, on release 3.0's RTL, where both benches passed at both
+periods.
 
 =======================================  ============  ============
 result                                   6.666 ns      8.333 ns
@@ -635,100 +732,124 @@ alone.
 8 Spare cells
 =============
 
-The 91 spare clusters of the functional specification (section 13.6) hold
-2,275 cells. Their flip-flops are plain ``sg13g2_dfrbpq_1`` cells placed
-after the chains are stitched, so they lie outside every chain and take no
-scan enable. In release 3.0 every spare input is tied and every output is
-open, so the spares cannot disturb shift or capture, and no test reaches
-them. Release 3.1 uses 21 of them for the dropped-muon rule (section 9), two
-flip-flops among them. Their mark is held off in ``test_mode``, so capture
-sees release 3.0's logic, and no scan pattern observes the new logic, which
-only the functional benches test.
+The spare clusters of the functional specification (section 13.6) number 89
+in release 3.2 and hold 2,225 cells. Their flip-flops are plain
+``sg13g2_dfrbpq_1`` cells placed after the chains are stitched, so they lie
+outside every chain and take no scan enable. No spare is in use. Every spare
+input is tied and every output is open, so the spares cannot disturb shift
+or capture, and no test reaches them.
 
-The spare check reads the final DEF and checks the items of the following
-table. With the plan of a metal-only revision (``make eco-spares-check``) it
-also checks that every pin of the plan is on its planned net, takes the
-plan's spares as used and fails on any other spare that has left its ties
-or drives a load; it was seen to fail on a spare input moved off its tie
-outside the plan and on a spare output joined to a net outside the plan. It was seen to fail on a spare input moved onto a signal net, on a
-spare input left open, on a layout with one cluster dropped (farthest row
-point 297.8 um) and on a layout without spares.
+The spare check (``make spares-check``) reads the final DEF and checks the
+items of the following table. With the plan of a metal-only revision
+(``make eco-spares-check``) it also checks that every pin of the plan is on
+its planned net, takes the plan's spares as used and fails on any other
+spare that has left its ties or drives a load. It was seen to fail on a
+spare input moved off its tie outside the plan, on a spare output joined to
+a net outside the plan, on a spare input moved onto a signal net, on a spare
+input left open, on a layout with one cluster dropped (farthest row point
+297.8 um) and on a layout without spares.
 
-======================  ==============================================  ==========
-item                    run R12                                         result
-======================  ==============================================  ==========
-clusters                91 clusters of 25 cells each, no scan cell      pass
-placement               every cell within a quarter pitch of its        pass
-                        cluster
-ties                    1,456 inputs, each alone on its own tie         pass
-clocks                  91 flip-flop clock pins below clk               pass
-outputs                 819 outputs, all open                           pass
-scan                    no pin on a scan chain or scan enable net       pass
-coverage                farthest row point 239.8 um from a cluster at   pass
-                        (1978.00, 2216.97) um, against 240 um
-======================  ==============================================  ==========
+The following table gives the items with the figures of release 3.2's
+layout. In run R14 the check passed every item.
 
-Release 3.0's first build (run R11) failed the coverage item: one row point
-lay 241.2 um from its nearest cluster, because legalization moved the spare
-cells a few micrometres after the flow had planned the clusters. The flow now
-measures the legalized clusters as this check does and adds a cluster where
-a row point is beyond one pitch, nine in run R12 (Runs T7 to T10: spare
-cluster coverage after legalization). The routed check counts the 819 open
-spare outputs apart from drivers that lack parasitics.
+======================  ==============================================
+item                    release 3.2
+======================  ==============================================
+clusters                89 clusters of 25 cells each, no scan cell
+placement               every cell within a quarter pitch of its cluster
+ties                    1,424 inputs, each alone on its own tie
+clocks                  89 flip-flop clock pins below clk
+outputs                 801 outputs, all open
+scan                    no pin on a scan chain or scan enable net
+coverage                every row point within 240 um of a cluster
+======================  ==============================================
 
-On release 3.1's layout (run R13) the check with the plan read 62 pins of
-21 spare cells on their planned nets, 1,415 inputs each on its own tie, 41
-ties of planned inputs left without a load and 798 outputs open, with every
-other item as in run R12. The routed check then counts 839 outputs that
-drive nothing: the 798 open spare outputs and the 41 ties.
+Legalization moves the spare cells a few micrometres after the flow has
+planned the clusters, so the flow measures the legalized clusters as this
+check does and adds a cluster where a row point is beyond one pitch (Runs T7
+to T10: spare cluster coverage after legalization). In run N1 it placed 82
+clusters and added 7, and the farthest row point lay 239.7 um from a cluster
+at (2218.12, 531.09) um. The routed check counts the 801 open spare outputs
+apart from drivers that lack parasitics.
 
 9 Dropped muons
 ===============
 
+The dropped-muon rule of the functional specification (section 7.5) is part
+of the RTL. Its flags ``drop_flag`` and ``drop_armed`` are scan flip-flops on
+the chains, so shift and capture reach them like any other register. The
+drop mark is held off in ``test_mode``, so a flag loaded high marks no event
+in capture, and capture sees the same logic as without the rule. The muon
+FIFO holds five entries, so that no muon is dropped at the full pulse rate
+up to a gate_start of +36 samples (functional specification, section 16.5).
+The unit bench of the gate unit (``tests/unit/gate_tb.sv``) applies the rule
+where it does not depend on timing, and its case of a full muon FIFO expects
+muons 7 and 8 lost, all eight events piled up and no ring entry released.
+``make unit`` runs the seven unit benches in CI and in ``make signoff``.
+
+9.1 Muon hold bench
+-------------------
+
+The muon hold bench (``tests/muon/muon_hold_tb.sv``, ``make muon-hold``)
+offers 164 muons on channel 0 at the full pulse rate, one every 6 samples,
+with gate_end at +60 samples and gate_start at +30 to +36 samples, each once
+with a positron on each of channels 1 to 4 one to four samples after every
+muon and once with the muons alone. Every muon lies within W of the next, so
+every event piles up. In each of the 14 runs HITS[0] and EVENTS_PILEUP must
+count every muon, LOST[0] must read 0 with status[7] low, and the counters
+must agree with the model. The bench passes on the RTL at 6.666 ns. Release
+3.1's RTL loses 23 muons of 164 from +32 samples on, and the bench fails
+there with ``muons dropped at or below the limit``. ``make mends`` runs it
+with the benches of section 3.5.
+
+9.2 Dropped-muon bench
+----------------------
+
 The dropped-muon bench (``tests/drop``) offers muon bursts that fill the
 muon FIFO at chosen times and checks the rule of the functional
 specification (section 7.5). It takes the dropped muons from its own
-stimulus, with the muon path's six places of sections 11.2 and 16, and
-checks that LOST[0] counts exactly those. Each event's positron hits fall
-in bins of their own, so the histogram shows which events were accepted.
-The bench puts every event in one class, to be accepted, to be vetoed for
-pile-up, to be vetoed at the end of run, or free to be vetoed by the
-conservative rule, and checks each event against its class, that no
-accepted event has its muon closer than W to a dropped muon, the histogram
-and every counter against the model, and that the event counters add up to
-HITS[0] less LOST[0].
+stimulus, with the muon path's seven places of sections 11.2 and 16.5 (five
+in the FIFO and two in the merge's head buffer), and checks that LOST[0]
+counts exactly those. Each event's positron hits fall in bins of their own,
+so the histogram shows which events were accepted. The bench puts every
+event in one class, to be accepted, to be vetoed for pile-up, to be vetoed
+at the end of run, or free to be vetoed by the conservative rule, and checks
+each event against its class, that no accepted event has its muon closer
+than W to a dropped muon, the histogram and every counter against the
+model, and that the event counters add up to HITS[0] less LOST[0].
 
 The following table lists its runs.
 
 =====  ==============================================  =============================================
 run    gates                                           cases
 =====  ==============================================  =============================================
-1      gs 6 us, ge 10 us, W 10 us                      two drops in a row, the first muon after
-                                                       them beyond W from the last kept muon but
-                                                       within W of a drop (M1), a muon 1.2 W after
-                                                       a drop (M2), a drop at the stop with no muon
-                                                       after it, an event beside a drop that the rule
-                                                       may veto
+1      gs 6 us, ge 10 us, W 10 us                      two drops in a row behind seven muons, the
+                                                       first muon after them beyond W from the last
+                                                       kept muon but within W of a drop (M1), a muon
+                                                       1.2 W after a drop (M2), a drop at the stop
+                                                       with no muon after it, an event beside a drop
+                                                       that the rule may veto
 2      as run 1, started with the drop flags set       no drop; the first muon must be accepted, a
-                                                       burst of exactly six loses nothing
+                                                       burst of exactly seven loses nothing
 3      gs -300 ns, ge 3.7 us, W 4 us                   a burst of twelve muons loses none
 4      as run 1                                        a drop, then a muon still open at the stop,
                                                        which the drop mark counts as pile-up
 =====  ==============================================  =============================================
 
-The bench passes on the patched RTL at 6.666 ns and at 8.333 ns and on the
-patched final netlist at 6.666 ns (``make drop-bench``, ``make
-drop-bench-final``), and fails on release 3.0's RTL (``make
-drop-bench-base``, which passes only when the bench fails there) with::
+The bench passes on the RTL and on the final netlist at 6.666 ns (``make
+drop-bench``, ``make drop-bench-final``), and fails on release 3.0's RTL
+(commit 3964073, ``make drop-bench-base``, which passes only when the bench
+fails there) with::
 
    CHECK FAILED  first run: accepted event of muon M1 at sample 2391.57 has
    dropped muon D1 at sample 1541.57 within W (850.00 < 1000.00 samples)
 
-The following table gives its figures, the same on the RTL and on the final
-netlist.
+It catches each of its 12 mutants of the dropped-muon logic (``make
+drop-mutants``), which edit the flag rules, the clear condition and the
+mark. The following table gives its figures on the RTL.
 
 ===========================================================  ===========  =============
-figure                                                       release 3.1  release 3.0
+figure                                                       release 3.2  release 3.0
 ===========================================================  ===========  =============
 muons dropped                                                5            5
 events accepted by release 3.0, vetoed by the rule (M1, M2)  2            0
@@ -737,17 +858,15 @@ events the rule may veto, vetoed                             0 of 2       0 of 2
 events open at the stop counted as pile-up (M4)              1            0
 ===========================================================  ===========  =============
 
-The sign-off command runs the bench with the chip bench for coverage and
-mutants (an extra bench), at 8.333 ns, where the chip bench's runs all pass.
-In runs without a drop, the lockstep check compares the patched RTL with
-release 3.0's RTL (commit 3964073) at every clk edge in the chip bench's 13
-runs.
+The sign-off command runs the bench beside the chip bench for coverage and
+mutants (an extra bench). At 6.666 ns those checks stay open with the chip
+bench's drain run (section 10), and at 8.333 ns (``make design-120``) they
+run with both benches.
 
 10 Not checked
 ==============
 
-The following items were not checked in runs R10 and R12, or were checked
-only in part.
+The following items are not checked, or are checked only in part.
 
 - No ATPG pattern set exists, so no stuck-at or transition fault coverage is
   known. The chains were shifted on the final netlist, and the capture check
@@ -760,31 +879,39 @@ only in part.
   count of gates seen at both enable levels (94 of 94) is reported but does
   not fail the check when it falls.
 - The planted faults of section 4.6 were seen to fail the capture check on a
-  placed netlist without the status hold, not on the final netlist of run
-  R10.
+  placed netlist without the status hold, not on a final netlist.
 - Every simulation of a netlist in this document (shift, capture, reset and
   the BIST runs) is a zero-delay simulation, in which the period sets only
   the ratio between the clocks. The capture check shows the gates' logic in
   capture, not their timing at the tester's edges, which rests on the
   sign-off timing of section 4.3. The reset check runs clk at 8.333 ns in
   both grades.
+- The benches of sections 3.5 and 9.1 run on the RTL alone. The port select
+  bench takes a lead of 1.0 ns at every macro, while the routed leads differ
+  by macro and corner (at least 1.074 ns at the slow corner in run N1).
 - No formal property covers the memory enables around a change of
   ``A_BIST_EN``. The bound of half a core period on its nets rests on the
   argument of the functional specification (section 8.3) and the sign-off
-  timing, and the bench's macro model checks the enables at zero delay.
+  timing. The chip bench's macro model checks the enables at the core edges
+  and the port select bench at the macro edges, both at zero delay.
+- A BIST request loaded within two ``jtag_tck`` edges after ``rst_n`` rises
+  is dropped (section 2.1), but no bench loads one there. Production test
+  finds the synchronizer of ``rst_n`` on tck stuck low, because no BIST then
+  starts, but not stuck high, which lets a request loaded in reset through.
 - At 6.666 ns the five BIST runs of section 3.4 fail the chip bench's
-  sustained-rate line on the RTL and on both netlists, so the BIST
-  runs on the final netlist (``make mbist-check-final``) do not pass at the
-  grade's period. Their BIST checks pass, and at 8.333 ns all seven runs
-  pass (``make mbist-check-final-120``).
+  sustained-rate line on the RTL and on both netlists, so the BIST runs on
+  the final netlist (``make mbist-check-final``) do not pass at the grade's
+  period. Their BIST checks pass, and the scope check of section 3.6 fails
+  on any other failure in them.
 - The chip bench's drain run fails at 6.666 ns on the RTL and on both
   netlists. It counts on at least 1,350 cycles of histogram backlog after
   its stop, which 150 MHz clears before the bench's CLEAR arrives, so the
   CLEAR is accepted and the histogram checks after it fail. It passes at
   8.333 ns. The coverage and mutant checks need every run of the bench to
-  pass, so they were run only at 8.333 ns on the same RTL (``make
-  design-120``). There they pass, with 99.2% of lines and 96.5% of branches
-  covered and 26 of 30 mutants caught.
+  pass, so they run only at 8.333 ns on the same RTL (``make design-120``),
+  where the bench passed 17 of 17 runs, lines and branches were 99.4 % and
+  96.8 % covered and 86.7 % and 95 % of the mutants were caught (on the
+  development folder, at the RTL of run R14).
 - The histogram's drain capacity at 6.666 ns is measured by the drain bench
   of section 7 (2,000 cycles for 1,000 hits), which the sign-off command
   does not read, so its goal for that figure stays open.
@@ -796,26 +923,27 @@ only in part.
 - ``jtag_tdo`` drives 10.25 pF, the 10 pF board load and the pad's own
   0.25 pF, against the 10 pF end of the tri-state pad's delay tables, and no
   tri-state pad of the kit has tables beyond 10 pF (TDO pad load against the
-  kit's I/O library).
+  kit's I/O library). The scope check of section 3.6 fails on a capacitance
+  item of any other pin.
 - The dropped-muon bench leaves open when an event before a marked one is
   decided relative to the marked push, so it accepts either outcome for two
   events, and in every run both were accepted. No drop was made with a
   negative gate_start, because the muons then leave the path at once and
   a drop needs a full pending-event queue, which the bench does not build.
-- The new logic of release 3.1 is outside the scan chains and held off in
-  ``test_mode``, so production test does not cover it: a stuck drop flag
-  would veto every event or none and pass scan and BIST.
+- The drop mark is held off in ``test_mode``, so no scan pattern can raise
+  it. A mark stuck low, which accepts the events around every dropped muon,
+  passes scan and BIST, and only the functional benches test the marking.
 - No bench run makes a drop in a test mode, so the test_mode hold-off of
-  the drop mark rests on the netlist equivalence with the patched RTL.
+  the drop mark rests on the netlist equivalence with the RTL.
+- The muon hold bench shows no drop up to +36 samples at the full pulse rate
+  on channel 0. It does not measure how far beyond that the muon path holds.
 - The BIST detects the faults of March C- with two data backgrounds. It was
   run on the simulation model of the macro, not on the macro's own circuit.
-- In release 1.0, when ``rst_n`` stops a BIST, ``A_BIST_EN`` falls next to an
-  access, which the macro datasheet does not allow (functional
-  specification, section 8.4). The bench's runs show that a clear, a
-  sustained workload and a second BIST then pass, but the macro's own
-  behaviour in that case is not characterized. With the macro model's error,
-  mbist_fault, mbist_reset, mbist_power_up and mbist_scan_mode fail on release
-  1.0 and pass on the release 1.1 RTL and final netlist (run R6).
+- In release 1.0, and under the SRAM clock lead in releases 3.0 and 3.1,
+  ``A_BIST_EN`` can change next to an access when ``rst_n`` stops a BIST,
+  which the macro datasheet does not allow (functional specification,
+  section 8.4). The macro's own behaviour in that case is not
+  characterized.
 - The tap run, which mbist_tap_reset and mbist_scan_mode contain, leaves
   ``SCAN_MODE`` with ``rst_n`` high, against step 8 of section 4.4. The
   chains hold zeros then, so the port select stays low, but the bench does

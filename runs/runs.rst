@@ -52,6 +52,8 @@ T10    GDS, trial             +0.182 fl.  0.000     +0.109     0         -      
 R12    GDS, sign-off, views   +0.462      0.000     +0.110     0         0         4      56,717          ``r12_release.rst``
 F3     metal-only patch       +0.406      0.000     +0.110     -         0         4      56,717          ``f3_drop_mark.rst``
 R13    patch, sign-off        +0.406      0.000     +0.110     -         0         4      56,717          ``r13_release.rst``
+N1     GDS, partial sign-off  +0.425      0.000     +0.109     0         0         4      56,227          ``n1_new_layout.rst``
+R14    GDS, sign-off, views   +0.425      0.000     +0.109     0         0         4      56,227          ``r14_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -94,6 +96,11 @@ R12's layout, with the sign-off command's slacks on the development build
 of the kept plan, and R13 is release 3.1, whose base layout equals R12's
 and whose patched DEF equals F3's byte for byte; the patch stage routes
 only its own nets (no global route of its own, hence no overflow figure).
+N1 is the development build of release 3.2, a new layout from the RTL. Its
+sign-off run was stopped after the slack check, and its layout equals
+R14's byte for byte, so the table gives the same slacks for both. Its route
+margin trial (record N1) overflowed nowhere with 0.05 more reserve. R14 is
+release 3.2.
 ``signoff.csv`` holds the sign-off figures of run R8 under ``aberdovey``
-and those of run R13 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
+and those of run R14 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
