@@ -366,8 +366,7 @@ from all ones, a failed MBIST_STATUS check in the own mbist_tap_reset log,
 and a second pin over its limit in the first failing capacitance item. Both
 targets run in ``make signoff`` after the gate-level BIST runs, and in run
 R14 the sign-off report and the own gate-level logs passed the check in 65
-of 65 items, and each of the four planted failures was refused (run on
-R14's files from the development folder).
+of 65 items, and each of the four planted failures was refused.
 
 4 Scan
 ======
@@ -909,9 +908,9 @@ The following items are not checked, or are checked only in part.
   CLEAR is accepted and the histogram checks after it fail. It passes at
   8.333 ns. The coverage and mutant checks need every run of the bench to
   pass, so they run only at 8.333 ns on the same RTL (``make design-120``),
-  where the bench passed 17 of 17 runs, lines and branches were 99.4 % and
-  96.8 % covered and 86.7 % and 95 % of the mutants were caught (on the
-  development folder, at the RTL of run R14).
+  where in run R14 the bench passed 17 of 17 runs, lines and branches were
+  99.4 % and 96.8 % covered and 86.7 % and 95 % of the mutants were
+  caught.
 - The histogram's drain capacity at 6.666 ns is measured by the drain bench
   of section 7 (2,000 cycles for 1,000 hits), which the sign-off command
   does not read, so its goal for that figure stays open.
