@@ -504,7 +504,7 @@ and sets its sticky fail bit on a mismatch. The fail bits are cleared when a
 BIST starts. The whole BIST takes 10,240 operation cycles plus at most 32
 cycles of sequencing.
 
-A BIST is accepted only while ``run_busy`` and ``clear_busy`` are low. While it
+A BIST is accepted only when section 9.3 refuses no MBIST_RUN. While it
 runs, run start, clear, readout and another BIST are refused. After a BIST the
 macros hold a March background, so ``hist_dirty`` is set and a run start is
 refused until a clear has completed.
