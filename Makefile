@@ -38,6 +38,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include tests/tests.mk
 
+.PHONY: edge-drc edge-drc-run edge-drc-planted fill-test
 .PHONY: pending-scope pending-scope-planted drop-bench drop-bench-final drop-reference drop-bench-base drop-run drop-mutants
 .PHONY: all lint unit bench synth floorplan place cts route gds equivalence views pads early \
         floorplan-check reset-check reset-check-final scan-check final-check mbist-check-final formal activity \
@@ -273,6 +274,46 @@ pads-check:
 	@diff $(BUILD)/pads-check/released.csv $(BUILD)/pads-check/built.csv \
 	    && echo "PADS PASS: $$(($$(wc -l < $(BUILD)/pads-check/built.csv) - 1)) pads equal to doc/pads.csv line for line" \
 	    || { echo "PADS FAIL: the pad list differs from doc/pads.csv"; exit 1; }
+
+# The kit's main and extra DRC rules on a band around every SRAM, pad, pad
+# filler and corner, with their own layout, which the sign-off DRC reads as
+# black boxes. The planted run adds Activ and GatPoly fill beside one SRAM
+# and must fail on it.
+EDGE_GDS     ?= $(FLOW_OUT)/final.gds
+EDGE_DRC_DIR ?= $(BUILD)/edge-drc
+
+edge-drc: gds
+	$(MAKE) --no-print-directory edge-drc-run
+
+edge-drc-run:
+	$(KLAYOUT) -zz -r scripts/edge_drc.py -rd gds=$(EDGE_GDS) -rd out=$(EDGE_DRC_DIR)/chip -rd threads=8
+
+edge-drc-planted: gds
+	@if $(KLAYOUT) -zz -r scripts/edge_drc.py -rd gds=$(EDGE_GDS) -rd out=$(EDGE_DRC_DIR)/planted \
+	    -rd cells=RM_IHPSG13 -rd count=1 -rd plant=1 -rd threads=1; then \
+	    echo "edge-drc-planted: the check passed on planted fill"; exit 1; fi
+	@grep -E '^  [AG]Fil\.[a-z0-9]+: ' $(EDGE_DRC_DIR)/planted/edge_drc.txt \
+	    || { echo "edge-drc-planted: no filler marker counted"; exit 1; }
+	@echo "EDGE DRC PLANTED: caught"
+
+# The flow's Activ and GatPoly fill on a small die with one SRAM, a pad and
+# a corner, and the same check around them, so that CI tests the fill step
+# without a layout
+FILL_TEST := $(BUILD)/fill-test
+
+fill-test:
+	rm -rf $(FILL_TEST) && mkdir -p $(FILL_TEST)
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=1200 -rd height=1200 \
+	    -rd output=$(abspath $(FILL_TEST))/sealring.gds > $(FILL_TEST)/fill.log 2>&1
+	$(KLAYOUT) -zz -r tests/fill/fill_layout.py -rd seal_file=$(FILL_TEST)/sealring.gds \
+	    -rd output=$(FILL_TEST)/layout.gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/activ_fill.py -rd input_file=$(FILL_TEST)/layout.gds \
+	    -rd output_file=$(FILL_TEST)/front.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd no_topmetal \
+	    -rd output_file=$(abspath $(FILL_TEST))/front_fill.gds $(abspath $(FILL_TEST))/front.gds >> $(FILL_TEST)/fill.log 2>&1
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/fill_merge.py -rd input_file=$(FILL_TEST)/layout.gds \
+	    -rd fill_files=$(FILL_TEST)/front_fill.gds -rd output_file=$(FILL_TEST)/filled.gds
+	$(KLAYOUT) -zz -r scripts/edge_drc.py -rd gds=$(FILL_TEST)/filled.gds -rd out=$(FILL_TEST)/edge -rd threads=2
 
 # -----------------------------------------------------------------------------
 # Own chip checks
@@ -533,6 +574,7 @@ signoff-base: gds signoff-views
 	        floorplan-check final-check spares-check pads-check \
 	        mbist-check-final mbist-check-final-120 design-120 rate formal lockstep activity power-report \
 	        drop-bench drop-bench-final drop-bench-base drop-mutants mends unit pending-scope pending-scope-planted \
+	        edge-drc edge-drc-planted fill-test \
 	    && exit $$status
 
 # -----------------------------------------------------------------------------
@@ -729,7 +771,7 @@ else
 signoff: signoff-base
 views: views-base
 DESIGN_SIGNOFF  = $(SIGNOFF)
-LOCKSTEP_STEP  := lockstep scan-enable-check design-120 drop-bench drop-bench-base mends unit
+LOCKSTEP_STEP  := lockstep scan-enable-check design-120 drop-bench drop-bench-base mends unit fill-test
 endif
 
 # -----------------------------------------------------------------------------
