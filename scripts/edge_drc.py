@@ -56,7 +56,7 @@ def say(text):
 
 def finish(reason=None):
     say("EDGE DRC PASS" if reason is None else f"EDGE DRC FAIL: {reason}")
-    with open(os.path.join(out, "edge_drc.txt"), "w") as handle:
+    with open(os.path.join(out, "edge_drc.txt"), "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
     sys.exit(0 if reason is None else 1)
 
@@ -175,7 +175,8 @@ for part, (run_dir, process) in enumerate(runs):
         status = int(open(status_file).read())
     else:
         finish(f"no exit status kept in {run_dir}")
-    with open(os.path.join(run_dir, "run_drc.out")) as handle:
+    # The runner writes UTF-8 whatever the locale, which may be plain ASCII
+    with open(os.path.join(run_dir, "run_drc.out"), encoding="utf-8", errors="replace") as handle:
         text = handle.read()
     ends = {"main rules": "KLayout DRC run for tables" in text,
             "extra rules": "KLayout DRC run for maximum ruleSet completed" in text,
