@@ -458,7 +458,12 @@ also given in the interface specification.
 
 The metal fill of Metal1 to Metal5 is placed in the GDS as arrays of a 1 um
 square cell, and the kit's Activ, GatPoly and top metal fill as the kit's
-fill cells, all in the top cell. Every fill cell name starts with
+fill cells, all in the top cell. The Activ and GatPoly fill is drawn on a
+copy of the chip in which each SRAM, pad, pad filler and corner is a no-fill
+box, so that the fill step does not read the SRAM bit cells. Each box
+reaches 1.5 um beyond its cell's outline, the widest filler spacing of the
+kit's rules (AFil.i), because the fill keeps its spacings only from shapes
+that it reads. Every fill cell name starts with
 ``aberdovey_``. Read flat, the fill equals the flat fill of earlier runs shape
 for shape. The GDS of run R8 is 131 MB with the fill as references. R2's
 layout gave 854 MB with its fill written flat and 131 MB as references (run
@@ -525,7 +530,11 @@ not checked.
 - The inputs of the output pads were not checked for antenna rules, because
   the kit's LEF gives no gate area for them.
 - DRC and LVS treat the SRAM macros, the pad cells and the pad fillers as the
-  kit's black boxes and do not check inside them.
+  kit's black boxes and do not check inside them. The edge DRC (``make
+  edge-drc``) runs the kit's main and extra rules on every SRAM, pad, pad
+  filler and corner with its own layout, in a band 8 um either side of its
+  outline, and fails on any marker there that is not wholly inside the
+  cell. The inside of those cells and LVS inside them are not checked.
 - The static drop leaves out the pads' own current. IOVDD and IOVSS, the
   dynamic drop and electromigration were not analysed, and the power drawn
   from IOVDD by the outputs was not given apart.

@@ -728,6 +728,36 @@ but at two hits in six cycles. The drain bench then reads 3,000 cycles for
 drain figure from this bench, because it reads figures from the chip bench
 alone.
 
+7.1 Pending-hit ring bench
+--------------------------
+
+The ring bench (``tests/ring/ring_wrap_tb.sv``, ``make ring-wrap``) checks at
+the chip's registers that the pending-hit ring is found full exactly when it
+holds 4,096 entries, wherever its pointers stand. The pointers count entries
+from the run start modulo 8,192, so they stand in one of four quarters of
+2,048.
+
+Its first run has 18 gates of 1,200 samples, each with a muon and 150 to 198
+pulses on each positron channel at the full pulse rate. A muon comes only
+after the hits of the previous event have been binned, so every gate opens
+on an empty ring. The run writes 12,472 entries, past the pointer wrap, and
+opens gates on an empty ring in every quarter (6, 6, 3 and 3 gates).
+EVENTS_OVERFLOW and LOST must stay 0, and every counter and one filled bin
+in ten must agree with the model. Its second run has gates of 6,400
+samples. Four events of 4,240 hits overflow an empty ring, one with the
+pointers in each quarter, and two events of exactly 4,096 hits must be
+accepted, the second across the wrap. EVENTS_OVERFLOW must read 4,
+HITS_BINNED must equal the model's count less the vetoed events' hits, and
+one filled bin in twenty must agree with the model once those hits are
+taken out of it.
+
+``make ring-wrap-planted`` copies the RTL, makes the full flag compare the
+write pointer's wrap bit with bit 11 of the fetch pointer, and passes only
+when the bench fails there with ``vetoed for overflow with the ring
+empty``. With that flag the first event written from pointer 2,292 is
+vetoed on an empty ring. ``make mends`` runs both targets, in CI and in
+``make signoff``.
+
 8 Spare cells
 =============
 
