@@ -256,7 +256,7 @@ DR-58  high      MBIST_RUN loaded while rst_n is low starts a whole    rst_n syn
 DR-59  high      rst_n within the SRAM clock lead before a register    the port select is registered twice from the state one    port select bench with the lead        passes, N1, R14
                  edge changes A_BIST_EN in a macro cycle that began    cycle ahead and falls at the second edge of a reset       (``make mends``), fails on release
                  with an access                                        (section 8.4)                                             3.1's RTL in 13 of 41 resets
-DR-60  medium    the pending rows of four BIST runs and of every       an own check reads those runs and the capacitance items   ``make pending-scope`` and its         passes, N1, R14
+DR-60  medium    the pending rows of four BIST runs and of every       an own check reads those runs and the capacitance items   ``make pending-scope`` and its         passes, R14
                  capacitance item waive every other failure under      and fails on any other failure                            planted failures
                  their keys
 DR-61  low       three unit benches had not compiled since the test    the benches tie scan_en low; the gate unit bench expects  ``make unit`` in CI and make signoff,  passes, R14
@@ -265,6 +265,25 @@ DR-61  low       three unit benches had not compiled since the test    the bench
 DR-62  low       section 7.5 read as if drop_flag could not clear in   the section says that it clears also when a muon is       gate unit bench, dropped-muon bench    done
                  a cycle in which a muon is taken, as the RTL lets     taken; the muon then lies behind the first muon after
                  it                                                    the drop, and the time compare covers it
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+
+The following table lists the findings on release 3.2 that release 3.3
+mends or lists, each with the test that fails on release 3.2.
+
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+id     severity  failing case                                          fix                                                       covered by                             status
+=====  ========  ====================================================  ========================================================  =====================================  ============================
+DR-63  high      the Activ and GatPoly fill reaches the outlines of    each no-fill box of the fill step reaches 1.5 um beyond   edge DRC (``make edge-drc``) and the   passes, R15
+                 the SRAMs and pads, closer to their own Activ,        its cell's outline, the widest filler spacing of the      fill test (``make fill-test``), each
+                 GatPoly, Cont and NWell than AFil.c, AFil.c1,         kit's rules                                               fails on release 3.2's fill
+                 AFil.d and GFil.e allow, and sign-off DRC reads
+                 those cells as black boxes
+DR-64  medium    a full flag that compares the write pointer's wrap    none in the design; a bench moves the pointers over the   ring bench (``make mends``), fails on  passes, R15
+                 bit with bit 11 of the fetch pointer passes CI,       wrap with the ring empty and full                         that flag
+                 because no bench there moves the ring's pointers
+                 past 2,048 entries with the ring empty
+DR-65  low       CI builds no GDS, so no CI step draws fill            the fill test draws the flow's fill around a kit SRAM,    ``make fill-test`` in CI               passes, R15
+                                                                       pad and corner on a small die
 =====  ========  ====================================================  ========================================================  =====================================  ============================
 
 
@@ -284,7 +303,8 @@ added after legalization; the tests of the rows that name R10 or R11 gave
 the same result on its build (record R12). F3 is the development of release
 3.1's patch on release 3.0's layout and R13 the release run of release 3.1.
 N1 is the development build of release 3.2 and R14 its release run, whose
-layouts are byte-identical. A row marked listed names a miss
+layouts are byte-identical. R15 is the release run of release 3.3, R14's layout with
+its fill drawn again. A row marked listed names a miss
 that stands in the list of misses of the grade with its figure and cause.
 
 DR-3 passes in R2, where global routing ends without overflow, but with no

@@ -7,10 +7,61 @@
 Aberdovey-TDC releases
 ================================
 
-1 Release 3.2
+1 Release 3.3
 =============
 
 1.1 Build
+---------
+
+Release 3.3 is release 3.2's layout with its Activ and GatPoly fill drawn
+again. Run R15 built commit ee25dd0 from a clean clone with an empty build
+folder: one ``make signoff`` with ``--record`` and one ``make views``. Its
+synthesized netlist, final DEF and final netlist equal release 3.2's byte
+for byte (section 2.1), so its RTL, layout and timing are release 3.2's,
+and its GDS differs in the Activ and GatPoly fill alone.
+
+1.2 Changes
+-----------
+
+The fill step replaces every SRAM, pad, pad filler and corner with a
+no-fill box, so that it does not read the SRAM bit cells. In release 3.2
+the fill reached each box, closer to the cells' own Activ, GatPoly, Cont
+and NWell than the kit's filler rules AFil.c, AFil.c1, AFil.d and GFil.e
+allow, along the SRAM edges. The sign-off DRC reads those cells as black
+boxes and passed it. Each box now reaches 1.5 um beyond its outline, the
+widest of the kit's filler spacings, and the fill holds 4,866 fewer
+shapes. The following table lists the tests added with the release, each
+with the input on which it fails.
+
+====================================  ==================================================  ========================================
+test                                  what it runs                                        fails on
+====================================  ==================================================  ========================================
+edge DRC (``make edge-drc``)          the kit's main and extra rules 8 um either side     release 3.2's GDS (7,733 markers of
+                                      of every SRAM, pad, pad filler and corner, with     AFil.c, AFil.c1, AFil.d and GFil.e);
+                                      their own layout                                    fill planted beside an SRAM
+fill test (``make fill-test``, CI)    the flow's fill and the edge DRC on a small die     release 3.2's fill step (1,102 markers)
+                                      with a kit SRAM, pad and corner
+ring bench (``make mends``, CI)       the pending-hit ring over its pointer wrap,         a full flag that compares the wrap bit
+                                      empty and full, at the chip's registers             with bit 11 of the fetch pointer
+====================================  ==================================================  ========================================
+
+1.3 Figures and open items
+--------------------------
+
+The figures of release 3.2 (section 2.3) stand, and run R15 gave the same
+sign-off slacks, power and static drop. The sign-off command's verdict and
+its open items are release 3.2's (section 2.4). The edge DRC passes with no
+marker counted. The release bars were not run.
+
+1.4 Tester rules
+----------------
+
+The tester rules of release 3.2 (section 2.5) stand.
+
+2 Release 3.2
+=============
+
+2.1 Build
 ---------
 
 Release 3.2 is a new layout of the 150 MHz grade on release 3.0's die, core,
@@ -30,12 +81,12 @@ final DEF               4e1a7b644eb9ee1b91f100d2c8c7292636c576be955d213c4942384c
 final netlist           07ae191cc782b471dc59bc2c9e5ea897392a500f19f54afa8625f2e457b26853
 ======================  ================================================================
 
-Release 3.1 (section 2) stays buildable from its commit a747067, whose patch,
+Release 3.1 (section 3) stays buildable from its commit a747067, whose patch,
 plan and sign-off configurations are kept in ``eco/release_3.1/`` outside
 this checkout's build and CI. Release 3.0 is built from commit 3964073 and
 release 2.1 from commit 8ae3973.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The following table lists the changes against release 3.1, each with the
@@ -60,7 +111,7 @@ budget is given once, in the functional specification (section 16.1), and
 the flow's scripts name it. Legalization needed 7 spare clusters beyond the
 grid's 82, 89 in all (specification, section 13.6); none is in use.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The following table gives the main figures of run R14 beside release 3.1's
@@ -83,7 +134,7 @@ vias                                       433,163          432,931
 routed utilization (own check)             55.1 %           55.0 %
 =========================================  ===============  ===============
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The sign-off command's verdict is SIGNOFF OPEN with the items of releases
@@ -104,19 +155,19 @@ routed utilization of 55.0 % and the route margin with 0.05 more reserve
 pass, so their rows are gone. The release bars were not run to their end
 (record R14, section 5).
 
-1.5 Tester rules
+2.5 Tester rules
 ----------------
 
-The tester rules of release 3.0 (section 3.6) stand, with two changes. A
+The tester rules of release 3.0 (section 4.6) stand, with two changes. A
 BIST is stopped, and ``SCAN_MODE`` left, with ``rst_n`` low over at least two
 clk edges, since the port select falls at the second. A BIST request loaded
 while ``rst_n`` is low, or within two tck edges after it rises, is dropped
 without a status bit, so MBIST_RUN is loaded again after the reset.
 
-2 Release 3.1
+3 Release 3.1
 =============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 3.1 is release 3.0 with the dropped-muon rule of the functional
@@ -146,7 +197,7 @@ Release 3.0 stays buildable from its own commit 3964073 and release 2.1 from
 commit 8ae3973. Both keep the limit of use that release 3.1 closes: a
 dropped muon vetoes no event there.
 
-2.2 Patch
+3.2 Patch
 ---------
 
 The patch changes only the base layers' wiring above Metal1. The mask
@@ -172,15 +223,15 @@ used               5      7     1    5     1    2       41
 left               177    175   181  86    90   89      1,415
 =================  =====  ====  ===  ====  ===  ======  ====
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` built the hand-off views of release 3.1 from the patched
-database, as for release 2.1 (section 4.3): GDS with seal ring and fill,
+database, as for release 2.1 (section 5.3): GDS with seal ring and fill,
 LEF, Liberty and SPEF for each corner, the final netlists and each mode's
 SDC. The pins, the abstract and the pad list are release 3.0's.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The following table gives the main figures of run R13 beside those of run
@@ -220,7 +271,7 @@ The worst setup path of release 3.1 runs from ``u_gate.u_merge.out_side``
 to ``u_gate.u_events.stage2_flag`` through the inverter branch that the
 plan taps for merge_side, 56 ps less than release 3.0's worst path.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items open at release 3.0 stay open, each listed in ``tb/pending``
@@ -232,7 +283,7 @@ OPEN, with 25 checks passing.
   tri-state pad's tables (25 of 37 items).
 - The locked bench at 6.666 ns: the drain run and four BIST runs fail on the
   patched RTL (12 of 17 items) and on both netlists (gate-level simulation,
-  14 of 24 items), for the causes of section 3.5. The mutant and coverage
+  14 of 24 items), for the causes of section 4.5. The mutant and coverage
   checks need every run to pass; on the patched RTL at 8.333 ns, with the
   dropped-muon bench beside the locked bench, they pass (87 % and 95 % of
   mutants caught, 99 % of lines and 97 % of branches).
@@ -249,24 +300,24 @@ OPEN, with 25 checks passing.
   nothing open, so every listed item fails there (bench, coverage,
   mutants, gate-level simulation, electrical, goals).
 
-2.6 Tester rules
+3.6 Tester rules
 ----------------
 
-The tester rules of release 3.0 (section 3.6) stand. The two new registers
+The tester rules of release 3.0 (section 4.6) stand. The two new registers
 lie outside the scan chains and their mark is held off in test mode, so
 scan patterns for release 3.0 serve release 3.1 unchanged and do not test
 the new logic.
 
-3 Release 3.0
+4 Release 3.0
 =============
 
-3.1 Build
+4.1 Build
 ---------
 
 Release 3.0 is the 150 MHz speed grade, commit 3964073. It is a full-layer
 revision on release 2.1's die, core, keep-out and pad ring: the RTL of
 release 2.1 with its patch folded in, new synthesis, placement, clock tree
-and routing at a 6.666 ns core period, with the changes of section 3.2. Its
+and routing at a 6.666 ns core period, with the changes of section 4.2. Its
 views were built by run R12 from a clean checkout of that commit with an
 empty build folder: one ``make signoff`` with ``--record``, then one ``make
 views``, and the sign-off command's release bars on the same build, started
@@ -287,9 +338,9 @@ synthesized netlist and a layout whose spare clusters left one row point
 the configuration (record R11). Commit 5726020 mended the faults check and
 commit 6845706 the spare clusters (Runs T7 to T10: spare cluster coverage
 after legalization). Later commits change documents and run records only. Release 2.1 stays the 120 MHz
-product and is built from commit 8ae3973 (section 4).
+product and is built from commit 8ae3973 (section 5).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The following table lists the changes from release 2.1, each with the report
@@ -318,14 +369,14 @@ of them added after legalization       (specification, section 13.6); legalizati
                                        to T10)
 =====================================  ====================================================
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make views`` built the hand-off views of release 3.0 in the build's views
-folder, as for release 2.1 (section 4.3): GDS with seal ring and fill, LEF,
+folder, as for release 2.1 (section 5.3): GDS with seal ring and fill, LEF,
 Liberty and SPEF for each corner, the final netlists and each mode's SDC.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The following table gives the main figures of run R12 beside those of run
@@ -367,7 +418,7 @@ R8's routed check asked only that each macro be clocked ahead of its output
 registers. At 6.666 ns the read path needs about 0.75 ns, which release
 2.1's tree rule does not give (record R10, section 1).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The following items are open at this release, each listed in
@@ -394,17 +445,17 @@ reports' lines. The verdict of ``make signoff`` in R12 is SIGNOFF OPEN.
   nothing open, so every listed item fails there (bench, coverage, mutants,
   gate-level simulation, electrical, goals).
 
-3.6 Tester rules
+4.6 Tester rules
 ----------------
 
-The tester rules of release 2.1 (section 4.6) stand. Scan runs at 25 MHz in
+The tester rules of release 2.1 (section 5.6) stand. Scan runs at 25 MHz in
 both grades, and the BIST runs at the grade's clk, 10,816 cycles at
 150 MHz.
 
-4 Release 2.1
+5 Release 2.1
 =============
 
-4.1 Build
+5.1 Build
 ---------
 
 Release 2.1 is commit 8ae3973. It drives the test enable of every clock gate
@@ -421,9 +472,9 @@ checkout of commit 374bfcd on a replaced machine and printed the same
 checksums and figures (record R8, section 9). The sign-off command's verdict
 in R8 is SIGNOFF OPEN, so the chip is not signed off. The release bars ended
 SIGNOFF FAIL on that item alone, with 31 checks passing, the frozen, faults
-and record checks among them (section 4.5).
+and record checks among them (section 5.5).
 
-4.2 Patch
+5.2 Patch
 ---------
 
 The patch lies in ``eco/`` and is applied by ``make signoff`` to release
@@ -460,7 +511,7 @@ two GDS files in run R8: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and
 Metal5. Metal1, Activ, GatPoly, the implants, Cont, TopVia1, TopMetal1,
 TopMetal2 and every other layer are unchanged.
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -489,7 +540,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The following table gives the main figures of run R8 beside those of run R7
@@ -529,7 +580,7 @@ The capture check fails on release 2.0's netlist, because ``test_mode``
 opens every gate in capture (record R8, section 5). The mutant figures are
 drawn afresh from the patched RTL, so their numbers differ from R7's.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -552,20 +603,20 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R8's
   own recorded figures.
 
-4.6 Tester rules
+5.6 Tester rules
 ----------------
 
-The tester rules of release 2.0 (section 5.7) stand, with one change. Scan
+The tester rules of release 2.0 (section 6.7) stand, with one change. Scan
 enable now opens the clock gates in shift and lets them follow their enables
 in capture, so it must meet the tester budget of 1 ns to 10 ns after the
 adc_clk edge before both the capture edge and the first unload edge, and the
 patterns must take a gated group's hold in capture into account. The test
 description (section 4.4) gives the procedure.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
-5.1 Build
+6.1 Build
 ---------
 
 Release 2.0 is commit 482593a. It adds register clock gating to release 1.1's
@@ -578,9 +629,9 @@ had recorded its figures. Later commits add the proof of mutant 10 and change
 documents and run records, and no input of the layout. The sign-off command's
 verdict in R7 is SIGNOFF OPEN: 28 checks pass and the electrical check is open
 on the TDO load alone, so the chip is not signed off. The release bars ended
-SIGNOFF FAIL on the TDO load alone (section 5.5).
+SIGNOFF FAIL on the TDO load alone (section 6.5).
 
-5.2 Changes
+6.2 Changes
 -----------
 
 Release 1.1's RTL and bench patches are folded into ``rtl/`` and ``tb/``, and
@@ -610,7 +661,7 @@ The floorplan check of run R7 compared every pad of the placed design with
 ``doc/pads.csv`` in instance, cell, centre and order, and found 88 of 88
 equal.
 
-5.3 Views
+6.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -638,7 +689,7 @@ file                            bytes        content
 ``aberdovey_scan_capture.sdc``  5,442        constraints of the scan_capture mode
 ==============================  ===========  ========================================
 
-5.4 Figures
+6.4 Figures
 -----------
 
 The following table gives the main figures of run R7 beside those of run R6
@@ -678,7 +729,7 @@ The synthesized netlist of R7 has the sha256 ``52a125089d37c70fee6c669a4f6852f6d
 ``e1dae5fdcca8ec04717b72c7436387840a50056ff4da71f8c896575130d92ce4``, so that a later patch can show its base rebuilt byte for byte.
 The development build of the same commit gave the same checksums.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -704,27 +755,27 @@ cause.
   release may not leave open. The record check passed 21 of 21 against R7's
   own recorded figures.
 
-5.6 Rebuilding release 1.1
+6.6 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from commit 050b43b by that commit's
 own ``make signoff``, which rebuilds release 1.0 and applies the patches of
-its ``eco/``. Its figures are those of section 6. Against today's locked
+its ``eco/``. Its figures are those of section 7. Against today's locked
 limits the rebuild would not meet the power goal (94.99 mW against at most
 76.0 mW over the saturated window), and the lock check would fail too,
 because that commit's limits file lacks the goal and its ``tb/`` holds
 release 1.0's bench, which its build patches in a copy.
 
-5.7 Tester rules
+6.7 Tester rules
 ----------------
 
 Release 2.0 adds no pin, register or TAP instruction, and the tester rules
-of release 1.1 (section 6.6) stand. Test mode opens every clock gate.
+of release 1.1 (section 7.6) stand. Test mode opens every clock gate.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Build
+7.1 Build
 ---------
 
 Release 1.1 is commit 050b43b. It is release 1.0's routed layout with one
@@ -737,9 +788,9 @@ with ``--record``, one ``make views`` and, beside them, the sign-off
 command's release bars. Later commits change only documents and run records.
 The sign-off command's verdict in R6 is SIGNOFF OPEN: 29 checks pass and
 the electrical check is open on the TDO load alone, so the chip is not
-signed off. The release bars ended SIGNOFF FAIL (section 6.5).
+signed off. The release bars ended SIGNOFF FAIL (section 7.5).
 
-6.2 Patch
+7.2 Patch
 ---------
 
 Release 1.0's RTL, testbench, constraints and flow stay frozen, and make
@@ -780,7 +831,7 @@ The sign-off command's frozen check compared the patched layout with
 release 1.0's final DEF and found no change in ports, pins, pin order,
 outline, placement or clock tree.
 
-6.3 Views
+7.3 Views
 ---------
 
 ``make views`` wrote the following files into ``build/eco/flow/views`` from
@@ -812,7 +863,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list ``doc/pads.csv`` is unchanged
 from release 1.0, because the patch moves no pad.
 
-6.4 Figures
+7.4 Figures
 -----------
 
 The following table gives the main figures of run R6 beside those of run R4
@@ -849,7 +900,7 @@ of the endpoints under the asynchronous-input exceptions, so 4 fewer
 endpoints are excepted. R4's gate-level runs are those of release 1.0's
 bench list, R6's those of the patched list.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The following items are open at this release, each with its figure and
@@ -872,7 +923,7 @@ cause.
   exactly), changed by the patch itself. R6's own ``--record`` has since
   renewed ``runs/signoff.csv``.
 
-6.6 Tester rules
+7.6 Tester rules
 ----------------
 
 Release 1.1 adds no pin, register or TAP instruction. A tester must not load
@@ -880,10 +931,10 @@ Release 1.1 adds no pin, register or TAP instruction. A tester must not load
 low across at least one clk edge (functional specification, section 8.4).
 The test description (section 4.4) gives the procedure.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Build
+8.1 Build
 ---------
 
 Release 1.0 is commit f4defce. Its views were built by run
@@ -893,9 +944,9 @@ command's release bars (``signoff run signoff/aberdovey.toml --release``).
 Later commits change only documents, run records and the wording of the
 open-item list. The sign-off command's verdict in R4 is SIGNOFF OPEN: 28
 checks pass and the electrical check is open on the TDO load alone, so the
-chip is not signed off. The release bars ended SIGNOFF FAIL (section 7.4).
+chip is not signed off. The release bars ended SIGNOFF FAIL (section 8.4).
 
-7.2 Views
+8.2 Views
 ---------
 
 ``make views`` wrote the following files into ``build/flow/views`` from the
@@ -928,7 +979,7 @@ The GDS holds the pad ring, the seal ring and every fill layer, the metal
 fill as arrays of fill cells. The pad list is ``doc/pads.csv``, written by
 ``make pads`` from the final DEF of run R4.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The following table gives the main figures of run R4.
@@ -954,7 +1005,7 @@ scan chains                                     8, within 1 %           1,236 to
 scan stitch wire, routed                        < 10 % of signal wire   4.53 %
 ==============================================  ======================  =========================
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The following items are open at this release, each with its figure and

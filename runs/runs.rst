@@ -54,6 +54,8 @@ F3     metal-only patch       +0.406      0.000     +0.110     -         0      
 R13    patch, sign-off        +0.406      0.000     +0.110     -         0         4      56,717          ``r13_release.rst``
 N1     GDS, partial sign-off  +0.425      0.000     +0.109     0         0         4      56,227          ``n1_new_layout.rst``
 R14    GDS, sign-off, views   +0.425      0.000     +0.109     0         0         4      56,227          ``r14_release.rst``
+G2     GDS, edge DRC          -           -         -          -         0         4      56,227          ``g2_fill_keep_out.rst``
+R15    GDS, sign-off, views   +0.425      0.000     +0.109     0         0         4      56,227          ``r15_release.rst``
 =====  =====================  ==========  ========  =========  ========  ========  =====  ==============  ==============================
 
 The synthesis slacks are the synthesis tool's layout estimate (est.). The WNS
@@ -100,7 +102,11 @@ N1 is the development build of release 3.2, a new layout from the RTL. Its
 sign-off run was stopped after the slack check, and its layout equals
 R14's byte for byte, so the table gives the same slacks for both. Its route
 margin trial (record N1) overflowed nowhere with 0.05 more reserve. R14 is
-release 3.2.
+release 3.2. G2 drew the fill of R14's layout again with a keep-out around
+the kit's SRAMs and pads and ran the edge DRC on both GDS files (its DRC
+column is the edge DRC's count). R15 is release 3.3, R14's layout with that
+fill, whose synthesized netlist, final DEF and final netlist equal R14's
+byte for byte.
 ``signoff.csv`` holds the sign-off figures of run R8 under ``aberdovey``
-and those of run R14 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
+and those of run R15 under ``aberdovey_150``. It is written by the sign-off command's ``--record`` option and is
 not edited by hand.
